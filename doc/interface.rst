@@ -1,0 +1,324 @@
+Interface
+=========
+
+Headcorn-WCG has one clock, ``clk``, and one reset, ``rst_n``, which is active low and sampled on the rising edge. Every port is synchronous to ``clk``. The compute tile writes stores and configuration beats on the store port, and the gateway sends compressed records to the mesh router on the mesh port. This chapter gives what can be seen at the ports of ``wcg_top`` and of the slice partition ``wcg_slice``, fully enough to verify the design from it.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Clock, 1.000 ns in functional mode, 10.000 ns in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low
+   * - ``st_valid``
+     - in
+     - 1
+     - Store beat valid
+   * - ``st_ready``
+     - out
+     - 1
+     - Store beat accepted when high together with ``st_valid``; driven from a register
+   * - ``st_addr``
+     - in
+     - 40
+     - Byte address, 32-byte aligned; ``st_addr[4:0]`` is ignored
+   * - ``st_mask``
+     - in
+     - 32
+     - Byte enables, bit ``j`` for ``st_data[8j+7:8j]``
+   * - ``st_data``
+     - in
+     - 256
+     - Store data, byte ``j`` at ``st_data[8j+7:8j]``
+   * - ``mesh_valid``
+     - out
+     - 1
+     - Flit valid, from a register
+   * - ``mesh_head``
+     - out
+     - 1
+     - First flit of a packet, from a register
+   * - ``mesh_tail``
+     - out
+     - 1
+     - Last flit of a packet, from a register
+   * - ``mesh_data``
+     - out
+     - 256
+     - Flit, lane ``L`` at ``mesh_data[16L+15:16L]``, from registers
+   * - ``mesh_credit``
+     - in
+     - 1
+     - One high cycle returns one flit credit
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable; held low in functional mode
+   * - ``scan_in``
+     - in
+     - 40
+     - Scan chain inputs: chains 0 to 7 in the top, then 8 chains for each slice in slice order
+   * - ``scan_out``
+     - out
+     - 40
+     - Scan chain outputs, in the same order
+
+Store port
+----------
+
+A beat is transferred in every cycle in which ``st_valid`` and ``st_ready`` are both high at the rising edge. ``st_ready`` does not depend on ``st_valid`` in the same cycle. The tile may raise ``st_valid`` at any time and must hold the beat until it is transferred.
+
+A beat whose ``st_addr[39:12]`` is all ones is a configuration write. Every other beat is a store of up to 32 bytes to the 32-byte half ``st_addr[5]`` of the 64-byte line ``st_addr[39:6]``. Byte ``j`` of the beat is byte ``32 * st_addr[5] + j`` of the line. A store whose ``st_mask`` is all zero is accepted and has no effect.
+
+Configuration registers
+-----------------------
+
+A configuration write addresses register ``st_addr[11:5]``. Each byte ``b`` of ``st_data[63:0]`` is written where ``st_mask[b]`` is set. Bits beyond a register's width are ignored, and writes to indices that the table does not list are accepted and ignored. Registers cannot be read back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - 0x00 to 0x3F
+     - ``DEST_MAP[i]``
+     - 8
+     - ``i``
+     - Destination of stores whose map index is ``i``
+   * - 0x40
+     - ``MAP_SHIFT``
+     - 6
+     - 12
+     - Map index of a store is ``(st_addr >> MAP_SHIFT) & 63``
+   * - 0x41
+     - ``AGE_LIMIT``
+     - 6
+     - 16
+     - A line is evicted once its age is at least this value
+   * - 0x42
+     - ``TICK_PERIOD``
+     - 16
+     - 256
+     - Cycles between age ticks; 0 stops the ticks
+   * - 0x43
+     - ``FILL_LIMIT``
+     - 7
+     - 64
+     - A line is evicted once its written-byte count is at least this value; 65 to 127 never match
+   * - 0x44
+     - ``FLUSH``
+     - none
+     - none
+     - A write with ``st_mask[0]`` set evicts every open line
+
+Configuration beats take effect in port order. A store accepted after a configuration write sees the new value, and one accepted before it sees the old value. ``AGE_LIMIT`` and ``FILL_LIMIT`` are held in each slice and change there within four cycles of the write, so a line that is open across such a write may be judged by either value in that window.
+
+A line's destination is looked up when the store that opens it is accepted, and an open line keeps its destination. A ``DEST_MAP`` or ``MAP_SHIFT`` write therefore applies to lines opened after it. A later store that hits an open line whose destination the write has changed still merges into that line and leaves with the old destination. A test that needs a known destination for every record flushes before it changes the map.
+
+Lines, ages and eviction
+------------------------
+
+Slice ``k`` holds every line with ``st_addr[7:6] == k``. Each slice has ``LINE_ENTRIES`` line entries (32) and a 64-row buffer. A store that misses every open, non-closing line of its slice opens a line, which starts as zero in all 64 bytes with an empty written-byte mask. A store that hits an open line merges its enabled bytes into the line and sets their bits in the written-byte mask. A later store to the same byte replaces the earlier value, also with zero.
+
+The age of a line counts age ticks since the last store that hit it, saturating at 63. One tick occurs every ``TICK_PERIOD`` cycles. The written-byte count is the number of set bits of the written-byte mask.
+
+A line leaves its slice as one record when it is evicted. In each cycle in which the slice can start an eviction, it selects one line by the first rule that matches:
+
+1. A closing line (marked by a flush).
+2. A line whose age is at least ``AGE_LIMIT``.
+3. A line whose written-byte count is at least ``FILL_LIMIT``.
+4. The oldest line, when a store misses and no entry is free (the victim).
+
+Which line is taken among several that match one rule is free. A store that reaches its line in the cycle in which that line is selected opens a new line. The destination sees both records, in order.
+
+A flush marks every open line of every slice as closing. A closing line takes no more stores, so a store to its address opens a new line. A flush waits until every line of an earlier flush has left. For every line address, records leave the gateway in the order in which their lines were opened, so a receiver that applies records in arrival order, each under its written-byte mask, ends with the bytes of the last store to each byte.
+
+Records
+-------
+
+Element ``i`` of a line is bytes ``2i`` and ``2i+1``, a BF16 value. An element is zero when all 16 bits are zero, so negative zero (0x8000) is kept. A record is a sequence of 16-bit lanes: eight header lanes, two bitmap lanes, and one lane for each nonzero element in ascending element order. Lane ``m`` of the header holds header bits ``[16m+15:16m]``, and bitmap lanes 8 and 9 hold bitmap bits ``[15:0]`` and ``[31:16]``. Bitmap bit ``i`` is set for a nonzero element ``i``. A record has ``10 + n`` lanes for ``n`` nonzero elements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - [7:0]
+     - Destination
+   * - [23:8]
+     - Sequence tag in the first record of a packet, zero in later records
+   * - [29:24]
+     - Nonzero count ``n``, 0 to 32
+   * - [63:30]
+     - Line address ``st_addr[39:6]``
+   * - [127:64]
+     - Written-byte mask, bit ``j`` for byte ``j`` of the line
+
+Bytes that the mask does not cover are zero in the record. A receiver writes only the bytes under the mask.
+
+Packets
+-------
+
+A packet is one to eight flits, from the flit with ``mesh_head`` to the flit with ``mesh_tail``, both on one flit when it has one. Lane ``L`` of a flit is ``mesh_data[16L+15:16L]``. The lanes of a packet in order form its lane stream, and its records stand back to back in that stream from lane 0 of the head flit. Every record of a packet has the destination of the first. The rest of the last flit after the last record is all ones.
+
+A receiver reads the lane stream from its start. At each record boundary the packet ends when fewer than 10 lanes remain, or when the count field of the header there is 63 (a header lane 1 of all ones). Otherwise a record of ``10 + n`` lanes follows, and it must lie wholly inside the packet.
+
+How records are grouped into packets is free within these rules. A packet is closed when the next record is not ready in time, has another destination, or would take the packet past eight flits.
+
+The router reads the destination from ``mesh_data[7:0]`` of the head flit.
+
+Sequence tags
+-------------
+
+Each of the 256 destinations has a 16-bit sequence tag, which is zero after reset. The first record of each packet carries the tag of its destination, and the tag of that destination then increments by one, wrapping at 65536. The packets to one destination therefore leave with consecutive tags starting at 0.
+
+Mesh port
+---------
+
+A flit is sent in every cycle in which ``mesh_valid`` is high. The gateway holds a credit count that starts at ``MESH_CREDITS`` (8) after reset, decrements on each flit sent and increments on each ``mesh_credit`` pulse. It sends only while the count is above zero. A flit and a credit in one cycle leave the count unchanged. The router must return a credit for every flit it takes and must never return more than it took. The router is reset together with the gateway, and credits that arrive during reset are ignored.
+
+Reset
+-----
+
+``rst_n`` is registered once in the top (the first reset stage), and both levels act on that register's output after one more stage (the logic reset). When ``rst_n`` is first sampled low at edge ``r``, the first stage is low after ``r`` and the logic reset is asserted after ``r + 1``. ``st_ready`` and ``mesh_valid`` are cleared from the first stage, so they are low after edge ``r + 1`` and stay low while the logic reset is asserted. A beat taken at edge ``r + 1`` is dropped by the reset. No transfer happens at an edge ``e`` at which ``rst_n`` was low at edge ``e - 2``, and a ``mesh_credit`` pulse at such an edge is ignored.
+
+When ``rst_n`` is last sampled low at edge ``q``, the logic reset is released after edge ``q + 2``. ``st_ready`` rises after edge ``q + 2`` at the earliest and after edge ``q + 6`` at the latest, and a beat offered in the first cycle in which it is high is taken normally.
+
+Reset drops every open line and every record in flight, returns every tag to zero and restores every credit count. Configuration registers return to their reset values. The router is reset with the gateway and returns no credit for flits sent before the reset.
+
+Timing seen at the ports
+------------------------
+
+In a quiet gateway with credits available, a store that completes a line to ``FILL_LIMIT`` is accepted at edge 0, and the slice makes the eviction decision for that line in the cycle after edge 5 (cycle 6). The head flit of its record is on the mesh port (``mesh_valid`` high) at most 15 cycles after that decision cycle. The testbench measures the eviction latency as the cycle of ``mesh_valid`` with ``mesh_head`` minus the cycle of acceptance minus 6.
+
+The store port accepts one beat per cycle sustained, including a stream in which every store goes to one slice (a 256-byte stride), as long as the mesh port drains. With stores that fill whole lines at 50% nonzero density or less, the mesh port keeps up with the store port when the router returns each credit within eight cycles of the flit.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two stores to one line in consecutive cycles
+     - Both merge into the line in port order; the second wins on bytes both wrote
+   * - A store meets its line's eviction
+     - If the line is selected before the store reaches lookup, or in the same cycle, the store opens a new line and both records leave in order; otherwise the store merges into the line
+   * - A flush with stores to its lines
+     - Stores accepted before the flush are in the closing lines; stores accepted after it open new lines, which leave after the closing ones
+   * - Two flushes
+     - The second waits at each slice until every line of the first has left; a store between them opens a line that the second flush closes
+   * - ``DEST_MAP`` write while lines of that region are open
+     - Open lines keep their old destination; lines opened after the write take the new one
+   * - All-zero-mask store
+     - Accepted, opens no line and changes nothing
+   * - Back-to-back packets to one destination
+     - Consecutive tags, in mesh order
+   * - Back-to-back packets to destinations of one tag row (for example 4, 5, 6, 7, or rows A, B, A such as 4, 8, 4)
+     - Each destination's tags stay consecutive
+   * - Configuration beats among stores
+     - Take effect in port order
+   * - ``mesh_credit`` during reset
+     - Ignored; the count is restored to 8
+   * - Reset in mid traffic
+     - Open lines and flits in flight are dropped; no transfer on either port while in reset; the first beat after reset is taken normally
+   * - Records of several slices
+     - Interleave in any order between packets; a packet is never split
+
+Slice partition ports
+---------------------
+
+``wcg_slice`` is hardened once and placed four times. Every slice input and output is registered at the slice edge. Both interfaces are credit based, so no ready signal crosses the boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - 1 each
+     - Clock, reset from the top's first reset stage, scan enable
+   * - ``slice_id``
+     - in
+     - 2
+     - Tied to ``k`` in the top; gives line address bits ``st_addr[7:6]``
+   * - ``dist_valid``
+     - in
+     - 1
+     - Distribution beat valid
+   * - ``dist_flush``
+     - in
+     - 1
+     - The beat is a flush and carries no store
+   * - ``dist_line``
+     - in
+     - 32
+     - ``st_addr[39:8]``
+   * - ``dist_half``
+     - in
+     - 1
+     - ``st_addr[5]``
+   * - ``dist_dest``
+     - in
+     - 8
+     - Destination from ``DEST_MAP``
+   * - ``dist_mask``
+     - in
+     - 32
+     - ``st_mask``
+   * - ``dist_data``
+     - in
+     - 256
+     - ``st_data``
+   * - ``dist_credit``
+     - out
+     - 1
+     - One high cycle returns one input queue slot
+   * - ``ret_valid``, ``ret_head``, ``ret_tail``
+     - out
+     - 1 each
+     - Return flit valid, first and last flit of a packet
+   * - ``ret_data``
+     - out
+     - 256
+     - Return flit, sequence tag field zero
+   * - ``ret_credit``
+     - in
+     - 1
+     - One high cycle returns one slot of the top's return queue for this slice
+   * - ``cfg_age_tick``
+     - in
+     - 1
+     - One high cycle per age tick
+   * - ``cfg_age_limit``
+     - in
+     - 6
+     - ``AGE_LIMIT``
+   * - ``cfg_fill_limit``
+     - in
+     - 7
+     - ``FILL_LIMIT``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - Scan chains of the slice
+
+The top holds ``DIST_CREDITS`` (6) credits for each slice and sends a distribution beat only with a credit in hand. The slice's input queue has ``DIST_CREDITS`` entries, so a beat always finds room. The slice holds ``RET_CREDITS`` (6) credits for the top's return queue and sends a flit only with a credit in hand. A flush beat is sent to all four slices in one cycle, so it waits for a credit of each.

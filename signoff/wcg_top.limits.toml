@@ -1,0 +1,72 @@
+# Headcorn-WCG top level: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 30000                      # twice the top's own estimate of 15,000
+
+[limits]
+ir_drop_pct = 2.0                  # the top's share of 3.0% per rail; each slice holds 1.0%
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeregfile_64x64 = 3.0
+macro_mw.fakeregfile_128x64 = 5.0
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# mesh credit: launched by the router's registers, clocked 600 ps after the clock pin at SS,
+# 500 ps before the port; hold from the router's tree at FF, 300 ps or later
+[[timing.port]]
+name = ["mesh_credit"]
+modes = ["func"]
+against = "pin"
+input_ns = [0.3, 1.1]
+driver = "BUFx4_ASAP7_75t_R"
+
+# mesh flits: captured 600 ps after the clock pin at SS and needed 500 ps before, so -0.1 ns;
+# hold against the router's tree at FF, 300 ps or later
+[[timing.port]]
+name = ["mesh_valid", "mesh_head", "mesh_tail", "mesh_data"]
+modes = ["func"]
+against = "pin"
+output_ns = [-0.3, -0.1]
+load_ff = 10.0
+
+# store port and the rest, against the mean clock arrival at the registers (the compute tile abuts)
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# one store per cycle, from the workload run's FIGURE store_rate line
+[[goal]]
+figure = "bench_store_rate"
+min = 1.0
+
+# eviction decision to head flit on the mesh port, from the FIGURE evict_latency_cycles line
+[[goal]]
+figure = "bench_evict_latency_cycles"
+max = 15
