@@ -5,10 +5,12 @@
     "rtl/wcg_clock_gate.sv",
     "rtl/wcg_sram_64x64.sv",
     "rtl/wcg_in_queue.sv",
+    "rtl/wcg_tag_entry.sv",
     "rtl/wcg_tag_cam.sv",
     "rtl/wcg_free_rows.sv",
     "rtl/wcg_evict_select.sv",
     "rtl/wcg_line_buffer.sv",
+    "rtl/wcg_line_queue.sv",
     "rtl/wcg_compress.sv",
     "rtl/wcg_pack.sv",
     "rtl/wcg_record_path.sv",

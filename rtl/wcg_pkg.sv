@@ -26,12 +26,12 @@ package wcg_pkg;
   localparam int MAX_PACKET_FLITS = 8;
 
   // configuration registers
-  localparam int REG_DEST_MAP = 7'h00;
-  localparam int REG_MAP_SHIFT = 7'h40;
-  localparam int REG_AGE_LIMIT = 7'h41;
-  localparam int REG_TICK_PERIOD = 7'h42;
-  localparam int REG_FILL_LIMIT = 7'h43;
-  localparam int REG_FLUSH = 7'h44;
+  localparam logic [6:0] REG_DEST_MAP = 7'h00;
+  localparam logic [6:0] REG_MAP_SHIFT = 7'h40;
+  localparam logic [6:0] REG_AGE_LIMIT = 7'h41;
+  localparam logic [6:0] REG_TICK_PERIOD = 7'h42;
+  localparam logic [6:0] REG_FILL_LIMIT = 7'h43;
+  localparam logic [6:0] REG_FLUSH = 7'h44;
 
   localparam int RESET_MAP_SHIFT = 12;
   localparam int RESET_AGE_LIMIT = 16;

@@ -17,3 +17,20 @@ sdc = ["constraints/wcg_slice.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/wcg_slice.sdc"]
+
+# the slice port budgets, one set for all four instances, before the rebudget
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,0 +1,461 @@
+Specification
+=============
+
+Headcorn-WCG is the compressing write-combining gateway between a compute tile and its mesh router. The chip has 64 of them, one for each tile. The tile writes activation stores of half a line (32 bytes) on the store port. The gateway merges them into 64-byte lines of 32 BF16 elements, drops the zero elements of each line when the line is evicted, and sends the compressed records to the router as 256-bit flits on a credit-based mesh port. The design is built in ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C).
+
+A store enters the top level, which decodes configuration beats into its register bank, looks up the destination of every other store in ``DEST_MAP`` and places the store on the distribution bus of the slice that owns its line. The slice matches the line address in its tag CAM and merges the store into a line of its write-combining buffer. A line is later evicted by a flush, by its age, by its written-byte count or as the victim for a store that finds no free entry. The evicted line is read, compressed and packed into flits, which return to the top. The top arbitrates among the four slices, stamps a sequence tag into the head flit of each packet and sends the flits through a staging FIFO to the mesh port.
+
+The ports of both levels, the configuration registers, the record and packet formats, the reset behaviour seen at the ports and the outcome of requests that meet are specified in the Interface. This document gives the architecture behind them.
+
+Levels and names
+----------------
+
+The design has two levels. The slice partition is hardened once and placed four times. The top level holds the shared logic and SRAMs in a spine between the slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top level (module and sign-off name)
+     - ``wcg_top``
+   * - Partition (module and sign-off name)
+     - ``wcg_slice``, instances ``u_slice0`` to ``u_slice3``
+   * - Clock
+     - ``clk``, port and SDC clock
+   * - Reset
+     - ``rst_n``, active low, synchronous to ``clk``
+   * - Modes
+     - ``func`` and ``shift``
+   * - Top port prefixes
+     - ``st_`` store port, ``mesh_`` mesh port, ``scan_`` test
+   * - Slice port prefixes
+     - ``dist_`` store distribution, ``ret_`` flit return, ``cfg_`` settings, ``scan_`` test
+   * - Package
+     - ``wcg_pkg``, which holds ``LINE_ENTRIES``, ``DIST_CREDITS``, ``RET_CREDITS`` and ``MESH_CREDITS``
+   * - SRAM wrappers
+     - ``wcg_sram_64x64`` (``fakeregfile_64x64``), ``wcg_sram_128x64`` (``fakeregfile_128x64``)
+   * - Clock gate wrapper
+     - ``wcg_clock_gate`` (``ICGx1_ASAP7_75t_L``)
+
+Lines are spread over the slices by the address interleave given in the Interface, section Lines, ages and eviction. Slice ``k`` receives ``k`` on its ``slice_id`` input, tied in the top, and uses it for the line address bits that its distribution bus does not carry. Slices 0 and 1 form the upper pair and are placed in R0. Slices 2 and 3 form the lower pair and are mirrored about the horizontal axis (MX).
+
+Slice pipeline
+--------------
+
+Store path
+~~~~~~~~~~
+
+The store path takes one store per cycle in three stages.
+
+1. Input queue. Beats from the slice edge register enter a queue of ``DIST_CREDITS`` entries. A slot is returned to the top on ``dist_credit`` when its beat leaves the queue.
+2. Lookup. The line address is compared with every valid entry that is not closing. On a hit the written-byte mask of the entry is updated and its age is cleared. On a miss a free entry is taken together with a row from the free-row list, or the age victim is taken when the eviction stage accepts it in the same cycle. A store with an all-zero byte mask is dropped here. Lookup and update complete in one cycle, so the next store sees the updated CAM without a bypass.
+3. Write. The registered row address, data and bit mask go to the four banks of the addressed half. An allocating store writes all eight banks under a full mask, with its unwritten bytes and the other half as zero, so a new line needs no separate clear.
+
+The written-byte count follows the mask one cycle later and is recomputed from the mask of the entry just written. This keeps a 32-bit popcount out of the lookup loop. The fill rule therefore sees a line one cycle after the store that filled it.
+
+Each entry holds the fields below. The entries sit behind clock gates whose enables include the local reset, so every entry is cleared by the synchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Use
+   * - line address
+     - 32
+     - ``st_addr[39:8]``, compared at lookup
+   * - destination
+     - 8
+     - From ``DEST_MAP`` when the line is opened
+   * - age
+     - 6
+     - Age ticks since the last hit, saturating
+   * - written-byte mask
+     - 64
+     - One bit per byte of the line
+   * - written-byte count
+     - 7
+     - Set bits of the mask, one cycle behind it
+   * - row
+     - 6
+     - Buffer row of the line
+   * - valid, closing
+     - 1 each
+     - Open line, and line marked by a flush
+
+A lookup stalls the queue in two cases: a miss that finds no free entry while the eviction stage takes no victim in that cycle, and a flush beat that arrives while an entry of an earlier flush is still closing. The banks have 64 rows, which is more than the largest accepted ``LINE_ENTRIES`` plus the rows held in the eviction pipeline, so a free row is always available when a free entry is.
+
+A flush beat marks every valid entry closing. A closing entry takes no further stores, so a later store to its address opens a new entry, and the closing line is evicted first. Because a flush waits while any entry of an earlier flush is closing, at most one flush is in progress in a slice. Lines of one address therefore leave in the order in which they were opened.
+
+Eviction path
+~~~~~~~~~~~~~
+
+The eviction path can start one line per cycle.
+
+1. Select. One entry is chosen by the first rule that matches, and it is invalidated in that cycle:
+
+   a. a closing entry,
+   b. an entry whose age has reached ``AGE_LIMIT``,
+   c. an entry whose written-byte count has reached ``FILL_LIMIT``,
+   d. the age victim, when a miss is waiting for an entry.
+
+2. Read. The row address is registered and the eight banks are read. A store that hit the entry before the select cycle has written its bank before this read. A store that meets the entry in the select cycle is treated as a miss and opens a new line.
+3. Compress and pack, described below.
+
+The row returns to the free-row list in the cycle after its read. The whole eviction path holds when the slice has no return credit, and select starts no eviction in such a cycle.
+
+Closing lines come first because a flush must finish and because the closing line must leave ahead of the new line of its address. Age comes ahead of fill because a stream of full lines can keep the fill rule matching in every cycle. If fill came first, an aged line would wait as long as that stream lasts, with its stores held back from the destination. With age first, an aged line is taken at the next select and the full lines are delayed by one cycle for each aged line. The victim rule comes last because it only serves a store that is waiting for an entry.
+
+Compressor
+~~~~~~~~~~
+
+The compressor takes the 512-bit line and its written-byte mask. It forms the 32-bit nonzero bitmap, with bit ``i`` set when element ``i`` has any bit set, and the count ``n`` of nonzero elements. It then forms a 5-bit prefix sum for each element, the number of zero elements below it, and moves each nonzero element down by that amount through a compaction network of five shift stages (1, 2, 4, 8 and 16 elements). The stages are applied lowest first, which never makes two elements collide.
+
+Packer
+~~~~~~
+
+The packer appends header, bitmap and payload lanes into a 256-bit flit at a running offset of 0 to 15 lanes. The record is rotated by the offset and merged into the partial flit. Full flits go to the slice return register, and the packer sends at most one flit per cycle, so a record that fills more than one flit holds the stages behind it.
+
+The offset register updates in one cycle. When a record is placed, the new offset is ((0 if the packet closes in this cycle, else the offset) + 10 + n) mod 16. When a packet closes with no record placed, the offset becomes 0. A packet starts at lane 0 of a new flit and closes under the rules of the Interface, section Packets. The rest of its last flit is filled with ones.
+
+Top pipeline
+------------
+
+Store input and configuration decode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The store port is received by a two-entry skid buffer behind the registered ``st_ready``. Two entries are needed because ``st_ready`` falls one cycle after the buffer stops draining, and the beat taken in that cycle must still find room.
+
+Configuration beats are decoded at the head of the buffer and written into the register bank. Every other store gets its destination from ``DEST_MAP`` and is registered on the distribution bus of its slice, which is placed beside that slice's ``dist_`` pins. Because decode and map lookup happen in port order, a store takes its destination from the map as written before it. ``AGE_LIMIT`` and ``FILL_LIMIT`` are sent to every slice as registered quasi-static ``cfg_`` signals. A prescaler counts ``TICK_PERIOD`` cycles and sends one ``cfg_age_tick`` pulse to all four slices in the same cycle. A ``FLUSH`` write becomes a flush beat for every slice.
+
+Distribution and credits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice has a credit counter in the top, which starts at ``DIST_CREDITS``, is decremented for every beat sent and is incremented for every ``dist_credit`` pulse. A store whose slice has no credit waits at the head of the store input, which holds the store port. A flush beat is sent to all four slices in one cycle, so it waits until every slice has a credit and takes one from each.
+
+Return queues
+~~~~~~~~~~~~~
+
+The top has one return queue of flops for each slice, placed beside that slice's ``ret_`` pins. Each queue has one entry for every return credit (``RET_CREDITS``) and is written from the top edge register. Every flit taken from a queue sends a ``ret_credit`` pulse from a register.
+
+Injection arbiter
+~~~~~~~~~~~~~~~~~
+
+The arbiter grants round robin among the slices whose return queue has a head flit at its front. It holds the grant until the tail flit and chooses the next grant in the tail cycle, so packets follow each other without a gap.
+
+Header builder
+~~~~~~~~~~~~~~
+
+The tag SRAM has 64 rows of four 16-bit tags. The tag of destination ``d`` is lane ``d[1:0]`` of row ``d[7:2]``. A head flit reads its row, its tag is stamped into header bits [23:8] and the flit is registered, and the tag plus one is written back under a 16-bit mask. Other flits pass with the same delay. A valid bit for each destination (256 flops), cleared by reset, makes an unwritten tag read as zero, so the SRAM needs no clear.
+
+A row is updated before its SRAM write has happened, and a read issued before that write returns the old row. A head whose row matches any row that has been updated but is not yet readable from the SRAM therefore skips the SRAM read and takes the row from the newest matching holding register. Each holding register keeps its own row number and contents until its SRAM write has happened. With the write two edges after the read, at most two rows are pending at once, so two holding registers are provided. A row is never read and written in one cycle.
+
+A single write-back register is not enough. For heads to rows A, B and A in consecutive cycles (destinations 4, 8 and 4), the second head to row A arrives after the register has been loaded with row B but before the write of row A can be read back. Taking the register then gives destination 4 the tag of destination 8, which sits in the same lane of row B.
+
+Staging FIFO
+~~~~~~~~~~~~
+
+The staging FIFO holds 128 flits in four 128x64 SRAMs, one 64-bit quarter of the flit in each, with the head and tail flags in flops. It absorbs flits while the mesh port has no credit, and the arbiter keeps draining the return queues until it is full. When the FIFO is empty and the output register can take a flit, the flit bypasses the FIFO into the output register. Without the bypass the write and the read would add two cycles. A row is read only after its write edge has passed and a full FIFO takes no write, so no row is read and written at one edge.
+
+Mesh port
+~~~~~~~~~
+
+The mesh output registers sit at the east edge. A flit leaves when the credit counter is above zero. The counter starts at ``MESH_CREDITS`` and counts ``mesh_credit`` pulses after the input register. The router is reset with the gateway, so the counter and the router agree after reset.
+
+Credit pools
+------------
+
+No ready signal crosses the slice boundary, and every slice port is registered on both sides. Both boundary interfaces are therefore credit based, and each pool must cover the full loop from spending a credit to being able to spend it again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Stages
+     - Length
+     - Pool
+   * - Distribution
+     - top bus register, slice edge register, input queue, lookup, ``dist_credit`` register, top counter
+     - about 5 cycles
+     - ``DIST_CREDITS``
+   * - Return
+     - slice return register, top edge register, return queue, arbiter, ``ret_credit`` register, slice counter
+     - about 5 cycles
+     - ``RET_CREDITS``
+   * - Mesh
+     - output register, router, ``mesh_credit`` input register, counter
+     - set by the router
+     - ``MESH_CREDITS``
+
+A loop of about five cycles needs five credits to move one beat per cycle with no margin, so each pool has six slots. Every boundary stage that is added later lengthens its loop by one cycle and adds one slot to its pool.
+
+The input queue of a slice has exactly as many entries as the top has distribution credits. When lookup stalls, every credit that the top holds can turn into a beat that is already on its way, and without a ready the slice cannot refuse it. A queue with fewer entries than credits would drop those beats. The return queues follow the same rule for the return credits.
+
+The mesh loop must be no longer than ``MESH_CREDITS`` cycles for the port to send a flit in every cycle. The router's part of it is given in the Interface, section Timing seen at the ports.
+
+Latency budget
+--------------
+
+The table follows one line from the eviction decision to its head flit on the mesh port, with no contention and with credits available.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0
+     - Eviction decision
+   * - 1
+     - Row address registered
+   * - 2
+     - Banks read
+   * - 3
+     - Read data and bitmap registered
+   * - 4
+     - Prefix sums registered
+   * - 5, 6
+     - Compaction stages
+   * - 7
+     - Head flit in the slice return register
+   * - 8
+     - Top return queue
+   * - 9
+     - Arbiter output
+   * - 10
+     - Tag SRAM read
+   * - 11
+     - Stamped head flit registered
+   * - 12
+     - Mesh output register, FIFO bypassed
+
+The bound given in the Interface, section Timing seen at the ports, leaves three cycles after cycle 12. They cover boundary stages added later and a record that waits one cycle before its packet closes.
+
+Throughput
+----------
+
+Two stores fill a line. At 50% density a line has 16 nonzero elements, so its record is 10 + 16 = 26 lanes and needs two flits of 16 lanes even alone in its packet. The store port brings at most one line every two cycles, so the mesh port must carry one flit per store cycle. Every stage from the packer to the mesh output register therefore passes one flit per cycle without a gap, and each credit loop is shorter than its pool, the mesh loop included against ``MESH_CREDITS``. Coalescing records of one destination in the packer lowers the flit count during bursts.
+
+A stream of whole lines that all fall in one slice (lines 256 bytes apart) puts the full store rate on one distribution loop and the full flit rate on one return loop, which the pool sizes above allow. The testbench measures the rate with one destination, with every line to a different destination, and with the one-slice stream.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Wrapper
+     - Count
+     - Size (um)
+   * - Write-combining buffer, eight banks per slice
+     - ``fakeregfile_64x64``
+     - ``wcg_sram_64x64``
+     - 32
+     - 8.36 x 28.0
+   * - Sequence tags, top
+     - ``fakeregfile_64x64``
+     - ``wcg_sram_64x64``
+     - 1
+     - 8.36 x 28.0
+   * - Staging FIFO, top
+     - ``fakeregfile_128x64``
+     - ``wcg_sram_128x64``
+     - 4
+     - 8.36 x 33.6
+
+The design has 37 SRAMs. Every SRAM is instantiated through its wrapper. A read is synchronous, and its data is valid in the cycle after the read edge and undefined otherwise. A read and a write of one row at one edge is illegal and is asserted against in the wrapper. The macros' shipped simulation models do not match their ports, so the project uses its own models, which return X for such a read.
+
+The macros have a typical-only Liberty (218 ps read, 50 ps setup and hold), which is used at every corner with a 10% derate. Every figure that rests on it, such as SRAM path slack, SRAM hold repair and the SRAM clock offset, is an estimate. Every signal pin is on M4 at the macro's left edge, and the supply pins are M4 stripes across the macro. Contents are random at power-up. No function reads a row before writing it, because buffer rows are written in full on allocation, tags are guarded by their valid bits, and FIFO rows are written before they are read.
+
+Clocks, resets and test
+-----------------------
+
+The design has one clock, ``clk``, and no divided or second clock. The gateway reset is therefore the only reset, and it acts on both levels together. A slice cannot be reset alone.
+
+``rst_n`` comes from a register in the tile's reset controller. The top registers it once (the first reset stage) and drives its own logic and every slice's ``rst_n`` from that stage. Each level registers it once more (the logic reset), so both levels enter and leave reset in the same cycle. The port valid and ready registers are cleared from the first stage, one cycle ahead of the logic behind them. The timing of reset at the ports and its effect on lines, tags, credits and registers are specified in the Interface, section Reset. No flop has an asynchronous reset, and only flops that need a known value have a synchronous one.
+
+Every flop is a mux-scan flop of the ``SDFHx`` class after synthesis. That flop has only a QN output, so every chain inverts at each flop and the scan shift simulation accounts for the inversion. Each slice has eight chains and the top has eight, stitched after global placement. The chains are ordered on the top's scan ports as given in the Interface, section Top ports.
+
+Clock gating is done only through ``wcg_clock_gate``, on the CAM entries, the pipeline data registers and the return and staging data paths. ``scan_en`` drives the SE pin of every gate, so gated flops shift in ``shift``. The enable of every gate includes the local reset so that synchronous resets act behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - Clock period
+   * - ``func``
+     - 0, by case analysis
+     - 1.000 ns
+   * - ``shift``
+     - 1, by case analysis
+     - 10.000 ns
+
+Port timing
+-----------
+
+The compute tile abuts the west edge, so the store port is timed against the mean clock arrival at the port registers. The router is farther away and its registers are clocked 600 ps after the gateway's clock pin at SS, so the mesh port is timed against the pin with that offset included. For mesh output hold the router's clock is taken at 600 ps at SS and at an assumed upper bound of 400 ps at FF, which the chip integration must confirm. Hold on ``mesh_credit`` counts from the router's earliest clock at each corner, 600 ps at SS and 300 ps at FF. Output hold is repaired with delay cells in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reference
+     - Setup delay
+     - Hold delay at SS
+     - Hold delay at FF
+   * - ``st_valid``, ``st_addr``, ``st_mask``, ``st_data``, ``rst_n`` (in)
+     - mean clock arrival at the port registers
+     - 350 ps
+     - 0 ps
+     - 0 ps
+   * - ``st_ready`` (out)
+     - mean clock arrival at the port registers
+     - 350 ps
+     - 0 ps
+     - 0 ps
+   * - ``mesh_credit`` (in)
+     - clock pin
+     - 1.1 ns
+     - 0.6 ns
+     - 0.3 ns
+   * - ``mesh_valid``, ``mesh_head``, ``mesh_tail``, ``mesh_data`` (out)
+     - clock pin
+     - -0.1 ns
+     - -0.6 ns
+     - -0.4 ns
+
+The mesh figures follow from the router's 500 ps share of the cycle. A credit launched 600 ps after the pin arrives 500 ps later, at 1.1 ns. A flit captured at 1.6 ns must arrive 500 ps before that, which is an output delay of -0.1 ns against the next edge. A flit must also not change before the router's capture edge of the same cycle, which gives the hold delays of -0.6 ns and -0.4 ns. In ``shift`` every port has 20% of the period each way.
+
+Slice port budgets start at 500 ps each way for inputs and outputs. One set is used unchanged for all four instances, so it must cover the worst context of the mirrored slices. It is revised exactly once, from the first flat timing with extracted parasitics, and the figures before and after are kept in the run records.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate (cells)
+     - Limit (cells)
+   * - Slice
+     - 27,000
+     - 54,000
+   * - Top, own cells
+     - 15,000
+     - 30,000
+
+The estimates give about 123,000 cells for the placed design. A CAM entry costs about 350 cells, so a step of 8 entries moves a slice by about 2,800 cells. ``LINE_ENTRIES`` is set after the first synthesis to the value in the accepted range of 24 to 48 that brings the slice nearest to its estimate.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is sized at 50% utilization, counted as standard cells after scan plus macros over the slice core. The low figure leaves room for the wiring of the compaction network and the packer rotator. A first estimate of 5,000 um2 of cells and 1,900 um2 of macros (eight banks of 234 um2) gives 6,900 um2 / 0.5 = 13,800 um2, or about 125 x 112 um.
+
+The eight banks form one row along the north edge. They stand in four pairs, each pair placed FN then N so that the pins of both macros face a shared channel. The input queue and the CAM sit at the west part of the south edge, the compressor under the banks, and the packer and return register at the east part of the south edge. Every slice port is on the south edge, which faces the spine, with the ``dist_`` pins in the west half, the ``ret_`` pins in the east half and ``clk`` in the middle. Slices route on M1 to M6 and have their supply pins on M6.
+
+Top
+~~~
+
+The slices sit in a 2x2 with the spine between the upper and the lower pair. The lower pair is mirrored, so the south edge of every slice faces the spine. The plain channel between the left and right slices is 12 um wide and holds no cells. The spine is 50 um high across the full width, which fits the 33.6 um FIFO macros with their halos. The die is therefore:
+
+- W = 2 x 125 + 12 = 262 um,
+- H = 2 x 112 + 50 = 274 um,
+
+which is close to 1:1.
+
+From the west, the spine holds the store input and the register bank, and then, beside each slice's pins, that slice's distribution register and return queue. The four FIFO macros stand as two facing pairs astride the channel column, with the tag SRAM, the arbiter and the header builder beside them. The mesh output registers sit at the east edge. The store and scan ports are on the west edge and the mesh ports on the east edge, within the spine height where they fit and spread along the edge where they do not. ``clk`` enters the west edge on the spine centre line. The top routes signals on M1 to M7 over the whole die and carries power on M8 and M9.
+
+Power grid
+----------
+
+The slice grid has M1 and M2 rails, M5 and M6 straps and M4 to M5 connections over each bank. The top grid repeats this in the spine, connects to the slices' M6 pins on M7, and has M8 and M9 meshes over the whole die. The static IR drop limit is shared between the levels, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Fed at
+     - IR drop share per rail
+   * - Slice
+     - its M6 supply pins
+     - 1.0%
+   * - Top
+     - bump points on M9, each rail on a 40 um grid offset 20 um from the other
+     - 2.0%
+
+Analysis takes 3 mW for each 64x64 macro and 5 mW for each 128x64 macro. That is 24 mW of macros in each slice and 23 mW in the top. These figures are estimates.
+
+Clock tree
+----------
+
+The top's trunk runs along the spine from the west clock port, with a tap at each slice's clock pin. The slice pins are driven earlier than the spine flops by the slices' own insertion delay, which is read from their views. The SRAM clock pins are taken off the macro tree and placed on the register tree about 25 ps early, inside the skew limits. This removes most of the hold buffers that the 50 ps SRAM hold would need on the roughly 1,100 SRAM inputs of each slice. Hold buffers are still expected at FF. The mesh and store port registers are kept within 50 ps of the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Plan
+   * - Port to each slice clock pin
+     -
+     - 220 ps or less
+   * - Port to each top sink
+     -
+     - 430 to 500 ps
+   * - Slice clock pin to its sinks
+     - 350 ps
+     - 280 ps
+   * - Port to every flop and SRAM clock pin
+     - 600 ps
+     - 500 ps
+   * - Skew inside a slice
+     - 80 ps
+     - 50 ps
+   * - Skew across levels
+     - 100 ps
+     - 70 ps
+
+Verification plan
+-----------------
+
+Two Murphi models are checked before the lookup and eviction RTL is written. The line model covers line ownership with two entries, three rows, two addresses and two flushes. It has stores, hits, allocation, eviction by flush, age and fill, the victim handshake and row reuse. It checks that every row has one owner, that no store is lost or merged into a line of another address, that lines of one address leave in the order in which they were opened, and that every store and flush completes. It leaves out data values, destinations and byte masks, counts a line as full when both halves are written, lets any open entry reach the age limit at any time, takes any valid entry as the victim, and uses an input queue of two entries. The pipeline model follows the lookup, write, select and read stages cycle by cycle, and the header builder's tag read and write-back with its holding registers, using two tag rows of two destinations and tags counted modulo four. It repeats the store and order checks of the line model at cycle level, and checks that tags of one destination are consecutive, that a tag row is never read and written in one cycle, and that nothing deadlocks. ``make model`` runs both outside CI, and every counterexample becomes a testbench case.
+
+The reference model is a SystemVerilog package, ``wcg_ref_pkg``, written from this document and the Interface. The self-checking testbench drives ``wcg_top``, parses every packet to its end with a receiver model, checks every record against the reference model and fails on any handshake during reset. It is written independently of the RTL. Its runs are selected by ``+test`` and take less than 40 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``workload``
+     - Sustained whole-line stores at 50% density, with one destination and with every line to a different one. Measures the store rate and gives the activity for power.
+   * - ``latency``
+     - A line completed to ``FILL_LIMIT`` in a quiet gateway. Measures the eviction latency.
+   * - ``merge``
+     - Partial masks, stores to one line in consecutive cycles, a zero over a nonzero, an all-zero-mask store.
+   * - ``split``
+     - A line split by age, victim, flush and fill between its two halves.
+   * - ``flush``
+     - Flushes among stores, two flushes with a store between them and the mesh stalled, lookup stalled until the input queue is full.
+   * - ``evict``
+     - Age, fill and victim eviction, and an aged line under a stream of full lines.
+   * - ``config``
+     - Writes to every register, and ``DEST_MAP`` and ``MAP_SHIFT`` changes between stores.
+   * - ``credits``
+     - Mesh credit starvation, late credits and a full staging FIFO.
+   * - ``reset``
+     - Reset in mid traffic, a store in the first cycle after reset, credits during reset.
+   * - ``tags``
+     - Back-to-back packets to one destination, to the four destinations of one tag row, and to rows A, B and A, and packer records to destinations 1, 2 and 2 in consecutive cycles.
+   * - ``stride``
+     - A one-slice stream of whole lines 256 bytes apart at one store per cycle.
+   * - ``random``
+     - Random stores, configuration writes and flushes over all slices, with the line address of every record checked.
+
+The design is signed off by the ``signoff`` command at both levels, configured for each hardened partition and the top. The project's own scripts cover the rest: a scan shift simulation through every chain, a four-state run in Icarus in which no control output is unknown after reset, flat timing across both levels with extracted parasitics, a check of the placed floorplan against the floorplan and scan targets, and a clock report of insertion delay and skew per instance and at the top. The gate-level bench runs the testbench on the netlists from random and all-ones starting states.

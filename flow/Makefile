@@ -1,0 +1,2 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
+include $(PROJECT_DIR)/flow/slice/slice.mk

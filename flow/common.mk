@@ -1,0 +1,24 @@
+FLOW_HOME ?= /opt/orfs/flow
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+NUM_CORES = 6
+
+# the platform overwrites DONT_USE_CELLS, so the list goes on make's command line
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+SHARED_FLOW_DIR = $(PROJECT_DIR)/flow/scripts
+
+# orfs(config,work): the stock flow for one level
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) WORK_HOME=$(2) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# digest(stamp,files,settings): the stamp is rewritten only when the content of
+# its inputs changes, so a stage that depends on it reruns only then
+define digest
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) | sed 's| $(PROJECT_DIR)/| |'; echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs changed: $$(notdir $$@)"; fi
+endef
+
+.PHONY: FORCE
+FORCE:

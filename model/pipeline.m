@@ -1,0 +1,784 @@
+const
+  ENTRIES: 2;
+  ROWS: 3;
+  ADDRESSES: 2;
+  DESTINATIONS: 3;
+  STORES: 3;
+  FLUSHES: 2;
+  TAG_ROWS: 2;
+  TAG_LANES: 2;
+  TAG_MODULUS: 4;
+  DRAIN_LIMIT: 12;
+
+  -- true gives the header builder with one write-back register
+  SINGLE_WRITE_BACK: false;
+
+type
+  entry_t: 0..ENTRIES-1;
+  row_t: scalarset(ROWS);
+  address_t: scalarset(ADDRESSES);
+  destination_t: 0..DESTINATIONS-1;
+  store_t: 0..STORES-1;
+  half_t: 0..1;
+  sequence_t: 0..STORES;
+  row_count_t: 0..ROWS;
+  aging_t: 0..3;
+
+  -- buffer data: a store id, or ZERO_DATA for an allocation fill
+  data_t: 0..STORES;
+
+  tag_t: 0..TAG_MODULUS-1;
+  tag_row_t: 0..TAG_ROWS-1;
+  lane_t: 0..TAG_LANES-1;
+  tag_lanes_t: array[lane_t] of tag_t;
+
+  input_kind_t: enum { IN_NONE, IN_STORE, IN_ZERO, IN_FLUSH };
+  store_status_t: enum { UNISSUED, QUEUED, HELD, DELIVERED, DROPPED };
+
+  store_record_t: record
+    status: store_status_t;
+    address: address_t;
+    half: half_t;
+    destination: destination_t;
+  end;
+
+  line_t: record
+    address: address_t;
+    destination: destination_t;
+    row: row_t;
+    sequence: sequence_t;
+    written: array[half_t] of boolean;
+    newest: array[half_t] of store_t;
+    held: array[store_t] of boolean;
+  end;
+
+  entry_record_t: record
+    valid: boolean;
+    closing: boolean;
+    aged: boolean;
+    count: 0..2;
+    line: line_t;
+  end;
+
+  holding_t: record
+    valid: boolean;
+    pending: boolean;
+    row: tag_row_t;
+    destination: destination_t;
+    lanes: tag_lanes_t;
+  end;
+
+var
+  store: array[store_t] of store_record_t;
+  stores_issued: sequence_t;
+  flushes_issued: 0..FLUSHES;
+
+  -- input queue head
+  queue_valid: boolean;
+  queue_kind: input_kind_t;
+  queue_id: store_t;
+
+  -- tag CAM, free list and buffer
+  entry: array[entry_t] of entry_record_t;
+  free_rows: array[0..ROWS-1] of row_t;
+  free_count: row_count_t;
+  buffer: array[row_t] of array[half_t] of data_t;
+  allocated: array[address_t] of sequence_t;
+  departed: array[address_t] of sequence_t;
+
+  -- write stage
+  write_valid: boolean;
+  write_allocate: boolean;
+  write_row: row_t;
+  write_half: half_t;
+  write_id: store_t;
+
+  -- read stage
+  read_valid: boolean;
+  read_line: line_t;
+
+  -- header builder
+  head_valid: boolean;
+  head_destination: destination_t;
+  stamp_valid: boolean;
+  stamp_skipped: boolean;
+  stamp_destination: destination_t;
+  stamp_lanes: tag_lanes_t;
+  hold: array[0..1] of holding_t;
+  tag_sram: array[tag_row_t] of tag_lanes_t;
+  tag_written: array[destination_t] of boolean;
+  expected_tag: array[destination_t] of tag_t;
+
+  -- cycles since the input stopped and the mesh drained
+  drain_cycles: 0..DRAIN_LIMIT;
+
+function tag_row(d: destination_t): tag_row_t;
+begin
+  return d / TAG_LANES;
+end;
+
+function tag_lane(d: destination_t): lane_t;
+begin
+  return d % TAG_LANES;
+end;
+
+function bit(value: aging_t; position: entry_t): boolean;
+var
+  v: aging_t;
+begin
+  v := value;
+  for e: entry_t do
+    if e < position then
+      v := v / 2;
+    endif;
+  endfor;
+  return v % 2 = 1;
+end;
+
+function open_hit(a: address_t; excluded: entry_t; exclude: boolean): boolean;
+begin
+  return exists e: entry_t do
+    entry[e].valid & !entry[e].closing & entry[e].line.address = a &
+    !(exclude & e = excluded)
+  endexists;
+end;
+
+function closing_present(): boolean;
+begin
+  return exists e: entry_t do entry[e].valid & entry[e].closing endexists;
+end;
+
+function free_entry_present(): boolean;
+begin
+  return exists e: entry_t do !entry[e].valid endexists;
+end;
+
+function priority_candidate(): boolean;
+begin
+  return exists e: entry_t do
+    entry[e].valid & (entry[e].closing | entry[e].aged | entry[e].count = 2)
+  endexists;
+end;
+
+-- a store at lookup that misses with no free entry asks for the age victim,
+-- and only while a row is free, so that the victim's entry is refilled at once
+function victim_wanted(): boolean;
+begin
+  return queue_valid & queue_kind = IN_STORE &
+    !open_hit(store[queue_id].address, 0, false) &
+    !free_entry_present() & free_count > 0;
+end;
+
+function victim_path(stall: boolean): boolean;
+begin
+  return !stall & !priority_candidate() & victim_wanted();
+end;
+
+procedure clear_entry(e: entry_t);
+begin
+  undefine entry[e];
+  entry[e].valid := false;
+  entry[e].count := 0;
+end;
+
+procedure clear_holding(i: 0..1);
+begin
+  undefine hold[i];
+  hold[i].valid := false;
+  hold[i].pending := false;
+end;
+
+startstate "reset"
+begin
+  undefine store;
+  for s: store_t do
+    store[s].status := UNISSUED;
+  endfor;
+  stores_issued := 0;
+  flushes_issued := 0;
+
+  queue_valid := false;
+  undefine queue_kind;
+  undefine queue_id;
+
+  for e: entry_t do
+    clear_entry(e);
+  endfor;
+  free_count := 0;
+  for r: row_t do
+    free_rows[free_count] := r;
+    free_count := free_count + 1;
+  endfor;
+  undefine buffer;
+  for a: address_t do
+    allocated[a] := 0;
+    departed[a] := 0;
+  endfor;
+
+  write_valid := false;
+  undefine write_allocate;
+  undefine write_row;
+  undefine write_half;
+  undefine write_id;
+
+  read_valid := false;
+  undefine read_line;
+
+  head_valid := false;
+  undefine head_destination;
+  stamp_valid := false;
+  undefine stamp_skipped;
+  undefine stamp_destination;
+  undefine stamp_lanes;
+  clear_holding(0);
+  clear_holding(1);
+  undefine tag_sram;
+  for d: destination_t do
+    tag_written[d] := false;
+    expected_tag[d] := 0;
+  endfor;
+  drain_cycles := 0;
+end;
+
+procedure cycle(stall: boolean; aging: aging_t; v: entry_t);
+var
+  selected: entry_t;
+  select_fires: boolean;
+  select_victim: boolean;
+  popped: boolean;
+  hit: boolean;
+  chosen: entry_t;
+  next_count: array[entry_t] of 0..2;
+  next_write_valid: boolean;
+  next_read_valid: boolean;
+  next_read_line: line_t;
+  source_found: boolean;
+  lanes: tag_lanes_t;
+  tag: tag_t;
+  read_row: tag_row_t;
+  head_row: tag_row_t;
+  skip_read: boolean;
+begin
+  -- written-byte count from the masks at the start of the cycle
+  for e: entry_t do
+    if entry[e].valid then
+      next_count[e] := (entry[e].line.written[0] ? 1 : 0) +
+                       (entry[e].line.written[1] ? 1 : 0);
+    else
+      next_count[e] := 0;
+    endif;
+  endfor;
+
+  -- select: closing, aged, full, then the victim of a waiting miss
+  select_fires := false;
+  select_victim := false;
+  undefine selected;
+  if !stall then
+    for e: entry_t do
+      if !select_fires & entry[e].valid & entry[e].closing then
+        select_fires := true;
+        selected := e;
+      endif;
+    endfor;
+    for e: entry_t do
+      if !select_fires & entry[e].valid & entry[e].aged then
+        select_fires := true;
+        selected := e;
+      endif;
+    endfor;
+    for e: entry_t do
+      if !select_fires & entry[e].valid & entry[e].count = 2 then
+        if !(entry[e].line.written[0] & entry[e].line.written[1]) then
+          error "fill select of a line below FILL_LIMIT";
+        endif;
+        select_fires := true;
+        selected := e;
+      endif;
+    endfor;
+    if !select_fires & victim_wanted() then
+      select_fires := true;
+      select_victim := true;
+      selected := v;
+    endif;
+  endif;
+
+  next_read_valid := select_fires;
+  undefine next_read_line;
+  if select_fires then
+    next_read_line := entry[selected].line;
+  endif;
+
+  -- read stage
+  if read_valid then
+    alias l: read_line do
+      if write_valid then
+        if write_row = l.row then
+          error "buffer row read and written in one cycle";
+        endif;
+      endif;
+
+      for x: half_t do
+        if isundefined(buffer[l.row][x]) then
+          error "record carries unwritten buffer contents";
+        endif;
+        if l.written[x] then
+          if buffer[l.row][x] != l.newest[x] then
+            error "record data is not the newest store";
+          endif;
+        else
+          if buffer[l.row][x] != STORES then
+            error "unwritten half of a record is not zero";
+          endif;
+        endif;
+      endfor;
+
+      for s: store_t do
+        if l.held[s] then
+          if store[s].status != HELD | store[s].address != l.address then
+            error "record holds a store of another line";
+          endif;
+          for t: store_t do
+            if t < s & store[t].status = HELD & !l.held[t] then
+              if store[t].address = l.address then
+                error "later store of one address leaves first";
+              endif;
+            endif;
+          endfor;
+        endif;
+      endfor;
+      if l.sequence != departed[l.address] then
+        error "lines of one address leave out of allocation order";
+      endif;
+      departed[l.address] := departed[l.address] + 1;
+      for s: store_t do
+        if l.held[s] then
+          store[s].status := DELIVERED;
+          undefine store[s].address;
+          undefine store[s].destination;
+        endif;
+      endfor;
+    endalias;
+  endif;
+
+  -- write stage
+  if write_valid then
+    if write_allocate then
+      buffer[write_row][0] := STORES;
+      buffer[write_row][1] := STORES;
+    endif;
+    buffer[write_row][write_half] := write_id;
+  endif;
+
+  -- select takes its entry out of the CAM in the select cycle
+  if select_fires then
+    clear_entry(selected);
+    next_count[selected] := 0;
+  endif;
+
+  -- lookup
+  popped := false;
+  next_write_valid := false;
+  if queue_valid then
+    if queue_kind = IN_FLUSH then
+      if !closing_present() then
+        for e: entry_t do
+          if entry[e].valid then
+            entry[e].closing := true;
+            entry[e].aged := false;
+          endif;
+        endfor;
+        popped := true;
+      endif;
+
+    else
+      alias s: store[queue_id] do
+        if s.status != QUEUED then
+          error "unexpected store at lookup";
+        endif;
+
+        if queue_kind = IN_ZERO then
+          s.status := DROPPED;
+          undefine s.address;
+          undefine s.half;
+          undefine s.destination;
+          popped := true;
+
+        else
+          -- a store that meets its entry in the select cycle misses
+          hit := false;
+          for e: entry_t do
+            if entry[e].valid & !entry[e].closing & entry[e].line.address = s.address then
+              if hit then
+                error "two open lines of one address";
+              endif;
+              hit := true;
+              entry[e].line.written[s.half] := true;
+              entry[e].line.newest[s.half] := queue_id;
+              entry[e].line.held[queue_id] := true;
+              entry[e].aged := false;
+              next_write_valid := true;
+              write_allocate := false;
+              write_row := entry[e].line.row;
+            endif;
+          endfor;
+
+          if !hit & free_entry_present() & free_count > 0 then
+            undefine chosen;
+            for e: entry_t do
+              if isundefined(chosen) & !entry[e].valid then
+                chosen := e;
+              endif;
+            endfor;
+            if select_victim & chosen != selected then
+              error "victim entry not refilled by its miss";
+            endif;
+            alias n: entry[chosen] do
+              n.valid := true;
+              n.closing := false;
+              n.aged := false;
+              n.line.address := s.address;
+              n.line.destination := s.destination;
+              n.line.row := free_rows[0];
+              n.line.sequence := allocated[s.address];
+              for x: half_t do
+                n.line.written[x] := (x = s.half);
+              endfor;
+              undefine n.line.newest;
+              n.line.newest[s.half] := queue_id;
+              for t: store_t do
+                n.line.held[t] := (t = queue_id);
+              endfor;
+              write_row := n.line.row;
+            endalias;
+            next_count[chosen] := 0;
+            allocated[s.address] := allocated[s.address] + 1;
+            free_count := free_count - 1;
+            for i := 0 to ROWS - 1 do
+              if i < free_count then
+                free_rows[i] := free_rows[i + 1];
+              else
+                undefine free_rows[i];
+              endif;
+            endfor;
+            next_write_valid := true;
+            write_allocate := true;
+            hit := true;
+          endif;
+
+          if hit then
+            write_half := s.half;
+            write_id := queue_id;
+            s.status := HELD;
+            undefine s.half;
+            undefine s.destination;
+            popped := true;
+          endif;
+        endif;
+      endalias;
+    endif;
+  endif;
+
+  if !popped & select_victim then
+    error "victim selected without a miss to take it";
+  endif;
+
+  write_valid := next_write_valid;
+  if !write_valid then
+    undefine write_allocate;
+    undefine write_row;
+    undefine write_half;
+    undefine write_id;
+  endif;
+
+  -- the row read in this cycle can be allocated from the next cycle on,
+  -- and its old contents are of no further interest to the model
+  if read_valid then
+    undefine buffer[read_line.row];
+    free_rows[free_count] := read_line.row;
+    free_count := free_count + 1;
+  endif;
+
+  -- header builder, heads come from the records of the read stage
+  if stamp_valid then
+    if SINGLE_WRITE_BACK then
+      if stamp_skipped |
+         (hold[0].pending & hold[0].row = tag_row(stamp_destination)) then
+        lanes := hold[0].lanes;
+      else
+        lanes := stamp_lanes;
+      endif;
+    else
+      source_found := false;
+      for i := 0 to 1 do
+        if !source_found & hold[i].valid then
+          if hold[i].row = tag_row(stamp_destination) then
+            lanes := hold[i].lanes;
+            source_found := true;
+          endif;
+        endif;
+      endfor;
+      if !source_found then
+        if stamp_skipped then
+          error "skipped tag read without a holding register";
+        endif;
+        lanes := stamp_lanes;
+      endif;
+    endif;
+
+    tag := lanes[tag_lane(stamp_destination)];
+    if tag != expected_tag[stamp_destination] then
+      error "tags of one destination are not consecutive";
+    endif;
+    expected_tag[stamp_destination] := (tag + 1) % TAG_MODULUS;
+    lanes[tag_lane(stamp_destination)] := (tag + 1) % TAG_MODULUS;
+  endif;
+
+  -- tag SRAM read of the head issued in this cycle
+  skip_read := false;
+  undefine read_row;
+  if head_valid then
+    head_row := tag_row(head_destination);
+    skip_read := hold[0].pending & hold[0].row = head_row;
+    if !skip_read then
+      read_row := head_row;
+    endif;
+  endif;
+  if hold[0].pending & !isundefined(read_row) then
+    if hold[0].row = read_row then
+      error "tag row read and written in one cycle";
+    endif;
+  endif;
+  if !isundefined(read_row) then
+    for l: lane_t do
+      stamp_lanes[l] := 0;
+      if read_row * TAG_LANES + l < DESTINATIONS then
+        if tag_written[read_row * TAG_LANES + l] then
+          stamp_lanes[l] := tag_sram[read_row][l];
+        endif;
+      endif;
+    endfor;
+  else
+    undefine stamp_lanes;
+  endif;
+
+  -- tag SRAM write-back of the oldest pending row
+  if hold[0].pending then
+    tag_sram[hold[0].row][tag_lane(hold[0].destination)] :=
+      hold[0].lanes[tag_lane(hold[0].destination)];
+    tag_written[hold[0].destination] := true;
+  endif;
+
+  -- holding registers advance
+  if SINGLE_WRITE_BACK then
+    if stamp_valid then
+      hold[0].valid := true;
+      hold[0].pending := true;
+      hold[0].row := tag_row(stamp_destination);
+      hold[0].destination := stamp_destination;
+      hold[0].lanes := lanes;
+    else
+      hold[0].pending := false;
+    endif;
+  else
+    if hold[0].valid then
+      hold[1] := hold[0];
+      hold[1].pending := false;
+    else
+      clear_holding(1);
+    endif;
+    if stamp_valid then
+      hold[0].valid := true;
+      hold[0].pending := true;
+      hold[0].row := tag_row(stamp_destination);
+      hold[0].destination := stamp_destination;
+      hold[0].lanes := lanes;
+    else
+      clear_holding(0);
+    endif;
+  endif;
+
+  stamp_valid := head_valid;
+  if head_valid then
+    stamp_skipped := skip_read;
+    stamp_destination := head_destination;
+  else
+    undefine stamp_skipped;
+    undefine stamp_destination;
+  endif;
+
+  head_valid := read_valid;
+  if read_valid then
+    head_destination := read_line.destination;
+  else
+    undefine head_destination;
+  endif;
+
+  read_valid := next_read_valid;
+  read_line := next_read_line;
+
+  -- age limit reached in this cycle
+  for e: entry_t do
+    if bit(aging, e) & entry[e].valid & !entry[e].closing then
+      entry[e].aged := true;
+    endif;
+    entry[e].count := next_count[e];
+  endfor;
+
+  if popped then
+    queue_valid := false;
+    undefine queue_kind;
+    undefine queue_id;
+  endif;
+end;
+
+function cycle_allowed(stall: boolean; aging: aging_t; v: entry_t): boolean;
+begin
+  return
+    (stall -> (priority_candidate() | victim_wanted())) &
+    (forall e: entry_t do
+       bit(aging, e) -> (entry[e].valid & !entry[e].closing & !entry[e].aged)
+     endforall) &
+    (victim_path(stall) -> (entry[v].valid & !entry[v].closing)) &
+    (!victim_path(stall) -> v = 0);
+end;
+
+procedure take_store(kind: input_kind_t; a: address_t; h: half_t; d: destination_t);
+begin
+  queue_valid := true;
+  queue_kind := kind;
+  queue_id := stores_issued;
+  store[stores_issued].status := QUEUED;
+  store[stores_issued].address := a;
+  if kind = IN_STORE then
+    store[stores_issued].half := h;
+    store[stores_issued].destination := d;
+  endif;
+  stores_issued := stores_issued + 1;
+end;
+
+function idle(): boolean;
+begin
+  return !queue_valid & !write_valid & !read_valid & !head_valid & !stamp_valid &
+    (forall e: entry_t do !entry[e].valid endforall) &
+    (forall s: store_t do store[s].status != QUEUED & store[s].status != HELD endforall);
+end;
+
+function aging_all(): aging_t;
+var
+  mask: aging_t;
+  weight: aging_t;
+begin
+  mask := 0;
+  weight := 1;
+  for e: entry_t do
+    if entry[e].valid & !entry[e].closing & !entry[e].aged then
+      mask := mask + weight;
+    endif;
+    if e < ENTRIES - 1 then
+      weight := weight * 2;
+    endif;
+  endfor;
+  return mask;
+end;
+
+function drain_victim(): entry_t;
+begin
+  if victim_path(false) then
+    for e: entry_t do
+      if entry[e].valid & !entry[e].closing then
+        return e;
+      endif;
+    endfor;
+  endif;
+  return 0;
+end;
+
+-- no input, no stall and every open entry at AGE_LIMIT, so every store and
+-- flush taken so far must leave within DRAIN_LIMIT cycles
+rule "drain cycle"
+  !idle()
+==>
+begin
+  cycle(false, aging_all(), drain_victim());
+  if !idle() then
+    if drain_cycles = DRAIN_LIMIT then
+      error "pipeline does not drain";
+    endif;
+    drain_cycles := drain_cycles + 1;
+  else
+    drain_cycles := 0;
+  endif;
+end;
+
+-- one clock cycle, with the beat that arrives at the input queue in it
+ruleset stall: boolean; aging: aging_t; v: entry_t do
+  rule "cycle"
+    cycle_allowed(stall, aging, v)
+  ==>
+  begin
+    cycle(stall, aging, v);
+    drain_cycles := 0;
+  end;
+
+  rule "cycle with flush"
+    cycle_allowed(stall, aging, v) & flushes_issued < FLUSHES
+  ==>
+  begin
+    cycle(stall, aging, v);
+    drain_cycles := 0;
+    if !queue_valid then
+      queue_valid := true;
+      queue_kind := IN_FLUSH;
+      flushes_issued := flushes_issued + 1;
+    endif;
+  end;
+
+  ruleset a: address_t do
+    rule "cycle with all-zero-mask store"
+      cycle_allowed(stall, aging, v) & stores_issued < STORES
+    ==>
+    begin
+      cycle(stall, aging, v);
+    drain_cycles := 0;
+      if !queue_valid then
+        take_store(IN_ZERO, a, 0, 0);
+      endif;
+    end;
+
+    ruleset h: half_t; d: destination_t do
+      rule "cycle with store"
+        cycle_allowed(stall, aging, v) & stores_issued < STORES
+      ==>
+      begin
+        cycle(stall, aging, v);
+    drain_cycles := 0;
+        if !queue_valid then
+          take_store(IN_STORE, a, h, d);
+        endif;
+      end;
+    endruleset;
+  endruleset;
+endruleset;
+
+invariant "a row is held by exactly one owner"
+  forall r: row_t do
+    (exists i: 0..ROWS-1 do i < free_count & free_rows[i] = r endexists ? 1 : 0) +
+    (read_valid & read_line.row = r ? 1 : 0) +
+    (exists e: entry_t do entry[e].valid & entry[e].line.row = r endexists ? 1 : 0) = 1
+    &
+    (forall e: entry_t do forall f: entry_t do
+       (e < f & entry[e].valid & entry[f].valid) -> entry[e].line.row != entry[f].line.row
+     endforall endforall)
+  endforall;
+
+invariant "every held store is in exactly one line"
+  forall s: store_t do
+    store[s].status = HELD ->
+      ((exists e: entry_t do entry[e].valid & entry[e].line.held[s] endexists) !=
+       (read_valid & read_line.held[s]))
+      &
+      !(exists e: entry_t do exists f: entry_t do
+          e < f & entry[e].valid & entry[f].valid & entry[e].line.held[s] & entry[f].line.held[s]
+        endexists endexists)
+  endforall;
+

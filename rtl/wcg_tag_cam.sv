@@ -1,0 +1,252 @@
+module wcg_tag_cam import wcg_pkg::*; (
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    scan_en,
+
+  input  logic                    head_valid,
+  input  logic                    head_flush,
+  input  logic                    head_empty_mask,
+  input  logic [31:0]             head_line,
+  input  logic                    head_half,
+  input  logic [7:0]              head_dest,
+  input  logic [31:0]             head_mask,
+  output logic                    pop,
+
+  input  logic                    row_available,
+  input  logic [5:0]              free_row,
+  output logic                    row_take,
+
+  output logic                    store_present,
+  output logic                    store_write,
+  output logic                    store_allocate,
+  output logic [5:0]              store_row,
+
+  input  logic [LINE_ENTRIES-1:0] select,
+  output logic [LINE_ENTRIES-1:0] entry_valid,
+  output logic [LINE_ENTRIES-1:0] entry_closing,
+  output logic [LINE_ENTRIES-1:0] entry_age_request,
+  output logic [LINE_ENTRIES-1:0] entry_fill_request,
+  output logic [5:0]              entry_age [LINE_ENTRIES],
+  output logic                    victim_wanted,
+  output logic [5:0]              selected_row,
+  output logic [63:0]             selected_mask,
+  output logic [31:0]             selected_line,
+  output logic [7:0]              selected_dest,
+
+  input  logic                    age_tick,
+  input  logic [5:0]              age_limit,
+  input  logic [6:0]              fill_limit
+);
+
+  localparam int N = LINE_ENTRIES;
+
+  logic [N-1:0]  match;
+  logic [N-1:0]  hit;
+  logic [N-1:0]  allocate;
+  logic [N-1:0]  free;
+  logic [N-1:0]  free_first;
+  logic [N-1:0]  take;
+  logic [N-1:0]  written;
+  logic [31:0]   entry_line [N];
+  logic [7:0]    entry_dest [N];
+  logic [5:0]    entry_row [N];
+  logic [63:0]   entry_mask [N];
+
+  logic          flush_present;
+  logic          flush_go;
+  logic          any_closing;
+  logic          hit_any;
+  logic          take_any;
+  logic          allocate_ok;
+  logic          miss;
+  logic          allocate_go;
+  logic [63:0]   store_bits;
+  logic [63:0]   matched_mask;
+  logic [5:0]    matched_row;
+  logic          age_limit_zero;
+  logic          fill_limit_zero;
+
+  logic [N-1:0]  written_q;
+  logic [63:0]   count_mask_q;
+  logic [6:0]    count_value;
+  logic          count_full;
+  logic          waiting_q;
+  logic [1:0]    quiet_q;
+  logic          count_clk;
+
+  // lowest set bit, log-depth prefix
+  function automatic logic [N-1:0] first_one(input logic [N-1:0] request);
+    logic [N-1:0] prefix;
+    prefix = request;
+    for (int shift = 1; shift < N; shift = shift * 2) begin
+      prefix = prefix | (prefix << shift);
+    end
+    return request & ~(prefix << 1);
+  endfunction
+
+  assign age_limit_zero = age_limit == '0;
+  assign fill_limit_zero = fill_limit == '0;
+
+  // lookup
+  assign store_present = head_valid && !head_flush && !head_empty_mask;
+  assign flush_present = head_valid && head_flush;
+  assign store_bits = head_half ? {head_mask, 32'b0} : {32'b0, head_mask};
+
+  assign any_closing = |entry_closing;
+  assign free = ~entry_valid;
+  assign free_first = first_one(free);
+
+  // a store meeting its line in the select cycle misses it
+  assign hit = match & ~select;
+  assign hit_any = |hit;
+  assign take = (|free) ? free_first : select;
+  assign take_any = (|free) || (|select);
+  assign allocate_ok = take_any && row_available;
+  assign miss = store_present && !hit_any;
+  assign allocate_go = miss && allocate_ok;
+  assign allocate = {N{allocate_go}} & take;
+  assign written = hit | allocate;
+  assign flush_go = flush_present && !any_closing;
+
+  assign pop = (head_valid && head_empty_mask && !head_flush)
+            || flush_go
+            || (store_present && (hit_any || allocate_ok));
+
+  always_comb begin
+    matched_mask = '0;
+    matched_row = '0;
+    for (int e = 0; e < N; e++) begin
+      if (match[e]) begin
+        matched_mask = matched_mask | entry_mask[e];
+        matched_row = matched_row | entry_row[e];
+      end
+    end
+  end
+
+  // write stage request
+  assign row_take = allocate_go;
+  assign store_write = store_present && (hit_any || allocate_ok);
+  assign store_allocate = miss;
+  assign store_row = miss ? free_row : matched_row;
+
+  // entries
+  for (genvar e = 0; e < N; e++) begin : g_entry
+    wcg_tag_entry u_entry (
+      .clk(clk),
+      .reset(reset),
+      .scan_en(scan_en),
+      .lookup_line(head_line),
+      .match(match[e]),
+      .hit(hit[e] && store_present),
+      .allocate(allocate[e]),
+      .select(select[e]),
+      .flush(flush_go),
+      .store_dest(head_dest),
+      .store_row(free_row),
+      .store_bits(store_bits),
+      .age_tick(age_tick),
+      .age_limit(age_limit),
+      .age_limit_zero(age_limit_zero),
+      .count_write(written_q[e]),
+      .count_value(count_value),
+      .count_full(count_full),
+      .fill_limit(fill_limit),
+      .fill_limit_zero(fill_limit_zero),
+      .valid(entry_valid[e]),
+      .closing(entry_closing[e]),
+      .age_request(entry_age_request[e]),
+      .fill_request(entry_fill_request[e]),
+      .age(entry_age[e]),
+      .line(entry_line[e]),
+      .dest(entry_dest[e]),
+      .row(entry_row[e]),
+      .mask(entry_mask[e])
+    );
+  end
+
+  // selected line
+  always_comb begin
+    selected_row = '0;
+    selected_mask = '0;
+    selected_line = '0;
+    selected_dest = '0;
+    for (int e = 0; e < N; e++) begin
+      if (select[e]) begin
+        selected_row = selected_row | entry_row[e];
+        selected_mask = selected_mask | entry_mask[e];
+        selected_line = selected_line | entry_line[e];
+        selected_dest = selected_dest | entry_dest[e];
+      end
+    end
+  end
+
+  // count stage
+  wcg_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(store_present || reset),
+    .scan_en(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (miss) begin
+      count_mask_q <= store_bits;
+    end else begin
+      count_mask_q <= matched_mask | store_bits;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      written_q <= '0;
+    end else begin
+      written_q <= {N{store_present}} & written;
+    end
+  end
+
+  always_comb begin
+    logic [1:0] sum2 [32];
+    logic [2:0] sum4 [16];
+    logic [3:0] sum8 [8];
+    logic [4:0] sum16 [4];
+    logic [5:0] sum32 [2];
+    for (int i = 0; i < 32; i++) begin
+      sum2[i] = {1'b0, count_mask_q[2*i]} + {1'b0, count_mask_q[2*i+1]};
+    end
+    for (int i = 0; i < 16; i++) begin
+      sum4[i] = {1'b0, sum2[2*i]} + {1'b0, sum2[2*i+1]};
+    end
+    for (int i = 0; i < 8; i++) begin
+      sum8[i] = {1'b0, sum4[2*i]} + {1'b0, sum4[2*i+1]};
+    end
+    for (int i = 0; i < 4; i++) begin
+      sum16[i] = {1'b0, sum8[2*i]} + {1'b0, sum8[2*i+1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      sum32[i] = {1'b0, sum16[2*i]} + {1'b0, sum16[2*i+1]};
+    end
+    count_value = {1'b0, sum32[0]} + {1'b0, sum32[1]};
+  end
+
+  assign count_full = count_value >= fill_limit;
+
+  // victim request
+  // the victim search reads the ages two cycles late, so a victim is used only
+  // after two edges without a hit or allocation and while a miss is blocked
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      waiting_q <= 1'b0;
+      quiet_q <= '0;
+    end else begin
+      waiting_q <= miss && !allocate_ok;
+      if (store_present && |written) begin
+        quiet_q <= '0;
+      end else if (quiet_q != 2'd3) begin
+        quiet_q <= quiet_q + 2'd1;
+      end
+    end
+  end
+
+  assign victim_wanted = waiting_q && quiet_q >= 2'd2;
+
+endmodule

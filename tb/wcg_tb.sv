@@ -1,0 +1,1143 @@
+module wcg_tb;
+
+  import wcg_pkg::*;
+  import wcg_ref_pkg::*;
+
+  typedef struct {
+    logic [39:0] address;
+    logic [31:0] mask;
+    logic [255:0] data;
+    int id;
+  } beat_t;
+
+  typedef struct {
+    int head_cycle;
+    line_address_t address;
+  } head_t;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic st_valid = 1'b0;
+  logic st_ready;
+  logic [39:0] st_addr = '0;
+  logic [31:0] st_mask = '0;
+  logic [255:0] st_data = '0;
+  logic mesh_valid;
+  logic mesh_head;
+  logic mesh_tail;
+  logic [255:0] mesh_data;
+  logic mesh_credit = 1'b0;
+  logic scan_en = 1'b0;
+  logic [39:0] scan_in = '0;
+  logic [39:0] scan_out;
+
+  wcg_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .st_valid(st_valid),
+    .st_ready(st_ready),
+    .st_addr(st_addr),
+    .st_mask(st_mask),
+    .st_data(st_data),
+    .mesh_valid(mesh_valid),
+    .mesh_head(mesh_head),
+    .mesh_tail(mesh_tail),
+    .mesh_data(mesh_data),
+    .mesh_credit(mesh_credit),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  wcg_ref_model model = new();
+
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 1.0;
+  int cycle = 0;
+  int max_cycles = 40000;
+  int errors = 0;
+
+  // clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // store port driver state
+  beat_t beats [$];
+  int beat_serial = 0;
+  int accept_cycle [int];
+  bit beat_taken = 1'b0;
+  int gap_percent = 0;
+  bit hold_stores = 1'b0;
+  int last_accept_cycle = 0;
+  int stores_taken = 0;
+
+  // router state
+  int credit_count = MESH_CREDITS;
+  int credit_due [$];
+  bit credit_hold = 1'b0;
+  int credit_delay_low = 3;
+  int credit_delay_high = 3;
+  bit pulse_in_reset = 1'b1;
+
+  // receiver state
+  bit in_packet = 1'b0;
+  logic [255:0] packet_flits [$];
+  int packet_head_cycle = 0;
+  int last_flit_cycle = 0;
+  head_t head_log [$];
+  int packets_seen = 0;
+  int flits_seen = 0;
+
+  // reset tracking
+  logic reset_seen_1 = 1'b0;
+  logic reset_seen_2 = 1'b0;
+  int ready_deadline = -1;
+  int resets_done = 0;
+  bit await_first_beat = 1'b0;
+  int ready_low_cycles = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL: %s (test %s, cycle %0d)", message, test_name, cycle);
+    if (errors >= 5) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic int credit_delay();
+    return int'($urandom_range(credit_delay_high, credit_delay_low));
+  endfunction
+
+  // port monitors, router and receiver
+  always @(posedge clk) begin
+    bit in_reset;
+    cycle++;
+    in_reset = !reset_seen_2;
+    if (cycle > max_cycles) begin
+      fail("watchdog expired");
+      $finish;
+    end
+
+    // outputs are judged only once the power-up reset can have acted on them
+    if (in_reset && cycle <= 2) begin
+      model.reset();
+    end else if (in_reset) begin
+      if (st_valid && st_ready)
+        fail("store beat transferred while in reset");
+      if (st_ready)
+        fail("st_ready high while in reset");
+      if (mesh_valid)
+        fail("flit sent while in reset");
+      model.reset();
+      credit_count = MESH_CREDITS;
+      credit_due.delete();
+      in_packet = 1'b0;
+      packet_flits.delete();
+      head_log.delete();
+    end else begin
+
+      // store port
+      if (st_valid && st_ready) begin
+        beat_t beat;
+        if (beats.size() == 0) begin
+          fail("transfer with no beat offered");
+        end else begin
+          beat = beats.pop_front();
+          if (beat.address != st_addr || beat.mask != st_mask || beat.data != st_data)
+            fail("driver out of step with its queue");
+          accept_cycle[beat.id] = cycle;
+          last_accept_cycle = cycle;
+          if (!model.is_config(beat.address))
+            stores_taken++;
+          model.accept(beat.address, beat.mask, beat.data);
+        end
+        beat_taken = 1'b1;
+        await_first_beat = 1'b0;
+      end else if (await_first_beat && st_ready) begin
+        fail("first cycle of st_ready after reset took no beat");
+        await_first_beat = 1'b0;
+      end
+      if (!st_ready)
+        ready_low_cycles++;
+
+      // mesh port
+      if (mesh_valid) begin
+        if (credit_count == 0)
+          fail("flit sent without a credit");
+        credit_count--;
+        credit_due.push_back(cycle + credit_delay());
+        flits_seen++;
+        last_flit_cycle = cycle;
+        if (mesh_head) begin
+          if (in_packet)
+            fail("head flit inside a packet");
+          in_packet = 1'b1;
+          packet_flits.delete();
+          packet_head_cycle = cycle;
+        end else if (!in_packet) begin
+          fail("flit outside a packet");
+        end
+        packet_flits.push_back(mesh_data);
+        if (packet_flits.size() > MAX_PACKET_FLITS) begin
+          fail("packet longer than eight flits");
+          packet_flits.delete();
+          in_packet = 1'b0;
+        end
+        if (mesh_tail && in_packet) begin
+          string problem;
+          in_packet = 1'b0;
+          packets_seen++;
+          problem = model.parse_packet(packet_flits);
+          if (problem != "") begin
+            fail($sformatf("packet: %s", problem));
+          end else begin
+            head_t head;
+            head.head_cycle = packet_head_cycle;
+            head.address = model.records[0].address;
+            head_log.push_back(head);
+            foreach (model.records[i]) begin
+              problem = model.take_record(model.records[i], i == 0, cycle);
+              if (problem != "")
+                fail($sformatf("record: %s", problem));
+            end
+          end
+        end
+      end
+      if (mesh_credit)
+        credit_count++;
+      if (credit_count > MESH_CREDITS)
+        fail("router model returned more credits than flits");
+    end
+
+    if (cycle == ready_deadline) begin
+      if (!st_ready)
+        fail("st_ready still low four cycles after the logic reset ended");
+      ready_deadline = -1;
+    end
+
+    if (rst_n && !reset_seen_1 && cycle > 1) begin
+      ready_deadline = cycle - 1 + 7;
+      await_first_beat = st_valid;
+      resets_done++;
+    end
+    reset_seen_2 = reset_seen_1;
+    reset_seen_1 = rst_n;
+  end
+
+  // store and credit drivers
+  always @(negedge clk) begin
+    if (!st_valid || beat_taken) begin
+      beat_taken = 1'b0;
+      if (beats.size() > 0 && !hold_stores && int'($urandom_range(99, 0)) >= gap_percent) begin
+        st_valid = 1'b1;
+        st_addr = beats[0].address;
+        st_mask = beats[0].mask;
+        st_data = beats[0].data;
+      end else begin
+        st_valid = 1'b0;
+      end
+    end
+
+    mesh_credit = 1'b0;
+    if (!reset_seen_2) begin
+      if (pulse_in_reset)
+        mesh_credit = 1'($urandom_range(1, 0));
+    end else if (!credit_hold && credit_due.size() > 0 && credit_due[0] <= cycle + 1) begin
+      mesh_credit = 1'b1;
+      void'(credit_due.pop_front());
+    end
+  end
+
+  // stimulus helpers
+  function automatic int push_beat(logic [39:0] address, logic [31:0] mask, logic [255:0] data);
+    beat_t beat;
+    beat.address = address;
+    beat.mask = mask;
+    beat.data = data;
+    beat.id = beat_serial;
+    beat_serial++;
+    beats.push_back(beat);
+    return beat.id;
+  endfunction
+
+  function automatic int store(logic [39:0] address, logic [31:0] mask, logic [255:0] data);
+    if (model.is_config(address))
+      $fatal(1, "stimulus error: store to the configuration page");
+    return push_beat(address, mask, data);
+  endfunction
+
+  function automatic int write_register(int index, logic [63:0] value, logic [7:0] byte_mask = 8'hFF);
+    logic [255:0] data;
+    logic [31:0] mask;
+    data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    data[63:0] = value;
+    mask = {24'($urandom), byte_mask};
+    return push_beat(config_address(index), mask, data);
+  endfunction
+
+  function automatic int flush_all();
+    return write_register(REG_FLUSH, {$urandom, $urandom}, 8'h01 | 8'($urandom));
+  endfunction
+
+  function automatic logic [39:0] line_at(int page, int index, int slice, int half = 0);
+    logic [27:0] page_bits = 28'(page);
+    return {page_bits, 4'(index), 2'(slice), 1'(half), 5'd0};
+  endfunction
+
+  function automatic line_address_t line_of(logic [39:0] address);
+    return address[39:6];
+  endfunction
+
+  function automatic logic [15:0] nonzero_element();
+    logic [15:0] value = 16'($urandom);
+    case ($urandom_range(7, 0))
+      0: value = 16'h8000;
+      1: value = 16'h0080;
+      2: value = 16'(1 << $urandom_range(15, 0));
+      default: ;
+    endcase
+    if (value == 16'h0000)
+      value = 16'h8000;
+    return value;
+  endfunction
+
+  function automatic logic [255:0] half_density(int percent);
+    logic [255:0] data = '0;
+    for (int i = 0; i < 16; i++)
+      if (int'($urandom_range(99, 0)) < percent)
+        data[16*i +: 16] = nonzero_element();
+    return data;
+  endfunction
+
+  function automatic logic [255:0] half_with(int nonzero);
+    logic [255:0] data = '0;
+    int placed = 0;
+    while (placed < nonzero && placed < 16) begin
+      int i = int'($urandom_range(15, 0));
+      if (data[16*i +: 16] == 16'h0000) begin
+        data[16*i +: 16] = nonzero_element();
+        placed++;
+      end
+    end
+    return data;
+  endfunction
+
+  function automatic logic [31:0] random_mask();
+    logic [31:0] mask;
+    case ($urandom_range(9, 0))
+      0: mask = '1;
+      1: mask = 32'h0000FFFF;
+      2: mask = 32'hFFFF0000;
+      3: mask = 32'hAAAAAAAA;
+      4: mask = 32'h55555555;
+      5: mask = 32'(1 << $urandom_range(31, 0));
+      6: mask = $urandom & $urandom;
+      default: mask = $urandom;
+    endcase
+    return mask;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_sent();
+    while (beats.size() != 0 || st_valid)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_quiet(int count);
+    wait_sent();
+    while (cycle - last_flit_cycle < count || cycle - last_accept_cycle < count || in_packet)
+      @(negedge clk);
+  endtask
+
+  task automatic drain();
+    void'(flush_all());
+    wait_quiet(200);
+  endtask
+
+  task automatic set_credit_delay(int low, int high);
+    credit_delay_low = low;
+    credit_delay_high = high;
+  endtask
+
+  task automatic expect_records(logic [39:0] address, int count, string what);
+    int seen = model.records_of(line_of(address));
+    if (seen != count)
+      fail($sformatf("%s: line %09h has %0d records, expected %0d", what, line_of(address), seen, count));
+  endtask
+
+  task automatic compare(string what);
+    string problem = model.compare();
+    if (problem != "")
+      fail($sformatf("%s: %s", what, problem));
+  endtask
+
+  function automatic real store_rate(int first_id, int last_id);
+    return real'(last_id - first_id) / real'(accept_cycle[last_id] - accept_cycle[first_id]);
+  endfunction
+
+  task automatic finish_test();
+    drain();
+    if (in_packet)
+      fail("packet left open");
+    if (credit_count != MESH_CREDITS)
+      fail($sformatf("router holds %0d credits after the drain", credit_count));
+    compare("final contents");
+    $display("stores %0d, configuration beats %0d, packets %0d, flits %0d, records %0d",
+             model.stores_accepted, model.configs_accepted, packets_seen, flits_seen, model.records_received);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // lines filled by two whole stores at a given number of nonzero elements per half
+  task automatic stream_lines(logic [39:0] base, int lines, int stride, int nonzero,
+                              output int first_id, output int last_id);
+    for (int k = 0; k < lines; k++) begin
+      logic [39:0] address = base + 40'(k * stride);
+      int id0 = store(address, '1, half_with(nonzero));
+      int id1 = store(address | 40'h20, '1, half_with(nonzero));
+      if (k == 0)
+        first_id = id0;
+      last_id = id1;
+    end
+  endtask
+
+  // sustained workload, one destination then one destination per line
+  task automatic test_workload();
+    int first_id;
+    int last_id;
+    real rate_one;
+    real rate_all;
+    real rate;
+    max_cycles = 20000;
+    set_credit_delay(3, 3);
+    gap_percent = 0;
+    void'(write_register(REG_MAP_SHIFT, 34));
+    wait_sent();
+
+    stream_lines(line_at(16'h0100, 0, 0), 1000, 64, 8, first_id, last_id);
+    wait_sent();
+    rate_one = store_rate(first_id + 200, last_id - 200);
+    $display("one destination: %0d stores, rate %.3f", last_id - first_id + 1, rate_one);
+
+    void'(flush_all());
+    void'(write_register(REG_MAP_SHIFT, 6));
+    stream_lines(line_at(16'h0200, 0, 0), 1000, 64, 8, first_id, last_id);
+    wait_sent();
+    rate_all = store_rate(first_id + 200, last_id - 200);
+    $display("one destination per line: %0d stores, rate %.3f", last_id - first_id + 1, rate_all);
+
+    rate = (rate_one < rate_all) ? rate_one : rate_all;
+    $display("FIGURE store_rate %.3f", rate);
+    if (rate < 1.0)
+      fail($sformatf("store rate %.3f below one store per cycle", rate));
+    finish_test();
+  endtask
+
+  // eviction decision to head flit, quiet gateway
+  task automatic test_latency();
+    int worst = 0;
+    int densities [3] = '{0, 8, 16};
+    logic [39:0] aged = line_at(16'h0280, 0, 1);
+    int aged_id;
+    int spread;
+    max_cycles = 10000;
+    set_credit_delay(2, 4);
+    aged_id = store(aged, 32'h0000FFFF, half_density(50));
+    wait_quiet(20);
+    for (int sample = 0; sample < 12; sample++) begin
+      logic [39:0] address = line_at(16'h0200 + sample, sample % 16, sample % 4);
+      int id;
+      int head_cycle = -1;
+      int latency;
+      void'(store(address, '1, half_with(densities[sample / 4])));
+      wait_sent();
+      wait_cycles(30);
+      id = store(address | 40'h20, '1, half_with(densities[sample / 4]));
+      wait_quiet(60);
+      foreach (head_log[i])
+        if (head_log[i].address == line_of(address))
+          head_cycle = head_log[i].head_cycle;
+      expect_records(address, 1, "line filled to FILL_LIMIT");
+      if (head_cycle < 0) begin
+        fail($sformatf("no packet for line %09h", line_of(address)));
+      end else begin
+        latency = head_cycle - accept_cycle[id] - 6;
+        $display("slice %0d, %0d nonzero: eviction latency %0d cycles", sample % 4,
+                 2 * densities[sample / 4], latency);
+        if (latency > worst)
+          worst = latency;
+      end
+    end
+    $display("FIGURE evict_latency_cycles %0d", worst);
+    if (worst > 15)
+      fail($sformatf("eviction latency %0d cycles exceeds 15", worst));
+
+    // reset values of AGE_LIMIT and TICK_PERIOD
+    while (cycle < accept_cycle[aged_id] + 17 * RESET_TICK_PERIOD + 60)
+      @(negedge clk);
+    spread = model.first_cycle_of(line_of(aged)) - accept_cycle[aged_id];
+    expect_records(aged, 1, "line at the reset AGE_LIMIT");
+    if (spread < 15 * RESET_TICK_PERIOD || spread > 17 * RESET_TICK_PERIOD + 60)
+      fail($sformatf("line aged out %0d cycles after its store", spread));
+    finish_test();
+  endtask
+
+  // partial masks, merge order, zeros and configuration beats among stores
+  task automatic test_merge();
+    logic [39:0] a = line_at(16'h0300, 1, 0);
+    logic [39:0] b = line_at(16'h0300, 2, 1);
+    logic [39:0] c = line_at(16'h0300, 3, 2);
+    logic [39:0] d = line_at(16'h0300, 4, 3);
+    logic [39:0] e = line_at(16'h0300, 5, 0);
+    logic [39:0] pool [16];
+    logic [255:0] signed_zero;
+    max_cycles = 20000;
+    set_credit_delay(1, 5);
+    void'(write_register(REG_TICK_PERIOD, 0));
+
+    // two stores in consecutive cycles, overlapping bytes
+    void'(store(a, 32'h0000FFFF, half_density(100)));
+    void'(store(a, 32'h00FFFF00, half_density(100)));
+    void'(store(a | 40'h20, 32'hAAAAAAAA, half_density(100)));
+    void'(store(a | 40'h20, 32'h5555FFFF, half_density(50)));
+
+    // zero over nonzero
+    void'(store(b, '1, half_density(100)));
+    void'(store(b, 32'h000000F0, '0));
+    void'(store(b, 32'h0F000000, '0));
+
+    // negative zero is a nonzero element
+    for (int i = 0; i < 16; i++)
+      signed_zero[16*i +: 16] = (i % 3 == 0) ? 16'h8000 : ((i % 3 == 1) ? 16'h0080 : 16'h0000);
+    void'(store(c, '1, signed_zero));
+    void'(store(c | 40'h20, 32'hAAAAAAAA, {16{16'h8000}}));
+
+    // all-zero masks open nothing and change nothing
+    void'(store(d, '0, '1));
+    void'(store(a, '0, '1));
+    wait_sent();
+    wait_cycles(60);
+    expect_records(a, 0, "open line before the flush");
+    expect_records(d, 0, "all-zero-mask store");
+    drain();
+    expect_records(a, 1, "merged line");
+    expect_records(b, 1, "zero over nonzero");
+    expect_records(c, 1, "negative zero");
+    expect_records(d, 0, "all-zero-mask store");
+
+    // configuration beats in port order among stores
+    void'(write_register(REG_FILL_LIMIT, 16));
+    void'(store(e, 32'h0000FFFF, half_density(60)));
+    wait_sent();
+    wait_cycles(60);
+    expect_records(e, 1, "line at FILL_LIMIT 16");
+    void'(write_register(REG_FILL_LIMIT, 64));
+    void'(store(e + 40'h100, 32'h0000FFFF, half_density(60)));
+    wait_sent();
+    wait_cycles(60);
+    expect_records(e + 40'h100, 0, "line under FILL_LIMIT 64");
+    for (int k = 0; k < 8; k++) begin
+      void'(write_register(REG_DEST_MAP + 16'h31, 64'(40 + k)));
+      void'(store(line_at(16'h0331, k, k % 4), random_mask() | 32'h1, half_density(60)));
+    end
+    void'(write_register(REG_MAP_SHIFT, 6));
+    void'(store(line_at(16'h0332, 5, 1), 32'hFFFF, half_density(60)));
+    void'(write_register(REG_MAP_SHIFT, 12));
+    void'(store(line_at(16'h0332, 6, 1), 32'hFFFF, half_density(60)));
+    void'(store(e + 40'h300, 32'h00FF00FF, half_density(60)));
+    void'(write_register(7'h55, '1));
+    void'(store(e + 40'h300, 32'hFF00FF00, half_density(60)));
+    void'(write_register(7'h7F, '1));
+    void'(store(e + 40'h320, 32'h0F0F0F0F, half_density(60)));
+    wait_sent();
+    wait_cycles(80);
+    expect_records(e + 40'h300, 0, "line among unlisted register writes");
+    drain();
+
+    // random merges on a small pool of lines
+    for (int i = 0; i < 16; i++)
+      pool[i] = line_at(16'h0310 + i / 8, i % 4, (i % 8 < 4) ? 0 : i % 4);
+    gap_percent = 20;
+    for (int n = 0; n < 600; n++) begin
+      if ($urandom_range(40, 0) == 0) begin
+        void'(flush_all());
+      end else begin
+        logic [39:0] address = pool[$urandom_range(15, 0)] | (40'($urandom_range(1, 0)) << 5);
+        logic [31:0] mask = ($urandom_range(20, 0) == 0) ? '0 : random_mask();
+        void'(store(address, mask, half_density(int'($urandom_range(100, 0)))));
+      end
+    end
+    wait_sent();
+    gap_percent = 0;
+    finish_test();
+  endtask
+
+  // lines evicted between their two halves
+  task automatic test_split();
+    logic [39:0] victim = line_at(16'h0410, 0, 0);
+    logic [39:0] address;
+    max_cycles = 20000;
+    set_credit_delay(1, 4);
+
+    // by age
+    void'(write_register(REG_TICK_PERIOD, 4));
+    void'(write_register(REG_AGE_LIMIT, 3));
+    for (int s = 0; s < 4; s++)
+      void'(store(line_at(16'h0400, 2, s), '1, half_density(50)));
+    wait_sent();
+    wait_cycles(120);
+    for (int s = 0; s < 4; s++)
+      expect_records(line_at(16'h0400, 2, s), 1, "first half aged out");
+    for (int s = 0; s < 4; s++)
+      void'(store(line_at(16'h0400, 2, s, 1), random_mask(), half_density(50)));
+    wait_sent();
+    wait_cycles(120);
+    for (int s = 0; s < 4; s++)
+      expect_records(line_at(16'h0400, 2, s), 2, "second half aged out");
+
+    // by victim, with the first half the oldest line of slice 0
+    void'(write_register(REG_AGE_LIMIT, 63));
+    void'(write_register(REG_TICK_PERIOD, 32));
+    void'(store(victim, 32'hF0F0F0F0, half_density(50)));
+    wait_sent();
+    wait_cycles(200);
+    for (int k = 1; k <= LINE_ENTRIES; k++)
+      void'(store(line_at(16'h0420 + k / 16, k % 16, 0), 32'h00FF00FF, half_density(50)));
+    wait_sent();
+    wait_cycles(60);
+    expect_records(victim, 1, "oldest line taken as the victim");
+    if (model.records_received > 0 && model.arrivals[model.arrivals.size() - 1].address != line_of(victim))
+      fail("the victim is not the oldest line");
+    void'(store(victim | 40'h20, 32'h0F0F0F0F, half_density(50)));
+    drain();
+    expect_records(victim, 2, "victim line and its second half");
+
+    // by flush
+    void'(write_register(REG_TICK_PERIOD, 0));
+    for (int s = 0; s < 4; s++)
+      void'(store(line_at(16'h0430, 3, s), 32'h3C3C3C3C, half_density(70)));
+    void'(flush_all());
+    for (int s = 0; s < 4; s++)
+      void'(store(line_at(16'h0430, 3, s, 1), 32'hC3C3C3C3, half_density(70)));
+    drain();
+    for (int s = 0; s < 4; s++)
+      expect_records(line_at(16'h0430, 3, s), 2, "halves split by a flush");
+
+    // by fill limit
+    void'(write_register(REG_FILL_LIMIT, 32));
+    for (int s = 0; s < 4; s++)
+      void'(store(line_at(16'h0440, 4, s), '1, half_density(50)));
+    wait_sent();
+    wait_cycles(40);
+    for (int s = 0; s < 4; s++)
+      void'(store(line_at(16'h0440, 4, s, 1), '1, half_density(50)));
+    for (int s = 0; s < 4; s++) begin
+      void'(store(line_at(16'h0440, 6, s), '1, half_density(50)));
+      void'(store(line_at(16'h0440, 6, s, 1), '1, half_density(50)));
+    end
+    wait_sent();
+    wait_cycles(40);
+    void'(write_register(REG_FILL_LIMIT, 20));
+    for (int s = 0; s < 4; s++)
+      void'(store(line_at(16'h0440, 5, s), 32'h00FFFFFF, half_density(50)));
+    wait_sent();
+    wait_cycles(40);
+    for (int s = 0; s < 4; s++)
+      void'(store(line_at(16'h0440, 5, s, 1), 32'h000000FF, half_density(50)));
+    wait_sent();
+    wait_cycles(80);
+    for (int s = 0; s < 4; s++) begin
+      expect_records(line_at(16'h0440, 4, s), 2, "halves at FILL_LIMIT 32");
+      expect_records(line_at(16'h0440, 5, s), 1, "first half at FILL_LIMIT 20");
+    end
+    drain();
+    for (int s = 0; s < 4; s++)
+      expect_records(line_at(16'h0440, 5, s), 2, "second half after the flush");
+    finish_test();
+  endtask
+
+  // flushes, two flushes around a store with the mesh stalled, credit starvation
+  task automatic test_flush();
+    logic [39:0] x = line_at(16'h0510, 7, 0);
+    int first_id;
+    int last_id;
+    int low_before;
+    max_cycles = 30000;
+    set_credit_delay(2, 6);
+    void'(write_register(REG_TICK_PERIOD, 0));
+
+    // one flush of lines in every slice
+    for (int k = 0; k < 40; k++)
+      void'(store(line_at(16'h0500 + k / 16, k % 16, k % 4), random_mask(), half_density(40)));
+    wait_sent();
+    wait_cycles(40);
+    for (int k = 0; k < 40; k++)
+      expect_records(line_at(16'h0500 + k / 16, k % 16, k % 4), 0, "open line before the flush");
+    drain();
+    for (int k = 0; k < 40; k++)
+      expect_records(line_at(16'h0500 + k / 16, k % 16, k % 4), 1, "line after the flush");
+
+    // lines pile up behind a stalled mesh
+    credit_hold = 1'b1;
+    low_before = ready_low_cycles;
+    for (int k = 0; k < 60; k++)
+      void'(store(line_at(16'h0520 + k / 16, k % 16, k % 4), random_mask(), half_density(50)));
+    void'(store(x, '1, half_density(100)));
+    void'(flush_all());
+    void'(store(x, 32'h00FFFF00, half_density(100)));
+    void'(flush_all());
+    void'(store(x, 32'h0FF00FF0, half_density(100)));
+    void'(store(x | 40'h20, 32'hFFFF0000, half_density(100)));
+    void'(flush_all());
+    void'(store(x, 32'h000FF000, half_density(100)));
+    stream_lines(line_at(16'h0540, 0, 0), 150, 64, 8, first_id, last_id);
+    wait_cycles(700);
+    if (ready_low_cycles == low_before)
+      fail("st_ready never fell with the mesh stalled");
+    if (credit_count != 0)
+      fail($sformatf("gateway stalled with %0d credits unused", credit_count));
+    credit_hold = 1'b0;
+    wait_sent();
+    drain();
+    expect_records(x, 4, "line reopened between flushes");
+    compare("after the stalled flushes");
+
+    // credits returned late, then starved and recovered
+    set_credit_delay(20, 40);
+    stream_lines(line_at(16'h0560, 0, 0), 100, 64, 8, first_id, last_id);
+    wait_cycles(300);
+    credit_hold = 1'b1;
+    stream_lines(line_at(16'h0580, 0, 0), 100, 64, 6, first_id, last_id);
+    wait_cycles(400);
+    credit_hold = 1'b0;
+    set_credit_delay(1, 3);
+    wait_sent();
+    finish_test();
+  endtask
+
+  // age, fill and victim eviction
+  task automatic test_evict();
+    int first_id;
+    int last_id;
+    int ids [8];
+    logic [39:0] aged [8];
+    int spread;
+    int low_before;
+    max_cycles = 30000;
+    set_credit_delay(2, 5);
+
+    // age eviction timing
+    void'(write_register(REG_TICK_PERIOD, 20));
+    void'(write_register(REG_AGE_LIMIT, 5));
+    for (int s = 0; s < 4; s++) begin
+      aged[s] = line_at(16'h0600, 1, s);
+      ids[s] = store(aged[s], random_mask() | 32'h1, half_density(50));
+    end
+    wait_sent();
+    wait_cycles(260);
+    for (int s = 0; s < 4; s++) begin
+      spread = model.first_cycle_of(line_of(aged[s])) - accept_cycle[ids[s]];
+      expect_records(aged[s], 1, "line at AGE_LIMIT");
+      if (spread < 4 * 20 || spread > 6 * 20 + 40)
+        fail($sformatf("line aged out %0d cycles after its store", spread));
+    end
+
+    // fill eviction
+    void'(write_register(REG_TICK_PERIOD, 0));
+    void'(write_register(REG_FILL_LIMIT, 48));
+    for (int s = 0; s < 4; s++)
+      void'(store(line_at(16'h0610, 2, s), '1, half_density(50)));
+    wait_sent();
+    wait_cycles(50);
+    for (int s = 0; s < 4; s++)
+      expect_records(line_at(16'h0610, 2, s), 0, "line under FILL_LIMIT 48");
+    for (int s = 0; s < 4; s++)
+      void'(store(line_at(16'h0610, 2, s, 1), 32'h0000FFFF, half_density(50)));
+    wait_sent();
+    wait_cycles(50);
+    for (int s = 0; s < 4; s++)
+      expect_records(line_at(16'h0610, 2, s), 1, "line at FILL_LIMIT 48");
+    void'(write_register(REG_FILL_LIMIT, 1));
+    for (int k = 0; k < 16; k++)
+      void'(store(line_at(16'h0611, k, k % 4), 32'(1 << k), half_density(50)));
+    wait_sent();
+    wait_cycles(60);
+    for (int k = 0; k < 16; k++)
+      expect_records(line_at(16'h0611, k, k % 4), 1, "line at FILL_LIMIT 1");
+    void'(write_register(REG_FILL_LIMIT, 64));
+    drain();
+
+    // victims in slice 0 and slice 2
+    for (int s = 0; s <= 2; s += 2) begin
+      int total = 0;
+      for (int k = 0; k < LINE_ENTRIES + 12; k++)
+        void'(store(line_at(16'h0620 + s * 4 + k / 16, k % 16, s), 32'h0FF00FF0, half_density(50)));
+      wait_sent();
+      wait_cycles(80);
+      for (int k = 0; k < LINE_ENTRIES + 12; k++)
+        total += model.records_of(line_of(line_at(16'h0620 + s * 4 + k / 16, k % 16, s)));
+      if (total != 12)
+        fail($sformatf("slice %0d: %0d victims for 12 lines beyond its entries", s, total));
+      drain();
+    end
+
+    // aged lines under a saturating stream of full lines
+    low_before = ready_low_cycles;
+    void'(write_register(REG_TICK_PERIOD, 16));
+    void'(write_register(REG_AGE_LIMIT, 8));
+    for (int s = 0; s < 4; s++) begin
+      aged[s] = line_at(16'h0630, 3, s);
+      ids[s] = store(aged[s], 32'h000F000F, half_density(50));
+    end
+    stream_lines(line_at(16'h0700, 0, 0), 300, 64, 16, first_id, last_id);
+    for (int s = 0; s < 4; s++) begin
+      aged[4 + s] = line_at(16'h0631, 3, s);
+      ids[4 + s] = store(aged[4 + s], 32'h00F000F0, half_density(50));
+    end
+    stream_lines(line_at(16'h0800, 0, 0), 300, 64, 16, first_id, last_id);
+    wait_sent();
+    wait_quiet(100);
+    for (int i = 0; i < 8; i++) begin
+      spread = model.first_cycle_of(line_of(aged[i])) - accept_cycle[ids[i]];
+      expect_records(aged[i], 1, "aged line under a saturating stream");
+      if (spread > 9 * 16 + 300)
+        fail($sformatf("aged line left %0d cycles after its store", spread));
+    end
+    if (ready_low_cycles == low_before)
+      fail("the full-line stream never held back the store port");
+    finish_test();
+  endtask
+
+  // every configuration register and destination map changes
+  task automatic test_config();
+    logic [39:0] address;
+    int id;
+    int spread;
+    max_cycles = 30000;
+    set_credit_delay(1, 6);
+    void'(write_register(REG_TICK_PERIOD, 0));
+
+    // every map entry
+    for (int i = 0; i < 64; i++)
+      void'(write_register(REG_DEST_MAP + i, 64'((i * 37 + 11) & 255) | 64'hABCD_0000_0000_5500));
+    for (int i = 0; i < 64; i++)
+      void'(store(line_at(i + 64 * (i % 3) + 16'h1000, i % 16, i % 4, i % 2), random_mask() | 32'h8, half_density(50)));
+    drain();
+
+    // byte enables and bits beyond a register
+    void'(write_register(REG_DEST_MAP + 5, 64'h77, 8'h00));
+    void'(write_register(REG_DEST_MAP + 6, 64'hAA00, 8'h02));
+    void'(write_register(REG_DEST_MAP + 7, 64'h1234_5699, 8'h01));
+    for (int i = 5; i < 8; i++)
+      void'(store(line_at(16'h2000 + i, 1, i % 4), '1, half_density(50)));
+    drain();
+
+    // map shifts
+    for (int n = 0; n < 7; n++) begin
+      int shifts [7] = '{6, 20, 8'hE2, 8, 0, 39, 12};
+      void'(flush_all());
+      void'(write_register(REG_MAP_SHIFT, 64'(shifts[n])));
+      for (int k = 0; k < 16; k++) begin
+        logic [27:0] page = 28'({$urandom, $urandom}) & 28'h7FFFFFF;
+        void'(store(line_at(int'(page), k, k % 4, k % 2), random_mask() | 32'h10, half_density(50)));
+      end
+    end
+    drain();
+
+    // an open line keeps its destination across a map write
+    address = line_at(16'h3009, 2, 1);
+    void'(store(address, 32'h0000FFFF, half_density(50)));
+    void'(write_register(REG_DEST_MAP + 9, 200));
+    void'(store(address | 40'h20, 32'h00FF0000, half_density(50)));
+    void'(store(line_at(16'h3009, 3, 1), 32'h0000FFFF, half_density(50)));
+    wait_sent();
+    wait_cycles(40);
+    expect_records(address, 0, "open line across a map write");
+    drain();
+
+    // tick period by byte, age limit with bits beyond its width
+    void'(write_register(REG_TICK_PERIOD, 64'h0100));
+    void'(write_register(REG_TICK_PERIOD, 64'hFF20, 8'h01));
+    void'(write_register(REG_AGE_LIMIT, 64'hC2));
+    address = line_at(16'h3100, 4, 2);
+    id = store(address, 32'h00FF00FF, half_density(50));
+    wait_sent();
+    wait_cycles(3 * 288 + 80);
+    spread = model.first_cycle_of(line_of(address)) - accept_cycle[id];
+    expect_records(address, 1, "line at AGE_LIMIT 2, period 288");
+    if (spread < 288 || spread > 3 * 288 + 60)
+      fail($sformatf("line aged out %0d cycles after its store", spread));
+
+    // ticks stopped, then restarted
+    void'(write_register(REG_TICK_PERIOD, 0));
+    address = line_at(16'h3100, 5, 3);
+    void'(store(address, 32'h0000F00F, half_density(50)));
+    wait_sent();
+    wait_cycles(1200);
+    expect_records(address, 0, "line with ticks stopped");
+    void'(write_register(REG_TICK_PERIOD, 3));
+    void'(write_register(REG_AGE_LIMIT, 1));
+    wait_sent();
+    wait_cycles(60);
+    expect_records(address, 1, "line after ticks restarted");
+    void'(write_register(REG_TICK_PERIOD, 0));
+    void'(write_register(REG_AGE_LIMIT, 16));
+
+    // fill limit with bits beyond its width, and a limit that never matches
+    void'(write_register(REG_FILL_LIMIT, 64'h8A));
+    void'(store(line_at(16'h3200, 1, 0), 32'h000003FF, half_density(80)));
+    void'(store(line_at(16'h3200, 2, 0), 32'h000001FF, half_density(80)));
+    wait_sent();
+    wait_cycles(40);
+    void'(write_register(REG_FILL_LIMIT, 100));
+    address = line_at(16'h3200, 3, 1);
+    void'(store(address, '1, half_density(50)));
+    void'(store(address | 40'h20, '1, half_density(50)));
+    wait_sent();
+    wait_cycles(80);
+    expect_records(line_at(16'h3200, 1, 0), 1, "line at FILL_LIMIT 10");
+    expect_records(line_at(16'h3200, 2, 0), 0, "line under FILL_LIMIT 10");
+    expect_records(address, 0, "full line under FILL_LIMIT 100");
+    void'(write_register(REG_FILL_LIMIT, 64));
+    wait_sent();
+    wait_cycles(60);
+    expect_records(address, 1, "full line after FILL_LIMIT returned to 64");
+
+    // flush needs byte 0, unlisted registers do nothing
+    address = line_at(16'h3300, 6, 0);
+    void'(store(address, 32'hFF, half_density(50)));
+    void'(write_register(REG_FLUSH, '1, 8'hFE));
+    for (int index = REG_FLUSH + 1; index < 128; index++)
+      void'(write_register(index, '1));
+    void'(store(address, 32'hFF00, half_density(50)));
+    wait_sent();
+    wait_cycles(80);
+    expect_records(address, 0, "flush without byte 0, unlisted writes");
+    void'(write_register(REG_FLUSH, 0, 8'h01));
+    wait_sent();
+    wait_cycles(60);
+    expect_records(address, 1, "flush");
+    finish_test();
+  endtask
+
+  // reset in mid traffic, a beat in the first cycle after it, credits during reset
+  task automatic test_reset();
+    int lengths [3] = '{1, 3, 9};
+    logic [39:0] probe;
+    max_cycles = 20000;
+    pulse_in_reset = 1'b1;
+    set_credit_delay(1, 6);
+    for (int iteration = 0; iteration < 3; iteration++) begin
+      int first_id;
+      int last_id;
+      void'(write_register(REG_MAP_SHIFT, 6));
+      void'(write_register(REG_FILL_LIMIT, 32));
+      void'(write_register(REG_TICK_PERIOD, 8));
+      void'(write_register(REG_AGE_LIMIT, 4));
+      for (int k = 0; k < 150; k++)
+        void'(store(line_at(16'h4000 + iteration * 16 + k / 64, (k / 4) % 16, k % 4, k % 2),
+                    random_mask(), half_density(60)));
+      stream_lines(line_at(16'h4800 + iteration * 16, 0, 0), 80, 64, 12, first_id, last_id);
+      if (iteration == 2)
+        credit_hold = 1'b1;
+      wait_cycles(120 + 37 * iteration);
+      rst_n = 1'b0;
+      wait_cycles(lengths[iteration]);
+      rst_n = 1'b1;
+      credit_hold = 1'b0;
+      if (beats.size() == 0)
+        fail("stimulus ran dry before the reset");
+      for (int k = 0; k < 40; k++)
+        void'(store(line_at(16'h5000 + iteration * 16, k % 16, k % 4, k % 2), random_mask(), half_density(50)));
+      wait_sent();
+      drain();
+      compare($sformatf("after reset %0d", iteration));
+
+      // limits back at their reset values
+      probe = line_at(16'h5800 + iteration, 3, iteration);
+      void'(store(probe, '1, half_density(50)));
+      wait_sent();
+      wait_cycles(150);
+      expect_records(probe, 0, "half line after reset");
+      drain();
+    end
+    finish_test();
+  endtask
+
+  // back-to-back packets and tag rows, packer offsets, every slice
+  task automatic test_packets();
+    max_cycles = 30000;
+    set_credit_delay(2, 4);
+    void'(write_register(REG_TICK_PERIOD, 0));
+    void'(write_register(REG_FILL_LIMIT, 32));
+
+    // one-flit packets to one destination
+    for (int k = 0; k < 256; k++)
+      void'(store(line_at(16'h7003 + 64 * (k / 64), (k / 4) % 16, k % 4, k % 2), '1,
+                  half_with(int'($urandom_range(6, 0)))));
+    drain();
+
+    // one-flit packets to the four destinations of one tag row, then rows A, B, A
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      void'(flush_all());
+      void'(write_register(REG_MAP_SHIFT, 6));
+      for (int j = 0; j < 64; j++) begin
+        logic [7:0] dest;
+        case (pattern)
+          0: dest = 8'(4 + j % 4);
+          1: dest = (j % 2 == 0) ? 8'd4 : 8'd8;
+          default: dest = 8'(4 * $urandom_range(3, 1) + $urandom_range(3, 0));
+        endcase
+        void'(write_register(REG_DEST_MAP + j, 64'(dest)));
+      end
+      for (int k = 0; k < 256; k++)
+        void'(store(line_at(16'h7100 + 16 * pattern + k / 64, (k / 4) % 16, k % 4, k % 2), '1,
+                    half_with(int'($urandom_range(6, 0)))));
+      drain();
+    end
+
+    // records A (destination 1), B and C (destination 2) in consecutive cycles in slice 0
+    void'(write_register(REG_MAP_SHIFT, 12));
+    void'(write_register(REG_DEST_MAP + 1, 1));
+    void'(write_register(REG_DEST_MAP + 2, 2));
+    for (int rep = 0; rep < 48; rep++) begin
+      int half = rep % 2;
+      void'(store(line_at(64 * rep + 16'h1001, 0, 0, half), '1, half_with(int'($urandom_range(16, 0)))));
+      void'(store(line_at(64 * rep + 16'h1002, 0, 0, half), '1, half_with(int'($urandom_range(16, 0)))));
+      void'(store(line_at(64 * rep + 16'h1002, 1, 0, half), '1, half_with(int'($urandom_range(16, 0)))));
+      if (rep % 3 == 0) begin
+        wait_sent();
+        wait_cycles(int'($urandom_range(20, 0)));
+      end
+    end
+    drain();
+
+    // line addresses of every slice across the whole address range
+    void'(write_register(REG_FILL_LIMIT, 64));
+    for (int k = 0; k < 200; k++) begin
+      logic [27:0] page = 28'({$urandom, $urandom});
+      if (page == 28'hFFFFFFF)
+        page = 28'hFFFFFFE;
+      void'(store(line_at(int'(page), int'($urandom_range(15, 0)), k % 4, $urandom_range(1, 0)),
+                  random_mask(), half_density(int'($urandom_range(100, 0)))));
+    end
+    finish_test();
+  endtask
+
+  // one slice at a 256-byte stride
+  task automatic test_stride();
+    int first_id;
+    int last_id;
+    real rate;
+    max_cycles = 20000;
+    set_credit_delay(3, 3);
+    gap_percent = 0;
+    wait_sent();
+    stream_lines(line_at(16'h0900, 0, 0), 1200, 256, 8, first_id, last_id);
+    wait_sent();
+    rate = store_rate(first_id + 200, last_id - 200);
+    $display("FIGURE stride_store_rate %.3f", rate);
+    if (rate < 1.0)
+      fail($sformatf("one-slice store rate %.3f below one store per cycle", rate));
+    finish_test();
+  endtask
+
+  // random mixed traffic
+  task automatic test_random();
+    logic [39:0] pool [64];
+    max_cycles = 60000;
+    for (int i = 0; i < 64; i++) begin
+      int slice = (i < 24) ? 0 : int'($urandom_range(3, 0));
+      pool[i] = line_at(16'hA000 + int'($urandom_range(3, 0)) * 64 + int'($urandom_range(63, 0)),
+                        int'($urandom_range(15, 0)), slice);
+    end
+    void'(write_register(REG_TICK_PERIOD, 64'($urandom_range(64, 8))));
+    void'(write_register(REG_AGE_LIMIT, 64'($urandom_range(20, 2))));
+    void'(write_register(REG_FILL_LIMIT, 64'($urandom_range(64, 16))));
+    for (int chunk = 0; chunk < 30; chunk++) begin
+      gap_percent = int'($urandom_range(3, 0)) * 10;
+      set_credit_delay(1, int'($urandom_range(10, 1)));
+      for (int n = 0; n < 100; n++) begin
+        int choice = int'($urandom_range(999, 0));
+        if (choice < 15) begin
+          void'(flush_all());
+        end else if (choice < 30) begin
+          void'(write_register(REG_AGE_LIMIT, 64'($urandom_range(63, 1)), 8'h01 | 8'($urandom)));
+        end else if (choice < 40) begin
+          void'(write_register(REG_TICK_PERIOD, ($urandom_range(5, 0) == 0) ? 64'd0 : 64'($urandom_range(100, 1))));
+        end else if (choice < 55) begin
+          void'(write_register(REG_FILL_LIMIT, 64'($urandom_range(127, 1))));
+        end else if (choice < 62) begin
+          int shifts [6] = '{6, 7, 8, 12, 13, 34};
+          void'(flush_all());
+          if ($urandom_range(1, 0) == 0)
+            void'(write_register(REG_MAP_SHIFT, 64'(shifts[$urandom_range(5, 0)])));
+          else
+            void'(write_register(REG_DEST_MAP + int'($urandom_range(63, 0)), 64'($urandom)));
+        end else if (choice < 66) begin
+          void'(write_register(int'($urandom_range(127, REG_FLUSH + 1)), {$urandom, $urandom}, 8'($urandom)));
+        end else begin
+          logic [39:0] address;
+          logic [31:0] mask;
+          if ($urandom_range(9, 0) == 0)
+            address = line_at(16'hB000 + int'($urandom_range(4095, 0)), int'($urandom_range(15, 0)),
+                              int'($urandom_range(3, 0)));
+          else
+            address = pool[$urandom_range(63, 0)];
+          address[5] = 1'($urandom_range(1, 0));
+          mask = ($urandom_range(30, 0) == 0) ? '0 : random_mask();
+          void'(store(address, mask, half_density(int'($urandom_range(100, 0)))));
+        end
+      end
+      if ($urandom_range(5, 0) == 0) begin
+        credit_hold = 1'b1;
+        wait_cycles(int'($urandom_range(300, 50)));
+        credit_hold = 1'b0;
+      end
+      while (beats.size() > 50)
+        @(negedge clk);
+    end
+    wait_sent();
+    gap_percent = 0;
+    finish_test();
+  endtask
+
+  // run selection
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    rst_n = 1'b0;
+    wait_cycles(6);
+    rst_n = 1'b1;
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "merge": test_merge();
+      "split": test_split();
+      "flush": test_flush();
+      "evict": test_evict();
+      "config": test_config();
+      "reset": test_reset();
+      "packets": test_packets();
+      "stride": test_stride();
+      "random": test_random();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $finish;
+      end
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,3 @@
+export MAX_ROUTING_LAYER = M7
+export SLICE_BANK_HALO = 2.0
+export SLICE_PIN_CHANNEL = 8.64
