@@ -62,7 +62,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=merge",
+      "+test=split",
+      "+test=flush",
+      "+test=evict",
+      "+test=config",
+      "+test=reset",
+      "+test=packets",
+      "+test=stride",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "macros": [

@@ -61,12 +61,24 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=merge",
+      "+test=split",
+      "+test=flush",
+      "+test=evict",
+      "+test=config",
+      "+test=reset",
+      "+test=packets",
+      "+test=stride",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "macros": [
     "fakeregfile_64x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "wcg_slice"
   ],
   "flow": {
     "config": "flow/top/config.mk",

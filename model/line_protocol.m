@@ -7,8 +7,8 @@ const
   QUEUE_DEPTH: 2;
   READ_DEPTH: 2;
 
-  -- false gives the plan before the fix: a flush marks entries closing
-  -- while an earlier flush still has closing entries
+  -- false lets a flush mark entries closing while entries of an earlier
+  -- flush are still closing
   FLUSH_WAITS: true;
 
 type
@@ -28,7 +28,7 @@ type
     id: store_t;
   end;
 
-  store_status_t: enum { UNISSUED, QUEUED, HELD, DELIVERED, DROPPED };
+  store_status_t: enum { UNSENT, QUEUED, HELD, DELIVERED, DROPPED };
   store_record_t: record
     status: store_status_t;
     address: address_t;
@@ -55,8 +55,8 @@ type
 
 var
   store: array[store_t] of store_record_t;
-  stores_issued: sequence_t;
-  flushes_issued: 0..FLUSHES;
+  stores_sent: sequence_t;
+  flushes_sent: 0..FLUSHES;
 
   -- input queue and its credit loop
   credits: queue_count_t;
@@ -170,10 +170,10 @@ startstate "reset"
 begin
   undefine store;
   for s: store_t do
-    store[s].status := UNISSUED;
+    store[s].status := UNSENT;
   endfor;
-  stores_issued := 0;
-  flushes_issued := 0;
+  stores_sent := 0;
+  flushes_sent := 0;
 
   credits := QUEUE_DEPTH;
   credits_returning := 0;
@@ -205,25 +205,25 @@ end;
 -- store side
 
 ruleset a: address_t; h: half_t; z: boolean do
-  rule "issue store"
-    stores_issued < STORES & credits > 0 & (!z | h = 0)
+  rule "send store"
+    stores_sent < STORES & credits > 0 & (!z | h = 0)
   ==>
   begin
-    store[stores_issued].status := QUEUED;
-    store[stores_issued].address := a;
-    store[stores_issued].half := h;
-    store[stores_issued].zero := z;
-    push_queue(OP_STORE, stores_issued);
-    stores_issued := stores_issued + 1;
+    store[stores_sent].status := QUEUED;
+    store[stores_sent].address := a;
+    store[stores_sent].half := h;
+    store[stores_sent].zero := z;
+    push_queue(OP_STORE, stores_sent);
+    stores_sent := stores_sent + 1;
   end;
 endruleset;
 
-rule "issue flush"
-  flushes_issued < FLUSHES & credits > 0
+rule "send flush"
+  flushes_sent < FLUSHES & credits > 0
 ==>
 begin
   push_queue(OP_FLUSH, 0);
-  flushes_issued := flushes_issued + 1;
+  flushes_sent := flushes_sent + 1;
 end;
 
 rule "credit returns"

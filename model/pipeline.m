@@ -32,8 +32,8 @@ type
   lane_t: 0..TAG_LANES-1;
   tag_lanes_t: array[lane_t] of tag_t;
 
-  input_kind_t: enum { IN_NONE, IN_STORE, IN_ZERO, IN_FLUSH };
-  store_status_t: enum { UNISSUED, QUEUED, HELD, DELIVERED, DROPPED };
+  input_kind_t: enum { IN_STORE, IN_ZERO, IN_FLUSH };
+  store_status_t: enum { UNSENT, QUEUED, HELD, DELIVERED, DROPPED };
 
   store_record_t: record
     status: store_status_t;
@@ -70,8 +70,8 @@ type
 
 var
   store: array[store_t] of store_record_t;
-  stores_issued: sequence_t;
-  flushes_issued: 0..FLUSHES;
+  stores_sent: sequence_t;
+  flushes_sent: 0..FLUSHES;
 
   -- input queue head
   queue_valid: boolean;
@@ -192,10 +192,10 @@ startstate "reset"
 begin
   undefine store;
   for s: store_t do
-    store[s].status := UNISSUED;
+    store[s].status := UNSENT;
   endfor;
-  stores_issued := 0;
-  flushes_issued := 0;
+  stores_sent := 0;
+  flushes_sent := 0;
 
   queue_valid := false;
   undefine queue_kind;
@@ -533,7 +533,7 @@ begin
     lanes[tag_lane(stamp_destination)] := (tag + 1) % TAG_MODULUS;
   endif;
 
-  -- tag SRAM read of the head issued in this cycle
+  -- tag SRAM read of the head that arrives in this cycle
   skip_read := false;
   undefine read_row;
   if head_valid then
@@ -646,14 +646,14 @@ procedure take_store(kind: input_kind_t; a: address_t; h: half_t; d: destination
 begin
   queue_valid := true;
   queue_kind := kind;
-  queue_id := stores_issued;
-  store[stores_issued].status := QUEUED;
-  store[stores_issued].address := a;
+  queue_id := stores_sent;
+  store[stores_sent].status := QUEUED;
+  store[stores_sent].address := a;
   if kind = IN_STORE then
-    store[stores_issued].half := h;
-    store[stores_issued].destination := d;
+    store[stores_sent].half := h;
+    store[stores_sent].destination := d;
   endif;
-  stores_issued := stores_issued + 1;
+  stores_sent := stores_sent + 1;
 end;
 
 function idle(): boolean;
@@ -721,7 +721,7 @@ ruleset stall: boolean; aging: aging_t; v: entry_t do
   end;
 
   rule "cycle with flush"
-    cycle_allowed(stall, aging, v) & flushes_issued < FLUSHES
+    cycle_allowed(stall, aging, v) & flushes_sent < FLUSHES
   ==>
   begin
     cycle(stall, aging, v);
@@ -729,13 +729,13 @@ ruleset stall: boolean; aging: aging_t; v: entry_t do
     if !queue_valid then
       queue_valid := true;
       queue_kind := IN_FLUSH;
-      flushes_issued := flushes_issued + 1;
+      flushes_sent := flushes_sent + 1;
     endif;
   end;
 
   ruleset a: address_t do
     rule "cycle with all-zero-mask store"
-      cycle_allowed(stall, aging, v) & stores_issued < STORES
+      cycle_allowed(stall, aging, v) & stores_sent < STORES
     ==>
     begin
       cycle(stall, aging, v);
@@ -747,7 +747,7 @@ ruleset stall: boolean; aging: aging_t; v: entry_t do
 
     ruleset h: half_t; d: destination_t do
       rule "cycle with store"
-        cycle_allowed(stall, aging, v) & stores_issued < STORES
+        cycle_allowed(stall, aging, v) & stores_sent < STORES
       ==>
       begin
         cycle(stall, aging, v);

@@ -252,7 +252,7 @@ module wcg_tb;
     end
   end
 
-  // stimulus helpers
+  // stimulus tasks
   function automatic int push_beat(logic [39:0] address, logic [31:0] mask, logic [255:0] data);
     beat_t beat;
     beat.address = address;

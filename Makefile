@@ -1,0 +1,41 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff
+FLOW = $(MAKE) --no-print-directory -C $(PROJECT_DIR)/flow
+
+.PHONY: ci bench mutants early check-floorplan model slice-gp slice-place top-place images clean
+
+# the test command of the continuous integration
+ci: bench slice-gp check-floorplan early
+
+# function checks on the RTL
+bench:
+	signoff run signoff/wcg_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/wcg_slice.bench
+	signoff run signoff/wcg_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/wcg_top.bench
+
+mutants:
+	signoff run signoff/wcg_top.toml --only mutants --out $(SIGNOFF_OUT)/wcg_top.mutants
+
+# constraints and taps before routing
+early: slice-gp
+	signoff run signoff/wcg_slice.toml --early build/slice/results/asap7/wcg_slice/base/3_3_place_gp.odb \
+	  --out $(SIGNOFF_OUT)/wcg_slice.early
+	$(FLOW) top-synth
+	signoff run signoff/wcg_top.toml --early build/top/results/asap7/wcg_top/base/1_2_yosys.v \
+	  --out $(SIGNOFF_OUT)/wcg_top.early
+
+# floorplan and scan targets, on the placed slice and on a broken copy of it
+check-floorplan: slice-gp
+	$(FLOW) slice-check slice-check-bad
+
+# protocol models, outside the continuous integration
+model:
+	$(MAKE) -C model
+
+slice-gp slice-place top-place:
+	$(FLOW) $@
+
+images:
+	$(FLOW) slice-image top-image
+
+clean:
+	rm -rf build/*
