@@ -88,6 +88,10 @@ module wcg_compress
     end
   end
 
+  // Stage data is read only while its valid bit is set, so it has no reset. Stage 2 and the
+  // record are stored inverted, so that a field copied from stage to stage passes from the QN
+  // output of one scan flop to the next without an inverter.
+
   // stage 1: line and bitmap
   logic [LINE_BITS-1:0]     stage1_data;
   logic [LINE_ELEMENTS-1:0] stage1_bitmap;
@@ -97,48 +101,68 @@ module wcg_compress
 
   wcg_clock_gate u_stage1_gate (
     .clk(clk),
-    .enable(stage1_load || !rst_n),
+    .enable(stage1_load),
     .scan_en(scan_en),
     .gated_clk(stage1_clk)
   );
 
   always_ff @(posedge stage1_clk) begin
-    if (!rst_n) begin
-      stage1_data <= '0;
-      stage1_bitmap <= '0;
-      stage1_mask <= '0;
-      stage1_addr <= '0;
-      stage1_dest <= '0;
-    end else begin
-      stage1_data <= in_data;
-      stage1_bitmap <= in_bitmap;
-      stage1_mask <= in_mask;
-      stage1_addr <= in_addr;
-      stage1_dest <= in_dest;
-    end
+    stage1_data <= in_data;
+    stage1_bitmap <= in_bitmap;
+    stage1_mask <= in_mask;
+    stage1_addr <= in_addr;
+    stage1_dest <= in_dest;
   end
 
   // zero prefix sums
-  logic [5:0] zero_count [LINE_ELEMENTS];
-  logic [5:0] zero_scan [6][LINE_ELEMENTS];
-  logic [LINE_ELEMENTS-1:0][4:0] stage1_shift;
+  // Kogge-Stone tree with each level one bit wider than the last, so no adder is wider than its sum.
+  logic [0:0] zero_level0 [LINE_ELEMENTS];
+  logic [1:0] zero_level1 [LINE_ELEMENTS];
+  logic [2:0] zero_level2 [LINE_ELEMENTS];
+  logic [3:0] zero_level3 [LINE_ELEMENTS];
+  logic [4:0] zero_level4 [LINE_ELEMENTS];
+  logic [5:0] zero_level5 [LINE_ELEMENTS];
+  logic [4:0] stage1_shift [LINE_ELEMENTS];
   logic [5:0] stage1_count;
 
   always_comb begin
     for (int i = 0; i < LINE_ELEMENTS; i++) begin
-      zero_scan[0][i] = {5'd0, !stage1_bitmap[i]};
+      zero_level0[i] = !stage1_bitmap[i];
     end
-    for (int level = 0; level < 5; level++) begin
-      for (int i = 0; i < LINE_ELEMENTS; i++) begin
-        if (i >= (1 << level)) begin
-          zero_scan[level+1][i] = zero_scan[level][i] + zero_scan[level][i-(1<<level)];
-        end else begin
-          zero_scan[level+1][i] = zero_scan[level][i];
-        end
+    for (int i = 0; i < LINE_ELEMENTS; i++) begin
+      if (i >= 1) begin
+        zero_level1[i] = 2'(zero_level0[i]) + 2'(zero_level0[i-1]);
+      end else begin
+        zero_level1[i] = 2'(zero_level0[i]);
       end
     end
     for (int i = 0; i < LINE_ELEMENTS; i++) begin
-      zero_count[i] = zero_scan[5][i];
+      if (i >= 2) begin
+        zero_level2[i] = 3'(zero_level1[i]) + 3'(zero_level1[i-2]);
+      end else begin
+        zero_level2[i] = 3'(zero_level1[i]);
+      end
+    end
+    for (int i = 0; i < LINE_ELEMENTS; i++) begin
+      if (i >= 4) begin
+        zero_level3[i] = 4'(zero_level2[i]) + 4'(zero_level2[i-4]);
+      end else begin
+        zero_level3[i] = 4'(zero_level2[i]);
+      end
+    end
+    for (int i = 0; i < LINE_ELEMENTS; i++) begin
+      if (i >= 8) begin
+        zero_level4[i] = 5'(zero_level3[i]) + 5'(zero_level3[i-8]);
+      end else begin
+        zero_level4[i] = 5'(zero_level3[i]);
+      end
+    end
+    for (int i = 0; i < LINE_ELEMENTS; i++) begin
+      if (i >= 16) begin
+        zero_level5[i] = 6'(zero_level4[i]) + 6'(zero_level4[i-16]);
+      end else begin
+        zero_level5[i] = 6'(zero_level4[i]);
+      end
     end
   end
 
@@ -146,83 +170,67 @@ module wcg_compress
   always_comb begin
     stage1_shift[0] = 5'd0;
     for (int i = 1; i < LINE_ELEMENTS; i++) begin
-      stage1_shift[i] = zero_count[i-1][4:0];
+      stage1_shift[i] = 5'(zero_level5[i-1]);
     end
   end
 
-  assign stage1_count = 6'(LINE_ELEMENTS) - zero_count[LINE_ELEMENTS-1];
+  assign stage1_count = 6'(LINE_ELEMENTS) - zero_level5[LINE_ELEMENTS-1];
 
   // stage 2: prefix sums
-  logic [LINE_BITS-1:0]     stage2_data;
-  logic [LINE_ELEMENTS-1:0] stage2_bitmap;
-  logic [LINE_ELEMENTS-1:0][4:0] stage2_shift;
-  logic [5:0]               stage2_count;
-  logic [LINE_BYTES-1:0]    stage2_mask;
-  logic [33:0]              stage2_addr;
-  logic [7:0]               stage2_dest;
+  logic [LINE_BITS-1:0]     stage2_data_n;
+  logic [LINE_ELEMENTS-1:0] stage2_bitmap_n;
+  logic [4:0]               stage2_shift [LINE_ELEMENTS];
+  logic [5:0]               stage2_count_n;
+  logic [LINE_BYTES-1:0]    stage2_mask_n;
+  logic [33:0]              stage2_addr_n;
+  logic [7:0]               stage2_dest_n;
 
   wcg_clock_gate u_stage2_gate (
     .clk(clk),
-    .enable(stage2_load || !rst_n),
+    .enable(stage2_load),
     .scan_en(scan_en),
     .gated_clk(stage2_clk)
   );
 
   always_ff @(posedge stage2_clk) begin
-    if (!rst_n) begin
-      stage2_data <= '0;
-      stage2_bitmap <= '0;
-      stage2_shift <= '0;
-      stage2_count <= '0;
-      stage2_mask <= '0;
-      stage2_addr <= '0;
-      stage2_dest <= '0;
-    end else begin
-      stage2_data <= stage1_data;
-      stage2_bitmap <= stage1_bitmap;
-      stage2_shift <= stage1_shift;
-      stage2_count <= stage1_count;
-      stage2_mask <= stage1_mask;
-      stage2_addr <= stage1_addr;
-      stage2_dest <= stage1_dest;
+    stage2_data_n <= ~stage1_data;
+    stage2_bitmap_n <= ~stage1_bitmap;
+    for (int i = 0; i < LINE_ELEMENTS; i++) begin
+      stage2_shift[i] <= stage1_shift[i];
     end
+    stage2_count_n <= ~stage1_count;
+    stage2_mask_n <= ~stage1_mask;
+    stage2_addr_n <= ~stage1_addr;
+    stage2_dest_n <= ~stage1_dest;
   end
 
-  // compaction by 1, 2 and 4 elements
-  logic [ELEMENT_BITS-1:0]  low_element [4][LINE_ELEMENTS];
-  logic [4:0]               low_shift [4][LINE_ELEMENTS];
-  logic [LINE_ELEMENTS-1:0] low_present [4];
+  // compaction by 0 to 7 elements
+  // Position i takes the element j places above it whose low shift bits equal j. Elements keep
+  // their order, so at most one select of a position is set.
+  logic [7:0]               low_select [LINE_ELEMENTS];
+  logic [ELEMENT_BITS-1:0]  low_element [LINE_ELEMENTS];
+  logic [1:0]               low_shift [LINE_ELEMENTS];
+  logic [LINE_ELEMENTS-1:0] low_present;
 
   always_comb begin
     for (int i = 0; i < LINE_ELEMENTS; i++) begin
-      low_element[0][i] = stage2_data[ELEMENT_BITS*i +: ELEMENT_BITS];
-      low_shift[0][i] = stage2_shift[i];
-    end
-    low_present[0] = stage2_bitmap;
-    for (int step = 0; step < 3; step++) begin
-      for (int i = 0; i < LINE_ELEMENTS; i++) begin
-        logic take;
-        logic keep;
-        take = 1'b0;
-        if (i + (1 << step) < LINE_ELEMENTS) begin
-          take = low_present[step][i+(1<<step)] && low_shift[step][i+(1<<step)][step];
-        end
-        keep = low_present[step][i] && !low_shift[step][i][step];
-        low_present[step+1][i] = take || keep;
-        if (take) begin
-          low_element[step+1][i] = low_element[step][i+(1<<step)];
-          low_shift[step+1][i] = low_shift[step][i+(1<<step)];
-        end else begin
-          low_element[step+1][i] = low_element[step][i];
-          low_shift[step+1][i] = low_shift[step][i];
+      low_element[i] = '0;
+      low_shift[i] = '0;
+      for (int j = 0; j < 8; j++) begin
+        low_select[i][j] = 1'b0;
+        if (i + j < LINE_ELEMENTS) begin
+          low_select[i][j] = !stage2_bitmap_n[i+j] && stage2_shift[i+j][2:0] == 3'(j);
+          low_element[i] = low_element[i] | (~stage2_data_n[ELEMENT_BITS*(i+j) +: ELEMENT_BITS] & {ELEMENT_BITS{low_select[i][j]}});
+          low_shift[i] = low_shift[i] | (stage2_shift[i+j][4:3] & {2{low_select[i][j]}});
         end
       end
+      low_present[i] = low_select[i] != '0;
     end
   end
 
   // stage 3: half compacted
-  logic [LINE_ELEMENTS-1:0][ELEMENT_BITS-1:0] stage3_element;
-  logic [LINE_ELEMENTS-1:0][1:0] stage3_shift;
+  logic [ELEMENT_BITS-1:0]  stage3_element [LINE_ELEMENTS];
+  logic [1:0]               stage3_shift [LINE_ELEMENTS];
   logic [LINE_ELEMENTS-1:0] stage3_present;
   logic [LINE_ELEMENTS-1:0] stage3_bitmap;
   logic [5:0]               stage3_count;
@@ -232,64 +240,42 @@ module wcg_compress
 
   wcg_clock_gate u_stage3_gate (
     .clk(clk),
-    .enable(stage3_load || !rst_n),
+    .enable(stage3_load),
     .scan_en(scan_en),
     .gated_clk(stage3_clk)
   );
 
   always_ff @(posedge stage3_clk) begin
-    if (!rst_n) begin
-      stage3_element <= '0;
-      stage3_shift <= '0;
-      stage3_present <= '0;
-      stage3_bitmap <= '0;
-      stage3_count <= '0;
-      stage3_mask <= '0;
-      stage3_addr <= '0;
-      stage3_dest <= '0;
-    end else begin
-      for (int i = 0; i < LINE_ELEMENTS; i++) begin
-        stage3_element[i] <= low_element[3][i];
-        stage3_shift[i] <= low_shift[3][i][4:3];
-      end
-      stage3_present <= low_present[3];
-      stage3_bitmap <= stage2_bitmap;
-      stage3_count <= stage2_count;
-      stage3_mask <= stage2_mask;
-      stage3_addr <= stage2_addr;
-      stage3_dest <= stage2_dest;
+    for (int i = 0; i < LINE_ELEMENTS; i++) begin
+      stage3_element[i] <= low_element[i];
+      stage3_shift[i] <= low_shift[i];
     end
+    stage3_present <= low_present;
+    stage3_bitmap <= ~stage2_bitmap_n;
+    stage3_count <= ~stage2_count_n;
+    stage3_mask <= ~stage2_mask_n;
+    stage3_addr <= ~stage2_addr_n;
+    stage3_dest <= ~stage2_dest_n;
   end
 
-  // compaction by 8 and 16 elements
-  logic [ELEMENT_BITS-1:0]  high_element [3][LINE_ELEMENTS];
-  logic [1:0]               high_shift [3][LINE_ELEMENTS];
-  logic [LINE_ELEMENTS-1:0] high_present [3];
+  // compaction by 0, 8, 16 and 24 elements
+  // A position that takes no element becomes all ones, which pads the record past its last element.
+  logic [3:0]               high_select [LINE_ELEMENTS];
+  logic [ELEMENT_BITS-1:0]  high_element [LINE_ELEMENTS];
+  logic [LINE_ELEMENTS-1:0] high_present;
 
   always_comb begin
     for (int i = 0; i < LINE_ELEMENTS; i++) begin
-      high_element[0][i] = stage3_element[i];
-      high_shift[0][i] = stage3_shift[i];
-    end
-    high_present[0] = stage3_present;
-    for (int step = 0; step < 2; step++) begin
-      for (int i = 0; i < LINE_ELEMENTS; i++) begin
-        logic take;
-        logic keep;
-        take = 1'b0;
-        if (i + (8 << step) < LINE_ELEMENTS) begin
-          take = high_present[step][i+(8<<step)] && high_shift[step][i+(8<<step)][step];
-        end
-        keep = high_present[step][i] && !high_shift[step][i][step];
-        high_present[step+1][i] = take || keep;
-        if (take) begin
-          high_element[step+1][i] = high_element[step][i+(8<<step)];
-          high_shift[step+1][i] = high_shift[step][i+(8<<step)];
-        end else begin
-          high_element[step+1][i] = high_element[step][i];
-          high_shift[step+1][i] = high_shift[step][i];
+      high_element[i] = '0;
+      for (int j = 0; j < 4; j++) begin
+        high_select[i][j] = 1'b0;
+        if (i + 8 * j < LINE_ELEMENTS) begin
+          high_select[i][j] = stage3_present[i+8*j] && stage3_shift[i+8*j] == 2'(j);
+          high_element[i] = high_element[i] | (stage3_element[i+8*j] & {ELEMENT_BITS{high_select[i][j]}});
         end
       end
+      high_present[i] = high_select[i] != '0;
+      high_element[i] = high_element[i] | {ELEMENT_BITS{!high_present[i]}};
     end
   end
 
@@ -304,9 +290,8 @@ module wcg_compress
     record_next[63:30] = stage3_addr;
     record_next[127:64] = stage3_mask;
     record_next[159:128] = stage3_bitmap;
-    // lanes past the last nonzero element are all ones, which pads the flit
     for (int i = 0; i < LINE_ELEMENTS; i++) begin
-      record_next[160+ELEMENT_BITS*i +: ELEMENT_BITS] = high_element[2][i] | {ELEMENT_BITS{!high_present[2][i]}};
+      record_next[160+ELEMENT_BITS*i +: ELEMENT_BITS] = high_element[i];
     end
   end
 
@@ -315,23 +300,26 @@ module wcg_compress
   // stage 4: record
   wcg_clock_gate u_record_gate (
     .clk(clk),
-    .enable(record_load || !rst_n),
+    .enable(record_load),
     .scan_en(scan_en),
     .gated_clk(record_clk)
   );
 
+  logic [RECORD_BITS-1:0] record_n;
+  logic [5:0]             record_lanes_n;
+  logic [1:0]             record_last_chunk_n;
+  logic [4:0]             record_last_lanes_n;
+
   always_ff @(posedge record_clk) begin
-    if (!rst_n) begin
-      record <= '0;
-      record_lanes <= '0;
-      record_last_chunk <= '0;
-      record_last_lanes <= '0;
-    end else begin
-      record <= record_next;
-      record_lanes <= lanes_next;
-      record_last_chunk <= 2'((lanes_next - 6'd1) >> 4);
-      record_last_lanes <= 5'(((lanes_next - 6'd1) & 6'd15) + 6'd1);
-    end
+    record_n <= ~record_next;
+    record_lanes_n <= ~lanes_next;
+    record_last_chunk_n <= ~2'((lanes_next - 6'd1) >> 4);
+    record_last_lanes_n <= ~5'(((lanes_next - 6'd1) & 6'd15) + 6'd1);
   end
+
+  assign record = ~record_n;
+  assign record_lanes = ~record_lanes_n;
+  assign record_last_chunk = ~record_last_chunk_n;
+  assign record_last_lanes = ~record_last_lanes_n;
 
 endmodule

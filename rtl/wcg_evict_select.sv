@@ -11,6 +11,7 @@ module wcg_evict_select import wcg_pkg::*; (
   input  logic                    victim_wanted,
   input  logic                    line_credit,
   output logic [LINE_ENTRIES-1:0] select,
+  output logic                    select_any,
 
   input  logic [5:0]              selected_row,
   input  logic [63:0]             selected_mask,
@@ -35,8 +36,12 @@ module wcg_evict_select import wcg_pkg::*; (
   logic                   credit_available;
   logic [N-1:0]           victim_q;
   logic [N-1:0]           victim_pick;
+  logic [N-1:0]           closing_request;
+  logic [N-1:0]           age_request;
+  logic [N-1:0]           fill_request;
   logic [N-1:0]           choice;
-  logic                   selected_any;
+  logic [N-1:0]           pick;
+  logic                   pick_any;
 
   logic [6:0]             group_key [GROUPS];
   logic [INDEX_BITS-1:0]  group_index [GROUPS];
@@ -62,34 +67,52 @@ module wcg_evict_select import wcg_pkg::*; (
 
   // record slots
   assign credit_available = credits_q != '0;
-  assign selected_any = |select;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       credits_q <= CREDIT_BITS'(RECORD_SLOTS);
-    end else if (selected_any && !line_credit) begin
+    end else if (pick_any && !line_credit) begin
       credits_q <= credits_q - 1'b1;
-    end else if (line_credit && !selected_any) begin
+    end else if (line_credit && !pick_any) begin
       credits_q <= credits_q + 1'b1;
     end
   end
 
-  // priority select
-  assign victim_pick = victim_q & entry_valid & {N{victim_wanted && &entry_valid}};
+  // decision, cycle 0
+  // the entry in the select register still shows its requests until the end of
+  // its select cycle, so it is left out of the pick
+  assign closing_request = entry_closing & ~select;
+  assign age_request = entry_age_request & entry_valid & ~select;
+  assign fill_request = entry_fill_request & entry_valid & ~select;
+
+  // a victim is not needed while a selected entry can take the waiting miss
+  assign victim_pick = victim_q & {N{victim_wanted && &entry_valid && !select_any}};
 
   always_comb begin
-    if (|entry_closing) begin
-      choice = first_one(entry_closing);
-    end else if (|entry_age_request) begin
-      choice = first_one(entry_age_request);
-    end else if (|entry_fill_request) begin
-      choice = first_one(entry_fill_request);
+    if (|closing_request) begin
+      choice = first_one(closing_request);
+    end else if (|age_request) begin
+      choice = first_one(age_request);
+    end else if (|fill_request) begin
+      choice = first_one(fill_request);
     end else begin
       choice = victim_pick;
     end
   end
 
-  assign select = {N{credit_available}} & choice;
+  assign pick = {N{credit_available}} & choice;
+  assign pick_any = credit_available && (|closing_request || |age_request || |fill_request || |victim_pick);
+
+  // select register, cycle 1
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      select <= '0;
+      select_any <= 1'b0;
+    end else begin
+      select <= pick;
+      select_any <= pick_any;
+    end
+  end
 
   // victim search, pairwise tree over two cycles
   // each stage carries the ages it compared, so both stages judge one snapshot
@@ -155,27 +178,23 @@ module wcg_evict_select import wcg_pkg::*; (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      victim_q <= '0;
-    end else begin
-      victim_q <= N'(victim_valid) << victim_index;
-    end
+    victim_q <= N'(victim_valid) << victim_index;
   end
 
-  // read stage, cycle 1
+  // read stage, cycle 2
   always_ff @(posedge clk) begin
     if (reset) begin
       read_enable <= 1'b0;
       line_valid <= 1'b0;
     end else begin
-      read_enable <= selected_any;
+      read_enable <= select_any;
       line_valid <= read_enable;
     end
   end
 
   wcg_clock_gate u_read_gate (
     .clk(clk),
-    .enable(selected_any || reset),
+    .enable(select_any || reset),
     .scan_en(scan_en),
     .gated_clk(read_clk)
   );
@@ -187,7 +206,7 @@ module wcg_evict_select import wcg_pkg::*; (
     read_dest_q <= selected_dest;
   end
 
-  // line stage, cycle 2
+  // line stage, cycle 3
   wcg_clock_gate u_line_gate (
     .clk(clk),
     .enable(read_enable || reset),
@@ -204,9 +223,10 @@ module wcg_evict_select import wcg_pkg::*; (
   // the record path takes a line only within its slots
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(selected_any && !credit_available));
-      assert (!(line_credit && !selected_any && credits_q == CREDIT_BITS'(RECORD_SLOTS)));
+      assert (select_any == |select);
+      assert (!(line_credit && !pick_any && credits_q == CREDIT_BITS'(RECORD_SLOTS)));
       assert ((select & (select - 1'b1)) == '0);
+      assert ((select & entry_valid) == select);
     end
   end
 

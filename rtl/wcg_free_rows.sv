@@ -11,16 +11,23 @@ module wcg_free_rows import wcg_pkg::*; (
 );
 
   logic [BUFFER_ROWS-1:0] free_q;
+  logic [5:0]             taken_row_q;
+  logic [BUFFER_ROWS-1:0] available;
   logic [BUFFER_ROWS-1:0] prefix;
   logic [BUFFER_ROWS-1:0] first;
+  logic                   take_q;
+
+  // a taken row leaves the list one edge late, so the take stays off the
+  // list's wide update, and the row is hidden from the search in between
+  assign available = free_q & ~({BUFFER_ROWS{take_q}} & (BUFFER_ROWS'(1) << taken_row_q));
 
   // lowest free row
   always_comb begin
-    prefix = free_q;
+    prefix = available;
     for (int shift = 1; shift < BUFFER_ROWS; shift = shift * 2) begin
       prefix = prefix | (prefix << shift);
     end
-    first = free_q & ~(prefix << 1);
+    first = available & ~(prefix << 1);
     free_row = '0;
     for (int row = 0; row < BUFFER_ROWS; row++) begin
       if (first[row]) begin
@@ -29,21 +36,26 @@ module wcg_free_rows import wcg_pkg::*; (
     end
   end
 
-  assign row_available = |free_q;
+  assign row_available = |available;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       free_q <= '1;
+      take_q <= 1'b0;
     end else begin
-      free_q <= (free_q & ~({BUFFER_ROWS{take}} & first))
-              | ({BUFFER_ROWS{return_valid}} & (BUFFER_ROWS'(1) << return_row));
+      free_q <= available | ({BUFFER_ROWS{return_valid}} & (BUFFER_ROWS'(1) << return_row));
+      take_q <= take;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_row_q <= free_row;
   end
 
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(take && !row_available));
-      assert (!(return_valid && free_q[return_row]));
+      assert (!(return_valid && available[return_row]));
     end
   end
 

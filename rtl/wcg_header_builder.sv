@@ -116,7 +116,11 @@ module wcg_header_builder
 
   always_comb begin
     updated_tags = source_tags;
-    updated_tags[16*lookup_lane +: 16] = next_tag;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lookup_lane == 2'(lane)) begin
+        updated_tags[16*lane +: 16] = next_tag;
+      end
+    end
   end
 
   always_comb begin

@@ -20,6 +20,7 @@ module wcg_line_queue
   logic [ENTRIES-1:0] write_select_next;
   logic [ENTRIES-1:0] read_select_next;
   logic [ENTRIES-1:0] occupied_next;
+  logic [ENTRIES-1:0] head_select;
   logic [ENTRIES-1:0] entry_clk;
   logic [WIDTH-1:0]   selected [ENTRIES];
 
@@ -28,7 +29,7 @@ module wcg_line_queue
   assign read_select_next = pop ? {read_select[ENTRIES-2:0], read_select[ENTRIES-1]} : read_select;
   assign occupied_next = (occupied & ~(read_select & {ENTRIES{pop}})) | (write_select & {ENTRIES{push}});
 
-  // empty is registered because it steers the bypass mux across the whole line
+  // empty is registered because it steers the head select across the whole line
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_select <= ENTRIES'(1);
@@ -44,30 +45,29 @@ module wcg_line_queue
   end
 
   // entries
+  // A payload is read only while its entry is occupied, so it has no reset.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic [WIDTH-1:0] line;
 
     wcg_clock_gate u_gate (
       .clk(clk),
-      .enable((push && write_select[e]) || !rst_n),
+      .enable(push && write_select[e]),
       .scan_en(scan_en),
       .gated_clk(entry_clk[e])
     );
 
     always_ff @(posedge entry_clk[e]) begin
-      if (!rst_n) begin
-        line <= '0;
-      end else begin
-        line <= push_line;
-      end
+      line <= push_line;
     end
 
-    assign selected[e] = line & {WIDTH{read_select[e]}};
+    assign selected[e] = line & {WIDTH{head_select[e]}};
   end
 
-  // head read
+  // head read, the arriving line when empty
+  assign head_select = read_select & {ENTRIES{!empty}};
+
   always_comb begin
-    head_line = '0;
+    head_line = push_line & {WIDTH{empty}};
     for (int e = 0; e < ENTRIES; e++) begin
       head_line = head_line | selected[e];
     end

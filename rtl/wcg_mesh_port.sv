@@ -38,8 +38,10 @@ module wcg_mesh_port
   end
 
   // output registers
+  // valid is held low while either reset stage is low, so that a reset of one
+  // cycle cannot pass a flit that the logic behind it has not yet dropped
   always_ff @(posedge clk) begin
-    if (!rst_port_n) begin
+    if (!rst_port_n || !rst_local_n) begin
       mesh_valid <= 1'b0;
     end else begin
       mesh_valid <= flit_valid;

@@ -30,15 +30,17 @@ module wcg_pack
   logic [CREDIT_BITS-1:0] credits;
   logic [CREDIT_BITS-1:0] credits_next;
   logic                   go;
-  logic [1:0]             chunk;
+  logic [2:0]             chunk;
   // lanes waiting in the partial flit; 16 is a whole flit held back until its tail flag is known
   logic [4:0]             fill;
+  logic [3:0]             rotate_low;
+  logic [3:0]             rotate_high;
   logic                   head_pending;
   logic [7:0]             packet_dest;
   logic [7:0]             packet_room;
   logic [FLIT_LANES-1:0]  held;
-  logic [FLIT_LANES-1:0][LANE_BITS-1:0] partial;
-  logic                   partial_clk;
+  logic [LANE_BITS-1:0]   partial [FLIT_LANES];
+  logic [FLIT_LANES-1:0]  partial_clk;
   logic                   ret_clk;
 
   // return credits
@@ -53,15 +55,24 @@ module wcg_pack
     end
   end
 
-  // current chunk of the record
-  logic [CHUNKS*FLIT_BITS-1:0] record_padded;
-  logic [LANE_BITS-1:0]        chunk_lane [FLIT_LANES];
-
-  assign record_padded = {{(CHUNKS * FLIT_BITS - RECORD_BITS){1'b1}}, record};
+  // current chunk of the record, lanes past the record all ones
+  // chunk and the rotate selects are one-hot registers, so that no decode sits ahead of their fanout
+  logic [LANE_BITS-1:0] record_lane [CHUNKS*FLIT_LANES];
+  logic [LANE_BITS-1:0] chunk_lane [FLIT_LANES];
 
   always_comb begin
+    for (int m = 0; m < CHUNKS * FLIT_LANES; m++) begin
+      if (m < RECORD_LANES) begin
+        record_lane[m] = record[LANE_BITS*m +: LANE_BITS];
+      end else begin
+        record_lane[m] = '1;
+      end
+    end
     for (int l = 0; l < FLIT_LANES; l++) begin
-      chunk_lane[l] = record_padded[FLIT_BITS*chunk + LANE_BITS*l +: LANE_BITS];
+      chunk_lane[l] = '0;
+      for (int c = 0; c < CHUNKS; c++) begin
+        chunk_lane[l] = chunk_lane[l] | (record_lane[FLIT_LANES*c + l] & {LANE_BITS{chunk[c]}});
+      end
     end
   end
 
@@ -80,8 +91,9 @@ module wcg_pack
   logic       spill;
 
   assign open = fill != 5'd0;
-  assign first = chunk == 2'd0;
-  assign last = chunk == record_last_chunk;
+  assign first = chunk[0];
+  assign last = (chunk[0] && record_last_chunk == 2'd0) || (chunk[1] && record_last_chunk == 2'd1) ||
+                (chunk[2] && record_last_chunk == 2'd2);
   assign start = record_valid && first;
   assign same_dest = record[7:0] == packet_dest;
   assign fits = 8'(record_lanes) <= packet_room;
@@ -134,64 +146,69 @@ module wcg_pack
   assign record_take = go && record_valid && last;
 
   // rotate and merge
-  logic [LANE_BITS-1:0] rotate_stage [5][FLIT_LANES];
-  logic [LANE_BITS-1:0] flit_lane [FLIT_LANES];
-  logic [FLIT_LANES-1:0][LANE_BITS-1:0] partial_lane;
-  logic [FLIT_BITS-1:0] flit_next;
+  logic [LANE_BITS-1:0]  rotate_quarter [FLIT_LANES];
+  logic [LANE_BITS-1:0]  rotate_lane [FLIT_LANES];
+  logic [FLIT_LANES-1:0] from_rotate;
+  logic [FLIT_LANES-1:0] pad;
+  logic [FLIT_LANES-1:0] partial_load;
+  logic [LANE_BITS-1:0]  partial_lane [FLIT_LANES];
+  logic [FLIT_BITS-1:0]  flit_next;
 
   // rotate by the fill register only, and give a record that opens a packet the unrotated chunk in the
   // last mux, so that the close decision stays off the select fanout
   always_comb begin
     for (int l = 0; l < FLIT_LANES; l++) begin
-      rotate_stage[0][l] = chunk_lane[l];
+      rotate_quarter[l] = '0;
+      for (int j = 0; j < 4; j++) begin
+        rotate_quarter[l] = rotate_quarter[l] | (chunk_lane[(l - j) & (FLIT_LANES - 1)] & {LANE_BITS{rotate_low[j]}});
+      end
     end
-    for (int k = 0; k < 4; k++) begin
-      for (int l = 0; l < FLIT_LANES; l++) begin
-        if (fill[k]) begin
-          rotate_stage[k+1][l] = rotate_stage[k][(l - (1 << k)) & (FLIT_LANES - 1)];
-        end else begin
-          rotate_stage[k+1][l] = rotate_stage[k][l];
-        end
+    for (int l = 0; l < FLIT_LANES; l++) begin
+      rotate_lane[l] = '0;
+      for (int j = 0; j < 4; j++) begin
+        rotate_lane[l] = rotate_lane[l] | (rotate_quarter[(l - 4 * j) & (FLIT_LANES - 1)] & {LANE_BITS{rotate_high[j]}});
       end
     end
   end
 
   always_comb begin
     for (int l = 0; l < FLIT_LANES; l++) begin
-      if (held[l]) begin
-        flit_lane[l] = partial[l];
-      end else if (close) begin
-        flit_lane[l] = '1;
-      end else begin
-        flit_lane[l] = rotate_stage[4][l];
-      end
-      if (held[l] && keep_partial) begin
-        partial_lane[l] = partial[l];
-      end else if (close_with_record) begin
+      from_rotate[l] = !held[l] && !close;
+      pad[l] = !held[l] && close;
+      flit_next[LANE_BITS*l +: LANE_BITS] = (partial[l] & {LANE_BITS{held[l]}}) |
+                                            (rotate_lane[l] & {LANE_BITS{from_rotate[l]}}) |
+                                            {LANE_BITS{pad[l]}};
+      partial_load[l] = go && record_valid && !(held[l] && keep_partial);
+      if (close_with_record) begin
         partial_lane[l] = chunk_lane[l];
       end else begin
-        partial_lane[l] = rotate_stage[4][l];
+        partial_lane[l] = rotate_lane[l];
       end
-      flit_next[LANE_BITS*l +: LANE_BITS] = flit_lane[l];
     end
   end
 
   // packer state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chunk <= 2'd0;
+      chunk <= 3'b001;
       fill <= 5'd0;
+      rotate_low <= 4'b0001;
+      rotate_high <= 4'b0001;
       held <= '0;
       head_pending <= 1'b1;
       packet_dest <= 8'd0;
       packet_room <= 8'd0;
     end else if (go) begin
       fill <= fill_next;
+      for (int j = 0; j < 4; j++) begin
+        rotate_low[j] <= fill_next[1:0] == 2'(j);
+        rotate_high[j] <= fill_next[3:2] == 2'(j);
+      end
       for (int l = 0; l < FLIT_LANES; l++) begin
         held[l] <= 5'(l) < fill_next;
       end
       if (record_valid) begin
-        chunk <= last ? 2'd0 : chunk + 2'd1;
+        chunk <= last ? 3'b001 : {chunk[1:0], 1'b0};
       end
       if (send) begin
         head_pending <= send_tail;
@@ -203,19 +220,24 @@ module wcg_pack
     end
   end
 
-  wcg_clock_gate u_partial_gate (
-    .clk(clk),
-    .enable((go && record_valid) || !rst_n),
-    .scan_en(scan_en),
-    .gated_clk(partial_clk)
-  );
+  // partial flit, one gate per lane so that held lanes keep their value
+  // Partial lanes are read only while held and the return flit only with ret_valid, so neither
+  // has a reset.
+  for (genvar l = 0; l < FLIT_LANES; l++) begin : g_partial
+    logic [LANE_BITS-1:0] lane;
 
-  always_ff @(posedge partial_clk) begin
-    if (!rst_n) begin
-      partial <= '0;
-    end else begin
-      partial <= partial_lane;
+    wcg_clock_gate u_gate (
+      .clk(clk),
+      .enable(partial_load[l]),
+      .scan_en(scan_en),
+      .gated_clk(partial_clk[l])
+    );
+
+    always_ff @(posedge partial_clk[l]) begin
+      lane <= partial_lane[l];
     end
+
+    assign partial[l] = lane;
   end
 
   // return flit registers
@@ -233,17 +255,13 @@ module wcg_pack
 
   wcg_clock_gate u_ret_gate (
     .clk(clk),
-    .enable((go && send) || !rst_n),
+    .enable(go && send),
     .scan_en(scan_en),
     .gated_clk(ret_clk)
   );
 
   always_ff @(posedge ret_clk) begin
-    if (!rst_n) begin
-      ret_data <= '0;
-    end else begin
-      ret_data <= flit_next;
-    end
+    ret_data <= flit_next;
   end
 
 endmodule

@@ -1,7 +1,7 @@
 package wcg_pkg;
 
   // slice sizing
-  localparam int LINE_ENTRIES = 32;
+  localparam int LINE_ENTRIES = 24;
   localparam int BUFFER_ROWS = 64;
 
   // credit pools

@@ -26,7 +26,6 @@ module wcg_record_path
   logic                   queue_empty;
   logic                   queue_push;
   logic                   queue_pop;
-  logic [LINE_BITS-1:0]   queue_line;
   logic [LINE_BITS-1:0]   arriving_line;
   logic [LINE_BITS-1:0]   stage_line;
   logic                   stage_valid;
@@ -46,7 +45,6 @@ module wcg_record_path
   assign queue_push = line_valid && !bypass;
   assign queue_pop = !queue_empty && stage_ready;
   assign stage_valid = bypass || queue_pop;
-  assign stage_line = queue_empty ? arriving_line : queue_line;
 
   wcg_line_queue #(
     .ENTRIES(QUEUE_LINES),
@@ -59,7 +57,7 @@ module wcg_record_path
     .push_line(arriving_line),
     .pop(queue_pop),
     .empty(queue_empty),
-    .head_line(queue_line)
+    .head_line(stage_line)
   );
 
   // compressor

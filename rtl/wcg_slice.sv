@@ -65,6 +65,7 @@ module wcg_slice import wcg_pkg::*; (
   logic [5:0]   store_row;
 
   logic [N-1:0] select;
+  logic         select_any;
   logic [N-1:0] entry_valid;
   logic [N-1:0] entry_closing;
   logic [N-1:0] entry_age_request;
@@ -174,6 +175,7 @@ module wcg_slice import wcg_pkg::*; (
     .store_allocate(store_allocate),
     .store_row(store_row),
     .select(select),
+    .select_any(select_any),
     .entry_valid(entry_valid),
     .entry_closing(entry_closing),
     .entry_age_request(entry_age_request),
@@ -228,6 +230,7 @@ module wcg_slice import wcg_pkg::*; (
     .victim_wanted(victim_wanted),
     .line_credit(line_credit),
     .select(select),
+    .select_any(select_any),
     .selected_row(selected_row),
     .selected_mask(selected_mask),
     .selected_line(selected_line),

@@ -22,6 +22,7 @@ module wcg_tag_cam import wcg_pkg::*; (
   output logic [5:0]              store_row,
 
   input  logic [LINE_ENTRIES-1:0] select,
+  input  logic                    select_any,
   output logic [LINE_ENTRIES-1:0] entry_valid,
   output logic [LINE_ENTRIES-1:0] entry_closing,
   output logic [LINE_ENTRIES-1:0] entry_age_request,
@@ -40,8 +41,8 @@ module wcg_tag_cam import wcg_pkg::*; (
 
   localparam int N = LINE_ENTRIES;
 
-  logic [N-1:0]  match;
   logic [N-1:0]  hit;
+  logic [N-1:0]  claim;
   logic [N-1:0]  allocate;
   logic [N-1:0]  free;
   logic [N-1:0]  free_first;
@@ -67,7 +68,9 @@ module wcg_tag_cam import wcg_pkg::*; (
   logic          fill_limit_zero;
 
   logic [N-1:0]  written_q;
-  logic [63:0]   count_mask_q;
+  logic [63:0]   count_bits;
+  logic [2:0]    count_part [16];
+  logic [2:0]    count_part_q [16];
   logic [6:0]    count_value;
   logic          count_full;
   logic          waiting_q;
@@ -96,14 +99,15 @@ module wcg_tag_cam import wcg_pkg::*; (
   assign free = ~entry_valid;
   assign free_first = first_one(free);
 
-  // a store meeting its line in the select cycle misses it
-  assign hit = match & ~select;
+  // a store meeting its line in the select cycle misses it, and a miss with
+  // no free entry takes the selected entry
   assign hit_any = |hit;
   assign take = (|free) ? free_first : select;
-  assign take_any = (|free) || (|select);
+  assign take_any = (|free) || select_any;
   assign allocate_ok = take_any && row_available;
   assign miss = store_present && !hit_any;
   assign allocate_go = miss && allocate_ok;
+  assign claim = {N{store_present}} & take;
   assign allocate = {N{allocate_go}} & take;
   assign written = hit | allocate;
   assign flush_go = flush_present && !any_closing;
@@ -116,7 +120,7 @@ module wcg_tag_cam import wcg_pkg::*; (
     matched_mask = '0;
     matched_row = '0;
     for (int e = 0; e < N; e++) begin
-      if (match[e]) begin
+      if (hit[e]) begin
         matched_mask = matched_mask | entry_mask[e];
         matched_row = matched_row | entry_row[e];
       end
@@ -136,8 +140,9 @@ module wcg_tag_cam import wcg_pkg::*; (
       .reset(reset),
       .scan_en(scan_en),
       .lookup_line(head_line),
-      .match(match[e]),
-      .hit(hit[e] && store_present),
+      .hit(hit[e]),
+      .store_present(store_present),
+      .claim(claim[e]),
       .allocate(allocate[e]),
       .select(select[e]),
       .flush(flush_go),
@@ -188,12 +193,19 @@ module wcg_tag_cam import wcg_pkg::*; (
     .gated_clk(count_clk)
   );
 
-  always_ff @(posedge count_clk) begin
-    if (miss) begin
-      count_mask_q <= store_bits;
-    end else begin
-      count_mask_q <= matched_mask | store_bits;
+  // a miss matches nothing, so its count starts from the store alone
+  assign count_bits = matched_mask | store_bits;
+
+  // the popcount is split over the lookup and count cycles, to leave the
+  // count cycle room for the fill compare
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      count_part[i] = 3'(count_bits[4*i]) + 3'(count_bits[4*i+1]) + 3'(count_bits[4*i+2]) + 3'(count_bits[4*i+3]);
     end
+  end
+
+  always_ff @(posedge count_clk) begin
+    count_part_q <= count_part;
   end
 
   always_ff @(posedge clk) begin
@@ -205,19 +217,11 @@ module wcg_tag_cam import wcg_pkg::*; (
   end
 
   always_comb begin
-    logic [1:0] sum2 [32];
-    logic [2:0] sum4 [16];
     logic [3:0] sum8 [8];
     logic [4:0] sum16 [4];
     logic [5:0] sum32 [2];
-    for (int i = 0; i < 32; i++) begin
-      sum2[i] = {1'b0, count_mask_q[2*i]} + {1'b0, count_mask_q[2*i+1]};
-    end
-    for (int i = 0; i < 16; i++) begin
-      sum4[i] = {1'b0, sum2[2*i]} + {1'b0, sum2[2*i+1]};
-    end
     for (int i = 0; i < 8; i++) begin
-      sum8[i] = {1'b0, sum4[2*i]} + {1'b0, sum4[2*i+1]};
+      sum8[i] = {1'b0, count_part_q[2*i]} + {1'b0, count_part_q[2*i+1]};
     end
     for (int i = 0; i < 4; i++) begin
       sum16[i] = {1'b0, sum8[2*i]} + {1'b0, sum8[2*i+1]};
@@ -239,7 +243,7 @@ module wcg_tag_cam import wcg_pkg::*; (
       quiet_q <= '0;
     end else begin
       waiting_q <= miss && !allocate_ok;
-      if (store_present && |written) begin
+      if (store_write) begin
         quiet_q <= '0;
       end else if (quiet_q != 2'd3) begin
         quiet_q <= quiet_q + 2'd1;

@@ -4,9 +4,10 @@ module wcg_tag_entry import wcg_pkg::*; (
   input  logic        scan_en,
 
   input  logic [31:0] lookup_line,
-  output logic        match,
+  output logic        hit,
 
-  input  logic        hit,
+  input  logic        store_present,
+  input  logic        claim,
   input  logic        allocate,
   input  logic        select,
   input  logic        flush,
@@ -35,17 +36,21 @@ module wcg_tag_entry import wcg_pkg::*; (
 );
 
   logic [6:0] count;
-  logic       valid_next;
+  logic       written;
   logic       touched;
   logic [5:0] age_step;
   logic       tag_clk;
   logic       mask_clk;
 
-  assign match = valid && !closing && line == lookup_line;
+  // the selected entry leaves at the end of its select cycle, so a store that
+  // meets it there misses
+  assign hit = valid && !closing && !select && line == lookup_line;
 
-  // status
-  assign valid_next = allocate || (valid && !select);
-  assign touched = hit || allocate;
+  // the entry that a miss would take (a free or the selected entry) loads every
+  // store, and only valid waits for the hit result; this keeps the other state
+  // out of the lookup loop, and nothing reads that entry until valid is set
+  assign written = hit && store_present;
+  assign touched = written || claim;
   assign age_step = (age_tick && age != 6'd63) ? age + 6'd1 : age;
 
   always_ff @(posedge clk) begin
@@ -57,26 +62,27 @@ module wcg_tag_entry import wcg_pkg::*; (
       age_request <= 1'b0;
       fill_request <= 1'b0;
     end else begin
-      valid <= valid_next;
-      closing <= !allocate && !select && (closing || (flush && valid));
+      valid <= allocate || (valid && !select);
+      closing <= !select && (closing || (flush && valid));
 
+      // requests of an invalid entry are masked at the pick
       if (touched) begin
         age <= '0;
-        age_request <= valid_next && age_limit_zero;
+        age_request <= age_limit_zero;
       end else begin
         age <= age_step;
-        age_request <= valid_next && age_step >= age_limit;
+        age_request <= age_step >= age_limit;
       end
 
       // a count still in flight for the previous line of this entry is dropped
-      if (allocate) begin
+      if (claim) begin
         count <= '0;
         fill_request <= fill_limit_zero;
       end else if (count_write) begin
         count <= count_value;
-        fill_request <= valid_next && count_full;
+        fill_request <= count_full;
       end else begin
-        fill_request <= valid_next && count >= fill_limit;
+        fill_request <= count >= fill_limit;
       end
     end
   end
@@ -84,7 +90,7 @@ module wcg_tag_entry import wcg_pkg::*; (
   // tag and mask
   wcg_clock_gate u_tag_gate (
     .clk(clk),
-    .enable(allocate || reset),
+    .enable(claim || reset),
     .scan_en(scan_en),
     .gated_clk(tag_clk)
   );
@@ -103,7 +109,7 @@ module wcg_tag_entry import wcg_pkg::*; (
   end
 
   always_ff @(posedge mask_clk) begin
-    if (allocate) begin
+    if (claim) begin
       mask <= store_bits;
     end else begin
       mask <= mask | store_bits;
