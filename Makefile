@@ -2,24 +2,31 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff
 FLOW = $(MAKE) --no-print-directory -C $(PROJECT_DIR)/flow
 
-.PHONY: ci bench mutants early check-floorplan model slice-gp slice-place top-place images clean
+.PHONY: ci layout-checks function-slice function-top bench early check-floorplan model slice-gp slice-place top-place images clean
 
-# the test command of the continuous integration
-ci: bench slice-gp check-floorplan early
+# the test command of the continuous integration: the function checks of both
+# levels run beside the slice flow
+ci:
+	$(MAKE) --no-print-directory -j 3 function-slice function-top layout-checks
 
-# function checks on the RTL
+layout-checks: check-floorplan early
+
+# function checks on the RTL, with mutants
+function-slice:
+	signoff run signoff/wcg_slice.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/wcg_slice.function
+
+function-top:
+	signoff run signoff/wcg_top.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/wcg_top.function
+
 bench:
 	signoff run signoff/wcg_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/wcg_slice.bench
 	signoff run signoff/wcg_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/wcg_top.bench
-
-mutants:
-	signoff run signoff/wcg_top.toml --only mutants --out $(SIGNOFF_OUT)/wcg_top.mutants
 
 # constraints and taps before routing
 early: slice-gp
 	signoff run signoff/wcg_slice.toml --early build/slice/results/asap7/wcg_slice/base/3_3_place_gp.odb \
 	  --out $(SIGNOFF_OUT)/wcg_slice.early
-	$(FLOW) top-synth
+	$(FLOW) top-views top-synth
 	signoff run signoff/wcg_top.toml --early build/top/results/asap7/wcg_top/base/1_2_yosys.v \
 	  --out $(SIGNOFF_OUT)/wcg_top.early
 

@@ -10,6 +10,11 @@ gds = "build/slice/results/asap7/wcg_slice/base/6_final.gds"
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
+# the staging FIFO of the top, which the bench needs around the slice
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wcg_slice.sdc"]
@@ -34,3 +39,10 @@ input_pct = [0.0, 20.0]
 output_pct = [0.0, 20.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# scan is stitched after placement, so the RTL has the ports but no chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and are stitched into chains after global placement"

@@ -10,6 +10,30 @@ synth = "build/top/results/asap7/wcg_top/base/1_2_yosys.v"
 odb = "build/top/results/asap7/wcg_top/base/6_final.odb"
 gds = "build/top/results/asap7/wcg_top/base/6_final.gds"
 
+# Bumps on the M9 straps, each rail on a 40 um grid and 20 um from the other's.
+[power]
+sources.VDD = [
+  ["M9", 30.0, 30.0], ["M9", 70.0, 30.0], ["M9", 110.0, 30.0], ["M9", 150.0, 30.0], ["M9", 190.0, 30.0], ["M9", 230.0, 30.0], ["M9", 270.0, 30.0], ["M9", 310.0, 30.0],
+  ["M9", 30.0, 70.0], ["M9", 70.0, 70.0], ["M9", 110.0, 70.0], ["M9", 150.0, 70.0], ["M9", 190.0, 70.0], ["M9", 230.0, 70.0], ["M9", 270.0, 70.0], ["M9", 310.0, 70.0],
+  ["M9", 30.0, 110.0], ["M9", 70.0, 110.0], ["M9", 110.0, 110.0], ["M9", 150.0, 110.0], ["M9", 190.0, 110.0], ["M9", 230.0, 110.0], ["M9", 270.0, 110.0], ["M9", 310.0, 110.0],
+  ["M9", 30.0, 150.0], ["M9", 70.0, 150.0], ["M9", 110.0, 150.0], ["M9", 150.0, 150.0], ["M9", 190.0, 150.0], ["M9", 230.0, 150.0], ["M9", 270.0, 150.0], ["M9", 310.0, 150.0],
+  ["M9", 30.0, 190.0], ["M9", 70.0, 190.0], ["M9", 110.0, 190.0], ["M9", 150.0, 190.0], ["M9", 190.0, 190.0], ["M9", 230.0, 190.0], ["M9", 270.0, 190.0], ["M9", 310.0, 190.0],
+  ["M9", 30.0, 230.0], ["M9", 70.0, 230.0], ["M9", 110.0, 230.0], ["M9", 150.0, 230.0], ["M9", 190.0, 230.0], ["M9", 230.0, 230.0], ["M9", 270.0, 230.0], ["M9", 310.0, 230.0],
+  ["M9", 30.0, 270.0], ["M9", 70.0, 270.0], ["M9", 110.0, 270.0], ["M9", 150.0, 270.0], ["M9", 190.0, 270.0], ["M9", 230.0, 270.0], ["M9", 270.0, 270.0], ["M9", 310.0, 270.0],
+  ["M9", 30.0, 310.0], ["M9", 70.0, 310.0], ["M9", 110.0, 310.0], ["M9", 150.0, 310.0], ["M9", 190.0, 310.0], ["M9", 230.0, 310.0], ["M9", 270.0, 310.0], ["M9", 310.0, 310.0]
+]
+sources.VSS = [
+  ["M9", 10.0, 10.0], ["M9", 50.0, 10.0], ["M9", 90.0, 10.0], ["M9", 130.0, 10.0], ["M9", 170.0, 10.0], ["M9", 210.0, 10.0], ["M9", 250.0, 10.0], ["M9", 290.0, 10.0],
+  ["M9", 10.0, 50.0], ["M9", 50.0, 50.0], ["M9", 90.0, 50.0], ["M9", 130.0, 50.0], ["M9", 170.0, 50.0], ["M9", 210.0, 50.0], ["M9", 250.0, 50.0], ["M9", 290.0, 50.0],
+  ["M9", 10.0, 90.0], ["M9", 50.0, 90.0], ["M9", 90.0, 90.0], ["M9", 130.0, 90.0], ["M9", 170.0, 90.0], ["M9", 210.0, 90.0], ["M9", 250.0, 90.0], ["M9", 290.0, 90.0],
+  ["M9", 10.0, 130.0], ["M9", 50.0, 130.0], ["M9", 90.0, 130.0], ["M9", 130.0, 130.0], ["M9", 170.0, 130.0], ["M9", 210.0, 130.0], ["M9", 250.0, 130.0], ["M9", 290.0, 130.0],
+  ["M9", 10.0, 170.0], ["M9", 50.0, 170.0], ["M9", 90.0, 170.0], ["M9", 130.0, 170.0], ["M9", 170.0, 170.0], ["M9", 210.0, 170.0], ["M9", 250.0, 170.0], ["M9", 290.0, 170.0],
+  ["M9", 10.0, 210.0], ["M9", 50.0, 210.0], ["M9", 90.0, 210.0], ["M9", 130.0, 210.0], ["M9", 170.0, 210.0], ["M9", 210.0, 210.0], ["M9", 250.0, 210.0], ["M9", 290.0, 210.0],
+  ["M9", 10.0, 250.0], ["M9", 50.0, 250.0], ["M9", 90.0, 250.0], ["M9", 130.0, 250.0], ["M9", 170.0, 250.0], ["M9", 210.0, 250.0], ["M9", 250.0, 250.0], ["M9", 290.0, 250.0],
+  ["M9", 10.0, 290.0], ["M9", 50.0, 290.0], ["M9", 90.0, 290.0], ["M9", 130.0, 290.0], ["M9", 170.0, 290.0], ["M9", 210.0, 290.0], ["M9", 250.0, 290.0], ["M9", 290.0, 290.0],
+  ["M9", 10.0, 330.0], ["M9", 50.0, 330.0], ["M9", 90.0, 330.0], ["M9", 130.0, 330.0], ["M9", 170.0, 330.0], ["M9", 210.0, 330.0], ["M9", 250.0, 330.0], ["M9", 290.0, 330.0]
+]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
@@ -31,3 +55,10 @@ sdc = ["constraints/wcg_top.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/wcg_top.sdc"]
+
+# scan is stitched after placement, so the RTL has the ports but no chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and are stitched into chains after global placement"

@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run of a level's flow that decided something. Timing is at SS with 30 ps of setup uncertainty and 5% derates. Figures before clock tree synthesis use ideal clocks and placement parasitics, and every figure rests on the typical-only SRAM models, so all are estimates until sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC count
+     - Area
+     - Record
+   * - slice place 1
+     - 1591d91
+     - wcg_slice, 32 entries
+     - detailed placement
+     - -0.014
+     - -0.743
+     - not run
+     - not run
+     - not run
+     - 8,843 um2 cells, die 155.52 x 140.40 um
+     - slice_place_1.rst
+   * - top place 1
+     - 1591d91
+     - wcg_top
+     - detailed placement
+     - -0.352 (ideal clock at a port timed against the pin)
+     - -1.368
+     - -0.507 (mesh outputs, ideal clock)
+     - not run
+     - not run
+     - 5,930 um2 cells in the spine, die 323.08 x 331.02 um
+     - top_place_1.rst
+   * - slice place 2
+     - aef2bf7
+     - wcg_slice, 24 entries, registered pick
+     - detailed placement
+     - +0.036
+     - 0
+     - not run
+     - not run
+     - not run
+     - 42,211 cells placed
+     - slice_place_2.rst
