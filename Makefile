@@ -46,3 +46,6 @@ images:
 
 clean:
 	rm -rf build/*
+
+# own checks: four-state reset run and scan shift through every chain
+include $(PROJECT_DIR)/scripts/checks.mk

@@ -21,7 +21,7 @@ The architecture was read against the requirements by engineers who had no part 
      - Packets to destinations 4 and 5 share tag row 1, and the second head reads the row while the first writes it back. A bypass by destination misses this, and the SRAM model gives X.
      - serious
      - Forward by tag row and skip the SRAM read on a match, so a row is never read and written at one edge (refined by S1).
-     - ``tags``, wrapper assertion
+     - ``packets``, wrapper assertion
    * - R3
      - A flush closes line X, a store opens a new X, and a second flush closes it too. The newer X can leave first and is then overwritten at the destination by the older one.
      - serious
@@ -61,7 +61,7 @@ The architecture was read against the requirements by engineers who had no part 
      - Records to destinations 1, 2 and 2 in consecutive cycles. Clearing the offset when the first packet closes makes the third record overwrite the second.
      - serious
      - The offset after a record is ((0 if closing, else offset) + 10 + n) mod 16.
-     - ``tags``, receiver model in every run
+     - ``packets``, receiver model in every run
    * - R11
      - Zero padding in a tail flit decodes as a record for destination 0 at address 0.
      - minor
@@ -86,7 +86,7 @@ The architecture was read against the requirements by engineers who had no part 
      - Heads to tag rows A, B and A in consecutive cycles (destinations 4, 8 and 4). A single write-back register holds row B when the second head to row A needs it, and destination 4 gets the tag of destination 8.
      - serious
      - Holding registers that each keep their own row number and contents until their SRAM write has happened, the newest match taken.
-     - ``tags``
+     - ``packets``
    * - S2
      - Six distribution credits against a four-entry input queue. When lookup stalls, the two beats in flight find no room and are lost, since no ready crosses the boundary.
      - serious
