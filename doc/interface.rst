@@ -132,7 +132,7 @@ A line's destination is looked up when the store that opens it is accepted, and 
 Lines, ages and eviction
 ------------------------
 
-Slice ``k`` holds every line with ``st_addr[7:6] == k``. Each slice has ``LINE_ENTRIES`` line entries (32) and a 64-row buffer. A store that misses every open, non-closing line of its slice opens a line, which starts as zero in all 64 bytes with an empty written-byte mask. A store that hits an open line merges its enabled bytes into the line and sets their bits in the written-byte mask. A later store to the same byte replaces the earlier value, also with zero.
+Slice ``k`` holds every line with ``st_addr[7:6] == k``. Each slice has ``LINE_ENTRIES`` line entries (24) and a 64-row buffer. A store that misses every open, non-closing line of its slice opens a line, which starts as zero in all 64 bytes with an empty written-byte mask. A store that hits an open line merges its enabled bytes into the line and sets their bits in the written-byte mask. A later store to the same byte replaces the earlier value, also with zero.
 
 The age of a line counts age ticks since the last store that hit it, saturating at 63. One tick occurs every ``TICK_PERIOD`` cycles. The written-byte count is the number of set bits of the written-byte mask.
 

@@ -1,7 +1,7 @@
 Model checking
 ==============
 
-Line ownership in a slice and the sequence tags of the header builder are checked with two Murphi models before their RTL is written. Both are compiled with rumur and run by ``make -C model``. Each model is cut to the smallest size at which requests collide: two line entries, three buffer rows and two line addresses.
+Line ownership in a slice and the sequence tags of the header builder are checked with two Murphi models before their RTL is written. Both are compiled with rumur and run by ``make -C model``. Each model is cut to the smallest size at which requests collide: two line entries, three buffer rows and two line addresses, and three addresses where a miss must find every entry open.
 
 Line protocol model
 -------------------
@@ -35,27 +35,30 @@ The model checks the following:
 Pipeline model
 --------------
 
-``model/pipeline.m`` advances the slice and the tag path of the header builder one clock cycle per rule. A cycle takes the input beat, whether the mesh stalls the eviction path, which open entries reach ``AGE_LIMIT`` and, when a victim is needed, which entry is the age victim. The model holds every table that the stages share: the CAM entries with their written-byte count register, the free list, the buffer rows, the write and read stage registers, the tag SRAM, the per-destination valid bits and the tag holding registers.
+``model/pipeline.m`` advances the slice and the tag path of the header builder one clock cycle per rule. A cycle takes the input beat, whether the record path has no free slot (a stall of the eviction decision), which open entries reach ``AGE_LIMIT`` and, when a victim is picked, which entry is the age victim. The model holds every table that the stages share: the CAM entries with their request flags and written-byte count, the one-hot select register, the victim request registers, the free-row vector with its hidden row, the buffer rows, the write and read stage registers, the tag SRAM, the per-destination valid bits and the tag holding registers.
 
 The stages work as follows within one cycle:
 
-#. Select picks an entry by priority (closing, age at ``AGE_LIMIT``, count at ``FILL_LIMIT``, age victim for a waiting miss), unless the mesh stalls. The entry leaves the CAM in the same cycle.
-#. Lookup takes the queue head. A flush beat waits while any entry is closing and otherwise marks every valid entry closing. A store that meets its entry in the select cycle misses. A miss takes the lowest free entry, including the one that select freed in this cycle, and the row at the head of the free list.
+#. Decision. Unless the eviction path stalls, an entry is picked from the registered flags by priority (closing, age at ``AGE_LIMIT``, count at ``FILL_LIMIT``, lowest index first within each rule), leaving out the entry in the select register. The age victim is picked only when no other rule matches, every entry is valid, the select register is empty, a miss was blocked at the last edge and no store was written at the last two edges. The pick is loaded into the select register.
+#. Select. The read registers take the line of the entry in the select register as it stands at the start of the cycle, and the entry leaves the CAM at the end of the cycle.
+#. Lookup takes the queue head. A flush beat waits while any entry is closing and otherwise marks every valid entry closing except the selected one. A store never hits the selected entry. A miss takes the lowest free entry, or the selected entry when no entry is free, and the first available row.
 #. The write stage writes the store of the previous cycle, and an allocating store writes its other half as zero.
-#. The read stage reads the row of the entry selected in the previous cycle, and the row is pushed onto the free list at the end of that cycle.
-#. The record becomes a head at the header builder in the next cycle. The head reads its tag row, one cycle later stamps the tag and loads the updated row into a holding register, and the row is written to the tag SRAM one cycle after that.
+#. The read stage reads the row of the line selected in the previous cycle, and the row is back on the free list from the next cycle. A row taken at lookup stays in the free-row vector until the next edge and is hidden from the search until then.
+#. The record becomes a head at the header builder in the next cycle. In a cycle without such a head, a head of another slice can be passed instead. The head reads its tag row, one cycle later stamps the tag and loads the updated row into a holding register, and the row is written to the tag SRAM one cycle after that.
 
-The only stalls are those of the plan: lookup waits for a flush, a free entry or a free row, and select waits for the mesh. The only bypasses are the same-cycle reuse of a selected entry and the tag forwarding described below.
+The only stalls are those of the RTL: lookup waits for a flush, a free or selected entry or a free row, and the decision waits for a record slot. The only bypasses are the reuse of the selected entry by a waiting miss and the tag forwarding described below.
 
 .. list-table:: Pipeline model size
    :header-rows: 1
 
    * - item
      - value
-   * - line entries, rows, addresses
-     - 2, 3, 2
-   * - stores, flush beats
-     - 3, 2, in any order, cycle and mix
+   * - line entries, rows
+     - 2, 3
+   * - addresses, flush beats
+     - 2 and 2, or 3 and 1 in the victim run
+   * - beats
+     - 3, each a store, an all-zero-mask store or a head of another slice, in any order and cycle
    * - destinations
      - 3, in two tag rows of two lanes
    * - tag width
@@ -63,15 +66,24 @@ The only stalls are those of the plan: lookup waits for a flush, a free entry or
    * - input queue depth
      - 1
    * - state size
-     - 249 bits
+     - 256 bits, 262 bits in the victim run
+
+With two addresses and two entries, a store can miss only while one entry is closing, and a closing entry is always taken before a victim. The victim run (``make -C model victim``) therefore uses three addresses, and one flush beat to stay within the time limit.
 
 The model checks the same ownership and order properties as the line protocol model, and the following in addition:
 
 * A record carries exactly the newest store of each written half and zero in every unwritten half, and never unwritten buffer contents.
 * A buffer row and a tag row are never read and written in one cycle.
+* A row returned by the read stage is not already on the free list, and a hidden row is still in the free-row vector and held by its entry.
 * Fill selection only takes a line whose written bytes have reached ``FILL_LIMIT``.
+* A victim is taken by the miss that waits for it, in its select cycle.
 * The tags stamped for one destination are consecutive, starting at zero.
-* After the input stops, the mesh drains and every open entry has reached its age limit, the pipeline is empty within 12 cycles.
+* After the input stops, with no stall and every open entry at its age limit, the pipeline is empty within 12 cycles.
+
+Selected entry
+~~~~~~~~~~~~~~
+
+The read registers load the selected line at the end of the select cycle, and the banks are read at the end of the next cycle. A store whose lookup falls in the decision cycle or earlier writes its bank at the end of the select cycle at the latest, so the read sees it. A store whose lookup falls in the select cycle would write at the read edge itself, and its mask bits would miss the captured line. The lookup therefore leaves the selected entry out. The switch ``LOOKUP_EXCLUDES_SELECT`` in ``model/pipeline.m`` lets such a store hit, and ``make -C model select-hit`` builds that variant and prints its trace.
 
 Tag forwarding
 ~~~~~~~~~~~~~~
@@ -83,7 +95,7 @@ The switch ``SINGLE_WRITE_BACK`` in ``model/pipeline.m`` selects the design with
 Results
 -------
 
-Both models were run with four threads. Figures are from ``make -C model`` and its two counterexample targets. The state count at which a failing variant stops changes from run to run, because the threads share the search.
+Both models were run with four threads on a shared machine. Figures are from ``make -C model`` and its three counterexample targets. The state count at which a failing variant stops, and which of its errors it reports first, change from run to run, because the threads share the search.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -97,27 +109,38 @@ Both models were run with four threads. Figures are from ``make -C model`` and i
      - no error
      - 2,576,954
      - 9,174,472
-     - 47 s
+     - 53 s
    * - pipeline
      - no error
-     - 679,746
-     - 3,588,603
-     - 52 s
+     - 1,400,039
+     - 6,767,458
+     - 158 s
+   * - pipeline, victim run
+     - no error
+     - 939,483
+     - 4,223,275
+     - 129 s
    * - line protocol, ``FLUSH_WAITS`` false
      - order error
-     - 126,087
-     - 321,334
-     - 1 s
+     - 276,164
+     - 735,418
+     - 3 s
    * - pipeline, ``SINGLE_WRITE_BACK`` true
      - tag error
-     - 445,756
-     - 2,176,654
-     - 30 s
+     - 13,564
+     - 24,117
+     - 1 s
+   * - pipeline, ``LOOKUP_EXCLUDES_SELECT`` false
+     - row read and written at one edge
+     - 30,055
+     - 52,424
+     - 1 s
 
-The design as planned, with the flush wait and the two holding registers, passes both models. Two faults were found in the alternatives:
+The design as built, with the flush wait, the two holding registers and the selected entry left out of the lookup, passes both models. Three faults were found in the alternatives:
 
 * Without the flush wait, a second flush marks a newer line of an address closing while an older line of that address is still closing, and select sends the newer line first because it sits at the lower entry index.
 * With a single write-back register, heads in tag rows A, B, A in consecutive cycles stamp the third head from row B, so that destination's tag is wrong and row B's contents are written into row A.
+* When the lookup can hit the selected entry, a store whose lookup falls in the select cycle merges into a line whose mask and held stores have already gone to the read registers, and its bank write meets the read of that row at one edge. The entry is then invalidated, so the store is in no line and never reaches the destination. Either error can be reported first.
 
 Testbench cases
 ---------------
@@ -136,29 +159,33 @@ Each counterexample is a directed testbench run. All stores of a case go to one 
    * - tag rows A, B, A
      - Map lines in slices 0, 1 and 2 to destinations 4, 1 and 4 (tag rows 1, 0, 1). Store one line in each slice with at most six nonzero elements, so that each record is a one-flit packet, and send FLUSH. The arbiter sends the three heads in consecutive cycles.
      - Destination 4 gets tags 0 and 1 and destination 1 gets tag 0. The tag SRAM wrapper's assertion never fires.
+   * - store in the select cycle
+     - With ``FILL_LIMIT`` at 64, store both halves of line X back to back, the second (F) filling the line, then one store to X in each of the next four cycles with different byte values. The stores accepted one and two cycles after F have their lookups before and in X's decision cycle, the one accepted three cycles after F has its lookup in X's select cycle, and the last one hits the line that it opens.
+     - The first X record holds F, the stores before it and the two stores after it, with the newest value of each byte. The last two stores leave in a second X record after it. The buffer wrapper's assertion never fires.
 
-The single-slice form of the second case, which the pipeline model found, is: store line X for destination 4 and line Y for destination 1, let X reach ``AGE_LIMIT`` and send a third store to X in the cycle in which X is selected, then let Y age. The third store misses and opens a new X line, and the records of X, Y and the new X reach the header builder in consecutive cycles.
+The pipeline model finds the second case as three heads of other slices for destinations 1, 2 and 0 (tag rows 0, 1, 0) in consecutive cycles, and also as lines of destinations 1 and 0 of one slice with a head of another slice for destination 2 between them. The third case follows the variant's trace: line X ages and is picked, and a store to X arrives at lookup in the cycle after the pick.
 
 Modelling decisions
 -------------------
 
 The models rest on the following rules, which the specification states:
 
-* A miss with no free entry asks for the age victim only while a row is free, so that the victim's entry is refilled in the same cycle.
-* An entry selected in a cycle, for any reason, can be taken by the miss at lookup in that cycle. A store that meets its own entry in the select cycle can therefore reopen the same entry as a new line.
-* A free entry is taken at the lowest index. Among entries of one priority, select takes the lowest index.
-* The written-byte count register of an entry is cleared when the entry is selected or allocated. Otherwise a refilled entry would carry the old line's count into one fill selection.
-* A hit clears the entry's age. A flush marks every valid entry closing, and it waits while any entry is closing, because every closing entry belongs to an earlier flush.
-* A row is pushed onto the free list at the end of its read cycle and can be allocated from the next cycle, with no bypass into the read cycle itself.
+* The decision uses the registered flags of the entries and leaves out the entry in the select register, whose flags still show until the end of its select cycle.
+* A miss with no free entry takes the entry in the select register, for any rule that picked it. A store that meets its own entry in the select cycle can therefore reopen the same entry as a new line.
+* The victim is picked only after a miss was blocked at the last edge, with no store written at the last two edges, every entry valid and the select register empty. The victim search reads ages two cycles late, and those conditions make its result still valid. Which entry is the victim is left free in the model.
+* A free entry is taken at the lowest index. Among entries of one priority, the decision takes the lowest index. Rows are searched lowest first in the RTL. In the model every available row holds no data and no reference, so the first one found stands for any of them.
+* The written-byte count of an entry is cleared when the entry is taken by a store. Otherwise a refilled entry would carry the old line's count into one fill selection.
+* A hit clears the entry's age. A flush marks every valid entry closing except the selected one, and it waits while any entry is closing, because every closing entry belongs to an earlier flush.
+* A row is back on the free list from the cycle after its read cycle, with no bypass into the read cycle itself. A row taken at an edge is hidden from the search until it leaves the free-row vector at the next edge.
 * A line keeps the destination of the store that allocated it, whatever the destination of a later store that hits it.
 * The tag SRAM write of a row happens two cycles after the head's read cycle, under a mask for the head's lane, and sets that destination's valid bit. The valid bits are read with the SRAM row, and lanes whose bit is clear read as zero. Rows taken from a holding register are used as held.
 
 Limits of the models
 --------------------
 
-The line protocol model leaves out cycle timing, the buffer data, destinations, tags and reset. Byte masks are kept at half-line granularity, ``FILL_LIMIT`` is the whole line, and the input queue has two entries instead of six, because the depth does not change the order in which lookup takes beats.
+The line protocol model leaves out cycle timing, the buffer data, destinations, tags and reset. Byte masks are kept at half-line granularity, ``FILL_LIMIT`` is the whole line, and the input queue has two entries instead of six, because the depth does not change the order in which lookup takes beats. It takes rows from the head of a first-in first-out free list, not the lowest free row as the RTL does, and the pipeline model covers every choice of row. The select register and the victim timing are cycle-level rules and are covered by the pipeline model only.
 
-The pipeline model leaves out the compressor, the packer, the return queues, the arbiter, the staging FIFO, the mesh credit counter and reset. Every record is a packet of its own, and heads come only from the modelled slice, so heads of other slices between them are not covered. The input queue is one entry deep, and the run is limited to three stores, because four stores ran past five minutes. The rumur liveness pass does not finish on this model within the limit, so deadlock is checked with the drain rule above instead.
+The pipeline model leaves out the record path, the return queues, the staging FIFO, the mesh credit counter and reset. The record slots appear only as a stall of the decision. Every record is a packet of its own and reaches the header builder in the cycle after its read. Ages are not counted, so any open entry can reach ``AGE_LIMIT`` in any cycle and any valid entry can be the victim. With two entries, a line opened in the select cycle of another cannot be picked before two cycles later, so three heads of one slice never meet in consecutive cycles. A head of another slice is therefore allowed in any cycle without a head of this slice, and it takes one of the three beats. The input queue is one entry deep, and the run is limited to three beats to stay within five minutes. The rumur liveness pass does not finish on this model within the limit, so deadlock is checked instead by a drain rule. From every reachable state it runs the cycles of the drain check above and fails unless the pipeline is then empty. Each of those cycles is also an ordinary cycle rule, so the drain rule adds no behaviour of its own.
 
 Both models check at most two flush beats. Neither model covers configuration writes other than the choice of destination per store, nor the written-byte count at limits other than a full line.
 
@@ -171,11 +198,13 @@ Running the models
    * - target
      - action
    * - ``all`` (default)
-     - builds and runs both models, fails on any error, time-out or missing result
-   * - ``line``, ``pipeline``
-     - one model
+     - builds and runs both models and the victim run, fails on any error, time-out or missing result
+   * - ``line``, ``pipeline``, ``victim``
+     - one model or run
    * - ``single-write-back``
      - pipeline model with one write-back register, prints the A, B, A trace and fails
+   * - ``select-hit``
+     - pipeline model in which a store can hit the selected entry, prints the trace of a store in the select cycle and fails
    * - ``flush-no-wait``
      - line protocol model without the flush wait, prints the order trace and fails
 

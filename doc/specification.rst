@@ -32,7 +32,7 @@ The design has two levels. The slice partition is hardened once and placed four 
    * - Slice port prefixes
      - ``dist_`` store distribution, ``ret_`` flit return, ``cfg_`` settings, ``scan_`` test
    * - Package
-     - ``wcg_pkg``, which holds ``LINE_ENTRIES``, ``DIST_CREDITS``, ``RET_CREDITS`` and ``MESH_CREDITS``
+     - ``wcg_pkg``, which holds ``LINE_ENTRIES``, ``RECORD_SLOTS``, ``DIST_CREDITS``, ``RET_CREDITS`` and ``MESH_CREDITS``
    * - SRAM wrappers
      - ``wcg_sram_64x64`` (``fakeregfile_64x64``), ``wcg_sram_128x64`` (``fakeregfile_128x64``)
    * - Clock gate wrapper
@@ -49,10 +49,10 @@ Store path
 The store path takes one store per cycle in three stages.
 
 1. Input queue. Beats from the slice edge register enter a queue of ``DIST_CREDITS`` entries. A slot is returned to the top on ``dist_credit`` when its beat leaves the queue.
-2. Lookup. The line address is compared with every valid entry that is not closing. On a hit the written-byte mask of the entry is updated and its age is cleared. On a miss a free entry is taken together with a row from the free-row list, or the age victim is taken when the eviction stage accepts it in the same cycle. A store with an all-zero byte mask is dropped here. Lookup and update complete in one cycle, so the next store sees the updated CAM without a bypass.
+2. Lookup. The line address is compared with every valid entry that is not closing and not in the eviction select register. On a hit the written-byte mask of the entry is updated and its age is cleared. On a miss the lowest free entry is taken together with the lowest free row. When no entry is free, the miss takes the entry in the select register, and with the select register empty it waits. A store with an all-zero byte mask is dropped here. Lookup and update complete in one cycle, so the next store sees the updated CAM without a bypass.
 3. Write. The registered row address, data and bit mask go to the four banks of the addressed half. An allocating store writes all eight banks under a full mask, with its unwritten bytes and the other half as zero, so a new line needs no separate clear.
 
-The written-byte count follows the mask one cycle later and is recomputed from the mask of the entry just written. This keeps a 32-bit popcount out of the lookup loop. The fill rule therefore sees a line one cycle after the store that filled it.
+The written-byte count follows the mask one cycle later and is recomputed from the mask of the entry just written, with the popcount split over the lookup and count cycles. This keeps a 32-bit popcount out of the lookup loop. The count and the fill request flag are registered at the end of the cycle after the store's lookup, so the eviction decision sees a filled line two cycles after that lookup.
 
 Each entry holds the fields below. The entries sit behind clock gates whose enables include the local reset, so every entry is cleared by the synchronous reset.
 
@@ -84,40 +84,78 @@ Each entry holds the fields below. The entries sit behind clock gates whose enab
      - 1 each
      - Open line, and line marked by a flush
 
-A lookup stalls the queue in two cases: a miss that finds no free entry while the eviction stage takes no victim in that cycle, and a flush beat that arrives while an entry of an earlier flush is still closing. The banks have 64 rows, which is more than the largest accepted ``LINE_ENTRIES`` plus the rows held in the eviction pipeline, so a free row is always available when a free entry is.
+A lookup stalls the queue in two cases: a miss that finds neither a free entry nor an entry in the select register, and a flush beat that arrives while an entry of an earlier flush is still closing. The banks have 64 rows. At most ``LINE_ENTRIES`` rows are held by entries, one by the read stage and one by the new line of a miss that takes the selected entry, so a free row is always available when an entry is. The free-row list is a 64-bit vector searched for its lowest set bit. A row taken at an edge leaves the vector one edge later, which keeps the take out of the vector's update path, and it is hidden from the search in between.
 
 A flush beat marks every valid entry closing. A closing entry takes no further stores, so a later store to its address opens a new entry, and the closing line is evicted first. Because a flush waits while any entry of an earlier flush is closing, at most one flush is in progress in a slice. Lines of one address therefore leave in the order in which they were opened.
 
 Eviction path
 ~~~~~~~~~~~~~
 
-The eviction path can start one line per cycle.
+The eviction path can start one line per cycle. A line reaches the record path three cycles after its decision.
 
-1. Select. One entry is chosen by the first rule that matches, and it is invalidated in that cycle:
+.. list-table::
+   :header-rows: 1
 
-   a. a closing entry,
-   b. an entry whose age has reached ``AGE_LIMIT``,
-   c. an entry whose written-byte count has reached ``FILL_LIMIT``,
-   d. the age victim, when a miss is waiting for an entry.
+   * - Cycle
+     - Stage
+     - Action
+   * - 0
+     - Decision
+     - One entry is picked from the registered request flags and loaded into the one-hot select register
+   * - 1
+     - Select
+     - The entry's row, mask, line address and destination are loaded into the read registers, and the entry is invalidated at the end of the cycle
+   * - 2
+     - Read
+     - The eight banks are read at the end of the cycle, and the row is back on the free-row list from the next cycle
+   * - 3
+     - Line
+     - Read data, mask, address and destination go to the record path (``line_valid``)
 
-2. Read. The row address is registered and the eight banks are read. A store that hit the entry before the select cycle has written its bank before this read. A store that meets the entry in the select cycle is treated as a miss and opens a new line.
-3. Compress and pack, described below.
+The decision takes the first rule that matches, and the lowest entry index among entries of one rule:
 
-The row returns to the free-row list in the cycle after its read. The whole eviction path holds when the slice has no return credit, and select starts no eviction in such a cycle.
+a. a closing entry,
+b. an entry whose age has reached ``AGE_LIMIT``,
+c. an entry whose written-byte count has reached ``FILL_LIMIT``,
+d. the age victim, when a miss is waiting for an entry.
 
-Closing lines come first because a flush must finish and because the closing line must leave ahead of the new line of its address. Age comes ahead of fill because a stream of full lines can keep the fill rule matching in every cycle. If fill came first, an aged line would wait as long as that stream lasts, with its stores held back from the destination. With age first, an aged line is taken at the next select and the full lines are delayed by one cycle for each aged line. The victim rule comes last because it only serves a store that is waiting for an entry.
+The entry in the select register is left out of the decision, because its flags still show until the end of its select cycle. No entry is picked while the record path has no free slot (see Record path).
 
-Compressor
-~~~~~~~~~~
+A store that hits the entry in the decision cycle or earlier writes its bank at the end of the select cycle at the latest, before the read edge, and its mask bits are in the line. A store whose lookup falls in the select cycle would write at the read edge itself, and its mask bits would miss the line, which is invalidated at the end of that cycle. The lookup therefore leaves the selected entry out, and such a store opens a new line (see Model checking, section Results). A waiting miss that finds no free entry takes the selected entry in its select cycle.
 
-The compressor takes the 512-bit line and its written-byte mask. It forms the 32-bit nonzero bitmap, with bit ``i`` set when element ``i`` has any bit set, and the count ``n`` of nonzero elements. It then forms a 5-bit prefix sum for each element, the number of zero elements below it, and moves each nonzero element down by that amount through a compaction network of five shift stages (1, 2, 4, 8 and 16 elements). The stages are applied lowest first, which never makes two elements collide.
+The victim is the valid entry of greatest age, the lowest index among equal ages. The search compares ages in pairs within groups of eight entries in one cycle and across the groups in the next, and registers the result, so it reflects the ages of two cycles before. ``LINE_ENTRIES`` must be a multiple of 8 because the search works in groups of eight. The victim is picked only when a miss was blocked at the last edge, no store was written at the last two edges, every entry is valid, no other rule matches and the select register is empty. Under these conditions no entry has been written, freed or taken since the searched cycle, so the victim is still valid, and the waiting miss takes it in its select cycle. A victim is not picked while the select register holds an entry, because the waiting miss takes that entry instead.
+
+Closing lines come first because a flush must finish and because the closing line must leave ahead of the new line of its address. Age comes ahead of fill because a stream of full lines can keep the fill rule matching in every cycle. If fill came first, an aged line would wait as long as that stream lasts, with its stores held back from the destination. With age first, an aged line is taken at the next decision and the full lines are delayed by one cycle for each aged line. The victim rule comes last because it only serves a store that is waiting for an entry.
+
+Record path
+~~~~~~~~~~~
+
+The record path holds ``RECORD_SLOTS`` (8) lines: a line queue of ``RECORD_SLOTS`` - 4 entries in front of four compression stages. The eviction side holds one credit per slot and spends one at each decision. A credit comes back on a registered pulse in the cycle after a line leaves the last stage, so a line always finds room. When the queue is empty and the first stage can take the line, the line bypasses the queue. A stage moves on when the stage after it is empty or is emptying in that cycle, so lines close up behind a stall at the packer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Content
+   * - 1
+     - Line, written-byte mask, address, destination and the 32-bit nonzero bitmap
+   * - 2
+     - For each element, the number of zero elements below it (5 bits), and the count ``n``
+   * - 3
+     - Elements compacted by 0 to 7 places
+   * - 4
+     - Elements compacted by 0, 8, 16 or 24 places, with the header and bitmap lanes: the record
+
+Bit ``i`` of the bitmap is set when element ``i`` has any bit set. Each nonzero element moves down by the number of zero elements below it. Stage 3 takes the low three bits of that number and stage 4 the high two. Both use one-hot selects. In stage 3 position ``i`` takes the element ``j`` places above it whose low shift bits equal ``j``, and in stage 4 the element ``8j`` places above it whose high shift bits equal ``j``. Elements keep their order, so at most one select of a position is set. A position that takes no element becomes all ones, which pads the record past its last element.
 
 Packer
 ~~~~~~
 
-The packer appends header, bitmap and payload lanes into a 256-bit flit at a running offset of 0 to 15 lanes. The record is rotated by the offset and merged into the partial flit. Full flits go to the slice return register, and the packer sends at most one flit per cycle, so a record that fills more than one flit holds the stages behind it.
+The packer places one 16-lane chunk of the record per cycle, so a record of 10 + n lanes takes one to three cycles, and a line leaves the last compression stage with its last chunk. The chunk is rotated by the fill register, the number of lanes (0 to 16) waiting in the partial flit, and merged with those lanes. A full flit goes to the slice return register, at most one per cycle. The packer holds while the slice has no return credit.
 
-The offset register updates in one cycle. When a record is placed, the new offset is ((0 if the packet closes in this cycle, else the offset) + 10 + n) mod 16. When a packet closes with no record placed, the offset becomes 0. A packet starts at lane 0 of a new flit and closes under the rules of the Interface, section Packets. The rest of its last flit is filled with ones.
+The fill register updates in one cycle. After the last chunk of a record it holds the lanes that do not make a full flit, ((0 if the record opens a packet, else the fill) + 10 + n) mod 16, with a remainder of 0 kept as 16 while the full flit waits for its tail flag. It becomes 0 when the packet closes with that chunk or with no record placed. A packet starts at lane 0 of a new flit and closes under the rules of the Interface, section Packets. The rest of its last flit is filled with ones.
+
+The last flit of a record is held until the next record shows whether the packet goes on. When no next record is in stage 3 as the last chunk is placed, the packet closes at once with that flit as its tail, so a record that arrives alone does not wait a cycle.
 
 Top pipeline
 ------------
@@ -207,29 +245,33 @@ The table follows one line from the eviction decision to its head flit on the me
    * - 0
      - Eviction decision
    * - 1
-     - Row address registered
+     - Select, read registers loaded
    * - 2
      - Banks read
    * - 3
-     - Read data and bitmap registered
+     - ``line_valid``, line bypasses the line queue
    * - 4
-     - Prefix sums registered
-   * - 5, 6
-     - Compaction stages
+     - Line and bitmap in stage 1
+   * - 5
+     - Zero counts in stage 2
+   * - 6
+     - Compaction by 0 to 7 in stage 3
    * - 7
-     - Head flit in the slice return register
+     - Record in stage 4, first chunk placed
    * - 8
-     - Top return queue
+     - Head flit in the slice return register
    * - 9
-     - Arbiter output
+     - Top return queue
    * - 10
-     - Tag SRAM read
+     - Arbiter output
    * - 11
-     - Stamped head flit registered
+     - Tag SRAM read
    * - 12
+     - Stamped head flit registered
+   * - 13
      - Mesh output register, FIFO bypassed
 
-The bound given in the Interface, section Timing seen at the ports, leaves three cycles after cycle 12. They cover boundary stages added later and a record that waits one cycle before its packet closes.
+The testbench measures 13 cycles. The bound given in the Interface, section Timing seen at the ports, leaves two cycles after cycle 13 for boundary stages added later.
 
 Throughput
 ----------
@@ -347,7 +389,7 @@ Size
      - 15,000
      - 30,000
 
-The estimates give about 123,000 cells for the placed design. A CAM entry costs about 350 cells, so a step of 8 entries moves a slice by about 2,800 cells. ``LINE_ENTRIES`` is set after the first synthesis to the value in the accepted range of 24 to 48 that brings the slice nearest to its estimate.
+The estimates give about 123,000 cells for the placed design. ``LINE_ENTRIES`` may be 24 to 48. The first synthesis gave 55,843 slice cells at 32 entries, so ``LINE_ENTRIES`` is 24, the value in that range nearest to the estimate. The slice now synthesizes to about 42,300 cells.
 
 Floorplan
 ---------
@@ -424,7 +466,7 @@ The top's trunk runs along the spine from the west clock port, with a tap at eac
 Verification plan
 -----------------
 
-Two Murphi models are checked before the lookup and eviction RTL is written. The line model covers line ownership with two entries, three rows, two addresses and two flushes. It has stores, hits, allocation, eviction by flush, age and fill, the victim handshake and row reuse. It checks that every row has one owner, that no store is lost or merged into a line of another address, that lines of one address leave in the order in which they were opened, and that every store and flush completes. It leaves out data values, destinations and byte masks, counts a line as full when both halves are written, lets any open entry reach the age limit at any time, takes any valid entry as the victim, and uses an input queue of two entries. The pipeline model follows the lookup, write, select and read stages cycle by cycle, and the header builder's tag read and write-back with its holding registers, using two tag rows of two destinations and tags counted modulo four. It repeats the store and order checks of the line model at cycle level, and checks that tags of one destination are consecutive, that a tag row is never read and written in one cycle, and that nothing deadlocks. ``make model`` runs both outside CI, and every counterexample becomes a testbench case.
+Two Murphi models are checked before the lookup and eviction RTL is written. The line model covers line ownership with two entries, three rows, two addresses and two flushes. It has stores, hits, allocation, eviction by flush, age and fill, the victim handshake and row reuse. It checks that every row has one owner, that no store is lost or merged into a line of another address, that lines of one address leave in the order in which they were opened, and that every store and flush completes. It leaves out data values, destinations and byte masks, counts a line as full when both halves are written, lets any open entry reach the age limit at any time, takes any valid entry as the victim, and uses an input queue of two entries. The pipeline model follows the lookup, write, decision, select and read stages cycle by cycle, and the header builder's tag read and write-back with its holding registers, using two tag rows of two destinations and tags counted modulo four. It repeats the store and order checks of the line model at cycle level, and checks that tags of one destination are consecutive, that a tag row is never read and written in one cycle, and that nothing deadlocks. ``make model`` runs both outside CI, and every counterexample becomes a testbench case.
 
 The reference model is a SystemVerilog package, ``wcg_ref_pkg``, written from this document and the Interface. The self-checking testbench drives ``wcg_top``, parses every packet to its end with a receiver model, checks every record against the reference model and fails on any handshake during reset. It is written independently of the RTL. Its runs are selected by ``+test`` and take less than 40 s together.
 

@@ -23,10 +23,10 @@ define counterexample
 	echo "$(1): no counterexample, status $$status"; exit 2
 endef
 
-.PHONY: all line pipeline single-write-back flush-no-wait clean
+.PHONY: all line pipeline victim single-write-back select-hit flush-no-wait clean
 .SECONDARY:
 
-all: line pipeline
+all: line pipeline victim
 
 line: $(BUILD)/line_protocol.run
 	$(call check,$<,$(BUILD)/line_protocol.log)
@@ -34,8 +34,14 @@ line: $(BUILD)/line_protocol.run
 pipeline: $(BUILD)/pipeline.run
 	$(call check,$<,$(BUILD)/pipeline.log)
 
+victim: $(BUILD)/pipeline_victim.run
+	$(call check,$<,$(BUILD)/pipeline_victim.log)
+
 single-write-back: $(BUILD)/pipeline_single.run
 	$(call counterexample,$<,$(BUILD)/pipeline_single.log)
+
+select-hit: $(BUILD)/pipeline_select_hit.run
+	$(call counterexample,$<,$(BUILD)/pipeline_select_hit.log)
 
 flush-no-wait: $(BUILD)/line_protocol_no_wait.run
 	$(call counterexample,$<,$(BUILD)/line_protocol_no_wait.log)
@@ -43,9 +49,20 @@ flush-no-wait: $(BUILD)/line_protocol_no_wait.run
 $(BUILD):
 	mkdir -p $@
 
+# with two addresses a miss can only meet a closing entry, which is taken
+# first, so a third address is needed to reach the victim
+$(BUILD)/pipeline_victim.m: pipeline.m | $(BUILD)
+	sed -e 's/^  ADDRESSES: 2;/  ADDRESSES: 3;/' -e 's/^  FLUSHES: 2;/  FLUSHES: 1;/' $< > $@
+	grep -q "ADDRESSES: 3;" $@
+	grep -q "FLUSHES: 1;" $@
+
 $(BUILD)/pipeline_single.m: pipeline.m | $(BUILD)
 	sed 's/^  SINGLE_WRITE_BACK: false;/  SINGLE_WRITE_BACK: true;/' $< > $@
 	grep -q "SINGLE_WRITE_BACK: true;" $@
+
+$(BUILD)/pipeline_select_hit.m: pipeline.m | $(BUILD)
+	sed 's/^  LOOKUP_EXCLUDES_SELECT: true;/  LOOKUP_EXCLUDES_SELECT: false;/' $< > $@
+	grep -q "LOOKUP_EXCLUDES_SELECT: false;" $@
 
 $(BUILD)/line_protocol_no_wait.m: line_protocol.m | $(BUILD)
 	sed 's/^  FLUSH_WAITS: true;/  FLUSH_WAITS: false;/' $< > $@

@@ -13,16 +13,22 @@ const
   -- true gives the header builder with one write-back register
   SINGLE_WRITE_BACK: false;
 
+  -- false lets a store hit the entry in the select register
+  LOOKUP_EXCLUDES_SELECT: true;
+
 type
   entry_t: 0..ENTRIES-1;
   row_t: scalarset(ROWS);
   address_t: scalarset(ADDRESSES);
   destination_t: 0..DESTINATIONS-1;
+
+  -- head of another slice at the arbiter, DESTINATIONS for none
+  other_t: 0..DESTINATIONS;
   store_t: 0..STORES-1;
   half_t: 0..1;
   sequence_t: 0..STORES;
-  row_count_t: 0..ROWS;
   aging_t: 0..3;
+  quiet_t: 0..2;
 
   -- buffer data: a store id, or ZERO_DATA for an allocation fill
   data_t: 0..STORES;
@@ -78,10 +84,13 @@ var
   queue_kind: input_kind_t;
   queue_id: store_t;
 
-  -- tag CAM, free list and buffer
+  -- tag CAM, victim request, free list and buffer
   entry: array[entry_t] of entry_record_t;
-  free_rows: array[0..ROWS-1] of row_t;
-  free_count: row_count_t;
+  waiting: boolean;
+  quiet: quiet_t;
+  free: array[row_t] of boolean;
+  taken_valid: boolean;
+  taken_row: row_t;
   buffer: array[row_t] of array[half_t] of data_t;
   allocated: array[address_t] of sequence_t;
   departed: array[address_t] of sequence_t;
@@ -92,6 +101,11 @@ var
   write_row: row_t;
   write_half: half_t;
   write_id: store_t;
+
+  -- select register, and whether it holds a victim
+  select_valid: boolean;
+  select_entry: entry_t;
+  select_victim: boolean;
 
   -- read stage
   read_valid: boolean;
@@ -108,9 +122,6 @@ var
   tag_sram: array[tag_row_t] of tag_lanes_t;
   tag_written: array[destination_t] of boolean;
   expected_tag: array[destination_t] of tag_t;
-
-  -- cycles since the input stopped and the mesh drained
-  drain_cycles: 0..DRAIN_LIMIT;
 
 function tag_row(d: destination_t): tag_row_t;
 begin
@@ -135,12 +146,21 @@ begin
   return v % 2 = 1;
 end;
 
-function open_hit(a: address_t; excluded: entry_t; exclude: boolean): boolean;
+function selected(e: entry_t): boolean;
 begin
-  return exists e: entry_t do
-    entry[e].valid & !entry[e].closing & entry[e].line.address = a &
-    !(exclude & e = excluded)
-  endexists;
+  return select_valid & select_entry = e;
+end;
+
+function victim_selected(): boolean;
+begin
+  return select_valid & select_victim;
+end;
+
+-- the entry in the select register takes no hit
+function hit_entry(e: entry_t; a: address_t): boolean;
+begin
+  return entry[e].valid & !entry[e].closing & entry[e].line.address = a &
+    !(LOOKUP_EXCLUDES_SELECT & selected(e));
 end;
 
 function closing_present(): boolean;
@@ -153,20 +173,29 @@ begin
   return exists e: entry_t do !entry[e].valid endexists;
 end;
 
+function row_available(r: row_t): boolean;
+begin
+  return free[r] & !(taken_valid & taken_row = r);
+end;
+
+function any_row_available(): boolean;
+begin
+  return exists r: row_t do row_available(r) endexists;
+end;
+
 function priority_candidate(): boolean;
 begin
   return exists e: entry_t do
-    entry[e].valid & (entry[e].closing | entry[e].aged | entry[e].count = 2)
+    entry[e].valid & !selected(e) &
+    (entry[e].closing | entry[e].aged | entry[e].count = 2)
   endexists;
 end;
 
--- a store at lookup that misses with no free entry asks for the age victim,
--- and only while a row is free, so that the victim's entry is refilled at once
+-- a miss blocked at the last edge, two edges without a store write, every
+-- entry valid and the select register empty
 function victim_wanted(): boolean;
 begin
-  return queue_valid & queue_kind = IN_STORE &
-    !open_hit(store[queue_id].address, 0, false) &
-    !free_entry_present() & free_count > 0;
+  return waiting & quiet = 2 & !select_valid & !free_entry_present();
 end;
 
 function victim_path(stall: boolean): boolean;
@@ -204,11 +233,13 @@ begin
   for e: entry_t do
     clear_entry(e);
   endfor;
-  free_count := 0;
+  waiting := false;
+  quiet := 2;
   for r: row_t do
-    free_rows[free_count] := r;
-    free_count := free_count + 1;
+    free[r] := true;
   endfor;
+  taken_valid := false;
+  undefine taken_row;
   undefine buffer;
   for a: address_t do
     allocated[a] := 0;
@@ -220,6 +251,10 @@ begin
   undefine write_row;
   undefine write_half;
   undefine write_id;
+
+  select_valid := false;
+  undefine select_entry;
+  undefine select_victim;
 
   read_valid := false;
   undefine read_line;
@@ -237,20 +272,23 @@ begin
     tag_written[d] := false;
     expected_tag[d] := 0;
   endfor;
-  drain_cycles := 0;
 end;
 
-procedure cycle(stall: boolean; aging: aging_t; v: entry_t);
+procedure cycle(stall: boolean; aging: aging_t; v: entry_t; other: other_t);
 var
-  selected: entry_t;
-  select_fires: boolean;
-  select_victim: boolean;
+  r: row_t;
+  pick_valid: boolean;
+  pick_entry: entry_t;
+  pick_victim: boolean;
   popped: boolean;
   hit: boolean;
+  blocked: boolean;
+  store_write: boolean;
+  allocated_row: boolean;
+  refilled: boolean;
   chosen: entry_t;
   next_count: array[entry_t] of 0..2;
   next_write_valid: boolean;
-  next_read_valid: boolean;
   next_read_line: line_t;
   source_found: boolean;
   lanes: tag_lanes_t;
@@ -269,43 +307,48 @@ begin
     endif;
   endfor;
 
-  -- select: closing, aged, full, then the victim of a waiting miss
-  select_fires := false;
-  select_victim := false;
-  undefine selected;
+  -- decision: closing, aged, full, then the victim of a waiting miss, from
+  -- the registered flags and never the entry in the select register
+  pick_valid := false;
+  pick_victim := false;
+  undefine pick_entry;
   if !stall then
     for e: entry_t do
-      if !select_fires & entry[e].valid & entry[e].closing then
-        select_fires := true;
-        selected := e;
+      if !pick_valid & entry[e].valid & !selected(e) & entry[e].closing then
+        pick_valid := true;
+        pick_entry := e;
       endif;
     endfor;
     for e: entry_t do
-      if !select_fires & entry[e].valid & entry[e].aged then
-        select_fires := true;
-        selected := e;
+      if !pick_valid & entry[e].valid & !selected(e) & entry[e].aged then
+        pick_valid := true;
+        pick_entry := e;
       endif;
     endfor;
     for e: entry_t do
-      if !select_fires & entry[e].valid & entry[e].count = 2 then
+      if !pick_valid & entry[e].valid & !selected(e) & entry[e].count = 2 then
         if !(entry[e].line.written[0] & entry[e].line.written[1]) then
           error "fill select of a line below FILL_LIMIT";
         endif;
-        select_fires := true;
-        selected := e;
+        pick_valid := true;
+        pick_entry := e;
       endif;
     endfor;
-    if !select_fires & victim_wanted() then
-      select_fires := true;
-      select_victim := true;
-      selected := v;
+    if !pick_valid & victim_wanted() then
+      pick_valid := true;
+      pick_victim := true;
+      pick_entry := v;
     endif;
   endif;
 
-  next_read_valid := select_fires;
+  -- the read registers take the selected line as it stands at the start
+  -- of the cycle
   undefine next_read_line;
-  if select_fires then
-    next_read_line := entry[selected].line;
+  if select_valid then
+    if !entry[select_entry].valid then
+      error "select register holds a free entry";
+    endif;
+    next_read_line := entry[select_entry].line;
   endif;
 
   -- read stage
@@ -369,20 +412,18 @@ begin
     buffer[write_row][write_half] := write_id;
   endif;
 
-  -- select takes its entry out of the CAM in the select cycle
-  if select_fires then
-    clear_entry(selected);
-    next_count[selected] := 0;
-  endif;
-
   -- lookup
   popped := false;
+  blocked := false;
+  store_write := false;
+  allocated_row := false;
+  refilled := false;
   next_write_valid := false;
   if queue_valid then
     if queue_kind = IN_FLUSH then
       if !closing_present() then
         for e: entry_t do
-          if entry[e].valid then
+          if entry[e].valid & !selected(e) then
             entry[e].closing := true;
             entry[e].aged := false;
           endif;
@@ -404,10 +445,9 @@ begin
           popped := true;
 
         else
-          -- a store that meets its entry in the select cycle misses
           hit := false;
           for e: entry_t do
-            if entry[e].valid & !entry[e].closing & entry[e].line.address = s.address then
+            if hit_entry(e, s.address) then
               if hit then
                 error "two open lines of one address";
               endif;
@@ -422,44 +462,55 @@ begin
             endif;
           endfor;
 
-          if !hit & free_entry_present() & free_count > 0 then
-            undefine chosen;
+          -- a miss takes the lowest free entry, else the selected one
+          undefine chosen;
+          if !hit then
             for e: entry_t do
               if isundefined(chosen) & !entry[e].valid then
                 chosen := e;
               endif;
             endfor;
-            if select_victim & chosen != selected then
+            if isundefined(chosen) & select_valid then
+              chosen := select_entry;
+            endif;
+          endif;
+
+          -- every available row is free of data and reference, so the
+          -- first one stands for any of them
+          if !hit & !isundefined(chosen) & any_row_available() then
+            undefine r;
+            for x: row_t do
+              if isundefined(r) & row_available(x) then
+                r := x;
+              endif;
+            endfor;
+            if victim_selected() & chosen != select_entry then
               error "victim entry not refilled by its miss";
             endif;
+            if selected(chosen) then
+              refilled := true;
+            endif;
             alias n: entry[chosen] do
+              undefine n;
               n.valid := true;
               n.closing := false;
               n.aged := false;
               n.line.address := s.address;
               n.line.destination := s.destination;
-              n.line.row := free_rows[0];
+              n.line.row := r;
               n.line.sequence := allocated[s.address];
               for x: half_t do
                 n.line.written[x] := (x = s.half);
               endfor;
-              undefine n.line.newest;
               n.line.newest[s.half] := queue_id;
               for t: store_t do
                 n.line.held[t] := (t = queue_id);
               endfor;
-              write_row := n.line.row;
+              write_row := r;
             endalias;
             next_count[chosen] := 0;
             allocated[s.address] := allocated[s.address] + 1;
-            free_count := free_count - 1;
-            for i := 0 to ROWS - 1 do
-              if i < free_count then
-                free_rows[i] := free_rows[i + 1];
-              else
-                undefine free_rows[i];
-              endif;
-            endfor;
+            allocated_row := true;
             next_write_valid := true;
             write_allocate := true;
             hit := true;
@@ -472,14 +523,31 @@ begin
             undefine s.half;
             undefine s.destination;
             popped := true;
+            store_write := true;
+          else
+            blocked := true;
           endif;
         endif;
       endalias;
     endif;
   endif;
 
-  if !popped & select_victim then
+  if victim_selected() & !refilled then
     error "victim selected without a miss to take it";
+  endif;
+
+  -- the selected entry leaves the CAM at the end of its select cycle
+  if select_valid & !refilled then
+    clear_entry(select_entry);
+    next_count[select_entry] := 0;
+  endif;
+
+  -- victim request registers
+  waiting := blocked;
+  if store_write then
+    quiet := 0;
+  elsif quiet < 2 then
+    quiet := quiet + 1;
   endif;
 
   write_valid := next_write_valid;
@@ -490,12 +558,23 @@ begin
     undefine write_id;
   endif;
 
-  -- the row read in this cycle can be allocated from the next cycle on,
-  -- and its old contents are of no further interest to the model
+  -- the row taken at the last edge leaves the free list now, and the row
+  -- read in this cycle is back on it from the next cycle
+  for x: row_t do
+    free[x] := row_available(x);
+  endfor;
   if read_valid then
+    if free[read_line.row] then
+      error "returned row is already free";
+    endif;
+    free[read_line.row] := true;
     undefine buffer[read_line.row];
-    free_rows[free_count] := read_line.row;
-    free_count := free_count + 1;
+  endif;
+  taken_valid := allocated_row;
+  if allocated_row then
+    taken_row := r;
+  else
+    undefine taken_row;
   endif;
 
   -- header builder, heads come from the records of the read stage
@@ -606,15 +685,27 @@ begin
     undefine stamp_destination;
   endif;
 
-  head_valid := read_valid;
+  -- the arbiter passes a head of this slice, or one of another slice
+  head_valid := read_valid | other < DESTINATIONS;
   if read_valid then
     head_destination := read_line.destination;
+  elsif other < DESTINATIONS then
+    head_destination := other;
   else
     undefine head_destination;
   endif;
 
-  read_valid := next_read_valid;
+  read_valid := select_valid;
   read_line := next_read_line;
+
+  select_valid := pick_valid;
+  if pick_valid then
+    select_entry := pick_entry;
+    select_victim := pick_victim;
+  else
+    undefine select_entry;
+    undefine select_victim;
+  endif;
 
   -- age limit reached in this cycle
   for e: entry_t do
@@ -631,15 +722,16 @@ begin
   endif;
 end;
 
-function cycle_allowed(stall: boolean; aging: aging_t; v: entry_t): boolean;
+function cycle_allowed(stall: boolean; aging: aging_t; v: entry_t; other: other_t): boolean;
 begin
   return
     (stall -> (priority_candidate() | victim_wanted())) &
     (forall e: entry_t do
-       bit(aging, e) -> (entry[e].valid & !entry[e].closing & !entry[e].aged)
+       bit(aging, e) -> (entry[e].valid & !entry[e].closing & !entry[e].aged & !selected(e))
      endforall) &
     (victim_path(stall) -> (entry[v].valid & !entry[v].closing)) &
-    (!victim_path(stall) -> v = 0);
+    (!victim_path(stall) -> v = 0) &
+    (other < DESTINATIONS -> (!read_valid & stores_sent < STORES));
 end;
 
 procedure take_store(kind: input_kind_t; a: address_t; h: half_t; d: destination_t);
@@ -658,7 +750,7 @@ end;
 
 function idle(): boolean;
 begin
-  return !queue_valid & !write_valid & !read_valid & !head_valid & !stamp_valid &
+  return !queue_valid & !write_valid & !select_valid & !read_valid & !head_valid & !stamp_valid &
     (forall e: entry_t do !entry[e].valid endforall) &
     (forall s: store_t do store[s].status != QUEUED & store[s].status != HELD endforall);
 end;
@@ -671,7 +763,7 @@ begin
   mask := 0;
   weight := 1;
   for e: entry_t do
-    if entry[e].valid & !entry[e].closing & !entry[e].aged then
+    if entry[e].valid & !entry[e].closing & !entry[e].aged & !selected(e) then
       mask := mask + weight;
     endif;
     if e < ENTRIES - 1 then
@@ -694,38 +786,47 @@ begin
 end;
 
 -- no input, no stall and every open entry at AGE_LIMIT, so every store and
--- flush taken so far must leave within DRAIN_LIMIT cycles
-rule "drain cycle"
+-- flush taken so far must leave within DRAIN_LIMIT cycles. The cycles run
+-- in one rule, because each of them is also a cycle rule.
+rule "drain"
   !idle()
 ==>
 begin
-  cycle(false, aging_all(), drain_victim());
-  if !idle() then
-    if drain_cycles = DRAIN_LIMIT then
-      error "pipeline does not drain";
+  for i := 1 to DRAIN_LIMIT do
+    if !idle() then
+      cycle(false, aging_all(), drain_victim(), DESTINATIONS);
     endif;
-    drain_cycles := drain_cycles + 1;
-  else
-    drain_cycles := 0;
+  endfor;
+  if !idle() then
+    error "pipeline does not drain";
   endif;
 end;
 
 -- one clock cycle, with the beat that arrives at the input queue in it
 ruleset stall: boolean; aging: aging_t; v: entry_t do
   rule "cycle"
-    cycle_allowed(stall, aging, v)
+    cycle_allowed(stall, aging, v, DESTINATIONS)
   ==>
   begin
-    cycle(stall, aging, v);
-    drain_cycles := 0;
+    cycle(stall, aging, v, DESTINATIONS);
   end;
 
+  -- a head of another slice takes one beat of the budget
+  ruleset other: destination_t do
+    rule "cycle with head of another slice"
+      cycle_allowed(stall, aging, v, other)
+    ==>
+    begin
+      cycle(stall, aging, v, other);
+      stores_sent := stores_sent + 1;
+    end;
+  endruleset;
+
   rule "cycle with flush"
-    cycle_allowed(stall, aging, v) & flushes_sent < FLUSHES
+    cycle_allowed(stall, aging, v, DESTINATIONS) & flushes_sent < FLUSHES
   ==>
   begin
-    cycle(stall, aging, v);
-    drain_cycles := 0;
+    cycle(stall, aging, v, DESTINATIONS);
     if !queue_valid then
       queue_valid := true;
       queue_kind := IN_FLUSH;
@@ -735,11 +836,10 @@ ruleset stall: boolean; aging: aging_t; v: entry_t do
 
   ruleset a: address_t do
     rule "cycle with all-zero-mask store"
-      cycle_allowed(stall, aging, v) & stores_sent < STORES
+      cycle_allowed(stall, aging, v, DESTINATIONS) & stores_sent < STORES
     ==>
     begin
-      cycle(stall, aging, v);
-    drain_cycles := 0;
+      cycle(stall, aging, v, DESTINATIONS);
       if !queue_valid then
         take_store(IN_ZERO, a, 0, 0);
       endif;
@@ -747,12 +847,11 @@ ruleset stall: boolean; aging: aging_t; v: entry_t do
 
     ruleset h: half_t; d: destination_t do
       rule "cycle with store"
-        cycle_allowed(stall, aging, v) & stores_sent < STORES
+        cycle_allowed(stall, aging, v, DESTINATIONS) & stores_sent < STORES
       ==>
       begin
-        cycle(stall, aging, v);
-    drain_cycles := 0;
-        if !queue_valid then
+        cycle(stall, aging, v, DESTINATIONS);
+          if !queue_valid then
           take_store(IN_STORE, a, h, d);
         endif;
       end;
@@ -762,13 +861,16 @@ endruleset;
 
 invariant "a row is held by exactly one owner"
   forall r: row_t do
-    (exists i: 0..ROWS-1 do i < free_count & free_rows[i] = r endexists ? 1 : 0) +
+    (row_available(r) ? 1 : 0) +
     (read_valid & read_line.row = r ? 1 : 0) +
     (exists e: entry_t do entry[e].valid & entry[e].line.row = r endexists ? 1 : 0) = 1
     &
     (forall e: entry_t do forall f: entry_t do
        (e < f & entry[e].valid & entry[f].valid) -> entry[e].line.row != entry[f].line.row
      endforall endforall)
+    &
+    ((taken_valid & taken_row = r) ->
+       (free[r] & exists e: entry_t do entry[e].valid & entry[e].line.row = r endexists))
   endforall;
 
 invariant "every held store is in exactly one line"
