@@ -143,7 +143,7 @@ A line leaves its slice as one record when it is evicted. In each cycle in which
 3. A line whose written-byte count is at least ``FILL_LIMIT``.
 4. The oldest line, when a store misses and no entry is free (the victim).
 
-Which line is taken among several that match one rule is free. A store that reaches its line in the cycle in which that line is selected opens a new line. The destination sees both records, in order.
+Which line is taken among several that match one rule is free. A store whose lookup falls in the decision cycle of its line or earlier merges into the line. A store whose lookup falls in any later cycle opens a new line, and the destination sees both records, in order. In a quiet gateway, with a store accepted at edge 0 that completes a line to ``FILL_LIMIT``, a store to that line accepted at edge 2 merges, and one accepted at edge 3 opens a new line.
 
 A flush marks every open line of every slice as closing. A closing line takes no more stores, so a store to its address opens a new line. A flush waits until every line of an earlier flush has left. For every line address, records leave the gateway in the order in which their lines were opened, so a receiver that applies records in arrival order, each under its written-byte mask, ends with the bytes of the last store to each byte.
 
@@ -218,7 +218,7 @@ Requests that meet
    * - Two stores to one line in consecutive cycles
      - Both merge into the line in port order; the second wins on bytes both wrote
    * - A store meets its line's eviction
-     - If the line is selected before the store reaches lookup, or in the same cycle, the store opens a new line and both records leave in order; otherwise the store merges into the line
+     - If the store's lookup falls after the line's decision cycle, the store opens a new line and both records leave in order; otherwise the store merges into the line (see Lines, ages and eviction)
    * - A flush with stores to its lines
      - Stores accepted before the flush are in the closing lines; stores accepted after it open new lines, which leave after the closing ones
    * - Two flushes

@@ -119,7 +119,7 @@ b. an entry whose age has reached ``AGE_LIMIT``,
 c. an entry whose written-byte count has reached ``FILL_LIMIT``,
 d. the age victim, when a miss is waiting for an entry.
 
-The entry in the select register is left out of the decision, because its flags still show until the end of its select cycle. No entry is picked while the record path has no free slot (see Record path).
+The decision reads each entry's closing bit and its age and fill request flags, all of them flops, and masks the request flags with the entry's valid bit. The entry in the select register is left out of the decision, because its bits still show until the end of its select cycle. Its valid and closing bits are cleared at that edge, so an entry is never picked twice for one line. No entry is picked while the record path has no free slot (see Record path).
 
 A store that hits the entry in the decision cycle or earlier writes its bank at the end of the select cycle at the latest, before the read edge, and its mask bits are in the line. A store whose lookup falls in the select cycle would write at the read edge itself, and its mask bits would miss the line, which is invalidated at the end of that cycle. The lookup therefore leaves the selected entry out, and such a store opens a new line (see Model checking, section Results). A waiting miss that finds no free entry takes the selected entry in its select cycle.
 
@@ -175,7 +175,7 @@ Each slice has a credit counter in the top, which starts at ``DIST_CREDITS``, is
 Return queues
 ~~~~~~~~~~~~~
 
-The top has one return queue of flops for each slice, placed beside that slice's ``ret_`` pins. Each queue has one entry for every return credit (``RET_CREDITS``) and is written from the top edge register. Every flit taken from a queue sends a ``ret_credit`` pulse from a register.
+The top has one return queue of flops for each slice, placed beside that slice's ``ret_`` pins. Each queue has one entry for every return credit (``RET_CREDITS``), and its entries are written straight from the slice's return register, so the boundary has one register stage on the return side. Every flit taken from a queue sends a ``ret_credit`` pulse from a register.
 
 Injection arbiter
 ~~~~~~~~~~~~~~~~~
@@ -397,7 +397,7 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is sized at 50% utilization, counted as standard cells after scan plus macros over the slice core. The low figure leaves room for the wiring of the compaction network and the packer rotator. A first estimate of 5,000 um2 of cells and 1,900 um2 of macros (eight banks of 234 um2) gives 6,900 um2 / 0.5 = 13,800 um2, or about 125 x 112 um.
+The slice is sized at 50% utilization, counted as standard cells after scan plus macros over the slice core. The low figure leaves room for the wiring of the compaction network and the packer rotator. The first estimate of 5,000 um2 of cells gave about 125 x 112 um, but the first synthesis gave 7,877 um2 of cells. With 956 um2 more for the scan flops (a scan flop is 1.35 um wide against 1.08 um for a plain one) and 1,873 um2 of banks, the slice holds 10,706 um2, which fills half of 21,200 um2. The core is 153.36 x 138.24 um and the die 155.52 x 140.40 um, on whole rows and sites. The die was sized at 32 line entries and is kept at 24, which leaves room for the hold buffers that the banks' 50 ps hold needs at FF.
 
 The eight banks form one row along the north edge. They stand in four pairs, each pair placed FN then N so that the pins of both macros face a shared channel. The input queue and the CAM sit at the west part of the south edge, the compressor under the banks, and the packer and return register at the east part of the south edge. Every slice port is on the south edge, which faces the spine, with the ``dist_`` pins in the west half, the ``ret_`` pins in the east half and ``clk`` in the middle. Slices route on M1 to M6 and have their supply pins on M6.
 
@@ -406,10 +406,10 @@ Top
 
 The slices sit in a 2x2 with the spine between the upper and the lower pair. The lower pair is mirrored, so the south edge of every slice faces the spine. The plain channel between the left and right slices is 12 um wide and holds no cells. The spine is 50 um high across the full width, which fits the 33.6 um FIFO macros with their halos. The die is therefore:
 
-- W = 2 x 125 + 12 = 262 um,
-- H = 2 x 112 + 50 = 274 um,
+- W = 2 x 155.52 + 12 = 323.08 um,
+- H = 2 x 140.40 + 50 = 330.80 um, rounded up to 331.02 um on whole rows,
 
-which is close to 1:1.
+which is close to 1:1 (106,947 um2).
 
 From the west, the spine holds the store input and the register bank, and then, beside each slice's pins, that slice's distribution register and return queue. The four FIFO macros stand as two facing pairs astride the channel column, with the tag SRAM, the arbiter and the header builder beside them. The mesh output registers sit at the east edge. The store and scan ports are on the west edge and the mesh ports on the east edge, within the spine height where they fit and spread along the edge where they do not. ``clk`` enters the west edge on the spine centre line. The top routes signals on M1 to M7 over the whole die and carries power on M8 and M9.
 
