@@ -478,26 +478,48 @@ The reference model is a SystemVerilog package, ``wcg_ref_pkg``, written from th
    * - ``workload``
      - Sustained whole-line stores at 50% density, with one destination and with every line to a different one. Measures the store rate and gives the activity for power.
    * - ``latency``
-     - A line completed to ``FILL_LIMIT`` in a quiet gateway. Measures the eviction latency.
+     - A line completed to ``FILL_LIMIT`` in a quiet gateway, in every slice at 0, 16 and 32 nonzero elements. Measures the eviction latency.
    * - ``merge``
-     - Partial masks, stores to one line in consecutive cycles, a zero over a nonzero, an all-zero-mask store.
+     - Partial masks, stores to one line in consecutive cycles, a zero over a nonzero, negative zero, all-zero-mask stores, configuration beats among stores.
    * - ``split``
-     - A line split by age, victim, flush and fill between its two halves.
+     - A line split by age, victim, flush and fill between its two halves, and victims taken strictly oldest first over all 24 entries of every slice.
    * - ``flush``
-     - Flushes among stores, two flushes with a store between them and the mesh stalled, lookup stalled until the input queue is full.
+     - Flushes among stores, flushes with stores between them while the mesh is stalled, a second flush waiting behind full input queues, mesh credit starvation and recovery.
    * - ``evict``
-     - Age, fill and victim eviction, and an aged line under a stream of full lines.
+     - Age windows checked at both ends in every entry of every slice, ages held at 63, fill limits, victims, and aged lines under a stream of full lines.
    * - ``config``
-     - Writes to every register, and ``DEST_MAP`` and ``MAP_SHIFT`` changes between stores.
-   * - ``credits``
-     - Mesh credit starvation, late credits and a full staging FIFO.
+     - Writes to every register, byte enables, ``DEST_MAP`` and ``MAP_SHIFT`` changes between stores, fill limits on both sides of the line's byte count.
    * - ``reset``
-     - Reset in mid traffic, a store in the first cycle after reset, credits during reset.
-   * - ``tags``
-     - Back-to-back packets to one destination, to the four destinations of one tag row, and to rows A, B and A, and packer records to destinations 1, 2 and 2 in consecutive cycles.
+     - Resets of one, three and nine cycles in mid traffic and in mid packet, a store in the first cycle after reset, credits during reset, tags starting at 0 after reset.
+   * - ``packets``
+     - Back-to-back packets to one destination, to the four destinations of one tag row and to rows A, B and A, records to destinations 1, 2 and 2 in consecutive cycles, long records of 23 to 32 nonzero elements, and records of every slice.
    * - ``stride``
      - A one-slice stream of whole lines 256 bytes apart at one store per cycle.
    * - ``random``
-     - Random stores, configuration writes and flushes over all slices, with the line address of every record checked.
+     - Random stores, configuration writes and flushes over all slices with random credit delays, in two runs with seeds 1 and 2.
+
+The sign-off command draws mutants over the RTL and requires the bench to catch them. Five mutants that survive the current draws cannot be reached from the ports, and no test is written for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Change
+     - Why no port-level test reaches it
+   * - ``wcg_header_builder``, ``written_valid``
+     - Reset value stuck at 1
+     - The register is reloaded from ``pending_valid``, which the same reset clears, at the first edge after reset, before any head can reach the lookup stage.
+   * - ``wcg_slice``, ``u_beat_gate``
+     - Enable stuck at 1
+     - The top's distribution registers change only when a beat is sent, so reloading the slice's edge registers in every cycle gives the same values whenever a beat is taken.
+   * - ``wcg_pack``, last chunk compare
+     - ``record_last_chunk == 2`` stuck at 1
+     - The packer reaches chunk 2 only for a record of 33 to 42 lanes, whose last chunk is 2, so the compare is true wherever it is read.
+   * - ``wcg_tag_cam``, queue pop
+     - ``!head_flush`` stuck at 1
+     - A flush beat carries the ``FLUSH`` write's mask, whose bit 0 is always set, so a flush beat never has the empty mask that the term guards against.
+   * - ``wcg_line_buffer``, ``write_valid_q``
+     - Reset lost
+     - A write in flight at reset lands one cycle later in a row that reset has just freed, no read happens in that cycle, and every row is written in full when it is next allocated.
 
 The design is signed off by the ``signoff`` command at both levels, configured for each hardened partition and the top. The project's own scripts cover the rest: a scan shift simulation through every chain, a four-state run in Icarus in which no control output is unknown after reset, flat timing across both levels with extracted parasitics, a check of the placed floorplan against the floorplan and scan targets, and a clock report of insertion delay and skew per instance and at the top. The gate-level bench runs the testbench on the netlists from random and all-ones starting states.

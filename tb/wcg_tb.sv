@@ -91,6 +91,11 @@ module wcg_tb;
   int packets_seen = 0;
   int flits_seen = 0;
 
+  // flits sent, and cycles in which the router held every credit, up to each cycle
+  int flits_at [int];
+  int starved_total = 0;
+  int starved_at [int];
+
   // reset tracking
   logic reset_seen_1 = 1'b0;
   logic reset_seen_2 = 1'b0;
@@ -212,6 +217,11 @@ module wcg_tb;
       if (credit_count > MESH_CREDITS)
         fail("router model returned more credits than flits");
     end
+
+    if (credit_count == 0)
+      starved_total++;
+    flits_at[cycle] = flits_seen;
+    starved_at[cycle] = starved_total;
 
     if (cycle == ready_deadline) begin
       if (!st_ready)
@@ -412,6 +422,205 @@ module wcg_tb;
     end
   endtask
 
+  // a byte mask with exactly the given number of bits set
+  function automatic logic [31:0] mask_with(int bits);
+    logic [31:0] mask = '0;
+    int placed = 0;
+    while (placed < bits && placed < 32) begin
+      int j = int'($urandom_range(31, 0));
+      if (!mask[j]) begin
+        mask[j] = 1'b1;
+        placed++;
+      end
+    end
+    return mask;
+  endfunction
+
+  function automatic int count_between(ref int counts [int], input int first, input int last);
+    int low = (first < 0) ? 0 : first;
+    int high = (last >= cycle) ? cycle - 1 : last;
+    if (high < low || !counts.exists(low) || !counts.exists(high))
+      return 0;
+    return counts[high] - counts[low];
+  endfunction
+
+  // the age reaches the limit at the limit-th tick after lookup, which is at most five cycles after
+  // acceptance as in the fill timing. the decision follows a cycle later, the head flit within 15
+  // cycles and the tail of its packet within 7 flits more.
+  localparam int AGE_REACH = 6 + 15 + 7;
+
+  task automatic check_age_window(logic [39:0] address, int id, int limit, int period, string what);
+    int arrival = model.first_cycle_of(line_of(address));
+    int start;
+    int earliest;
+    int latest;
+    expect_records(address, 1, what);
+    if (arrival < 0 || !accept_cycle.exists(id))
+      return;
+    start = accept_cycle[id];
+    earliest = start + (limit - 1) * period + 1;
+    latest = start + limit * period + AGE_REACH;
+    // lines that age out together queue for the mesh port, so allow the cycles with every credit
+    // held and a shared credit round trip for each flit sent ahead
+    latest += count_between(starved_at, earliest, arrival)
+            + (count_between(flits_at, earliest, arrival) * (credit_delay_high + 4) + MESH_CREDITS - 1) / MESH_CREDITS;
+    if (arrival < earliest || arrival > latest)
+      fail($sformatf("%s: line %09h left %0d cycles after its store, allowed %0d to %0d",
+                     what, line_of(address), arrival - start, earliest - start, latest - start));
+  endtask
+
+  // one line in every entry of every slice, aged out at the given AGE_LIMIT
+  task automatic age_windows(int limit, int period, int page, int spacing, int nonzero, bit stall);
+    logic [39:0] address [4 * LINE_ENTRIES];
+    int ids [4 * LINE_ENTRIES];
+    int deadline;
+    drain();
+    void'(write_register(REG_FILL_LIMIT, 64));
+    void'(write_register(REG_AGE_LIMIT, 64'(limit)));
+    void'(write_register(REG_TICK_PERIOD, 64'(period)));
+    wait_sent();
+    wait_cycles(8);
+
+    // full lines behind a held mesh fill the staging FIFO and the return queues, so the aged lines
+    // then wait in their entries at age 63 across several ticks
+    if (stall) begin
+      int first_id;
+      int last_id;
+      credit_hold = 1'b1;
+      stream_lines(line_at(page + 8, 0, 0), 56, 64, 16, first_id, last_id);
+      wait_sent();
+      wait_cycles(100);
+    end
+    for (int k = 0; k < 4 * LINE_ENTRIES; k++) begin
+      address[k] = line_at(page + k / 64, (k / 4) % 16, k % 4, (k / 2) % 2);
+      ids[k] = store(address[k], '1, half_with(nonzero));
+      if (spacing > 0) begin
+        wait_sent();
+        wait_cycles(spacing - 1);
+      end
+    end
+    wait_sent();
+    if (stall) begin
+      wait_cycles(limit * period + 3 * period);
+      credit_hold = 1'b0;
+    end
+    deadline = last_accept_cycle + limit * period + AGE_REACH + 600;
+    while (cycle < deadline && model.records_of(line_of(address[4 * LINE_ENTRIES - 1])) == 0)
+      @(negedge clk);
+    wait_quiet(40);
+    for (int k = 0; k < 4 * LINE_ENTRIES; k++)
+      check_age_window(address[k], ids[k], limit, period,
+                       $sformatf("AGE_LIMIT %0d, TICK_PERIOD %0d", limit, period));
+    begin
+      int low = 1 << 30;
+      int high = 0;
+      for (int k = 0; k < 4 * LINE_ENTRIES; k++) begin
+        int spread = model.first_cycle_of(line_of(address[k])) - accept_cycle[ids[k]];
+        low = (spread < low) ? spread : low;
+        high = (spread > high) ? spread : high;
+      end
+      $display("AGE_LIMIT %0d, TICK_PERIOD %0d: lines left %0d to %0d cycles after their stores",
+               limit, period, low, high);
+    end
+  endtask
+
+  // lines of distinct ages in every entry of one slice, then misses that must take them oldest first
+  task automatic victim_order(int slice, int page, int delay);
+    int order [$];
+    logic [39:0] old_lines [LINE_ENTRIES];
+    bit is_old [line_address_t];
+    line_address_t seen [$];
+    int first_arrival;
+    int period = 6;
+
+    // hit order, oldest first, with neighbouring lines of nearly equal age
+    for (int r = 0; r < 4; r++)
+      for (int g = 0; g < (LINE_ENTRIES + 7) / 8; g++) begin
+        if (8 * g + 4 + r < LINE_ENTRIES)
+          order.push_back(8 * g + 4 + r);
+        if (8 * g + r < LINE_ENTRIES)
+          order.push_back(8 * g + r);
+      end
+
+    drain();
+    first_arrival = model.arrivals.size();
+    void'(write_register(REG_FILL_LIMIT, 64));
+    void'(write_register(REG_AGE_LIMIT, 63));
+    void'(write_register(REG_TICK_PERIOD, 64'(period)));
+    for (int e = 0; e < LINE_ENTRIES; e++) begin
+      old_lines[e] = line_at(page + e / 16, e % 16, slice);
+      is_old[line_of(old_lines[e])] = 1'b1;
+      void'(store(old_lines[e], 32'h000000FF, half_density(50)));
+    end
+    wait_sent();
+    wait_cycles(4);
+    for (int j = 0; j < LINE_ENTRIES; j++) begin
+      void'(store(old_lines[order[j]], 32'h0000FF00, half_density(50)));
+      wait_sent();
+      wait_cycles(period);
+    end
+    wait_cycles(period + 2 + delay);
+    for (int j = 0; j < LINE_ENTRIES; j++)
+      void'(store(line_at(page + 2 + j / 16, j % 16, slice), 32'h00FF0000, half_density(50)));
+    wait_sent();
+    wait_quiet(60);
+    for (int i = first_arrival; i < model.arrivals.size(); i++)
+      if (is_old.exists(model.arrivals[i].address))
+        seen.push_back(model.arrivals[i].address);
+    if (seen.size() != LINE_ENTRIES)
+      fail($sformatf("slice %0d: %0d victims for %0d misses", slice, seen.size(), LINE_ENTRIES));
+    for (int j = 0; j < seen.size() && j < LINE_ENTRIES; j++)
+      if (seen[j] != line_of(old_lines[order[j]])) begin
+        fail($sformatf("slice %0d: victim %0d is line %09h, not the oldest line %09h", slice, j,
+                       seen[j], line_of(old_lines[order[j]])));
+        break;
+      end
+  endtask
+
+  // lines one byte short of FILL_LIMIT stay, and leave once that byte is written
+  task automatic fill_edges(int limit, int page, int filler);
+    logic [39:0] short_lines [8];
+    logic [31:0] short_masks [8];
+    drain();
+    void'(write_register(REG_TICK_PERIOD, 0));
+    void'(write_register(REG_FILL_LIMIT, 64'(limit)));
+    for (int k = 0; k < 4 * filler; k++)
+      void'(store(line_at(page + 4 + k / 64, (k / 4) % 16, k % 4, 1), 32'h00000003, half_density(50)));
+    for (int k = 0; k < 8; k++) begin
+      int bytes = limit - 1;
+      short_lines[k] = line_at(page, k, k % 4);
+      if (bytes >= 32) begin
+        short_masks[k] = mask_with(bytes - 32);
+        void'(store(short_lines[k], '1, half_density(50)));
+        if (bytes > 32)
+          void'(store(short_lines[k] | 40'h20, short_masks[k], half_density(50)));
+      end else begin
+        short_masks[k] = mask_with(bytes);
+        void'(store(short_lines[k], short_masks[k], half_density(50)));
+      end
+    end
+    wait_sent();
+    wait_cycles(40);
+    for (int k = 0; k < 8; k++)
+      expect_records(short_lines[k], 0, $sformatf("line of %0d bytes under FILL_LIMIT %0d", limit - 1, limit));
+    for (int k = 0; k < 8; k++) begin
+      logic [31:0] missing = ~short_masks[k];
+      logic [31:0] one = missing & ~(missing - 32'd1);
+      void'(store(short_lines[k] | ((limit > 32) ? 40'h20 : 40'h0), one, half_density(50)));
+    end
+    if (limit <= 32)
+      for (int k = 0; k < 8; k++)
+        void'(store(line_at(page + 2, k, k % 4, k % 2), mask_with(limit), half_density(50)));
+    wait_sent();
+    wait_cycles(40);
+    for (int k = 0; k < 8; k++) begin
+      expect_records(short_lines[k], 1, $sformatf("line of %0d bytes at FILL_LIMIT %0d", limit, limit));
+      if (limit <= 32)
+        expect_records(line_at(page + 2, k, k % 4, k % 2), 1,
+                       $sformatf("first store of %0d bytes at FILL_LIMIT %0d", limit, limit));
+    end
+  endtask
+
   // sustained workload, one destination then one destination per line
   task automatic test_workload();
     int first_id;
@@ -587,7 +796,7 @@ module wcg_tb;
   task automatic test_split();
     logic [39:0] victim = line_at(16'h0410, 0, 0);
     logic [39:0] address;
-    max_cycles = 20000;
+    max_cycles = 30000;
     set_credit_delay(1, 4);
 
     // by age
@@ -664,6 +873,12 @@ module wcg_tb;
     drain();
     for (int s = 0; s < 4; s++)
       expect_records(line_at(16'h0440, 5, s), 2, "second half after the flush");
+
+    // victims among lines of distinct ages
+    for (int s = 0; s < 4; s++) begin
+      victim_order(s, 16'h0480 + 8 * s, 0);
+      victim_order(s, 16'h04A0 + 8 * s, 6);
+    end
     finish_test();
   endtask
 
@@ -713,6 +928,29 @@ module wcg_tb;
     expect_records(x, 4, "line reopened between flushes");
     compare("after the stalled flushes");
 
+    // a second flush waits behind closing lines that cannot leave, and the stores behind it fill
+    // every input queue
+    credit_hold = 1'b1;
+    low_before = ready_low_cycles;
+    stream_lines(line_at(16'h0590, 0, 0), 120, 64, 16, first_id, last_id);
+    for (int k = 0; k < 32; k++)
+      void'(store(line_at(16'h05A0 + k / 16, k % 16, k % 4), random_mask() | 32'h1, half_density(50)));
+    void'(flush_all());
+    for (int k = 0; k < 8; k++)
+      void'(store(line_at(16'h05A0, k, k % 4), 32'hFF000000, half_density(50)));
+    void'(flush_all());
+    for (int k = 0; k < 48; k++)
+      void'(store(line_at(16'h05A0 + k / 16, k % 16, k % 4), random_mask() | 32'h2, half_density(50)));
+    wait_cycles(600);
+    if (ready_low_cycles == low_before)
+      fail("st_ready never fell behind the waiting flush");
+    credit_hold = 1'b0;
+    wait_sent();
+    drain();
+    for (int k = 0; k < 8; k++)
+      expect_records(line_at(16'h05A0, k, k % 4), 3, "line stored across two flushes");
+    compare("after flushes behind full input queues");
+
     // credits returned late, then starved and recovered
     set_credit_delay(20, 40);
     stream_lines(line_at(16'h0560, 0, 0), 100, 64, 8, first_id, last_id);
@@ -734,7 +972,7 @@ module wcg_tb;
     logic [39:0] aged [8];
     int spread;
     int low_before;
-    max_cycles = 30000;
+    max_cycles = 40000;
     set_credit_delay(2, 5);
 
     // age eviction timing
@@ -816,6 +1054,14 @@ module wcg_tb;
     end
     if (ready_low_cycles == low_before)
       fail("the full-line stream never held back the store port");
+
+    // age windows at limits of 32 and more in every entry
+    set_credit_delay(2, 5);
+    age_windows(33, 20, 16'h0E00, 3, 4, 1'b0);
+    age_windows(46, 12, 16'h0E10, 3, 2, 1'b0);
+
+    // age 63 held across ticks behind a stalled mesh
+    age_windows(63, 32, 16'h0E20, 0, 8, 1'b1);
     finish_test();
   endtask
 
@@ -928,6 +1174,23 @@ module wcg_tb;
     wait_sent();
     wait_cycles(60);
     expect_records(address, 1, "flush");
+
+    // age windows at small limits in every entry
+    age_windows(6, 40, 16'h3400, 3, 4, 1'b0);
+    age_windows(9, 27, 16'h3410, 3, 4, 1'b0);
+
+    // written-byte counts around odd and even limits
+    fill_edges(33, 16'h3500, 0);
+    fill_edges(31, 16'h3510, 2);
+    fill_edges(63, 16'h3520, 4);
+    fill_edges(32, 16'h3530, 6);
+    fill_edges(64, 16'h3540, 8);
+    fill_edges(17, 16'h3550, 10);
+    fill_edges(47, 16'h3560, 12);
+    fill_edges(2, 16'h3570, 14);
+    fill_edges(49, 16'h3580, 16);
+    fill_edges(1, 16'h3590, 20);
+    void'(write_register(REG_FILL_LIMIT, 64));
     finish_test();
   endtask
 
@@ -970,6 +1233,35 @@ module wcg_tb;
       wait_sent();
       wait_cycles(150);
       expect_records(probe, 0, "half line after reset");
+      drain();
+    end
+
+    // a reset right after packets to 64 destinations, then the first packet of each starts at tag 0
+    for (int round = 0; round < 2; round++) begin
+      void'(write_register(REG_MAP_SHIFT, 6));
+      void'(write_register(REG_FILL_LIMIT, 32));
+      for (int pass = 0; pass < 3; pass++)
+        for (int k = 0; k < 64; k++)
+          void'(store(line_at(16'h5A00 + 4 * round + pass, k / 4, k % 4, pass % 2), '1,
+                      half_with(int'($urandom_range(4, 0)))));
+      wait_sent();
+      while (!mesh_valid)
+        @(negedge clk);
+      if (round == 0) begin
+        while (mesh_valid || in_packet || cycle - last_flit_cycle < 2)
+          @(negedge clk);
+      end else begin
+        wait_cycles(12);
+      end
+      rst_n = 1'b0;
+      wait_cycles(1 + round);
+      rst_n = 1'b1;
+      wait_cycles(8);
+      void'(write_register(REG_MAP_SHIFT, 6));
+      void'(write_register(REG_FILL_LIMIT, 32));
+      for (int k = 0; k < 64; k++)
+        void'(store(line_at(16'h5A10 + round, k / 4, k % 4), 32'hFFFF, half_with(2)));
+      wait_sent();
       drain();
     end
     finish_test();
@@ -1020,6 +1312,21 @@ module wcg_tb;
         wait_sent();
         wait_cycles(int'($urandom_range(20, 0)));
       end
+    end
+    drain();
+
+    // records of 23 to 32 nonzero elements back to back with shorter ones to one destination
+    void'(write_register(REG_MAP_SHIFT, 34));
+    void'(write_register(REG_FILL_LIMIT, 64));
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 20; k++) begin
+        logic [39:0] address = line_at(16'h7600 + 16 * s + k / 16, k % 16, s);
+        int nonzero = (k % 3 == 2) ? int'($urandom_range(4, 0)) : 23 + (k % 10);
+        void'(store(address, '1, half_with((nonzero > 16) ? 16 : nonzero)));
+        void'(store(address | 40'h20, '1, half_with((nonzero > 16) ? nonzero - 16 : 0)));
+      end
+      wait_sent();
+      wait_cycles(int'($urandom_range(10, 0)));
     end
     drain();
 
