@@ -26,7 +26,8 @@ bench:
 early: slice-gp
 	signoff run signoff/wcg_slice.toml --early build/slice/results/asap7/wcg_slice/base/3_3_place_gp.odb \
 	  --out $(SIGNOFF_OUT)/wcg_slice.early
-	$(FLOW) top-views top-synth
+	$(FLOW) top-views
+	$(FLOW) top-synth
 	signoff run signoff/wcg_top.toml --early build/top/results/asap7/wcg_top/base/1_2_yosys.v \
 	  --out $(SIGNOFF_OUT)/wcg_top.early
 
