@@ -50,3 +50,6 @@ clean:
 
 # own checks: four-state reset run and scan shift through every chain
 include $(PROJECT_DIR)/scripts/checks.mk
+
+# flat timing across both levels, and the level report
+include $(PROJECT_DIR)/scripts/flat.mk

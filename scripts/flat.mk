@@ -1,0 +1,40 @@
+FLAT_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLAT_WORK = $(FLAT_PROJECT)/build/flat
+FLAT_TIMING = sta -no_init -threads 2 -exit $(FLAT_PROJECT)/scripts/flat_timing.tcl
+
+.PHONY: flat-timing flat-timing-estimate flat-timing-bad level-report
+
+# both levels flat, each corner and mode in a session of its own
+flat-timing:
+	mkdir -p $(FLAT_WORK)
+	$(FLAT_TIMING) > $(FLAT_WORK)/flat_timing.log 2>&1; status=$$?; \
+	  grep -v '^Warning 1212' $(FLAT_WORK)/flat_timing.log; exit $$status
+
+# the same on an earlier stage of both levels, with estimated parasitics
+FLAT_STAGE ?= 5_1_grt
+flat-timing-estimate:
+	mkdir -p $(FLAT_WORK)/$(FLAT_STAGE)
+	FLAT_STAGE=$(FLAT_STAGE) $(FLAT_TIMING) > $(FLAT_WORK)/$(FLAT_STAGE)/flat_timing.log 2>&1; status=$$?; \
+	  grep -v '^Warning 1212' $(FLAT_WORK)/$(FLAT_STAGE)/flat_timing.log; exit $$status
+
+# a slice SPEF path that does not exist, and a top netlist without u_slice3,
+# on the final results or, before they exist, on the estimate stage
+FLAT_BAD_WORK = $(FLAT_WORK)/bad
+FLAT_FINAL = $(wildcard $(FLAT_PROJECT)/build/signoff/wcg_top/layout/final.v \
+  $(FLAT_PROJECT)/build/top/results/asap7/wcg_top/base/6_final.v)
+FLAT_BAD_STAGE = $(if $(FLAT_FINAL),,$(FLAT_STAGE))
+FLAT_BAD_SOURCE = $(if $(FLAT_FINAL),$(firstword $(FLAT_FINAL)),$(FLAT_BAD_WORK)/$(FLAT_STAGE)/wcg_top.v)
+FLAT_BAD_TIMING = FLAT_WORK=$(FLAT_BAD_WORK) FLAT_STAGE=$(FLAT_BAD_STAGE) FLAT_CORNERS=SS FLAT_MODES=func $(FLAT_TIMING)
+flat-timing-bad:
+	mkdir -p $(FLAT_BAD_WORK)
+	! FLAT_SLICE_SPEF=$(FLAT_BAD_WORK)/missing.spef $(FLAT_BAD_TIMING) > $(FLAT_BAD_WORK)/missing_spef.log 2>&1
+	grep '^FAIL wcg_slice: missing file .*/missing.spef$$' $(FLAT_BAD_WORK)/missing_spef.log
+	FLAT_BAD_SOURCE=$(FLAT_BAD_SOURCE) FLAT_BAD_NETLIST=$(FLAT_BAD_WORK)/wcg_top.v \
+	  tclsh $(FLAT_PROJECT)/tests/cases/flat_bad.tcl
+	! FLAT_TOP_NETLIST=$(FLAT_BAD_WORK)/wcg_top.v $(FLAT_BAD_TIMING) > $(FLAT_BAD_WORK)/missing_slice.log 2>&1
+	grep '^FAIL SS func u_slice3 is missing from the top netlist$$' $(FLAT_BAD_WORK)/missing_slice.log
+	grep '^flat_timing: FAIL' $(FLAT_BAD_WORK)/missing_slice.log
+
+# Vt share, utilization, channels, dies and macro orientations
+level-report:
+	openroad -no_init -threads 2 -exit $(FLAT_PROJECT)/scripts/report_levels.tcl
