@@ -21,7 +21,7 @@ The architecture was read against the requirements by engineers who had no part 
      - Packets to destinations 4 and 5 share tag row 1, and the second head reads the row while the first writes it back. A bypass by destination misses this, and the SRAM model gives X.
      - serious
      - Forward by tag row and skip the SRAM read on a match, so a row is never read and written at one edge (refined by S1).
-     - ``packets``, wrapper assertion
+     - ``packets``, pipeline model, X from the SRAM model
    * - R3
      - A flush closes line X, a store opens a new X, and a second flush closes it too. The newer X can leave first and is then overwritten at the destination by the older one.
      - serious

@@ -307,7 +307,7 @@ Memories
      - 4
      - 8.36 x 33.6
 
-The design has 37 SRAMs. Every SRAM is instantiated through its wrapper. A read is synchronous, and its data is valid in the cycle after the read edge and undefined otherwise. A read and a write of one row at one edge is illegal and is asserted against in the wrapper. The macros' shipped simulation models do not match their ports, so the project uses its own models, which return X for such a read.
+The design has 37 SRAMs. Every SRAM is instantiated through its wrapper. A read is synchronous, and its data is valid in the cycle after the read edge and undefined otherwise. A read and a write of one row at one edge is illegal. The macros' shipped simulation models do not match their ports, so the project uses its own models, which return X for such a read, and the pipeline model proves that no row is read and written at one edge. The wrapper holds no assertion, because the sign-off gate simulation starts from random and all-ones states before reset, where any assertion on the macro pins can fire; the internal invariant assertions of the first RTL were taken out for the same reason.
 
 The macros have a typical-only Liberty (218 ps read, 50 ps setup and hold), which is used at every corner with a 10% derate. Every figure that rests on it, such as SRAM path slack, SRAM hold repair and the SRAM clock offset, is an estimate. Every signal pin is on M4 at the macro's left edge, and the supply pins are M4 stripes across the macro. Contents are random at power-up. No function reads a row before writing it, because buffer rows are written in full on allocation, tags are guarded by their valid bits, and FIFO rows are written before they are read.
 

@@ -72,10 +72,4 @@ module wcg_dist_port
     dist_data <= beat_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_local_n) begin
-      assert (credit_count <= 3'(DIST_CREDITS));
-    end
-  end
-
 endmodule

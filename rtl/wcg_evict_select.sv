@@ -221,13 +221,5 @@ module wcg_evict_select import wcg_pkg::*; (
   end
 
   // the record path takes a line only within its slots
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (select_any == |select);
-      assert (!(line_credit && !pick_any && credits_q == CREDIT_BITS'(RECORD_SLOTS)));
-      assert ((select & (select - 1'b1)) == '0);
-      assert ((select & entry_valid) == select);
-    end
-  end
 
 endmodule

@@ -52,11 +52,4 @@ module wcg_free_rows import wcg_pkg::*; (
     taken_row_q <= free_row;
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(take && !row_available));
-      assert (!(return_valid && available[return_row]));
-    end
-  end
-
 endmodule

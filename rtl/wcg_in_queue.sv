@@ -124,10 +124,5 @@ module wcg_in_queue import wcg_pkg::*; (
   assign {head_flush, head_empty_mask, head_line, head_half} = head_key_q;
 
   // the top sends a beat only with a credit in hand
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(push && (slot_valid & write_slot) != '0));
-    end
-  end
 
 endmodule

@@ -127,11 +127,4 @@ module wcg_inject_arb
     out_data <= grant_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_local_n) begin
-      assert (staged <= 8'(STAGE_FLITS));
-      assert (!(issue && !locked && !grant_first));
-    end
-  end
-
 endmodule

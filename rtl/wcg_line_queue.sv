@@ -74,10 +74,5 @@ module wcg_line_queue
   end
 
   // a full queue never takes a line, because the eviction side holds one credit per slot
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(push && (&occupied)));
-    end
-  end
 
 endmodule

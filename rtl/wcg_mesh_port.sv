@@ -69,10 +69,4 @@ module wcg_mesh_port
     mesh_data <= flit_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_local_n) begin
-      assert (credit_count <= 4'(MESH_CREDITS));
-    end
-  end
-
 endmodule

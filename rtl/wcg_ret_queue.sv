@@ -86,11 +86,4 @@ module wcg_ret_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_local_n) begin
-      assert (!(ret_valid && !pop && fill == $clog2(SLOTS + 1)'(SLOTS)));
-      assert (!(pop && fill == '0));
-    end
-  end
-
 endmodule

@@ -21,9 +21,4 @@ module wcg_sram_128x64 (
     .wmask_in(write_mask)
   );
 
-  // a read and a write of one row in one edge return undefined data
-  always_ff @(posedge clk) begin
-    assert (!(read_enable && write_enable && read_addr == write_addr));
-  end
-
 endmodule

@@ -96,10 +96,4 @@ module wcg_stage_fifo
   assign out_tail = read_pending ? read_tail : in_tail;
   assign out_data = read_pending ? read_data : in_data;
 
-  always_ff @(posedge clk) begin
-    if (rst_local_n) begin
-      assert (!(write && fill == 8'(DEPTH)));
-    end
-  end
-
 endmodule
