@@ -1,8 +1,9 @@
-# Cells after scan (8,807 um2) and banks (1,873 um2) fill 50% of the core at
-# 153.36 x 138.24 um, in the aspect of the plan. Die edges are on 0.432 um in x
-# (sites and M5 tracks) and on two rows in y.
-export DIE_AREA = 0 0 155.52 140.40
-export CORE_AREA = 1.08 1.08 154.44 139.32
+# Cells after scan and global placement (7,646 um2) and banks (1,873 um2) at
+# 24 line entries fill 50% of the core at 145.152 x 131.22 um, in the aspect
+# of the plan. Die edges are on 0.432 um in x (sites and M5 tracks) and on two
+# rows in y.
+export DIE_AREA = 0 0 147.312 133.38
+export CORE_AREA = 1.08 1.08 146.232 132.30
 
 # pins, scan swap, banks, taps and grid
 export FOOTPRINT_TCL = $(SLICE_FLOW_DIR)/pins.tcl
