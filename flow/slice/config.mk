@@ -9,3 +9,5 @@ export SHARED_FLOW_DIR = $(PROJECT_DIR)/flow/scripts
 include $(SLICE_FLOW_DIR)/synth.mk
 include $(SLICE_FLOW_DIR)/floorplan.mk
 include $(SLICE_FLOW_DIR)/place.mk
+include $(SLICE_FLOW_DIR)/cts.mk
+include $(SLICE_FLOW_DIR)/route.mk

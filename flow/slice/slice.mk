@@ -12,6 +12,7 @@ SLICE_SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS=$(DONT_USE_CELLS)
 SLICE_DIR = $(PROJECT_DIR)/flow/slice
 
 .PHONY: slice-synth slice-floorplan slice-gp slice-place slice-report slice-check slice-check-bad slice-image slice-clean
+.PHONY: slice-cts slice-grt slice-route slice-final slice-gds slice-views slice-route-image slice-signoff
 
 # synthesis
 $(eval $(call digest,$(SLICE_STAMPS)/yosys,$(SLICE_RTL) $(PROJECT_DIR)/designs/wcg_slice.json $(SLICE_CONFIG) $(SLICE_DIR)/synth.mk,$(SLICE_SETTINGS)))
@@ -54,6 +55,66 @@ $(SLICE_REPORTS)/3_place_timing.rpt: $(SLICE_STAMPS)/report
 	$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_place_timing
 
 slice-report: $(SLICE_REPORTS)/3_place_timing.rpt
+
+# Back-end stages run on 8 threads whatever the front end was given. The
+# stock metrics are left out, since the final report times each corner itself.
+SLICE_BACK_CORES = 8
+SLICE_BACK_ORFS = $(SLICE_ORFS) NUM_CORES=$(SLICE_BACK_CORES) SKIP_REPORT_METRICS=1
+SLICE_BACK_SETTINGS = NUM_CORES=$(SLICE_BACK_CORES) DONT_USE_CELLS=$(DONT_USE_CELLS)
+
+# clock tree, banks on the register tree, repair at both corners
+SLICE_CTS_INPUTS = $(SLICE_RESULTS)/3_place.odb $(SLICE_SDC) $(SLICE_DIR)/cts.mk $(SLICE_DIR)/cts.tcl $(SLICE_DIR)/post_cts.tcl
+$(eval $(call digest,$(SLICE_STAMPS)/cts,$(SLICE_CTS_INPUTS),$(SLICE_BACK_SETTINGS)))
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_STAMPS)/cts
+	$(SLICE_BACK_ORFS) do-4_1_cts do-4_cts
+
+slice-cts: $(SLICE_RESULTS)/4_cts.odb
+
+# global route with repair
+$(eval $(call digest,$(SLICE_STAMPS)/global_route,$(SLICE_RESULTS)/4_cts.odb $(SLICE_DIR)/route.mk $(SLICE_DIR)/global_route.tcl,$(SLICE_BACK_SETTINGS)))
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_STAMPS)/global_route
+	$(SLICE_BACK_ORFS) do-5_1_grt
+
+slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
+
+# detailed route and filler cells
+$(eval $(call digest,$(SLICE_STAMPS)/route,$(SLICE_RESULTS)/5_1_grt.odb $(SLICE_DIR)/route.mk,$(SLICE_BACK_SETTINGS)))
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_STAMPS)/route
+	$(SLICE_BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+slice-route: $(SLICE_RESULTS)/5_route.odb
+
+# extraction and final database, then timing and clock figures with the
+# parasitics read for each corner
+$(eval $(call digest,$(SLICE_STAMPS)/final,$(SLICE_RESULTS)/5_route.odb $(SLICE_DIR)/report_final.tcl $(SLICE_DIR)/report_clock.tcl $(SLICE_SDC),$(SLICE_BACK_SETTINGS)))
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_STAMPS)/final
+	$(SLICE_BACK_ORFS) do-finish
+	$(SLICE_BACK_ORFS) run RUN_SCRIPT=$(SLICE_DIR)/report_final.tcl RUN_LOG_NAME_STEM=6_final_timing
+
+slice-final: $(SLICE_RESULTS)/6_final.odb
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
+	$(SLICE_BACK_ORFS) do-gds
+
+slice-gds: $(SLICE_RESULTS)/6_final.gds
+
+# abstract and timing views for the top, one corner a session
+SLICE_VIEWS = $(foreach corner,SS TT FF,$(SLICE_RESULTS)/wcg_slice_$(corner).lib)
+$(SLICE_RESULTS)/wcg_slice.lef: $(SLICE_RESULTS)/6_final.odb $(SLICE_DIR)/views.tcl $(SLICE_SDC)
+	for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner $(SLICE_BACK_ORFS) run RUN_SCRIPT=$(SLICE_DIR)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
+	done
+
+slice-views: $(SLICE_RESULTS)/wcg_slice.lef
+
+# layout picture of the routed slice
+slice-route-image: $(SLICE_RESULTS)/6_final.gds
+	ROUTE_GDS=$< ROUTE_PNG=$(PROJECT_DIR)/runs/slice_route.png BANK_LEF=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+	  klayout -zz -r $(SLICE_DIR)/route_image.py
+
+# sign-off of the routed slice
+slice-signoff: $(SLICE_RESULTS)/6_final.gds
+	cd $(PROJECT_DIR) && signoff run signoff/wcg_slice.toml -j $(SLICE_BACK_CORES) --out build/signoff/wcg_slice
 
 # floorplan and scan targets on the placed database, and once on a broken copy
 SLICE_CHECK_ODB ?= $(SLICE_RESULTS)/3_3_place_gp.odb

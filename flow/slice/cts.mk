@@ -1,0 +1,20 @@
+# Both corners from the tree onward, with the banks' typical view in each. The
+# constraints' path is passed on under its own name, because the flow drops
+# SDC_FILE after synthesis.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLICE_CONSTRAINTS = $(SLICE_SDC)
+
+# Clock tree in SLVT buffers of one size: LVT gave 355 ps of insertion at SS
+# against 308 ps in SLVT, for a few hundred cells.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts.tcl
+export BANK_CLOCK_LEAD = 25
+
+# Timing is repaired in the hook after the tree, once the port budgets have
+# been referred to the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLICE_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
