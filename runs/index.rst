@@ -50,3 +50,14 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - not run
      - 42,211 cells placed
      - slice_place_2.rst
+   * - slice route 1
+     - aef2bf7 (RTL), af5e867 (flow)
+     - wcg_slice, 24 entries
+     - GDS and a full sign-off run, stopped before the rtl check ended
+     - -0.023 (flow report; sign-off setup met in both modes)
+     - -1.510
+     - +0.016 at SS, -0.000035 at FF (one endpoint)
+     - 0
+     - 0 router violations; DRC passed on 48 of 240 windows
+     - 8,610 um2 cells, 52,416 cells, 49.4%
+     - slice_route_1.rst

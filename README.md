@@ -4,27 +4,30 @@ Headcorn-WCG is the compressing write-combining gateway between a compute tile a
 
 ![Placed top level](runs/top_place.png)
 
-The design is not signed off. The RTL, testbench, protocol models and both levels through placement are in place; clock trees, routing, GDS and the sign-off runs of both levels are the current work.
+The design is not signed off. The RTL, testbench, protocol models and both levels through placement are in place, and the slice has been routed to GDS once and run through the full sign-off, which failed on the items in signoff/pending. The top has not yet been routed with the routed slice's views, and flat timing with extracted parasitics has not been run. RTL freeze has not been declared.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Store rate, whole lines at 50% density | 1.0 store per cycle | 1.000 | bench `+test=workload`, aef2bf7 | met |
-| Store rate, one slice at 256-byte stride | 1.0 store per cycle | 1.000 | bench `+test=stride`, aef2bf7 | met |
-| Eviction decision to head flit | 15 cycles | 13 | bench `+test=latency`, aef2bf7 | met |
-| Slice setup at SS after placement | WNS -0.050 ns or better | +0.036 ns | slice placement, aef2bf7 | met at placement |
+| Store rate, whole lines at 50% density | 1.0 store per cycle | 1.000 | bench `+test=workload`, 66024d6 | met |
+| Store rate, one slice at 256-byte stride | 1.0 store per cycle | 1.000 | bench `+test=stride`, 66024d6 | met |
+| Eviction decision to head flit | 15 cycles | 13 | bench `+test=latency`, 66024d6 | met |
+| Bench mutants, both levels | 26 of 30, 14 of 20 | 29 of 30; 19 (top) and 18 (slice) of 20 | sign-off function checks, 25f1f14 | met |
+| Slice setup at SS after placement | WNS -0.050 ns or better | +0.036 ns | runs/slice_place_2.rst, aef2bf7 | met |
+| Slice setup and hold, both modes, SS and FF, routed | 0 ns | setup met; hold -0.035 ps at FF on one endpoint | runs/slice_route_1.rst, af5e867 | open |
+| Slice clock insertion | 350 ps | 301.5 ps at SS | runs/slice_route_1.rst, af5e867 | met |
+| Slice clock skew | 80 ps | 93.6 ps at SS with derates (60.5 ps without) | runs/slice_route_1.rst, af5e867 | open |
+| Slice static IR drop per rail | 1.0% | passed, fed at the M6 pins | slice sign-off run, af5e867 | met (estimate: macro power from the limits) |
+| Slice DRC and LVS | no error beyond a stock block's | passed (DRC on 48 of 240 windows) | slice sign-off run, af5e867 | met |
 | Slice cells (synthesis) | 54,000 | 42,295 | slice synthesis, aef2bf7 | met |
+| Slice SLVT share | 28% | 22.3% routed | runs/slice_route_1.rst, af5e867 | met |
+| Slice starting utilization | 50% | 44.9% at global placement on the die sized for 32 entries; the die was resized for 24 entries in cea65bb | CI floorplan check | resized die not yet routed |
 | Top's own cells | 30,000 | 28,806 placed | runs/top_place_1.rst, 1591d91 | met, little margin |
-| Slice SLVT share | 28% | 13.2% placed | runs/slice_place_1.rst, 1591d91 | met at placement |
-| Slice starting utilization | 50% | 50.5% | runs/slice_place_1.rst, 1591d91 | met |
 | Channel between slices | 12 um | 12 um | runs/top_place_1.rst, 1591d91 | met |
-| Setup and hold, both modes, flat with extracted parasitics | 0 ns | not run | | open |
-| Clock insertion, top port to every sink | 600 ps | not run | | open |
-| Clock insertion inside a slice | 350 ps | not run | | open |
-| Skew across levels, inside a slice | 100 ps, 80 ps | not run | | open |
-| Static IR drop per rail | 2.0% top, 1.0% slice | not run | | open |
-| Bench mutants (slice draw) | 26 of 30, 14 of 20 | passed | sign-off function checks, aef2bf7 | met |
+| Insertion to every sink, skew across levels | 600 ps, 100 ps | not measured on a routed top | | open |
+| Top static IR drop per rail | 2.0% | not run | | open |
+| Flat setup and hold with extracted parasitics, both modes | 0 ns | not run | | open |
 
 ## Using the repository
 
