@@ -7,8 +7,9 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 SHARED_FLOW_DIR = $(PROJECT_DIR)/flow/scripts
 
-# orfs(config,work): the stock flow for one level
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) WORK_HOME=$(2) \
+# orfs(config,work): the stock flow for one level, one stage at a time even
+# under a parallel make, since its stages share files
+orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) WORK_HOME=$(2) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 # digest(stamp,files,settings): the stamp is rewritten only when the content of
