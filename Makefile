@@ -28,7 +28,7 @@ early: slice-gp
 	  --out $(SIGNOFF_OUT)/wcg_slice.early
 	$(FLOW) top-views
 	$(FLOW) top-synth
-	signoff run signoff/wcg_top.toml --early build/top/results/asap7/wcg_top/base/1_2_yosys.v \
+	signoff run signoff/wcg_top.toml -D slice_views=build/top/views --early build/top/results/asap7/wcg_top/base/1_2_yosys.v \
 	  --out $(SIGNOFF_OUT)/wcg_top.early
 
 # floorplan and scan targets, on the placed slice and on a broken copy of it

@@ -1,9 +1,10 @@
 include = "signoff/wcg_top.limits.toml"
 design = "designs/wcg_top.json"
 
-# the slice's abstract and timing views: the top's own until the slice flow writes them
+# the slice's abstract and timing views, as the slice flow writes them from its
+# routed database
 [vars]
-slice_views = "build/top/views"
+slice_views = "build/slice/results/asap7/wcg_slice/base"
 
 [files]
 synth = "build/top/results/asap7/wcg_top/base/1_2_yosys.v"
@@ -20,7 +21,8 @@ sources.VDD = [
   ["M9", 30.0, 190.0], ["M9", 70.0, 190.0], ["M9", 110.0, 190.0], ["M9", 150.0, 190.0], ["M9", 190.0, 190.0], ["M9", 230.0, 190.0], ["M9", 270.0, 190.0], ["M9", 310.0, 190.0],
   ["M9", 30.0, 230.0], ["M9", 70.0, 230.0], ["M9", 110.0, 230.0], ["M9", 150.0, 230.0], ["M9", 190.0, 230.0], ["M9", 230.0, 230.0], ["M9", 270.0, 230.0], ["M9", 310.0, 230.0],
   ["M9", 30.0, 270.0], ["M9", 70.0, 270.0], ["M9", 110.0, 270.0], ["M9", 150.0, 270.0], ["M9", 190.0, 270.0], ["M9", 230.0, 270.0], ["M9", 270.0, 270.0], ["M9", 310.0, 270.0],
-  ["M9", 30.0, 310.0], ["M9", 70.0, 310.0], ["M9", 110.0, 310.0], ["M9", 150.0, 310.0], ["M9", 190.0, 310.0], ["M9", 230.0, 310.0], ["M9", 270.0, 310.0], ["M9", 310.0, 310.0]
+  ["M9", 30.0, 310.0], ["M9", 70.0, 310.0], ["M9", 110.0, 310.0], ["M9", 150.0, 310.0], ["M9", 190.0, 310.0], ["M9", 230.0, 310.0], ["M9", 270.0, 310.0], ["M9", 310.0, 310.0],
+  ["M9", 30.0, 350.0], ["M9", 70.0, 350.0], ["M9", 110.0, 350.0], ["M9", 150.0, 350.0], ["M9", 190.0, 350.0], ["M9", 230.0, 350.0], ["M9", 270.0, 350.0], ["M9", 310.0, 350.0]
 ]
 sources.VSS = [
   ["M9", 10.0, 10.0], ["M9", 50.0, 10.0], ["M9", 90.0, 10.0], ["M9", 130.0, 10.0], ["M9", 170.0, 10.0], ["M9", 210.0, 10.0], ["M9", 250.0, 10.0], ["M9", 290.0, 10.0],

@@ -33,11 +33,14 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFO
   $(SLICE_VIEWS)/wcg_slice_SS.lib
 export GDS_ALLOW_EMPTY = fake.*
 
-# floorplan: two slice columns with a 12 um channel, and a 50 um spine between
+# floorplan: two slice columns with a 12 um channel, and a spine between
 # the pairs, sized from the slice's abstract. The die is rounded up to whole
 # sites and rows, so a sliver is left at the east and north edges.
 export SLICE_CHANNEL = 12.0
-export SPINE_HEIGHT = 50.0
+# The spine is 70 um high. At 50 um, global routing fell about 660 horizontal
+# tracks short where the buses cross the SRAM row, because the SRAMs block M2
+# to M4 and the slices every layer below M7.
+export SPINE_HEIGHT = 70.0
 SLICE_SIZE := $(shell sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;.*/\1 \2/p' $(SLICE_VIEWS)/wcg_slice.lef)
 export SLICE_WIDTH = $(word 1,$(SLICE_SIZE))
 export SLICE_HEIGHT = $(word 2,$(SLICE_SIZE))
@@ -64,3 +67,40 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan.tcl
 # routing layers: signals to M7, supplies on M8 and M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree: the register tree from the stock builder, the slice trunk and
+# the SRAM taps from the hooks, then repair at both corners once the port
+# budgets have been referred to the built tree. The constraints' path is
+# passed on under its own name, because the flow drops SDC_FILE after
+# synthesis.
+TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS) $(SLICE_VIEWS)/wcg_slice_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS) $(SLICE_VIEWS)/wcg_slice_FF.lib
+export TOP_CONSTRAINTS = $(PROJECT_DIR)/constraints/wcg_top.sdc
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+
+# Slow-corner targets of the tree in ps: the slice clock pins, the mean of
+# the spine's registers, and the SRAMs' lead on that mean.
+export SLICE_CLOCK_LIMIT = 220
+export REGISTER_CLOCK_TARGET = 455
+export SRAM_CLOCK_LEAD = 25
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+
+# the kit has no antenna rules
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# detailed route
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# final: the slice's layout is merged into the GDS
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/slice/results/asap7/wcg_slice/base/6_final.gds
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl

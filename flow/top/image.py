@@ -13,8 +13,8 @@ options.lefdef_config.macro_resolution_mode = 1
 view = lay.LayoutView()
 view.load_layout(os.environ["DEF_FILE"], options, True)
 
-# cell outlines, M9 straps and pins only
-shown = ("M9", "M4.PIN", "M5.PIN")
+# cell outlines with the named layers, by default M9 straps and pins
+shown = tuple(os.environ.get("IMAGE_LAYERS", "M9 M4.PIN M5.PIN").split())
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()

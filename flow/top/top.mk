@@ -5,15 +5,19 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/wcg_top/base
 TOP_VIEWS = $(TOP_WORK)/views
 TOP_DIR = $(PROJECT_DIR)/flow/top
 TOP_NUM_CORES = 4
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
-  NUM_CORES=$(TOP_NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# slice views: the slice flow's once it has written them, else the top's own
+TOP_SLICE_VIEWS ?= $(if $(wildcard $(SLICE_RESULTS)/wcg_slice.lef),$(SLICE_RESULTS),$(TOP_VIEWS))
+
+TOP_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+  NUM_CORES=$(TOP_NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' SLICE_VIEWS=$(TOP_SLICE_VIEWS)
 
 # the slice database that the top's own views are written from, when the slice
 # flow has written no abstract yet
 SLICE_VIEW_ODB ?= $(lastword $(wildcard $(PROJECT_DIR)/build/slice/results/asap7/wcg_slice/base/2_floorplan.odb \
   $(PROJECT_DIR)/build/slice/results/asap7/wcg_slice/base/3_place.odb))
 
-.PHONY: top-views top-synth top-floorplan top-place top-report top-image
+.PHONY: top-views top-slice-ports top-synth top-floorplan top-place top-report top-image
 
 # slice abstract, one corner a session, and the port list that synthesis reads
 top-views: $(SLICE_VIEW_ODB)
@@ -24,6 +28,11 @@ top-views: $(SLICE_VIEW_ODB)
 	  > $(TOP_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done
 	TMPDIR=/tmp yosys -q -p "read_liberty -lib $(TOP_VIEWS)/wcg_slice_SS.lib; write_verilog -noattr -blackboxes $(TOP_VIEWS)/ports.v"
+	sed -e '/^\/\*/d' -e 's/ VSS, VDD,//' -e '/VDD;/d' -e '/VSS;/d' $(TOP_VIEWS)/ports.v > $(TOP_VIEWS)/wcg_slice_ports.v
+
+# port list from the slice view in use, when that is the slice flow's
+top-slice-ports:
+	TMPDIR=/tmp yosys -q -p "read_liberty -lib $(TOP_SLICE_VIEWS)/wcg_slice_SS.lib; write_verilog -noattr -blackboxes $(TOP_VIEWS)/ports.v"
 	sed -e '/^\/\*/d' -e 's/ VSS, VDD,//' -e '/VDD;/d' -e '/VSS;/d' $(TOP_VIEWS)/ports.v > $(TOP_VIEWS)/wcg_slice_ports.v
 
 top-synth:
@@ -39,7 +48,7 @@ top-place: top-floorplan
 top-report:
 	SLICE_VIEWS=$$($(TOP_ORFS) print-SLICE_VIEWS | sed -n 's/^SLICE_VIEWS: //p') \
 	ODB_FILE=$(TOP_RESULTS)/3_place.odb PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) \
-	SLICE_HEIGHT=$$($(TOP_ORFS) print-SLICE_HEIGHT | sed -n 's/^SLICE_HEIGHT: //p') SPINE_HEIGHT=50.0 \
+	SLICE_HEIGHT=$$($(TOP_ORFS) print-SLICE_HEIGHT | sed -n 's/^SLICE_HEIGHT: //p') SPINE_HEIGHT=$$($(TOP_ORFS) print-SPINE_HEIGHT | sed -n 's/^SPINE_HEIGHT: //p') \
 	openroad -no_init -exit $(TOP_DIR)/report_place.tcl 2>&1 | tee $(TOP_REPORTS)/3_place_timing.rpt
 
 top-image:
@@ -47,3 +56,74 @@ top-image:
 	DEF_FILE=$(TOP_RESULTS)/3_place.def IMAGE_FILE=$(PROJECT_DIR)/runs/top_place.png FLOW_HOME=$(FLOW_HOME) \
 	SLICE_LEF=$$($(TOP_ORFS) print-SLICE_VIEWS | sed -n 's/^SLICE_VIEWS: //p')/wcg_slice.lef \
 	klayout -b -r $(TOP_DIR)/image.py
+
+# Back-end stages run on the front end's cores, with both corners loaded from
+# the tree onward. The stock metrics are left out, since the final report
+# times each corner itself.
+TOP_STAMPS = $(TOP_WORK)/stamps
+TOP_BACK_ORFS = $(TOP_ORFS) CORNERS='slow fast' SKIP_REPORT_METRICS=1
+TOP_BACK_SETTINGS = NUM_CORES=$(TOP_NUM_CORES) DONT_USE_CELLS=$(DONT_USE_CELLS) SLICE_VIEWS=$(TOP_SLICE_VIEWS)
+
+.PHONY: top-cts top-grt top-route top-final top-gds top-clock top-route-image top-signoff
+
+# clock tree: register tree, root delay, slice trunk and SRAM taps, then
+# repair at both corners
+TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(PROJECT_DIR)/constraints/wcg_top.sdc $(TOP_CONFIG) \
+  $(TOP_DIR)/cts.tcl $(TOP_DIR)/post_cts.tcl
+$(eval $(call digest,$(TOP_STAMPS)/cts,$(TOP_CTS_INPUTS),$(TOP_BACK_SETTINGS)))
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
+	$(TOP_BACK_ORFS) do-4_1_cts do-4_cts
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+# global route with repair
+$(eval $(call digest,$(TOP_STAMPS)/global_route,$(TOP_RESULTS)/4_cts.odb $(TOP_DIR)/global_route.tcl,$(TOP_BACK_SETTINGS)))
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/global_route
+	$(TOP_BACK_ORFS) do-5_1_grt
+
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+# detailed route and filler cells
+$(eval $(call digest,$(TOP_STAMPS)/route,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_BACK_SETTINGS)))
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
+	$(TOP_BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-route: $(TOP_RESULTS)/5_route.odb
+
+# extraction and final database, then timing at each corner and the clock
+# figures
+TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_DIR)/final.tcl $(TOP_DIR)/load_corner.tcl \
+  $(TOP_DIR)/report_final.tcl $(TOP_DIR)/report_clock.tcl $(PROJECT_DIR)/constraints/wcg_top.sdc
+$(eval $(call digest,$(TOP_STAMPS)/final,$(TOP_FINAL_INPUTS),$(TOP_BACK_SETTINGS)))
+$(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final
+	$(TOP_BACK_ORFS) do-finish
+	for corner in SS TT FF; do \
+	  REPORT_CORNER=$$corner $(TOP_BACK_ORFS) run RUN_SCRIPT=$(TOP_DIR)/report_final.tcl \
+	    RUN_LOG_NAME_STEM=6_final_timing_$$corner || exit 1; \
+	done
+
+top-final: $(TOP_RESULTS)/6_final.odb
+
+# GDS with the slice's layout merged
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+	$(TOP_BACK_ORFS) do-gds
+
+top-gds: $(TOP_RESULTS)/6_final.gds
+
+# insertion and skew at each corner, per slice and at the top
+top-clock: $(TOP_RESULTS)/6_final.odb
+	for corner in SS TT FF; do \
+	  REPORT_CORNER=$$corner $(TOP_BACK_ORFS) run RUN_SCRIPT=$(TOP_DIR)/report_clock.tcl \
+	    RUN_LOG_NAME_STEM=6_final_clock_$$corner || exit 1; \
+	done
+
+# layout picture of the routed top
+top-route-image: $(TOP_RESULTS)/6_final.gds
+	echo 'read_db $(TOP_RESULTS)/6_final.odb; write_def $(TOP_RESULTS)/6_final_image.def' | openroad -no_init -exit
+	DEF_FILE=$(TOP_RESULTS)/6_final_image.def IMAGE_FILE=$(PROJECT_DIR)/runs/top_route.png FLOW_HOME=$(FLOW_HOME) \
+	SLICE_LEF=$(TOP_SLICE_VIEWS)/wcg_slice.lef klayout -b -r $(TOP_DIR)/image.py
+
+# sign-off of the routed top, with the slice views that the layout was made with
+top-signoff: $(TOP_RESULTS)/6_final.gds
+	cd $(PROJECT_DIR) && signoff run signoff/wcg_top.toml -j $(TOP_NUM_CORES) \
+	  -D slice_views=$(patsubst $(PROJECT_DIR)/%,%,$(TOP_SLICE_VIEWS)) --out build/signoff/wcg_top
