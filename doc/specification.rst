@@ -397,19 +397,19 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is sized at 50% utilization, counted as standard cells after scan plus macros over the slice core. The low figure leaves room for the wiring of the compaction network and the packer rotator. The first estimate of 5,000 um2 of cells gave about 125 x 112 um, but the first synthesis gave 7,877 um2 of cells. With 956 um2 more for the scan flops (a scan flop is 1.35 um wide against 1.08 um for a plain one) and 1,873 um2 of banks, the slice holds 10,706 um2, which fills half of 21,200 um2. The core is 153.36 x 138.24 um and the die 155.52 x 140.40 um, on whole rows and sites. The die was sized at 32 line entries and is kept at 24, which leaves room for the hold buffers that the banks' 50 ps hold needs at FF.
+The slice is sized at 50% utilization, counted as standard cells after scan plus macros over the slice core. The low figure leaves room for the wiring of the compaction network and the packer rotator. The first estimate of 5,000 um2 of cells gave about 125 x 112 um, but the first synthesis gave 7,877 um2 of cells. With 956 um2 more for the scan flops (a scan flop is 1.35 um wide against 1.08 um for a plain one) and 1,873 um2 of banks, the slice held 10,706 um2 at 32 line entries, which filled half of a 153.36 x 138.24 um core (die 155.52 x 140.40 um). At 24 entries the cells after scan and global placement and the banks come to 9,519 um2, so the core is now 145.152 x 131.22 um and the die 147.312 x 133.38 um, on whole sites and double rows, at 49.9% (the floorplan check in CI). The first routed run used the earlier die.
 
 The eight banks form one row along the north edge. They stand in four pairs, each pair placed FN then N so that the pins of both macros face a shared channel. The input queue and the CAM sit at the west part of the south edge, the compressor under the banks, and the packer and return register at the east part of the south edge. Every slice port is on the south edge, which faces the spine, with the ``dist_`` pins in the west half, the ``ret_`` pins in the east half and ``clk`` in the middle. Slices route on M1 to M6 and have their supply pins on M6.
 
 Top
 ~~~
 
-The slices sit in a 2x2 with the spine between the upper and the lower pair. The lower pair is mirrored, so the south edge of every slice faces the spine. The plain channel between the left and right slices is 12 um wide and holds no cells. The spine is 50 um high across the full width, which fits the 33.6 um FIFO macros with their halos. The die is therefore:
+The slices sit in a 2x2 with the spine between the upper and the lower pair. The lower pair is mirrored, so the south edge of every slice faces the spine. The plain channel between the left and right slices is 12 um wide and holds no cells. The spine is 70 um high across the full width. It was first planned at 50 um, which fits the 33.6 um FIFO macros with their halos, but global routing then left about 660 horizontal tracks short at the SRAM row, where the distribution buses of the east slices, the return flits of the west slices and the staging traffic cross between macros that block M1 to M4 and slice abstracts that block every layer below M7. At 70 um it converged with no overflow (Top route, run 1). The die is therefore:
 
 - W = 2 x 155.52 + 12 = 323.08 um,
-- H = 2 x 140.40 + 50 = 330.80 um, rounded up to 331.02 um on whole rows,
+- H = 2 x 140.40 + 70 = 350.80 um, rounded up to 351.00 um on whole rows,
 
-which is close to 1:1 (106,947 um2).
+which is close to 1:1 (113,402 um2). With the slice die resized for 24 line entries (147.312 x 133.38 um) the same rule gives about 306.6 x 336.8 um.
 
 From the west, the spine holds the store input and the register bank, and then, beside each slice's pins, that slice's distribution register and return queue. The four FIFO macros stand as two facing pairs astride the channel column, with the tag SRAM, the arbiter and the header builder beside them. The mesh output registers sit at the east edge. The store and scan ports are on the west edge and the mesh ports on the east edge, within the spine height where they fit and spread along the edge where they do not. ``clk`` enters the west edge on the spine centre line. The top routes signals on M1 to M7 over the whole die and carries power on M8 and M9.
 

@@ -61,3 +61,14 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - 0 router violations; DRC passed on 48 of 240 windows
      - 8,610 um2 cells, 52,416 cells, 49.4%
      - slice_route_1.rst
+   * - top route 1
+     - aef2bf7
+     - wcg_top, spine 70 um, routed slice views
+     - global route (detailed route running)
+     - -0.039 (``mesh_credit``, both corners)
+     - -0.143
+     - -0.038 (``mesh_credit``)
+     - 0
+     - 13,874 after the first pass
+     - 7,254 um2 cells, die 323.08 x 351.00 um
+     - top_route_1.rst

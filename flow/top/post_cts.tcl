@@ -227,7 +227,7 @@ foreach x $stations {
   set station [odb::dbInst_create $block $buffer_master slice_clock_trunk_$index]
   place_new $station $x $port_y
   [$station findITerm A] connect $feed
-  set feed [clock_net slice_clock_trunk_$index]
+  set feed [clock_net slice_trunk_$index]
   [$station findITerm Y] connect $feed
   lappend feeds [list $x $feed]
 }

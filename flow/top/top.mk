@@ -117,11 +117,12 @@ top-clock: $(TOP_RESULTS)/6_final.odb
 	    RUN_LOG_NAME_STEM=6_final_clock_$$corner || exit 1; \
 	done
 
-# layout picture of the routed top
+# layout picture of the routed top: the top-level routing above the cells
+TOP_IMAGE_LAYERS ?= M6 M7 M9
 top-route-image: $(TOP_RESULTS)/6_final.gds
 	echo 'read_db $(TOP_RESULTS)/6_final.odb; write_def $(TOP_RESULTS)/6_final_image.def' | openroad -no_init -exit
 	DEF_FILE=$(TOP_RESULTS)/6_final_image.def IMAGE_FILE=$(PROJECT_DIR)/runs/top_route.png FLOW_HOME=$(FLOW_HOME) \
-	SLICE_LEF=$(TOP_SLICE_VIEWS)/wcg_slice.lef klayout -b -r $(TOP_DIR)/image.py
+	SLICE_LEF=$(TOP_SLICE_VIEWS)/wcg_slice.lef IMAGE_LAYERS="$(TOP_IMAGE_LAYERS)" klayout -b -r $(TOP_DIR)/image.py
 
 # sign-off of the routed top, with the slice views that the layout was made with
 top-signoff: $(TOP_RESULTS)/6_final.gds
