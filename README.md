@@ -4,7 +4,7 @@ Headcorn-WCG is the compressing write-combining gateway between a compute tile a
 
 ![Placed top level](runs/top_place.png)
 
-The design is not signed off. The RTL, testbench, protocol models and both levels through placement are in place, and the slice has been routed to GDS once and run through the full sign-off, which failed on the items in signoff/pending. The top has not yet been routed with the routed slice's views, and flat timing with extracted parasitics has not been run. RTL freeze has not been declared.
+The design is not signed off. The RTL, testbench, protocol models and both levels through placement are in place, and the slice has been routed to GDS once and run through the full sign-off, which failed on the items in signoff/pending. The top was taken through clock tree and global routing with the routed slice's views, and its detailed routing was still running when this state was recorded, so it has no GDS or sign-off run yet. Flat timing with extracted parasitics has not been run, and RTL freeze has not been declared.
 
 ## Targets and measured results
 
@@ -25,7 +25,9 @@ The design is not signed off. The RTL, testbench, protocol models and both level
 | Slice starting utilization | 50% | 44.9% at global placement on the die sized for 32 entries; the die was resized for 24 entries in cea65bb | CI floorplan check | resized die not yet routed |
 | Top's own cells | 30,000 | 28,806 placed | runs/top_place_1.rst, 1591d91 | met, little margin |
 | Channel between slices | 12 um | 12 um | runs/top_place_1.rst, 1591d91 | met |
-| Insertion to every sink, skew across levels | 600 ps, 100 ps | not measured on a routed top | | open |
+| Insertion to every sink | 600 ps | 497 ps at SS, global route estimate | runs/top_route_1.rst, e544393 | estimate, not routed |
+| Skew across levels | 100 ps | 79.7 ps from late arrivals, 126.6 ps with the early derate, global route estimate | runs/top_route_1.rst, e544393 | open |
+| Top setup and hold at SS | 0 ns | -39 ps and -38 ps on mesh_credit only, global route estimate | runs/top_route_1.rst, e544393 | open |
 | Top static IR drop per rail | 2.0% | not run | | open |
 | Flat setup and hold with extracted parasitics, both modes | 0 ns | not run | | open |
 
