@@ -145,7 +145,7 @@ The design as built, with the flush wait, the two holding registers and the sele
 Testbench cases
 ---------------
 
-Each counterexample is a directed testbench run. All stores of a case go to one slice unless stated, and every store has a nonzero byte mask.
+Each counterexample is a directed testbench case. The first two are in the ``flush`` and ``packets`` runs. The third is not yet a directed case of its own; the ``merge`` run stores to one line in consecutive cycles around its fill, and its receiver checks the merged bytes but not how they split between records. All stores of a case go to one slice unless stated, and every store has a nonzero byte mask.
 
 .. list-table:: Counterexamples as directed runs
    :header-rows: 1
@@ -158,10 +158,10 @@ Each counterexample is a directed testbench run. All stores of a case go to one 
      - The old X record leaves before the new one, and the second FLUSH waits at lookup until the old X line has left.
    * - tag rows A, B, A
      - Map lines in slices 0, 1 and 2 to destinations 4, 1 and 4 (tag rows 1, 0, 1). Store one line in each slice with at most six nonzero elements, so that each record is a one-flit packet, and send FLUSH. The arbiter sends the three heads in consecutive cycles.
-     - Destination 4 gets tags 0 and 1 and destination 1 gets tag 0. The tag SRAM wrapper's assertion never fires.
+     - Destination 4 gets tags 0 and 1 and destination 1 gets tag 0, and no tag comes from the SRAM model's undefined read data.
    * - store in the select cycle
      - With ``FILL_LIMIT`` at 64, store both halves of line X back to back, the second (F) filling the line, then one store to X in each of the next four cycles with different byte values. The stores accepted one and two cycles after F have their lookups before and in X's decision cycle, the one accepted three cycles after F has its lookup in X's select cycle, and the last one hits the line that it opens.
-     - The first X record holds F, the stores before it and the two stores after it, with the newest value of each byte. The last two stores leave in a second X record after it. The buffer wrapper's assertion never fires.
+     - The first X record holds F, the stores before it and the two stores after it, with the newest value of each byte. The last two stores leave in a second X record after it, and no record carries the SRAM model's undefined read data.
 
 The pipeline model finds the second case as three heads of other slices for destinations 1, 2 and 0 (tag rows 0, 1, 0) in consecutive cycles, and also as lines of destinations 1 and 0 of one slice with a head of another slice for destination 2 between them. The third case follows the variant's trace: line X ages and is picked, and a store to X arrives at lookup in the cycle after the pick.
 
