@@ -125,7 +125,7 @@ The architecture was read against the requirements by engineers who had no part 
    * - T5
      - A flush of 24 lines in one slice whose records have at most 16 lanes. A one-chunk record leaves stage 4 at the end of cycle 7 after its decision, its credit pulse follows in cycle 8 and the counter takes it at the end of that cycle, so a credit is spent again nine cycles after it was spent. With eight credits the slice decides eight lines in nine cycles, and the 24 lines take 26 cycles, short of one line per cycle at peak.
      - minor
-     - proposed: ``RECORD_SLOTS`` of 9 (a line queue of five entries). Open, and taken with the last RTL changes before RTL freeze.
+     - made: ``RECORD_SLOTS`` of 9 (a line queue of five entries), with the last RTL changes before RTL freeze.
      - ``flush`` with 24 lines of at most six nonzero elements to different destinations, whose 24 single-flit packets must leave in consecutive cycles
    * - T6
      - The Specification, section Floorplan, still sizes the slice at 125 x 112 um from 5,000 um2 of cells, but the slice now has 42,300 cells. At the plan's own 0.185 um2 per cell that is 7,830 um2, and with 1,870 um2 of banks the 125 x 112 um slice would start at 69% instead of 50%. The larger dies (about 155.5 x 140.4 um and 323 x 331 um) are not derived, and the clock figures were drawn for slice clock pins up to 200 um along the spine from the clock port, where they now stand up to about 245 um.

@@ -189,7 +189,7 @@ Each of the 256 destinations has a 16-bit sequence tag, which is zero after rese
 Mesh port
 ---------
 
-A flit is sent in every cycle in which ``mesh_valid`` is high. The gateway holds a credit count that starts at ``MESH_CREDITS`` (8) after reset, decrements on each flit sent and increments on each ``mesh_credit`` pulse. It sends only while the count is above zero. A flit and a credit in one cycle leave the count unchanged. The router must return a credit for every flit it takes and must never return more than it took. The router is reset together with the gateway, and credits that arrive during reset are ignored.
+A flit is sent in every cycle in which ``mesh_valid`` is high. The gateway holds a credit count that starts at ``MESH_CREDITS`` (8) after reset, decrements on each flit sent and increments on each ``mesh_credit`` pulse. A pulse is registered at the port and counted at the edge after the one that samples it. It sends only while the count is above zero. A flit and a credit in one cycle leave the count unchanged. The router must return a credit for every flit it takes and must never return more than it took. The router is reset together with the gateway, and credits that arrive during reset are ignored.
 
 Reset
 -----

@@ -130,7 +130,7 @@ Closing lines come first because a flush must finish and because the closing lin
 Record path
 ~~~~~~~~~~~
 
-The record path holds ``RECORD_SLOTS`` (8) lines: a line queue of ``RECORD_SLOTS`` - 4 entries in front of four compression stages. The eviction side holds one credit per slot and spends one at each decision. A credit comes back on a registered pulse in the cycle after a line leaves the last stage, so a line always finds room. When the queue is empty and the first stage can take the line, the line bypasses the queue. A stage moves on when the stage after it is empty or is emptying in that cycle, so lines close up behind a stall at the packer.
+The record path holds ``RECORD_SLOTS`` (9) lines: a line queue of ``RECORD_SLOTS`` - 4 entries in front of four compression stages. The eviction side holds one credit per slot and spends one at each decision. A credit comes back on a registered pulse in the cycle after a line leaves the last stage, so a line always finds room. When the queue is empty and the first stage can take the line, the line bypasses the queue. A stage moves on when the stage after it is empty or is emptying in that cycle, so lines close up behind a stall at the packer.
 
 .. list-table::
    :header-rows: 1

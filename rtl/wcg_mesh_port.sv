@@ -21,7 +21,20 @@ module wcg_mesh_port
 );
 
   logic [3:0] credit_count;
+  logic       credit_q;
   logic       flit_clk;
+
+  // The credit pulse is registered at the port: it arrives 300 to 1,100 ps
+  // after the clock pin, which leaves no room for the counter's logic between
+  // setup and hold. The extra cycle lengthens the credit loop to MESH_CREDITS
+  // cycles with the router's five-cycle return, so one flit per cycle holds.
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      credit_q <= 1'b0;
+    end else begin
+      credit_q <= mesh_credit;
+    end
+  end
 
   // credit counter
   assign credit_ok = credit_count != '0;
@@ -30,9 +43,9 @@ module wcg_mesh_port
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
       credit_count <= 4'(MESH_CREDITS);
-    end else if (take && !mesh_credit) begin
+    end else if (take && !credit_q) begin
       credit_count <= credit_count - 4'd1;
-    end else if (!take && mesh_credit) begin
+    end else if (!take && credit_q) begin
       credit_count <= credit_count + 4'd1;
     end
   end

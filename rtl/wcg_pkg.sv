@@ -8,7 +8,7 @@ package wcg_pkg;
   localparam int DIST_CREDITS = 6;
   localparam int RET_CREDITS = 6;
   localparam int MESH_CREDITS = 8;
-  localparam int RECORD_SLOTS = 8;
+  localparam int RECORD_SLOTS = 9;
 
   // port widths
   localparam int ADDR_BITS = 40;
