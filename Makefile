@@ -11,12 +11,12 @@ ci:
 
 layout-checks: check-floorplan early
 
-# function checks on the RTL, with mutants
+# function checks on the RTL, with mutants and coverage
 function-slice:
-	signoff run signoff/wcg_slice.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/wcg_slice.function
+	signoff run signoff/wcg_slice.toml --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_OUT)/wcg_slice.function
 
 function-top:
-	signoff run signoff/wcg_top.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/wcg_top.function
+	signoff run signoff/wcg_top.toml --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_OUT)/wcg_top.function
 
 bench:
 	signoff run signoff/wcg_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/wcg_slice.bench

@@ -14,15 +14,14 @@ gds = "build/top/results/asap7/wcg_top/base/6_final.gds"
 # Bumps on the M9 straps, each rail on a 40 um grid and 20 um from the other's.
 [power]
 sources.VDD = [
-  ["M9", 30.0, 30.0], ["M9", 70.0, 30.0], ["M9", 110.0, 30.0], ["M9", 150.0, 30.0], ["M9", 190.0, 30.0], ["M9", 230.0, 30.0], ["M9", 270.0, 30.0], ["M9", 310.0, 30.0],
-  ["M9", 30.0, 70.0], ["M9", 70.0, 70.0], ["M9", 110.0, 70.0], ["M9", 150.0, 70.0], ["M9", 190.0, 70.0], ["M9", 230.0, 70.0], ["M9", 270.0, 70.0], ["M9", 310.0, 70.0],
-  ["M9", 30.0, 110.0], ["M9", 70.0, 110.0], ["M9", 110.0, 110.0], ["M9", 150.0, 110.0], ["M9", 190.0, 110.0], ["M9", 230.0, 110.0], ["M9", 270.0, 110.0], ["M9", 310.0, 110.0],
-  ["M9", 30.0, 150.0], ["M9", 70.0, 150.0], ["M9", 110.0, 150.0], ["M9", 150.0, 150.0], ["M9", 190.0, 150.0], ["M9", 230.0, 150.0], ["M9", 270.0, 150.0], ["M9", 310.0, 150.0],
-  ["M9", 30.0, 190.0], ["M9", 70.0, 190.0], ["M9", 110.0, 190.0], ["M9", 150.0, 190.0], ["M9", 190.0, 190.0], ["M9", 230.0, 190.0], ["M9", 270.0, 190.0], ["M9", 310.0, 190.0],
-  ["M9", 30.0, 230.0], ["M9", 70.0, 230.0], ["M9", 110.0, 230.0], ["M9", 150.0, 230.0], ["M9", 190.0, 230.0], ["M9", 230.0, 230.0], ["M9", 270.0, 230.0], ["M9", 310.0, 230.0],
-  ["M9", 30.0, 270.0], ["M9", 70.0, 270.0], ["M9", 110.0, 270.0], ["M9", 150.0, 270.0], ["M9", 190.0, 270.0], ["M9", 230.0, 270.0], ["M9", 270.0, 270.0], ["M9", 310.0, 270.0],
-  ["M9", 30.0, 310.0], ["M9", 70.0, 310.0], ["M9", 110.0, 310.0], ["M9", 150.0, 310.0], ["M9", 190.0, 310.0], ["M9", 230.0, 310.0], ["M9", 270.0, 310.0], ["M9", 310.0, 310.0],
-  ["M9", 30.0, 350.0], ["M9", 70.0, 350.0], ["M9", 110.0, 350.0], ["M9", 150.0, 350.0], ["M9", 190.0, 350.0], ["M9", 230.0, 350.0], ["M9", 270.0, 350.0], ["M9", 310.0, 350.0]
+  ["M9", 30.0, 30.0], ["M9", 70.0, 30.0], ["M9", 110.0, 30.0], ["M9", 150.0, 30.0], ["M9", 190.0, 30.0], ["M9", 230.0, 30.0], ["M9", 270.0, 30.0],
+  ["M9", 30.0, 70.0], ["M9", 70.0, 70.0], ["M9", 110.0, 70.0], ["M9", 150.0, 70.0], ["M9", 190.0, 70.0], ["M9", 230.0, 70.0], ["M9", 270.0, 70.0],
+  ["M9", 30.0, 110.0], ["M9", 70.0, 110.0], ["M9", 110.0, 110.0], ["M9", 150.0, 110.0], ["M9", 190.0, 110.0], ["M9", 230.0, 110.0], ["M9", 270.0, 110.0],
+  ["M9", 30.0, 150.0], ["M9", 70.0, 150.0], ["M9", 110.0, 150.0], ["M9", 150.0, 150.0], ["M9", 190.0, 150.0], ["M9", 230.0, 150.0], ["M9", 270.0, 150.0],
+  ["M9", 30.0, 190.0], ["M9", 70.0, 190.0], ["M9", 110.0, 190.0], ["M9", 150.0, 190.0], ["M9", 190.0, 190.0], ["M9", 230.0, 190.0], ["M9", 270.0, 190.0],
+  ["M9", 30.0, 230.0], ["M9", 70.0, 230.0], ["M9", 110.0, 230.0], ["M9", 150.0, 230.0], ["M9", 190.0, 230.0], ["M9", 230.0, 230.0], ["M9", 270.0, 230.0],
+  ["M9", 30.0, 270.0], ["M9", 70.0, 270.0], ["M9", 110.0, 270.0], ["M9", 150.0, 270.0], ["M9", 190.0, 270.0], ["M9", 230.0, 270.0], ["M9", 270.0, 270.0],
+  ["M9", 30.0, 310.0], ["M9", 70.0, 310.0], ["M9", 110.0, 310.0], ["M9", 150.0, 310.0], ["M9", 190.0, 310.0], ["M9", 230.0, 310.0], ["M9", 270.0, 310.0]
 ]
 sources.VSS = [
   ["M9", 10.0, 10.0], ["M9", 50.0, 10.0], ["M9", 90.0, 10.0], ["M9", 130.0, 10.0], ["M9", 170.0, 10.0], ["M9", 210.0, 10.0], ["M9", 250.0, 10.0], ["M9", 290.0, 10.0],

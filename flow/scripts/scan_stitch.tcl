@@ -23,6 +23,32 @@ proc output_net { block inst } {
   return $net
 }
 
+# the buffer that the flow put in front of an output port, or NULL
+proc port_buffer { net } {
+  if { $net == "NULL" } {
+    return "NULL"
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# a new output buffer at the port, placed inside the core for legalization
+proc new_port_buffer { block bterm chain } {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set inst [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+  lassign [port_location $block [$bterm getName]] x y
+  set core [$block getCoreArea]
+  set x [expr { max([$core xMin], min($x, [$core xMax] - [$master getWidth])) }]
+  set y [expr { max([$core yMin], min($y, [$core yMax] - [$master getHeight])) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 # nearest free flop to a point; removes it from the free list
 proc take_nearest { free_name x y } {
   upvar 1 $free_name free
@@ -106,11 +132,27 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     puts $chain_file "$chain [$inst getName]"
   }
 
-  # last QN to scan_out; the RTL ties the port low, so the tie cell goes when idle
+  # last QN to scan_out through a port buffer, as every other output has. The
+  # RTL ties the port low, so the tie cell goes when it drives nothing else.
   set out_bterm [$block findBTerm "scan_out\[$chain\]"]
-  set tie_net [$out_bterm getNet]
-  $out_bterm disconnect
-  $out_bterm connect $previous_net
+  set port_net [$out_bterm getNet]
+  set port_buffer [port_buffer $port_net]
+  if { $port_buffer == "NULL" } {
+    set port_buffer [new_port_buffer $block $out_bterm $chain]
+    set tie_net $port_net
+    $out_bterm disconnect
+    if { $tie_net == "NULL" } {
+      set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+    } else {
+      set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    }
+    $out_bterm connect $port_net
+    [$port_buffer findITerm Y] connect $port_net
+  } else {
+    set tie_net [[$port_buffer findITerm A] getNet]
+    [$port_buffer findITerm A] disconnect
+  }
+  [$port_buffer findITerm A] connect $previous_net
   if { $tie_net != "NULL" && [llength [$tie_net getBTerms]] == 0 } {
     set loads 0
     set ties {}

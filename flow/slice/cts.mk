@@ -16,5 +16,7 @@ export BANK_CLOCK_LEAD = 25
 # been referred to the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 5
+# Hold is repaired 15 ps clear: at 5 ps one scan path missed by 0.035 ps once
+# routed, and flat timing reads hold inside a block 4 to 6 ps worse than alone.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0

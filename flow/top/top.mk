@@ -6,8 +6,13 @@ TOP_VIEWS = $(TOP_WORK)/views
 TOP_DIR = $(PROJECT_DIR)/flow/top
 TOP_NUM_CORES = 4
 
-# slice views: the slice flow's once it has written them, else the top's own
-TOP_SLICE_VIEWS ?= $(if $(wildcard $(SLICE_RESULTS)/wcg_slice.lef),$(SLICE_RESULTS),$(TOP_VIEWS))
+# The top is laid out with its own views of the slice, written from the
+# slice's clock-tree database once there is one, so that the top's back end
+# can run beside the slice's routing. The abstract is the same once routed,
+# since every layer up to M6 is blocked whole. Final timing and sign-off read
+# the routed slice's views.
+TOP_SLICE_VIEWS ?= $(TOP_VIEWS)
+TOP_SIGNOFF_VIEWS ?= $(if $(wildcard $(SLICE_RESULTS)/wcg_slice.lef),$(SLICE_RESULTS),$(TOP_SLICE_VIEWS))
 
 TOP_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(TOP_NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' SLICE_VIEWS=$(TOP_SLICE_VIEWS)
@@ -15,7 +20,8 @@ TOP_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
 # the slice database that the top's own views are written from, when the slice
 # flow has written no abstract yet
 SLICE_VIEW_ODB ?= $(lastword $(wildcard $(PROJECT_DIR)/build/slice/results/asap7/wcg_slice/base/2_floorplan.odb \
-  $(PROJECT_DIR)/build/slice/results/asap7/wcg_slice/base/3_place.odb))
+  $(PROJECT_DIR)/build/slice/results/asap7/wcg_slice/base/3_place.odb \
+  $(PROJECT_DIR)/build/slice/results/asap7/wcg_slice/base/4_cts.odb))
 
 .PHONY: top-views top-slice-ports top-synth top-floorplan top-place top-report top-image
 
@@ -64,7 +70,7 @@ TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_BACK_ORFS = $(TOP_ORFS) CORNERS='slow fast' SKIP_REPORT_METRICS=1
 TOP_BACK_SETTINGS = NUM_CORES=$(TOP_NUM_CORES) DONT_USE_CELLS=$(DONT_USE_CELLS) SLICE_VIEWS=$(TOP_SLICE_VIEWS)
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-clock top-route-image top-signoff
+.PHONY: top-cts top-grt top-route top-final top-gds top-retime top-clock top-route-image top-signoff
 
 # clock tree: register tree, root delay, slice trunk and SRAM taps, then
 # repair at both corners
@@ -110,10 +116,17 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 
 top-gds: $(TOP_RESULTS)/6_final.gds
 
+# timing at each corner again with the routed slice's views
+top-retime: $(TOP_RESULTS)/6_final.odb
+	for corner in SS TT FF; do \
+	  REPORT_CORNER=$$corner $(TOP_BACK_ORFS) SLICE_VIEWS=$(TOP_SIGNOFF_VIEWS) run RUN_SCRIPT=$(TOP_DIR)/report_final.tcl \
+	    RUN_LOG_NAME_STEM=6_final_timing_signoff_views_$$corner || exit 1; \
+	done
+
 # insertion and skew at each corner, per slice and at the top
 top-clock: $(TOP_RESULTS)/6_final.odb
 	for corner in SS TT FF; do \
-	  REPORT_CORNER=$$corner $(TOP_BACK_ORFS) run RUN_SCRIPT=$(TOP_DIR)/report_clock.tcl \
+	  REPORT_CORNER=$$corner $(TOP_BACK_ORFS) SLICE_VIEWS=$(TOP_SIGNOFF_VIEWS) run RUN_SCRIPT=$(TOP_DIR)/report_clock.tcl \
 	    RUN_LOG_NAME_STEM=6_final_clock_$$corner || exit 1; \
 	done
 
@@ -124,7 +137,7 @@ top-route-image: $(TOP_RESULTS)/6_final.gds
 	DEF_FILE=$(TOP_RESULTS)/6_final_image.def IMAGE_FILE=$(PROJECT_DIR)/runs/top_route.png FLOW_HOME=$(FLOW_HOME) \
 	SLICE_LEF=$(TOP_SLICE_VIEWS)/wcg_slice.lef IMAGE_LAYERS="$(TOP_IMAGE_LAYERS)" klayout -b -r $(TOP_DIR)/image.py
 
-# sign-off of the routed top, with the slice views that the layout was made with
+# sign-off of the routed top with the routed slice's views
 top-signoff: $(TOP_RESULTS)/6_final.gds
 	cd $(PROJECT_DIR) && signoff run signoff/wcg_top.toml -j $(TOP_NUM_CORES) \
-	  -D slice_views=$(patsubst $(PROJECT_DIR)/%,%,$(TOP_SLICE_VIEWS)) --out build/signoff/wcg_top
+	  -D slice_views=$(patsubst $(PROJECT_DIR)/%,%,$(TOP_SIGNOFF_VIEWS)) --out build/signoff/wcg_top
