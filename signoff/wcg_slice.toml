@@ -1,5 +1,8 @@
 include = "signoff/wcg_slice.limits.toml"
 design = "designs/wcg_slice.json"
+# every tool's time-out is tripled, since the RTL-to-netlist comparison at
+# this size runs for tens of minutes
+patience = 3
 
 [files]
 synth = "build/slice/results/asap7/wcg_slice/base/1_2_yosys.v"

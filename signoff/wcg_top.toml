@@ -1,5 +1,8 @@
 include = "signoff/wcg_top.limits.toml"
 design = "designs/wcg_top.json"
+# every tool's time-out is tripled, since the RTL-to-netlist comparison at
+# this size runs for tens of minutes
+patience = 3
 
 # the slice's abstract and timing views, as the slice flow writes them from its
 # routed database

@@ -11,6 +11,7 @@ export SLICE_CONSTRAINTS = $(SLICE_SDC)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts.tcl
 export BANK_CLOCK_LEAD = 25
+export GATE_CLOCK_WINDOW = 8
 
 # Timing is repaired in the hook after the tree, once the port budgets have
 # been referred to the built tree.

@@ -1,26 +1,26 @@
-# port budgets referred to the built tree
-set ::clock_tree_built 1
-source $::env(SLICE_CONSTRAINTS)
-estimate_parasitics -placement
-
 # register tree: the root net and every net below it through buffers
-set block [ord::get_db_block]
-set tree_nets [list [$block findNet clk]]
-set taps {}
-for { set index 0 } { $index < [llength $tree_nets] } { incr index } {
-  foreach iterm [[lindex $tree_nets $index] getITerms] {
-    set inst [$iterm getInst]
-    if { ![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] } {
-      continue
-    }
-    lappend taps $iterm
-    foreach output [$inst getITerms] {
-      if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-        lappend tree_nets [$output getNet]
+proc tree_taps { block } {
+  set tree_nets [list [$block findNet clk]]
+  set taps {}
+  for { set index 0 } { $index < [llength $tree_nets] } { incr index } {
+    foreach iterm [[lindex $tree_nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] } {
+        continue
+      }
+      lappend taps $iterm
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend tree_nets [$output getNet]
+        }
       }
     }
   }
+  return $taps
 }
+
+set block [ord::get_db_block]
+set taps [tree_taps $block]
 
 proc slow_arrival { pin_name } {
   sta::worst_slack_cmd max
@@ -54,15 +54,169 @@ proc best_tap { taps tap_arrival x y target } {
   return $best
 }
 
-lassign [::clock_arrival::measure clk] name pins means
-set target [expr { [dict get $means slow] - $::env(BANK_CLOCK_LEAD) * 1e-12 }]
-set tap_arrival {}
-foreach iterm $taps {
-  set arrival [slow_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  if { $arrival ne "" } {
-    dict set tap_arrival $iterm $arrival
+proc tap_arrivals { taps } {
+  set tap_arrival {}
+  foreach iterm $taps {
+    set arrival [slow_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if { $arrival ne "" } {
+      dict set tap_arrival $iterm $arrival
+    }
+  }
+  return $tap_arrival
+}
+
+# register clock pins below a clock gate, through the tree's buffers
+proc gated_sinks { gate } {
+  set sinks {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { $net eq "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [string match BUF* [[$inst getMaster] getName]] } {
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $sinks
+}
+
+# The tree builder balances gated branches against free ones coarsely: the
+# registers behind single gates came out from 25 ps before to 30 ps after the
+# register mean at SS. Each gate whose registers lie further than
+# GATE_CLOCK_WINDOW from the mean is hung on the tap that brings them to it.
+# This comes before the constraints, whose port budgets refer to a register
+# near the mean, and runs three times, since each move shifts the mean.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set gates {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend gates $inst
   }
 }
+
+# late arrivals in ps, the slow corner's being the larger; a bank, whose
+# clock pins are off the tree until later, reads as infinite
+proc late_arrival { pin_name } {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+# The tap for a gate: near it, close to the wanted arrival, and shared with
+# few other gates, since each gate and its wire slow the net for the rest.
+proc gate_tap { taps tap_arrival users x y target } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  foreach iterm $taps {
+    lassign [$iterm getAvgXY] found tap_x tap_y
+    set distance [expr { double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu }]
+    if { $distance > 40 } {
+      continue
+    }
+    set net [$iterm getNet]
+    set shared [expr { [dict exists $users $net] ? [dict get $users $net] : 0 }]
+    set miss [expr { abs([dict get $tap_arrival $iterm] - $target) * 1e12 }]
+    set cost [expr { $miss + $distance + 10 * $shared }]
+    if { $best eq "" || $cost < $best_cost } {
+      set best $iterm
+      set best_cost $cost
+      set best_miss $miss
+    }
+  }
+  return [list $best [expr { $best eq "" ? 1e9 : $best_miss }]]
+}
+
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  set tap_arrival [tap_arrivals $taps]
+  set taps [dict keys $tap_arrival]
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { abs($arrival) < 1e6 } {
+      lappend arrivals $arrival
+    }
+  }
+  set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+  set users {}
+  foreach gate $gates {
+    dict incr users [[$gate findITerm CLK] getNet]
+  }
+  set moves {}
+  foreach gate $gates {
+    set arrivals {}
+    foreach sink [gated_sinks $gate] {
+      set arrival [late_arrival $sink]
+      if { abs($arrival) < 1e6 } {
+        lappend arrivals $arrival
+      }
+    }
+    if { [llength $arrivals] == 0 } {
+      continue
+    }
+    set offset [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean }]
+    if { abs($offset) <= $::env(GATE_CLOCK_WINDOW) } {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set gate_arrival [slow_arrival [string map {\\ {}} "[$gate getName]/CLK"]]
+    lassign [$clock_pin getAvgXY] found x y
+    lassign [gate_tap $taps $tap_arrival $users $x $y [expr { $gate_arrival - $offset * 1e-12 }]] tap miss
+    if { $tap eq "" || $miss >= abs($offset) || [$tap getNet] eq [$clock_pin getNet] } {
+      continue
+    }
+    dict incr users [$clock_pin getNet] -1
+    dict incr users [$tap getNet]
+    lappend moves [list $clock_pin [$tap getNet]]
+  }
+
+  # moved together, so that timing is updated once a pass
+  foreach move $moves {
+    lassign $move clock_pin net
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  set moved [llength $moves]
+  estimate_parasitics -placement
+  utl::info FLW 945 [format "gate balancing pass %d: %d of %d gates moved, register mean %.1f ps" \
+    $pass $moved [llength $gates] $mean]
+}
+
+# buffers that drive nothing after the moves
+set removed 1
+while { $removed > 0 } {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+}
+
+# port budgets referred to the balanced tree
+source $::env(SLICE_CONSTRAINTS)
+estimate_parasitics -placement
+set taps [tree_taps $block]
+
+lassign [::clock_arrival::measure clk] name pins means
+set target [expr { [dict get $means slow] - $::env(BANK_CLOCK_LEAD) * 1e-12 }]
+set tap_arrival [tap_arrivals $taps]
 set taps [dict keys $tap_arrival]
 utl::info FLW 944 "[llength $taps] clock tree taps timed"
 
@@ -115,6 +269,11 @@ dict for {bank buffer} $buffers {
   utl::info FLW 942 [format "%s clocked at %.1f ps from %s, target %.1f ps" $bank [expr { $arrival * 1e12 }] \
     [[[$buffer findITerm A] getNet] getName] [expr { $target * 1e12 }]]
 }
+
+# The platform's *xp* pattern bars the HB delay cells as well. With BUFx2
+# alone (about 12 ps at FF), hold repair left over 10,000 endpoints open by
+# up to 49 ps, most with a single buffer on them.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # Setup and hold at both corners, then legalise. Scan chains join flops on
 # different branches of the tree, so hold takes several thousand buffers, more

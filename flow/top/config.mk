@@ -61,6 +61,9 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 # Timing-driven global placement stops with RSZ-2008 (wire step options empty)
 # while it rebuffers a store input, so the top places by wire length alone.
 export PLACE_DENSITY = 0.65
+# repair aims under the limits by the slice's margins
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan.tcl
 
@@ -81,7 +84,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 5
+# Hold is repaired 10 ps clear, because the top is laid out with slice views
+# from the slice's clock tree and timed at the end with the routed ones.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Slow-corner targets of the tree in ps: the slice clock pins, the mean of

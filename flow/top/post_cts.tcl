@@ -416,6 +416,9 @@ dict for {name buffer} $sram_buffers {
 }
 utl::info FLW 969 [format "register tree mean %.1f ps at the slow corner" [register_mean]]
 
+# the HB delay cells for hold repair, which the platform's *xp* pattern bars
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
 # Setup and hold at both corners, then legalise. Every scan shift pair needs
 # a hold buffer at FF, about 8,500 of them, which is more than the default
 # share of new buffers allows (RSZ-0060).
