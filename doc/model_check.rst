@@ -145,7 +145,7 @@ The design as built, with the flush wait, the two holding registers and the sele
 Testbench cases
 ---------------
 
-Each counterexample is a directed testbench case. The first two are in the ``flush`` and ``packets`` runs. The third is not yet a directed case of its own; the ``merge`` run stores to one line in consecutive cycles around its fill, and its receiver checks the merged bytes but not how they split between records. All stores of a case go to one slice unless stated, and every store has a nonzero byte mask.
+Each counterexample is a directed testbench case, in the ``flush``, ``packets`` and ``merge`` runs in that order. The third runs in every slice and checks the byte content and mask of both records of line X. With the lookup allowed to hit the selected entry, it fails in every slice on the lost bytes of the store in the select cycle. All stores of a case go to one slice unless stated, and every store has a nonzero byte mask.
 
 .. list-table:: Counterexamples as directed runs
    :header-rows: 1

@@ -476,15 +476,15 @@ The reference model is a SystemVerilog package, ``wcg_ref_pkg``, written from th
    * - Run
      - Content
    * - ``workload``
-     - Sustained whole-line stores at 50% density, with one destination and with every line to a different one. Measures the store rate and gives the activity for power.
+     - Sustained whole-line stores at 50% density, with one destination and with every line to a different one, with each mesh credit returned five cycles after its flit. Measures the store rate and gives the activity for power.
    * - ``latency``
      - A line completed to ``FILL_LIMIT`` in a quiet gateway, in every slice at 0, 16 and 32 nonzero elements. Measures the eviction latency.
    * - ``merge``
-     - Partial masks, stores to one line in consecutive cycles, a zero over a nonzero, negative zero, all-zero-mask stores, configuration beats among stores.
+     - Partial masks, stores to one line in consecutive cycles, a zero over a nonzero, negative zero, all-zero-mask stores, configuration beats among stores, and in every slice a store in each of the four cycles after the filling store, one of them in the line's select cycle, with both records of the line checked.
    * - ``split``
      - A line split by age, victim, flush and fill between its two halves, and victims taken strictly oldest first over all 24 entries of every slice.
    * - ``flush``
-     - Flushes among stores, flushes with stores between them while the mesh is stalled, a second flush waiting behind full input queues, mesh credit starvation and recovery.
+     - Flushes among stores, flushes with stores between them while the mesh is stalled, a second flush waiting behind full input queues, mesh credit starvation and recovery, and in every slice a flush of 24 short lines to different destinations whose 24 one-flit packets must leave in 24 consecutive cycles.
    * - ``evict``
      - Age windows checked at both ends in every entry of every slice, ages held at 63, fill limits, victims, and aged lines under a stream of full lines.
    * - ``config``
@@ -494,7 +494,7 @@ The reference model is a SystemVerilog package, ``wcg_ref_pkg``, written from th
    * - ``packets``
      - Back-to-back packets to one destination, to the four destinations of one tag row and to rows A, B and A, records to destinations 1, 2 and 2 in consecutive cycles, long records of 23 to 32 nonzero elements, and records of every slice.
    * - ``stride``
-     - A one-slice stream of whole lines 256 bytes apart at one store per cycle.
+     - A one-slice stream of whole lines 256 bytes apart at one store per cycle, with the five-cycle credit return.
    * - ``random``
      - Random stores, configuration writes and flushes over all slices with random credit delays, in two runs with seeds 1 and 2.
 

@@ -629,7 +629,7 @@ module wcg_tb;
     real rate_all;
     real rate;
     max_cycles = 20000;
-    set_credit_delay(3, 3);
+    set_credit_delay(5, 5);
     gap_percent = 0;
     void'(write_register(REG_MAP_SHIFT, 34));
     wait_sent();
@@ -702,6 +702,63 @@ module wcg_tb;
     finish_test();
   endtask
 
+  // the filling store is taken at edge 0 and its line is decided in cycle 6. stores taken at edges
+  // 1 and 2 look up before and in that cycle and merge, the one at edge 3 looks up in the select
+  // cycle and opens a new line, and the one at edge 4 hits the new line.
+  task automatic select_cycle_stores(int slice, int page);
+    logic [39:0] x = line_at(page, 9, slice);
+    logic [39:0] addresses [6];
+    logic [31:0] masks [6];
+    logic [255:0] data [6];
+    int ids [6];
+    line_mask_t expect_mask [2] = '{'0, '0};
+    line_data_t expect_data [2] = '{'0, '0};
+    record_t found [$];
+    int first_arrival;
+
+    addresses = '{x, x | 40'h20, x, x | 40'h20, x, x | 40'h20};
+    masks = '{'1, '1, 32'h000000FF, 32'h0000FF00, 32'h00FF0000, 32'hFF000000};
+    data[0] = half_density(100);
+    data[1] = half_density(100);
+    data[2] = ~data[0];
+    data[3] = ~data[1];
+    data[4] = data[0] ^ {16{16'h5A5A}};
+    data[5] = data[1] ^ {16{16'hA5A5}};
+
+    wait_quiet(30);
+    first_arrival = model.arrivals.size();
+    for (int k = 0; k < 6; k++) begin
+      int part = (k < 4) ? 0 : 1;
+      ids[k] = store(addresses[k], masks[k], data[k]);
+      expect_data[part] = merge_bytes(expect_data[part], beat_line_data(addresses[k], data[k]),
+                                      beat_line_mask(addresses[k], masks[k]));
+      expect_mask[part] |= beat_line_mask(addresses[k], masks[k]);
+    end
+    wait_sent();
+    for (int k = 2; k < 6; k++)
+      if (accept_cycle[ids[k]] != accept_cycle[ids[1]] + k - 1)
+        fail($sformatf("slice %0d: store %0d taken at edge %0d after the filling store, not %0d", slice, k,
+                       accept_cycle[ids[k]] - accept_cycle[ids[1]], k - 1));
+    wait_cycles(40);
+    expect_records(x, 1, "line filled with stores around its select cycle");
+    drain();
+
+    for (int i = first_arrival; i < model.arrivals.size(); i++)
+      if (model.arrivals[i].address == line_of(x))
+        found.push_back(model.arrivals[i]);
+    if (found.size() != 2) begin
+      fail($sformatf("slice %0d: %0d records of the line stored in its select cycle, expected 2", slice, found.size()));
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        if (found[r].mask != expect_mask[r])
+          fail($sformatf("slice %0d: record %0d of the line has mask %016h, expected %016h", slice, r,
+                         found[r].mask, expect_mask[r]));
+        else if (found[r].data != mask_bytes(expect_data[r], expect_mask[r]))
+          fail($sformatf("slice %0d: record %0d of the line has wrong bytes", slice, r));
+      end
+    end
+  endtask
+
   // partial masks, merge order, zeros and configuration beats among stores
   task automatic test_merge();
     logic [39:0] a = line_at(16'h0300, 1, 0);
@@ -714,6 +771,10 @@ module wcg_tb;
     max_cycles = 20000;
     set_credit_delay(1, 5);
     void'(write_register(REG_TICK_PERIOD, 0));
+
+    // stores around the select cycle of a filled line
+    for (int s = 0; s < 4; s++)
+      select_cycle_stores(s, 16'h0350 + s);
 
     // two stores in consecutive cycles, overlapping bytes
     void'(store(a, 32'h0000FFFF, half_density(100)));
@@ -882,6 +943,45 @@ module wcg_tb;
     finish_test();
   endtask
 
+  // a flush of a full slice of one-flit records to different destinations, with every credit
+  // back five cycles after its flit, must send a flit in every cycle
+  task automatic flush_burst(int slice, int page);
+    int first_head;
+    int first_flit;
+    int first_packet;
+    set_credit_delay(5, 5);
+    wait_quiet(30);
+    for (int e = 0; e < LINE_ENTRIES; e++)
+      void'(store(line_at(page + e, e % 16, slice), '1, half_with(int'($urandom_range(6, 0)))));
+    wait_sent();
+    wait_cycles(20);
+    expect_records(line_at(page, 0, slice), 0, "open line before the burst flush");
+    first_head = head_log.size();
+    first_flit = flits_seen;
+    first_packet = packets_seen;
+    void'(flush_all());
+
+    // the upper entries are still closing when these stores look up, so each opens a new line
+    for (int e = LINE_ENTRIES - 1; e >= LINE_ENTRIES / 3; e--)
+      void'(store(line_at(page + e, e % 16, slice, 1), '1, half_with(3)));
+    wait_quiet(40);
+
+    if (packets_seen - first_packet != LINE_ENTRIES || flits_seen - first_flit != LINE_ENTRIES) begin
+      fail($sformatf("slice %0d: burst flush sent %0d packets in %0d flits, expected %0d one-flit packets",
+                     slice, packets_seen - first_packet, flits_seen - first_flit, LINE_ENTRIES));
+    end else begin
+      int span = head_log[first_head + LINE_ENTRIES - 1].head_cycle - head_log[first_head].head_cycle + 1;
+      $display("slice %0d: %0d one-flit packets of a flush in %0d cycles", slice, LINE_ENTRIES, span);
+      if (span != LINE_ENTRIES)
+        fail($sformatf("slice %0d: %0d one-flit packets took %0d cycles", slice, LINE_ENTRIES, span));
+    end
+    for (int e = 0; e < LINE_ENTRIES; e++)
+      expect_records(line_at(page + e, e % 16, slice), 1, "line of the burst flush");
+    drain();
+    for (int e = LINE_ENTRIES / 3; e < LINE_ENTRIES; e++)
+      expect_records(line_at(page + e, e % 16, slice), 2, "line stored again while closing");
+  endtask
+
   // flushes, two flushes around a store with the mesh stalled, credit starvation
   task automatic test_flush();
     logic [39:0] x = line_at(16'h0510, 7, 0);
@@ -902,6 +1002,11 @@ module wcg_tb;
     drain();
     for (int k = 0; k < 40; k++)
       expect_records(line_at(16'h0500 + k / 16, k % 16, k % 4), 1, "line after the flush");
+
+    // every entry of a slice flushed at one line per cycle
+    for (int s = 0; s < 4; s++)
+      flush_burst(s, 16'h05C0 + 64 * s);
+    set_credit_delay(2, 6);
 
     // lines pile up behind a stalled mesh
     credit_hold = 1'b1;
@@ -1348,7 +1453,7 @@ module wcg_tb;
     int last_id;
     real rate;
     max_cycles = 20000;
-    set_credit_delay(3, 3);
+    set_credit_delay(5, 5);
     gap_percent = 0;
     wait_sent();
     stream_lines(line_at(16'h0900, 0, 0), 1200, 256, 8, first_id, last_id);
