@@ -73,13 +73,18 @@ set_output_delay {*}$outside -min 0 [get_ports st_ready]
 # about the router's tree), so flit hold counts from 600 ps at the slow corner and
 # 400 ps at the fast one. The flow repairs both corners in one session with the
 # fast figure, because delay cells that hold 400 ps at FF give over 600 ps at SS.
+# The credit's earliest arrival counts from the same router clock, 600 ps at SS
+# and 300 ps at FF. With 300 ps at both corners the capture register would need
+# 190 ps of delay at SS and at most 120 ps at FF, which no cells give.
 if {$mode eq "func"} {
   set flit_hold -400
+  set credit_min 300
   if {$role ne "fast"} {
     set flit_hold -600
+    set credit_min 600
   }
   set_input_delay -clock clk -max 1100 [get_ports mesh_credit]
-  set_input_delay -clock clk -min 300 [get_ports mesh_credit]
+  set_input_delay -clock clk -min $credit_min [get_ports mesh_credit]
   set_output_delay -clock clk -max -100 $mesh_outputs
   set_output_delay -clock clk -min $flit_hold $mesh_outputs
 } else {
