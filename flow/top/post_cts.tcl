@@ -41,6 +41,9 @@ proc place_new { inst x y } {
   $inst setPlacementStatus PLACED
 }
 
+# Every buffer that insert_buffer adds here names its output net with its own
+# index: a shared net name is made unique with a numeric suffix, which gave
+# nets the names of other buffers and a netlist that Verilog readers refuse.
 proc clock_net { name } {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -123,7 +126,7 @@ proc balance_groups { groups target step gated } {
       set where [list -net $point]
     }
     insert_buffer {*}$where -buffer_cell $::env(CTS_BUF_LIST) -buffer_name clock_balance_$::balance_count \
-      -net_name clock_balance -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+      -net_name clock_balance_net_$::balance_count -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
     incr ::balance_count
   }
   estimate_parasitics -placement
@@ -161,7 +164,7 @@ set increment 20.0
 set step 0
 while { $mean < $target - $increment / 2 && $step < 40 } {
   insert_buffer -net clk -buffer_cell $::env(CTS_BUF_LIST) -buffer_name clock_delay_$step \
-    -net_name clock_delay -location [list [expr { $port_x + 2 + $step }] $port_y]
+    -net_name clock_delay_net_$step -location [list [expr { $port_x + 2 + $step }] $port_y]
   estimate_parasitics -placement
   set next [register_mean]
   set increment [expr { $next - $mean }]
@@ -267,7 +270,7 @@ set step 0
 while { abs($gap) > $increment / 2 && $step < 10 } {
   set early [expr { $gap > 0 ? "west" : "east" }]
   insert_buffer -load_pins [list slice_clock_tap_$early/A] -buffer_cell $::env(CTS_BUF_LIST) \
-    -buffer_name slice_clock_balance_$step -net_name slice_clock_balance \
+    -buffer_name slice_clock_balance_$step -net_name slice_clock_balance_net_$step \
     -location [list [expr { [dict get $tap_x $early] - 2 - $step }] $port_y]
   estimate_parasitics -placement
   set next [expr { [column_arrival [dict get $columns east]] - [column_arrival [dict get $columns west]] }]
@@ -301,7 +304,7 @@ set step 0
 while { $latest + $inside_middle < $register_mean - $increment / 2 && $latest + $increment <= $::env(SLICE_CLOCK_LIMIT) \
   && $step < 10 } {
   insert_buffer -load_pins [list slice_clock_trunk_0/A] -buffer_cell $::env(CTS_BUF_LIST) \
-    -buffer_name slice_clock_delay_$step -net_name slice_clock_delay -location [list [expr { $port_x + 2 }] $port_y]
+    -buffer_name slice_clock_delay_$step -net_name slice_clock_delay_net_$step -location [list [expr { $port_x + 2 }] $port_y]
   estimate_parasitics -placement
   set next [slice_pin_latest $columns]
   set increment [expr { $next - $latest }]
