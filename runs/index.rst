@@ -72,3 +72,25 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - 13,874 after the first pass
      - 7,254 um2 cells, die 323.08 x 351.00 um
      - top_route_1.rst
+   * - slice route 2
+     - 8b83f53 (RTL 6ca8032)
+     - wcg_slice, nine record slots
+     - global route; detailed route running when recorded
+     - -0.004 at global route (the scan enable at 1 GHz, flow only)
+     - -0.004
+     - +0.015 at global route
+     - 0
+     - not finished
+     - 7,898 um2 cells placed, 43,297 cells, 51.3%
+     - slice_route_2.rst
+   * - top route 2
+     - e5854d3 (RTL 6ca8032)
+     - wcg_top, slice views from the slice's clock tree
+     - global route; detailed route running when recorded
+     - +0.008 at global route
+     - 0
+     - -0.102 (``credit_q``, the fast corner's credit arrival applied at SS in the flow)
+     - 0
+     - not finished
+     - 6,044 um2 cells in the spine, die 306.67 x 336.96 um
+     - top_route_2.rst

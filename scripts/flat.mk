@@ -17,7 +17,8 @@ flat-timing-estimate:
 	FLAT_STAGE=$(FLAT_STAGE) $(FLAT_TIMING) > $(FLAT_WORK)/$(FLAT_STAGE)/flat_timing.log 2>&1; status=$$?; \
 	  grep -v '^Warning 1212' $(FLAT_WORK)/$(FLAT_STAGE)/flat_timing.log; exit $$status
 
-# a slice SPEF path that does not exist, and a top netlist without u_slice3,
+# a slice SPEF path that does not exist, a top netlist without u_slice3 and a
+# slice constraint set without budgets,
 # on the final results or, before they exist, on the estimate stage
 FLAT_BAD_WORK = $(FLAT_WORK)/bad
 FLAT_FINAL = $(wildcard $(FLAT_PROJECT)/build/signoff/wcg_top/layout/final.v \
@@ -34,6 +35,9 @@ flat-timing-bad:
 	! FLAT_TOP_NETLIST=$(FLAT_BAD_WORK)/wcg_top.v $(FLAT_BAD_TIMING) > $(FLAT_BAD_WORK)/missing_slice.log 2>&1
 	grep '^FAIL SS func u_slice3 is missing from the top netlist$$' $(FLAT_BAD_WORK)/missing_slice.log
 	grep '^flat_timing: FAIL' $(FLAT_BAD_WORK)/missing_slice.log
+	printf '# a slice constraint set without its budgets\n' > $(FLAT_BAD_WORK)/no_budget.sdc
+	! FLAT_SLICE_SDC=$(FLAT_BAD_WORK)/no_budget.sdc $(FLAT_BAD_TIMING) > $(FLAT_BAD_WORK)/no_budget.log 2>&1
+	grep '^FAIL SS func no input budget in .*/no_budget.sdc$$' $(FLAT_BAD_WORK)/no_budget.log
 
 # Vt share, utilization, channels, dies and macro orientations
 level-report:

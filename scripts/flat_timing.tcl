@@ -268,8 +268,26 @@ if { [info exists ::env(FLAT_CORNER)] } {
     }
   }
   set period [get_property [get_clocks clk] period]
-  set input_budget [expr { $mode eq "shift" ? 0.2 * $period : 500.0 }]
-  set output_budget $input_budget
+  # the functional budgets as the slice constraint set gives them
+  set budget_sdc $project/constraints/wcg_slice.sdc
+  if { [info exists ::env(FLAT_SLICE_SDC)] } {
+    set budget_sdc $::env(FLAT_SLICE_SDC)
+  }
+  foreach direction {input output} {
+    set ${direction}_budget ""
+    if { [file readable $budget_sdc] } {
+      set handle [open $budget_sdc]
+      regexp -line "^set ${direction}_budget (\\d+(\\.\\d+)?)\\s*$" [read $handle] -> ${direction}_budget
+      close $handle
+    }
+    if { [set ${direction}_budget] eq "" } {
+      fail "$corner $mode no $direction budget in $budget_sdc"
+      finish
+    }
+    if { $mode eq "shift" } {
+      set ${direction}_budget [expr { 0.2 * $period }]
+    }
+  }
   set sums [dict create]
   dict for {clock pins} [::clock_arrival::latencies $bank_cells] {
     dict for {pin corners} $pins {

@@ -4,7 +4,11 @@ Headcorn-WCG is the compressing write-combining gateway between a compute tile a
 
 ![Placed top level](runs/top_place.png)
 
-The design is not signed off. The RTL, testbench, protocol models and both levels through placement are in place, and the slice has been routed to GDS once and run through the full sign-off, which failed on the items in signoff/pending. The top was taken through clock tree and global routing with the routed slice's views, and its detailed routing was still running when this state was recorded, so it has no GDS or sign-off run yet. Flat timing with extracted parasitics has not been run, and RTL freeze has not been declared.
+The design is not signed off. The RTL, testbench, protocol models and both levels through placement are in place. Slice route 1 reached GDS and a full sign-off run, which failed on the items in signoff/pending. Slice route 2 and top route 2, on the frozen RTL, reached global route with no overflow; their detailed routing was still running when this state was recorded, so neither level of the frozen RTL has a GDS, a sign-off run or flat timing yet, and the slice budget has not been revised.
+
+## RTL freeze
+
+The RTL is frozen at commit 6ca8032. Its last changes were a ninth record slot (design review T5: a 24-line flush burst needs nine records in flight) and a register on `mesh_credit` at the port (the credit's 300 to 1,100 ps arrival window left no delay through the counter logic that met setup and hold at the top's global route). The RTL and designs/ have not changed since. Later changes to the frozen design are ECOs: a script on the routed database, with any RTL or test change as a patch in eco/ and its own sign-off configuration.
 
 ## Targets and measured results
 
@@ -13,23 +17,26 @@ The design is not signed off. The RTL, testbench, protocol models and both level
 | Store rate, whole lines at 50% density | 1.0 store per cycle | 1.000 | bench `+test=workload`, 66024d6 | met |
 | Store rate, one slice at 256-byte stride | 1.0 store per cycle | 1.000 | bench `+test=stride`, 66024d6 | met |
 | Eviction decision to head flit | 15 cycles | 13 | bench `+test=latency`, 66024d6 | met |
-| Bench mutants, both levels | 26 of 30, 14 of 20 | 29 of 30; 19 (top) and 18 (slice) of 20 | sign-off function checks, 25f1f14 | met |
-| Slice setup at SS after placement | WNS -0.050 ns or better | +0.036 ns | runs/slice_place_2.rst, aef2bf7 | met |
+| Bench mutants, both levels | 26 of 30, 14 of 20 | 29 of 30; 19 (top) and 18 (slice) of 20 | sign-off function checks (`make function-top function-slice`), 6e7e261 | met |
+| Bench coverage, lines and branches, both levels | 90% | 100% and 100% at each level | sign-off function checks, in CI since 53ca765, 6e7e261 | met |
+| Slice setup at SS after placement | WNS -0.050 ns or better | +0.067 ns | runs/slice_route_2.rst, 8b83f53 | met |
 | Slice setup and hold, both modes, SS and FF, routed | 0 ns | setup met; hold -0.035 ps at FF on one endpoint | runs/slice_route_1.rst, af5e867 | open |
 | Slice clock insertion | 350 ps | 301.5 ps at SS | runs/slice_route_1.rst, af5e867 | met |
 | Slice clock skew | 80 ps | 93.6 ps at SS with derates (60.5 ps without) | runs/slice_route_1.rst, af5e867 | open |
 | Slice static IR drop per rail | 1.0% | passed, fed at the M6 pins | slice sign-off run, af5e867 | met (estimate: macro power from the limits) |
 | Slice DRC and LVS | no error beyond a stock block's | passed (DRC on 48 of 240 windows) | slice sign-off run, af5e867 | met |
-| Slice cells (synthesis) | 54,000 | 42,295 | slice synthesis, aef2bf7 | met |
-| Slice SLVT share | 28% | 22.3% routed | runs/slice_route_1.rst, af5e867 | met |
-| Slice starting utilization | 50% | 44.9% at global placement on the die sized for 32 entries; the die was resized for 24 entries in cea65bb | CI floorplan check | resized die not yet routed |
-| Top's own cells | 30,000 | 28,806 placed | runs/top_place_1.rst, 1591d91 | met, little margin |
+| Slice cells (synthesis) | 54,000 | 43,541 | slice synthesis of slice route 2, 8b83f53 | met |
+| Slice SLVT share | 28% | 22.3% routed (route 1); 22.3% placed (route 2) | runs/slice_route_1.rst, af5e867; runs/slice_route_2.rst, 8b83f53 | met |
+| Slice starting utilization | 50% | 51.3% at global placement (cells after scan and banks over the core) | CI floorplan check on slice route 2, 8b83f53 | met within the check's 45% to 55% |
+| Top's own cells | 30,000 | 26,352 synthesized; 32,193 placed with taps and placement repair | top synthesis and runs/top_route_2.rst, e5854d3 | met at synthesis; placed count above it |
 | Channel between slices | 12 um | 12 um | runs/top_place_1.rst, 1591d91 | met |
 | Insertion to every sink | 600 ps | 497 ps at SS, global route estimate | runs/top_route_1.rst, e544393 | estimate, not routed |
 | Skew across levels | 100 ps | 79.7 ps from late arrivals, 126.6 ps with the early derate, global route estimate | runs/top_route_1.rst, e544393 | open |
-| Top setup and hold at SS | 0 ns | -39 ps and -38 ps on mesh_credit only, global route estimate | runs/top_route_1.rst, e544393 | open |
+| Top setup and hold at SS | 0 ns | setup +7.9 ps; hold -101.6 ps on `credit_q` only, with the fast corner's 300 ps credit arrival that the flow and the locked limit apply at SS (the specification gives 600 ps there), global route estimate | runs/top_route_2.rst, e5854d3 | open |
+| Slice clock pins from the top's port (plan, design review R9) | 220 ps | 260.1 to 260.7 ps at SS, placement parasitics | runs/top_route_2.rst, e5854d3 | open |
 | Top static IR drop per rail | 2.0% | not run | | open |
 | Flat setup and hold with extracted parasitics, both modes | 0 ns | not run | | open |
+| Slice and top GDS and full sign-off on the frozen RTL | SIGNOFF PASS | detailed routing of both levels running when recorded | runs/slice_route_2.rst, runs/top_route_2.rst | open |
 
 ## Using the repository
 
