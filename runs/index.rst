@@ -75,13 +75,13 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
    * - slice route 2
      - 8b83f53 (RTL 6ca8032)
      - wcg_slice, nine record slots
-     - global route; detailed route running when recorded
-     - -0.004 at global route (the scan enable at 1 GHz, flow only)
-     - -0.004
-     - +0.015 at global route
+     - final database and GDS; sign-off started after the record
+     - -0.022 at SS (44 endpoints, all from the scan enable at 1 GHz, flow only); +0.100 at FF
+     - -0.583
+     - +0.029 at SS, +0.008 at FF
      - 0
-     - not finished
-     - 7,898 um2 cells placed, 43,297 cells, 51.3%
+     - 0 router violations
+     - 9,413 um2 cells, 56,517 cells, 59.3%
      - slice_route_2.rst
    * - top route 2
      - e5854d3 (RTL 6ca8032)

@@ -1,7 +1,7 @@
 Slice route, run 2
 ==================
 
-The slice ``wcg_slice`` was rebuilt from commit 8b83f53 (RTL as of 6ca8032: nine record slots, the registered ``mesh_credit`` at the top) on an empty build folder by ``make -C flow slice-grt``, followed by ``make -C flow slice-route slice-final slice-gds slice-views``. The front end ran on 6 threads and the back end on 8, beside the top's back end on 4. This record was written while detailed routing was still running; it gives the figures up to global route and the router's progress, and it is to be completed from the final reports.
+The slice ``wcg_slice`` was rebuilt from commit 8b83f53 (RTL as of 6ca8032: nine record slots, the registered ``mesh_credit`` at the top) on an empty build folder by ``make -C flow slice-grt``, followed by ``make -C flow slice-route slice-final slice-gds slice-views``. The front end ran on 6 threads and the back end on 8, beside the top's back end on 4. Detailed routing ended with no violations; the sign-off run of this database was started after this record was written.
 
 Changes since run 1
 -------------------
@@ -45,7 +45,25 @@ Wire length 497,419 um. Repair at global route added 699 hold cells and ended wi
 Detailed route
 --------------
 
-The router started from 16,066 violations after its first pass (45 minutes) and reached 3,801 after the first repair iteration (59 minutes); the second iteration was at about 3,700 when this record was written. Run 1 took 95 minutes for all seven iterations. The iterations here are about twice as long, which matches the higher M2 and M3 usage and the 40% more delay cells; the machine was also running the top's detailed route beside it.
+Violations after each pass, from ``logs/.../5_2_route.log``: 24,127 in the first pass, then 4,355, 3,260, 167, 57 and none after the fifth repair iteration. The passes took 45, 59, 51, 33, 12 and 19 minutes; the last ran on one thread. Run 1 took 95 minutes for seven iterations. The iterations here are about twice as long, which matches the higher M2 and M3 usage and the 40% more delay cells; the machine also ran the top's detailed route beside it.
+
+Results
+-------
+
+From ``reports/.../6_final_timing.rpt``, ``6_final_clock.rpt`` and ``6_final_electrical.rpt`` (extracted parasitics, read for each corner)::
+
+   cells 56517 (LVT 44790, SLVT 11727, other 0)
+   slvt_share_pct 20.7
+   cell_area_um2 9413.4 macro_area_um2 1872.6 core_area_um2 19046.8 utilization_pct 59.3
+   slow setup wns_ns -0.022 tns_ns -0.583 failing_endpoints 44
+   slow hold wns_ns 0.029 tns_ns 0.000 failing_endpoints 0
+   fast setup wns_ns 0.100 tns_ns 0.000 failing_endpoints 0
+   fast hold wns_ns 0.008 tns_ns 0.000 failing_endpoints 0
+   slow insertion_ps 298.7 (limit 350) earliest_ps 204.9 skew_ps 79.6 (limit 80) skew_with_derates_ps 104.0 met
+   fast insertion_ps 199.5 (limit 350) earliest_ps 130.8 skew_ps 59.2 (limit 80) skew_with_derates_ps 75.3 met
+   slow registers 12719 late arrival min 215.9 mean 255.7 max 284.4 ps
+
+Every one of the 44 setup misses at SS starts at ``scan_en``, which the flow times at 1 GHz and sign-off does not. Hold is met at both corners, so the run-1 miss at FF is gone in the flow's report. The skew of 79.6 ps is the spread of un-derated late arrivals and meets 80 ps by 0.4 ps; with the 5% derates counted on both ends it is 104.0 ps. The slew report still lists 26 SE pins in ``u_record_path/u_queue`` at 320.2 to 327.6 ps against 320 ps, all on the ``scan_en`` tree, so the 20% slew margin in repair did not reach them. Utilization rose from 51.3% at placement to 59.3% with the 10,622 delay cells of hold repair.
 
 .. list-table::
    :header-rows: 1
@@ -63,9 +81,11 @@ The router started from 16,066 violations after its first pass (45 minutes) and 
    * - Global route with repair
      - 16 min 9 s
    * - Detailed route
-     - over 120 min, running when this record was written
+     - 228 min 41 s
+   * - Fill, final database and report
+     - 4 min 29 s
 
 Open
 ----
 
-Detailed routing, fill, the final database, GDS, the timing views, the own clock report and the full sign-off run of this slice were not finished when this record was written, so none of the run-1 misses in the pending list is shown closed yet. The banks come 16 to 26 ps later than their target, so the 25 ps lead over the register mean that the plan gives them is lost at placement parasitics; their hold and setup are to be read from the final report.
+The full sign-off run, the timing views' check against the top's own views, the layout picture and the own scan and flat timing checks on this database had not run when this record was written. The scan enable tree still misses the slew limit by up to 7.6 ps. The banks come 16 to 26 ps later than their target at placement parasitics; in the final report at SS the banks stand from 21.8 ps early to 8.1 ps late of the register mean (banks 4 to 6 late), against the plan's lead of about 25 ps.

@@ -23,7 +23,7 @@ From ``logs/.../4_1_cts.log``, late arrivals at SS with placement parasitics:
    [INFO FLW-0968] u_stage_fifo/g_lane\[1\].u_lane/u_macro clocked at 462.7 ps, target 434.1 ps
    [INFO FLW-0969] register tree mean 459.3 ps at the slow corner
 
-The four slice clock pins are clocked at 260.1 to 260.7 ps against the plan's 220 ps (run 1: 212.1 to 214.1 ps). The hook put four balance buffers in front of the west column's tap, so both columns now arrive with the east one, which is reached through three trunk stations. The cause of the 45 ps rise over run 1 was not analysed in this run. With the slice's own tree, the slice registers come about 33 ps after the spine's register mean. The five SRAMs were hung at 451.4 to 462.7 ps, at or after the register mean rather than the 25 ps ahead that the plan gives them. Hold repair after the tree inserted 8,805 cells.
+The four slice clock pins are clocked at 260.1 to 260.7 ps against the plan's 220 ps (run 1: 212.1 to 214.1 ps). The hook put four balance buffers in front of the west column's tap, so both columns now arrive with the east one, which is reached through three trunk stations. The cause of the 45 ps rise over run 1 was not found in this run. A probe on the clock-tree database (late arrivals at SS with the platform's wire resistance, not the M5 figure that the hook uses, so about 10% above the hook's figures) shows where the time goes: the port net also feeds the stock tree's root buffer 141 um east of the port, so the first trunk station sees a 69 ps slew, and each 110 um trunk segment arrives with a 124 to 135 ps slew and costs about 40 ps of wire, so the east tap is reached at 252 ps. With the slice's own tree, the slice registers come about 33 ps after the spine's register mean. The five SRAMs were hung at 451.4 to 462.7 ps, at or after the register mean rather than the 25 ps ahead that the plan gives them. Hold repair after the tree inserted 8,805 cells.
 
 Global route
 ------------
