@@ -4,7 +4,7 @@ Headcorn-WCG is the compressing write-combining gateway between a compute tile a
 
 ![Placed top level](runs/top_place.png)
 
-The design is not signed off. The RTL, testbench, protocol models and both levels through placement are in place. Slice route 1 reached GDS and a full sign-off run, which failed on the items in signoff/pending. Slice route 2 and top route 2, on the frozen RTL, reached global route with no overflow; their detailed routing was still running when this state was recorded, so neither level of the frozen RTL has a GDS, a sign-off run or flat timing yet, and the slice budget has not been revised.
+The design is not signed off. The RTL, testbench, protocol models and both levels through placement are in place. Slice route 1 reached GDS and a full sign-off run, which failed on the items in signoff/pending. Slice route 2, on the frozen RTL, reached a routed database with no router violations and its GDS; its sign-off run had not ended when this state was recorded. Top route 2 reached global route with no overflow and was in detailed routing. So neither level of the frozen RTL has a sign-off verdict or flat timing yet, and the slice budget has not been revised.
 
 ## RTL freeze
 
@@ -20,13 +20,13 @@ The RTL is frozen at commit 6ca8032. Its last changes were a ninth record slot (
 | Bench mutants, both levels | 26 of 30, 14 of 20 | 29 of 30; 19 (top) and 18 (slice) of 20 | sign-off function checks (`make function-top function-slice`), 6e7e261 | met |
 | Bench coverage, lines and branches, both levels | 90% | 100% and 100% at each level | sign-off function checks, in CI since 53ca765, 6e7e261 | met |
 | Slice setup at SS after placement | WNS -0.050 ns or better | +0.067 ns | runs/slice_route_2.rst, 8b83f53 | met |
-| Slice setup and hold, both modes, SS and FF, routed | 0 ns | setup met; hold -0.035 ps at FF on one endpoint | runs/slice_route_1.rst, af5e867 | open |
-| Slice clock insertion | 350 ps | 301.5 ps at SS | runs/slice_route_1.rst, af5e867 | met |
-| Slice clock skew | 80 ps | 93.6 ps at SS with derates (60.5 ps without) | runs/slice_route_1.rst, af5e867 | open |
+| Slice setup and hold, both modes, SS and FF, routed | 0 ns | route 1 sign-off: setup met, hold -0.035 ps at FF on one endpoint; route 2 flow report: hold +29 ps (SS) and +8 ps (FF), setup -22 ps at SS only from `scan_en` timed at 1 GHz, sign-off not yet run | runs/slice_route_1.rst, af5e867; runs/slice_route_2.rst, 8b83f53 | open |
+| Slice clock insertion | 350 ps | 298.7 ps at SS | runs/slice_route_2.rst, 8b83f53 | met |
+| Slice clock skew | 80 ps | 79.6 ps at SS as the un-derated spread of late arrivals (104.0 ps with the derates on both ends) | runs/slice_route_2.rst, 8b83f53 | met by 0.4 ps as the spread; open with derates |
 | Slice static IR drop per rail | 1.0% | passed, fed at the M6 pins | slice sign-off run, af5e867 | met (estimate: macro power from the limits) |
 | Slice DRC and LVS | no error beyond a stock block's | passed (DRC on 48 of 240 windows) | slice sign-off run, af5e867 | met |
 | Slice cells (synthesis) | 54,000 | 43,541 | slice synthesis of slice route 2, 8b83f53 | met |
-| Slice SLVT share | 28% | 22.3% routed (route 1); 22.3% placed (route 2) | runs/slice_route_1.rst, af5e867; runs/slice_route_2.rst, 8b83f53 | met |
+| Slice SLVT share | 28% | 20.7% routed | runs/slice_route_2.rst, 8b83f53 | met |
 | Slice starting utilization | 50% | 51.3% at global placement (cells after scan and banks over the core) | CI floorplan check on slice route 2, 8b83f53 | met within the check's 45% to 55% |
 | Top's own cells | 30,000 | 26,352 synthesized; 32,193 placed with taps and placement repair | top synthesis and runs/top_route_2.rst, e5854d3 | met at synthesis; placed count above it |
 | Channel between slices | 12 um | 12 um | runs/top_place_1.rst, 1591d91 | met |
