@@ -85,7 +85,30 @@ Every one of the 44 setup misses at SS starts at ``scan_en``, which the flow tim
    * - Fill, final database and report
      - 4 min 29 s
 
+Sign-off
+--------
+
+``make -C flow slice-signoff`` (``signoff run signoff/wcg_slice.toml -j 8 --out build/signoff/wcg_slice``) on this database. When this record was written every check but ``rtl`` had its verdict; ``rtl`` was still reading the RTL after more than 30 minutes, so this run has no final verdict here. Passed: lock, placement, grid, size, structure, design, equiv, crossings, macros, parasitics, corners, lvs, bench, coverage, exceptions, constrained, clocks, sdc, power, routing, ir, drc and mutants (the five survivors listed in the Specification, section Verification plan). The DRC deck ran on 42 of the die's 210 windows, and its 20,119 markers lie in the 15 rules that stock blocks break too. IR drop was fed at the 25 M6 pin shapes of each rail, with each bank at the power that the limits give it, so it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack``
+     - setup and hold met at every corner in both modes; failed only because the pending row of run 1's hold miss at FF had nothing under it
+   * - ``gatesim``
+     - 24 of 24 runs pass on the synthesized and final netlists from random and all-ones starts; failed only on run 1's pending row
+   * - ``electrical``
+     - ``port_buffers`` now passes (failed only on run 1's pending row); slew fails at FF in both modes, 26 SE pins of the ``scan_en`` tree up to 327.6 ps against 320 ps
+
+The pending list was brought up to this run after it: the rows for hold at FF, the port buffers and the gate simulation were removed, and the slew row carries this run's figure.
+
+The own scan shift check (``make check-scan-slice``) on the final database traced the eight chains (1,589 and 1,590 flops) and shifted 96 bits through each with none wrong: PASS.
+
 Open
 ----
 
-The full sign-off run, the timing views' check against the top's own views, the layout picture and the own scan and flat timing checks on this database had not run when this record was written. The scan enable tree still misses the slew limit by up to 7.6 ps. The banks come 16 to 26 ps later than their target at placement parasitics; in the final report at SS the banks stand from 21.8 ps early to 8.1 ps late of the register mean (banks 4 to 6 late), against the plan's lead of about 25 ps.
+The abstract written from the routed slice has the same outline and the same pins as the one the top was laid out with (written from the clock-tree database), but its blockages on each of the ten layers reach 0.548 um further north (to y = 132.269 um against 131.721 um, in a 133.38 um tall slice), since the routed slice has wires in that strip. Top route 2 may have wires in that strip over the slices' far edges; the top's sign-off with the routed slice's views is where any such overlap shows. The clock pin of the routed slice's views loads 7.5 fF at SS and 8.0 fF at FF, with a minimum clock-tree path of 188.1 ps at SS and 123.2 ps at FF.
+
+The ``rtl`` check of the sign-off run and the own flat timing on this database had not ended when this record was written. The scan enable tree still misses the slew limit by up to 7.6 ps. The banks come 16 to 26 ps later than their target at placement parasitics; in the final report at SS the banks stand from 21.8 ps early to 8.1 ps late of the register mean (banks 4 to 6 late), against the plan's lead of about 25 ps.
