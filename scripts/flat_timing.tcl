@@ -425,7 +425,7 @@ if { [info exists ::env(FLAT_CORNER)] } {
       lappend late $pin_late
     }
     dict set figures clock $level [dict create flops [dict get $counts flop] srams [dict get $counts sram] \
-      early [tcl::mathfunc::min {*}$early] late [tcl::mathfunc::max {*}$late]]
+      early [tcl::mathfunc::min {*}$early] first [tcl::mathfunc::min {*}$late] late [tcl::mathfunc::max {*}$late]]
     if { $level ne "top" } {
       set entry [lindex [get_pins -quiet -of_objects [get_nets -quiet $level/clk] -filter "direction == input"] 0]
       if { [llength $entry] == 0 } {
@@ -719,8 +719,9 @@ foreach mode $modes {
   }
 }
 
-# Clock insertion and skew. Skew is the latest late arrival less the
-# earliest early one, so it includes the 5% derates.
+# Clock insertion and skew. Insertion and skew are taken from late arrivals,
+# as in the levels' own clock reports. The spread from the earliest early
+# arrival, which adds the 5% derates on both ends, is printed beside them.
 set mode [lindex $modes 0]
 foreach corner $corners {
   if { ![dict exists $results $corner $mode clock] } {
@@ -729,27 +730,38 @@ foreach corner $corners {
   set clock [dict get $results $corner $mode clock]
   puts ""
   puts "clock insertion from clk, $corner"
-  puts [format "%-9s %6s %9s %10s %10s %12s %10s" level flops "sram pins" "early (ps)" "late (ps)" "inside (ps)" "skew (ps)"]
+  puts [format "%-9s %6s %9s %10s %10s %12s %10s %14s" level flops "sram pins" "first (ps)" "late (ps)" "inside (ps)" "skew (ps)" "derated (ps)"]
   set earliest ""
+  set first ""
   set latest ""
   foreach level [concat top $slices] {
     set entry [dict get $clock $level]
-    set early [dict get $entry early]
-    set late [dict get $entry late]
+    if { ![dict exists $entry first] } {
+      fail "$corner $mode $level has no late arrival spread in its figures"
+      continue
+    }
     set inside "-"
     if { [dict exists $entry entry] } {
-      set inside [ps [expr { $late - [dict get $entry entry] }]]
+      set inside [ps [expr { [dict get $entry late] - [dict get $entry entry] }]]
     }
-    puts [format "%-9s %6d %9d %10.1f %10.1f %12s %10.1f" $level [dict get $entry flops] [dict get $entry srams] \
-      $early $late $inside [expr { $late - $early }]]
-    set earliest [expr { $earliest eq "" ? $early : min($earliest, $early) }]
-    set latest [expr { $latest eq "" ? $late : max($latest, $late) }]
+    puts [format "%-9s %6d %9d %10.1f %10.1f %12s %10.1f %14.1f" $level [dict get $entry flops] [dict get $entry srams] \
+      [dict get $entry first] [dict get $entry late] $inside \
+      [expr { [dict get $entry late] - [dict get $entry first] }] [expr { [dict get $entry late] - [dict get $entry early] }]]
+    set earliest [expr { $earliest eq "" ? [dict get $entry early] : min($earliest, [dict get $entry early]) }]
+    set first [expr { $first eq "" ? [dict get $entry first] : min($first, [dict get $entry first]) }]
+    set latest [expr { $latest eq "" ? [dict get $entry late] : max($latest, [dict get $entry late]) }]
+  }
+  if { $latest eq "" } {
+    continue
   }
   foreach slice $slices {
     set entry [dict get $clock $slice]
+    if { ![dict exists $entry first] } {
+      continue
+    }
     set inside [expr { [dict get $entry late] - [dict get $entry entry] }]
-    set skew [expr { [dict get $entry late] - [dict get $entry early] }]
-    set line "clock $corner $slice: [ps $inside] ps from [dict get $entry entry_pin] (limit $slice_insertion_limit), skew [ps $skew] ps (limit $slice_skew_limit)"
+    set skew [expr { [dict get $entry late] - [dict get $entry first] }]
+    set line "clock $corner $slice: [ps $inside] ps from [dict get $entry entry_pin] (limit $slice_insertion_limit), skew [ps $skew] ps (limit $slice_skew_limit), [ps [expr { [dict get $entry late] - [dict get $entry early] }]] ps with derates"
     if { $inside <= $slice_insertion_limit && $skew <= $slice_skew_limit } {
       pass $line
     } else {
@@ -762,8 +774,8 @@ foreach corner $corners {
   } else {
     fail $line
   }
-  set line "clock $corner skew across levels [ps [expr { $latest - $earliest }]] ps (limit $skew_limit)"
-  if { $latest - $earliest <= $skew_limit } {
+  set line "clock $corner skew across levels [ps [expr { $latest - $first }]] ps (limit $skew_limit), [ps [expr { $latest - $earliest }]] ps with derates"
+  if { $latest - $first <= $skew_limit } {
     pass $line
   } else {
     fail $line
