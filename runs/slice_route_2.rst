@@ -88,7 +88,18 @@ Every one of the 44 setup misses at SS starts at ``scan_en``, which the flow tim
 Sign-off
 --------
 
-``make -C flow slice-signoff`` (``signoff run signoff/wcg_slice.toml -j 8 --out build/signoff/wcg_slice``) on this database. When this record was written every check but ``rtl`` had its verdict; ``rtl`` was still reading the RTL after more than 30 minutes, so this run has no final verdict here. Passed: lock, placement, grid, size, structure, design, equiv, crossings, macros, parasitics, corners, lvs, bench, coverage, exceptions, constrained, clocks, sdc, power, routing, ir, drc and mutants (the five survivors listed in the Specification, section Verification plan). The DRC deck ran on 42 of the die's 210 windows, and its 20,119 markers lie in the 15 rules that stock blocks break too. IR drop was fed at the 25 M6 pin shapes of each rail, with each bank at the power that the limits give it, so it is an estimate.
+``make -C flow slice-signoff`` (``signoff run signoff/wcg_slice.toml -j 8 --out build/signoff/wcg_slice``) on this database, first in the session that built it, where ``rtl`` had not ended after 30 minutes, and again in full on the second build of the same commit from an empty build folder, whose figures equal the first build's to the last digit. The full run ended with ``SIGNOFF FAIL``: 25 checks passed, ``rtl`` and ``electrical`` were open on their pending rows, and ``record`` had no recorded figures to compare with. Passed: lock, placement, grid, size, structure, design, equiv, crossings, macros, parasitics, corners, lvs, bench, coverage, exceptions, constrained, clocks, sdc, slack, gatesim, power, routing, ir, drc and mutants (the five survivors listed in the Specification, section Verification plan). The DRC deck ran on 42 of the die's 210 windows, and its 20,119 markers lie in the 15 rules that stock blocks break too. IR drop was fed at the 25 M6 pin shapes of each rail, with each bank at the power that the limits give it, so it is an estimate.
+
+.. code-block:: text
+
+   OPEN  rtl          5 of 6 items passed, 3293 s
+           fail registers: 1094 of 12755 registers' next states differ from the RTL:
+           u_record_path.u_compress.record_n[160], ... and 1089 more
+   ERROR record       runs/signoff.csv has no row for wcg_slice: run once with --record, and commit it
+
+The ``rtl`` check took 55 minutes. Of its 1,283 points, 451 registers differ, 643 are unmatched, 19 are undecided and 170 are only in the final netlist, all in the compressor (``stage2_shift``, ``stage3_shift``, ``stage3_element``, ``stage3_present``, ``record_n``) and in the packer's ``g_partial`` and ``ret_data``. The names suggest that the compressor's per-element arrays were inferred as memories and regrouped into wider words: the final netlist has registers such as ``stage2_shift[1][18]``, an index that the RTL's 5-bit elements do not have, and 170 of its registers have no namesake in the check's reading of the RTL. The check matches registers by name, so a name that means a different bit on each side would show as a difference, and the registers downstream of an unmatched one would follow. Whether every difference comes from the naming was not settled in this run; the bench passes on both netlists from four starts (``gatesim``), and ``equiv`` proves the synthesized and final netlists equal. A run with ``--record`` on the figure checks (``--only bench,size,placement,routing,power,slack,exceptions,record``) wrote the slice's figures to ``runs/signoff.csv``.
+
+Results of the first, partial run, which this record kept:
 
 .. list-table::
    :header-rows: 1
@@ -111,4 +122,4 @@ Open
 
 The abstract written from the routed slice has the same outline and the same pins as the one the top was laid out with (written from the clock-tree database), but its blockages on each of the ten layers reach 0.548 um further north (to y = 132.269 um against 131.721 um, in a 133.38 um tall slice), since the routed slice has wires in that strip. Top route 2 may have wires in that strip over the slices' far edges; the top's sign-off with the routed slice's views is where any such overlap shows. The clock pin of the routed slice's views loads 7.5 fF at SS and 8.0 fF at FF, with a minimum clock-tree path of 188.1 ps at SS and 123.2 ps at FF.
 
-The ``rtl`` check of the sign-off run and the own flat timing on this database had not ended when this record was written. The scan enable tree still misses the slew limit by up to 7.6 ps. The banks come 16 to 26 ps later than their target at placement parasitics; in the final report at SS the banks stand from 21.8 ps early to 8.1 ps late of the register mean (banks 4 to 6 late), against the plan's lead of about 25 ps.
+The own flat timing on this database is in Flat timing, run 1. The scan enable tree still misses the slew limit by up to 7.6 ps. The banks come 16 to 26 ps later than their target at placement parasitics; in the final report at SS the banks stand from 21.8 ps early to 8.1 ps late of the register mean (banks 4 to 6 late), against the plan's lead of about 25 ps.

@@ -1,7 +1,7 @@
 Top route, run 2
 ================
 
-The top ``wcg_top`` was rebuilt from commit e5854d3 (RTL as of 6ca8032) on an empty build folder. Its synthesis, floorplan and placement read slice views written from the slice's floorplan database (``make -C flow top-views SLICE_VIEW_ODB=.../2_floorplan.odb``, then ``top-place``), so that the top could start while the slice was placed. The abstract is the same at every slice stage, since every slice layer up to M6 is blocked whole and the pins are fixed at the floorplan; the timing views are not. Before the clock tree the views were written again from the slice's clock-tree database (``make -C flow top-views``), and ``top-cts top-grt``, then ``top-route top-final top-gds`` ran on them on 4 threads. This record was written while detailed routing was still running.
+The top ``wcg_top`` was rebuilt from commit e5854d3 (RTL as of 6ca8032) on an empty build folder. Its synthesis, floorplan and placement read slice views written from the slice's floorplan database (``make -C flow top-views SLICE_VIEW_ODB=.../2_floorplan.odb``, then ``top-place``), so that the top could start while the slice was placed. The abstract is the same at every slice stage, since every slice layer up to M6 is blocked whole and the pins are fixed at the floorplan; the timing views are not. Before the clock tree the views were written again from the slice's clock-tree database (``make -C flow top-views``), and ``top-cts top-grt``, then ``top-route top-final top-gds`` ran on them on 4 threads. A second build of the same commit from an empty build folder, on another machine, gave the same placement, clock-tree and global-route figures to the last digit, and was taken on to GDS and sign-off; the figures from detailed routing on are that build's.
 
 Placement
 ---------
@@ -30,7 +30,80 @@ Global route
 
 No overflow on any layer; M4 is the fullest at 32.8%. Setup at the end of repair: +7.9 ps. Hold: every endpoint but one within the 10 ps margin. The one left is ``u_mesh_port/credit_q``, at -101.6 ps: the flow times both corners in one session with the fast corner's earliest credit arrival of 300 ps, which the specification gives for FF only; at SS the credit arrives no earlier than 600 ps. The repair cannot meet a 300 ps arrival at SS without breaking setup at FF. Global route with repair took 32 minutes, most of it in that repair.
 
-Open
-----
+Detailed route
+--------------
 
-Detailed routing, the final database, GDS, timing with the routed slice's views, the own clock report and the full sign-off run of the top were not finished when this record was written. The slice clock pins miss the plan's 220 ps by about 40 ps; the limits that count are 600 ps of insertion to every sink and 100 ps of skew across levels, which are to be read from the final clock report.
+Detailed routing ended with no violations after 21 iterations, in 1 h 49 min on 4 threads. Violations after each iteration, from ``logs/.../5_2_route.log``: 15,855, 2,631, 1,831, 296, 188, 170, 164, 160, 159, 150, 131, 119, 117, 112, 95, 36, 33, 91, 26, 22 and 0. Filler, the final database and the GDS with the slice's layout merged followed (``top-final top-gds``).
+
+Final timing and clocks
+-----------------------
+
+From ``reports/.../6_final_timing_CORNER.rpt`` after ``make -C flow top-retime``, which times each corner in a session of its own with the routed slice's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Hold failing endpoints
+   * - SS
+     - +46.6
+     - +9.6
+     - 0
+   * - TT
+     - +83.0
+     - -129.0
+     - 259
+   * - FF
+     - +46.1
+     - -23.8
+     - 104
+
+Every hold miss is a ``mesh_data`` output. At FF the constraints hold the flits for 400 ps after the pin, and at TT for 600 ps, the SS figure, since the specification gives the router's clock only at SS and FF. The flow repairs both corners in one session with the fast corner's figure, and left these outputs 20 to 24 ps short at FF.
+
+From ``reports/.../6_final_clock_CORNER.rpt`` (``make -C flow top-clock``), late arrivals from the clock port:
+
+.. code-block:: text
+
+   SS top registers 10542 late min 399.7 mean 436.4 max 496.9 ps, skew 97.2 ps, early min 347.8 ps
+   SS port registers: worst u_header_builder/pending_tags[4]$_DFFE_PP_/CLK, 39.0 ps from the mean (limit 30) MISSED
+   SS slice u_slice0/clk early 205.8 late 231.7 ps, sinks 393.9 to 530.4 ps (limit 600) met
+   SS slice u_slice1/clk early 240.6 late 270.7 ps, sinks 428.6 to 569.4 ps (limit 600) met
+   SS all sinks: insertion 569.9 ps (limit 600), skew across levels 170.2 ps (limit 100), spread with derates 222.1 ps MISSED
+   FF all sinks: insertion 376.4 ps (limit 600), skew across levels 135.2 ps (limit 100), spread with derates 164.4 ps MISSED
+
+Insertion is met at every corner. Skew across levels is not, for three reasons that add up. The east column's clock pins are 39 ps after the west column's, because the trunk segment to the east tap detours around the spine's bus traffic (Flat timing, run 1). The spine's own registers spread over 97 ps, against the 86 ps that the hook measured with placement parasitics. And the slices' registers sit 51 ps (west) and 90 ps (east) after the spine's register mean of 436 ps, since the slice pins came out at 232 and 271 ps rather than the plan's 220 ps while the hook held the spine's registers at its 455 ps target, which routing moved to 436 ps. The SRAMs were hung 12 to 28 ps after the register mean, not 25 ps before it.
+
+Sign-off
+--------
+
+``make -C flow top-signoff`` (``signoff run signoff/wcg_top.toml -j 4`` with the routed slice's views) ended with ``SIGNOFF FAIL``: 22 checks passed, ``sdc`` was open on its pending row, and seven checks failed.
+
+.. code-block:: text
+
+   FAIL  structure    fail unread_input: 5 unread inputs not listed under [[allow]] what = "unread_input": st_addr[0] ... st_addr[4]
+   FAIL  electrical   fail slew/func/SS: 7 pins over; worst u_stage_fifo/_2527_/B 0.3377 ns (at most 0.32)
+   FAIL  slack        fail output_hold/func/TT: -0.12498 ns, mesh_data[253]; 259 of 300 endpoints miss
+                      fail output_hold/func/FF: -0.021674 ns, mesh_data[250]; 94 of 300 endpoints miss
+                      fail hold/shift/FF: -0.009886 ns, mesh_credit to u_mesh_port/credit_q (SS -4.6 ps, TT -5.9 ps)
+   FAIL  macros       fail lef/wcg_slice: 10 differences from the LEF that the layout was made with
+   FAIL  ir           fail drop/VDD: 6.196 % (at most 2), 43.4 mV at u_stage_fifo/g_lane[2].u_lane/u_macro
+                      fail drop/VSS: 5.774 % (at most 2), 40.4 mV at u_stage_fifo/g_lane[2].u_lane/u_macro
+   FAIL  levels       fail wcg_slice: no run of its own has judged this GDS
+   ERROR record       runs/signoff.csv has no row for wcg_top
+
+Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, crossings, placement, grid, routing, power, drc, lvs, corners, parasitics, clocks, constrained and exceptions. Each failure and its cause:
+
+- ``structure``: the store port's ``st_addr[4:0]`` are ignored by the specification (32-byte aligned stores), so they are unread. The configuration now lists them under ``[[allow]]`` with that reason. A run of ``--only structure`` after that found every structure item met, and failed only on the pending row written for them, which was then removed.
+- ``electrical``: seven inputs in the staging FIFO's write logic at 338 ps against the 320 ps slew limit at SS. Repair ran with a 20% slew margin on placement parasitics, which the routed wires of these nets overran.
+- ``slack``: the flit outputs at FF miss the 400 ps hold by up to 22 ps; at TT the constraints ask for the SS figure of 600 ps, which TT's faster cells miss by up to 125 ps. In ``shift`` the constraints give ``mesh_credit`` a minimum of 0 against the mean register clock, and its port register, which is clocked early, misses that by up to 10 ps.
+- ``macros``: the top was laid out with the slice abstract written from the slice's clock-tree database, whose obstructions differ from the routed slice's abstract (they end 0.55 um lower, and the Vt layers are drawn differently), so the check finds ten differences.
+- ``ir``: 6.2% on VDD and 5.8% on VSS against the top's 2.0% share, worst at the staging FIFO's lane 2 SRAM in the middle of the spine, with the bumps on their 40 um grid and 5 mW for each 128x64 SRAM (an estimate).
+- ``levels``: the slice's own sign-off run did not pass, so the top cannot count the slice as signed off.
+- ``record``: no figures had been recorded. A second run with ``--record`` (``--only bench,size,placement,routing,power,slack,exceptions,record``) wrote them to ``runs/signoff.csv``.
+
+Other checks
+------------
+
+``make check-scan-top``: ``scan shift: PASS`` for the eight top chains of 1,317 or 1,318 flops and the 32 slice chains through the top, 96 bits each, 0 wrong. ``make level-report``: ``report_levels: PASS``, with SLVT at 20.7% (slice), 17.8% (top) and 20.3% over both levels with four slices counted, against 28%. The layout picture is ``runs/top_route.png`` (``make -C flow top-route-image``: the top's M6, M7 and M9 above the slices).

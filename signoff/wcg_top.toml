@@ -52,6 +52,12 @@ lef = "$slice_views/wcg_slice.lef"
 gds = "build/slice/results/asap7/wcg_slice/base/6_final.gds"
 lib = { SS = "$slice_views/wcg_slice_SS.lib", TT = "$slice_views/wcg_slice_TT.lib", FF = "$slice_views/wcg_slice_FF.lib" }
 
+# stores are 32-byte aligned
+[[allow]]
+what = "unread_input"
+names = ["st_addr[0]", "st_addr[1]", "st_addr[2]", "st_addr[3]", "st_addr[4]"]
+reason = "the store port ignores st_addr[4:0], since every store is 32-byte aligned"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wcg_top.sdc"]
