@@ -2,7 +2,7 @@ FLAT_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLAT_WORK = $(FLAT_PROJECT)/build/flat
 FLAT_TIMING = sta -no_init -threads 2 -exit $(FLAT_PROJECT)/scripts/flat_timing.tcl
 
-.PHONY: flat-timing flat-timing-estimate flat-timing-bad level-report
+.PHONY: flat-timing flat-timing-estimate flat-timing-bad slice-port-slack level-report
 
 # both levels flat, each corner and mode in a session of its own
 flat-timing:
@@ -38,6 +38,20 @@ flat-timing-bad:
 	printf '# a slice constraint set without its budgets\n' > $(FLAT_BAD_WORK)/no_budget.sdc
 	! FLAT_SLICE_SDC=$(FLAT_BAD_WORK)/no_budget.sdc $(FLAT_BAD_TIMING) > $(FLAT_BAD_WORK)/no_budget.log 2>&1
 	grep '^FAIL SS func no input budget in .*/no_budget.sdc$$' $(FLAT_BAD_WORK)/no_budget.log
+
+# worst slack of each slice port group inside the slice, on its sign-off
+# netlist and parasitics, for the budget record
+FLAT_FLOW_HOME ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
+SLICE_SIGNOFF = $(FLAT_PROJECT)/build/signoff/wcg_slice
+slice-port-slack:
+	mkdir -p $(FLAT_WORK)
+	for corner in SS FF; do for mode in func shift; do \
+	  PORT_CORNER=$$corner PORT_MODE=$$mode PORT_NETLIST=$(SLICE_SIGNOFF)/layout/final.v \
+	    PORT_SPEF=$(SLICE_SIGNOFF)/parasitics/$$corner.spef FLOW_HOME=$(FLAT_FLOW_HOME) \
+	    sta -no_init -threads 2 -exit $(FLAT_PROJECT)/scripts/slice_port_slack.tcl > $(FLAT_WORK)/port_$${corner}_$$mode.log 2>&1; \
+	  status=$$?; grep -v '^Warning' $(FLAT_WORK)/port_$${corner}_$$mode.log | grep '^\(SS\|FF\|FAIL\)'; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done; done
 
 # Vt share, utilization, channels, dies and macro orientations
 level-report:

@@ -273,21 +273,33 @@ if { [info exists ::env(FLAT_CORNER)] } {
   if { [info exists ::env(FLAT_SLICE_SDC)] } {
     set budget_sdc $::env(FLAT_SLICE_SDC)
   }
+  if { ![file readable $budget_sdc] } {
+    fail "$corner $mode slice constraints $budget_sdc are not readable"
+    finish
+  }
+  set handle [open $budget_sdc]
+  set budget_text [read $handle]
+  close $handle
   foreach direction {input output} {
-    set ${direction}_budget ""
-    if { [file readable $budget_sdc] } {
-      set handle [open $budget_sdc]
-      regexp -line "^set ${direction}_budget (\\d+(\\.\\d+)?)\\s*$" [read $handle] -> ${direction}_budget
-      close $handle
-    }
-    if { [set ${direction}_budget] eq "" } {
-      fail "$corner $mode no $direction budget in $budget_sdc"
-      finish
+    foreach {name pattern} [list budget {\d+(?:\.\d+)?} hold_budget {-?\d+(?:\.\d+)?}] {
+      set ${direction}_$name ""
+      regexp -line "^set ${direction}_$name ($pattern)\\s*$" $budget_text -> ${direction}_$name
+      if { [set ${direction}_$name] eq "" } {
+        fail "$corner $mode no $direction [string map {_ { }} $name] in $budget_sdc"
+        finish
+      }
     }
     if { $mode eq "shift" } {
-      set ${direction}_budget [expr { 0.2 * $period }]
+      set fraction ""
+      regexp -line "^\\s+set ${direction}_budget \\\[expr \\{(\[0-9.\]+) \\* \\\$clk_period\\}\\\]\\s*$" $budget_text -> fraction
+      if { $fraction eq "" } {
+        fail "$corner $mode no shift $direction budget in $budget_sdc"
+        finish
+      }
+      set ${direction}_budget [expr { $fraction * $period }]
     }
   }
+  dict set figures budgets [list $input_budget $input_hold_budget $output_budget $output_hold_budget]
   set sums [dict create]
   dict for {clock pins} [::clock_arrival::latencies $bank_cells] {
     dict for {pin corners} $pins {
@@ -297,7 +309,7 @@ if { [info exists ::env(FLAT_CORNER)] } {
       }
     }
   }
-  set groups {dist_credit out ret_ out ret_credit in dist_ in cfg_ in slice_id in rst_n in}
+  set groups {dist_credit out ret_credit in ret_ out dist_ in cfg_ in slice_id in rst_n in}
   if { $mode eq "shift" } {
     lappend groups scan_out out scan_in in scan_en in
   }
@@ -374,12 +386,13 @@ if { [info exists ::env(FLAT_CORNER)] } {
           dict set figures {*}$key pin [get_full_name $port]
         }
         if { [llength $early] } {
-          # input: earliest arrival after the mean; output: the top's hold
-          # need at the pin, which the budget's minimum of 0 must cover
+          # input: earliest arrival after the mean, against the budget's
+          # minimum; output: the top's hold need at the pin, which the slice
+          # covers up to the mean less the budget's minimum
           if { $direction eq "in" } {
-            set hold_slack [expr { [tcl::mathfunc::min {*}$early] - $mean }]
+            set hold_slack [expr { [tcl::mathfunc::min {*}$early] - $mean - $input_hold_budget }]
           } else {
-            set hold_slack [expr { $mean + $uncertainty(hold) - [tcl::mathfunc::max {*}$early] }]
+            set hold_slack [expr { $mean + $uncertainty(hold) - $output_hold_budget - [tcl::mathfunc::max {*}$early] }]
           }
           if { ![dict exists $figures {*}$key hold_slack] || $hold_slack < [dict get $figures {*}$key hold_slack] } {
             dict set figures {*}$key hold_slack $hold_slack
