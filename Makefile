@@ -2,7 +2,7 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff
 FLOW = $(MAKE) --no-print-directory -C $(PROJECT_DIR)/flow
 
-.PHONY: ci layout-checks function-slice function-top bench early check-floorplan model slice-gp slice-place top-place images clean
+.PHONY: ci layout-checks function-slice function-top bench early check-floorplan model slice-gp slice-place top-place images signoff clean
 
 # the test command of the continuous integration: the function checks of both
 # levels run beside the slice flow
@@ -43,7 +43,27 @@ slice-gp slice-place top-place:
 	$(FLOW) $@
 
 images:
-	$(FLOW) slice-image top-image
+	$(FLOW) slice-image top-image slice-route-image top-route-image
+
+# Every level from its sources to GDS, both sign-off runs and the own checks,
+# for hours outside CI. The top is placed with slice views from the slice's
+# floorplan and built on from views of its clock-tree database, as in the
+# recorded runs. Every step runs, and the target fails if any of them did.
+SLICE_BASE = $(PROJECT_DIR)/build/slice/results/asap7/wcg_slice/base
+signoff:
+	$(FLOW) slice-gds slice-views
+	$(FLOW) top-views SLICE_VIEW_ODB=$(SLICE_BASE)/2_floorplan.odb
+	$(FLOW) top-place
+	$(FLOW) top-views SLICE_VIEW_ODB=$(SLICE_BASE)/4_cts.odb
+	$(FLOW) top-cts top-grt top-route top-final top-gds top-retime top-clock
+	status=0; \
+	  $(FLOW) slice-signoff || status=1; \
+	  $(FLOW) top-signoff || status=1; \
+	  $(MAKE) --no-print-directory check-scan || status=1; \
+	  $(MAKE) --no-print-directory check-fourstate || status=1; \
+	  $(MAKE) --no-print-directory flat-timing || status=1; \
+	  $(MAKE) --no-print-directory level-report || status=1; \
+	  exit $$status
 
 clean:
 	rm -rf build/*
