@@ -8,12 +8,19 @@ if {$mode eq "shift"} {
   set clk_period 10000
 }
 
-# port budgets, one set for all four instances
-set input_budget 500
-set output_budget 500
+# Port budgets, one set for all four instances, revised once from the first
+# flat timing with extracted parasitics. The negative minimums make the slice
+# hold its port paths past the instance's mean register clock, because the
+# top's registers at the other end are clocked apart from the slice's. In
+# shift every port gets 25% of the period, since the scan ports pass straight
+# through the top, whose own ports take 20%.
+set input_budget 450
+set input_hold_budget -80
+set output_budget 600
+set output_hold_budget -100
 if {$mode eq "shift"} {
-  set input_budget [expr {0.2 * $clk_period}]
-  set output_budget [expr {0.2 * $clk_period}]
+  set input_budget [expr {0.25 * $clk_period}]
+  set output_budget [expr {0.25 * $clk_period}]
 }
 
 # clk
@@ -61,26 +68,26 @@ set outside [at_mean_arrival clk]
 
 # reset
 set_input_delay {*}$outside -max $input_budget [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $input_hold_budget [get_ports rst_n]
 
 # distribution in, credit out
 set_input_delay {*}$outside -max $input_budget $distribution
-set_input_delay {*}$outside -min 0 $distribution
+set_input_delay {*}$outside -min $input_hold_budget $distribution
 set_output_delay {*}$outside -max $output_budget [get_ports dist_credit]
-set_output_delay {*}$outside -min 0 [get_ports dist_credit]
+set_output_delay {*}$outside -min $output_hold_budget [get_ports dist_credit]
 
 # settings
 set_input_delay {*}$outside -max $input_budget $settings
-set_input_delay {*}$outside -min 0 $settings
+set_input_delay {*}$outside -min $input_hold_budget $settings
 
 # returns out, credit in
 set_output_delay {*}$outside -max $output_budget $returns
-set_output_delay {*}$outside -min 0 $returns
+set_output_delay {*}$outside -min $output_hold_budget $returns
 set_input_delay {*}$outside -max $input_budget [get_ports ret_credit]
-set_input_delay {*}$outside -min 0 [get_ports ret_credit]
+set_input_delay {*}$outside -min $input_hold_budget [get_ports ret_credit]
 
 # scan
 set_input_delay {*}$outside -max $input_budget $test_inputs
-set_input_delay {*}$outside -min 0 $test_inputs
+set_input_delay {*}$outside -min $input_hold_budget $test_inputs
 set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -min $output_hold_budget [get_ports scan_out*]

@@ -371,7 +371,25 @@ The compute tile abuts the west edge, so the store port is timed against the mea
 
 The mesh figures follow from the router's 500 ps share of the cycle. A credit launched 600 ps after the pin arrives 500 ps later, at 1.1 ns. A flit captured at 1.6 ns must arrive 500 ps before that, which is an output delay of -0.1 ns against the next edge. A flit must also not change before the router's capture edge of the same cycle, which gives the hold delays of -0.6 ns and -0.4 ns. In ``shift`` every port has 20% of the period each way.
 
-Slice port budgets start at 500 ps each way for inputs and outputs. One set is used unchanged for all four instances, so it must cover the worst context of the mirrored slices. It is revised exactly once, from the first flat timing with extracted parasitics, and the figures before and after are kept in the run records.
+Slice port budgets started at 500 ps each way for inputs and outputs, with a minimum of 0. One set is used unchanged for all four instances, so it must cover the worst context of the mirrored slices. It was revised exactly once, from the first flat timing with extracted parasitics, to the set below. The figures before and after are kept in the Slice budget record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ports
+     - Latest (``func``)
+     - Earliest (both modes)
+     - ``shift``
+   * - Inputs
+     - 450 ps
+     - -80 ps
+     - 25% of the period
+   * - Outputs
+     - 600 ps
+     - -100 ps
+     - 25% of the period
+
+A negative earliest figure is time past the instance's mean register clock for which the slice holds a port path, because the top's registers at the other end are clocked apart from the slice's.
 
 Size
 ----

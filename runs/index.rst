@@ -75,22 +75,35 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
    * - slice route 2
      - 8b83f53 (RTL 6ca8032)
      - wcg_slice, nine record slots
-     - final database and GDS; sign-off started after the record
-     - -0.022 at SS (44 endpoints, all from the scan enable at 1 GHz, flow only); +0.100 at FF
-     - -0.583
-     - +0.029 at SS, +0.008 at FF
+     - GDS, views and a full sign-off run (FAIL: rtl, slew, record)
+     - -0.022 at SS in the flow (44 endpoints, all from the scan enable at 1 GHz, flow only); sign-off +0.022
+     - -0.583 (flow)
+     - sign-off +0.008
      - 0
-     - 0 router violations
+     - 0 router violations; DRC passed on 42 of 210 windows
      - 9,413 um2 cells, 56,517 cells, 59.3%
      - slice_route_2.rst
    * - top route 2
      - e5854d3 (RTL 6ca8032)
      - wcg_top, slice views from the slice's clock tree
-     - global route; detailed route running when recorded
-     - +0.008 at global route
+     - GDS and a full sign-off run (FAIL: slew, hold, slice abstract, IR drop, levels, record)
+     - sign-off +0.045
      - 0
-     - -0.102 (``credit_q``, the fast corner's credit arrival applied at SS in the flow)
+     - sign-off -0.125 (flit outputs at TT), -0.022 at FF
      - 0
-     - not finished
-     - 6,044 um2 cells in the spine, die 306.67 x 336.96 um
+     - 0 router violations; DRC passed on 211 of 1,054 windows
+     - 7,425 um2 cells in the spine, die 306.67 x 336.96 um (103,334 um2)
      - top_route_2.rst
+   * - flat timing 1
+     - 8b83f53 and e5854d3
+     - both levels flat, extracted parasitics
+     - timing only
+     - +0.023 at SS
+     - 0
+     - -0.022 at FF (flit outputs)
+     - n/a
+     - n/a
+     - n/a
+     - flat_timing_1.rst, slice_budget.rst
+
+The sign-off figures that the ``record`` check compares with are in ``runs/signoff.csv``, written by ``signoff run ... --record``.

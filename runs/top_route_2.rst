@@ -101,7 +101,7 @@ Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, cross
 - ``macros``: the top was laid out with the slice abstract written from the slice's clock-tree database, whose obstructions differ from the routed slice's abstract (they end 0.55 um lower, and the Vt layers are drawn differently), so the check finds ten differences.
 - ``ir``: 6.2% on VDD and 5.8% on VSS against the top's 2.0% share, worst at the staging FIFO's lane 2 SRAM in the middle of the spine, with the bumps on their 40 um grid and 5 mW for each 128x64 SRAM (an estimate).
 - ``levels``: the slice's own sign-off run did not pass, so the top cannot count the slice as signed off.
-- ``record``: no figures had been recorded. A second run with ``--record`` (``--only bench,size,placement,routing,power,slack,exceptions,record``) wrote them to ``runs/signoff.csv``.
+- ``record``: no figures had been recorded. A second run with ``--record`` (``--only bench,size,placement,routing,power,slack,exceptions,record``) wrote them to ``runs/signoff.csv``. By then the slice's own figures were recorded too, so that run counted each slice with the 76.6 mW of its own run and gave 376.8 mW for the top, where the full run, with no slice figure, gave 70.4 mW. The full run's power check named ``wcg_slice`` among the macros whose power is only what Liberty and the limits state, and nothing states it, so its IR drop most likely carried no slice current; the next run's will then be higher.
 
 Other checks
 ------------

@@ -26,20 +26,21 @@ sdc = ["constraints/wcg_slice.sdc"]
 name = "shift"
 sdc = ["constraints/wcg_slice.sdc"]
 
-# the slice port budgets, one set for all four instances, before the rebudget
+# the slice port budgets, one set for all four instances, as revised from the
+# first flat timing with extracted parasitics
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [-0.08, 0.45]
+output_ns = [-0.1, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 20.0]
-output_pct = [0.0, 20.0]
+input_pct = [-0.8, 25.0]
+output_pct = [-1.0, 25.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -1,0 +1,31 @@
+name,figure,value
+wcg_slice,bench_cycles,4233
+wcg_slice,bench_evict_latency_cycles,13
+wcg_slice,bench_store_rate,1
+wcg_slice,bench_stride_store_rate,1
+wcg_slice,cell_area_um2,9414.61
+wcg_slice,core_area_um2,19046.8
+wcg_slice,die_area_um2,19648.5
+wcg_slice,excepted_endpoints,0
+wcg_slice,exceptions,1
+wcg_slice,hold_slack_ns,0.007746
+wcg_slice,period_ns,1
+wcg_slice,power_mw,76.6013
+wcg_slice,setup_slack_ns,0.022354
+wcg_slice,synth_cells,43533
+wcg_slice,wire_length_um,389074
+wcg_top,bench_cycles,4233
+wcg_top,bench_evict_latency_cycles,13
+wcg_top,bench_store_rate,1
+wcg_top,bench_stride_store_rate,1
+wcg_top,cell_area_um2,7425.49
+wcg_top,core_area_um2,103334
+wcg_top,die_area_um2,103334
+wcg_top,excepted_endpoints,0
+wcg_top,exceptions,1
+wcg_top,hold_slack_ns,-0.124984
+wcg_top,period_ns,1
+wcg_top,power_mw,376.772
+wcg_top,setup_slack_ns,0.045049
+wcg_top,synth_cells,26343
+wcg_top,wire_length_um,461610

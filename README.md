@@ -2,9 +2,9 @@
 
 Headcorn-WCG is the compressing write-combining gateway between a compute tile and its mesh router. It merges 32-byte activation stores into 64-byte lines of 32 BF16 elements in four slices, drops the zero elements of each evicted line, and sends the compressed records to the router as 256-bit flits with a 16-bit sequence tag for each destination. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as two levels: the slice partition `wcg_slice`, hardened once and placed four times, and the top `wcg_top`, which holds the store input, register bank, return queues, injection arbiter, header builder and staging FIFO in a spine between the slices.
 
-![Placed top level](runs/top_place.png)
+![Routed top level: the top's M6, M7 and M9 over the four slices and the spine](runs/top_route.png)
 
-The design is not signed off. The RTL, testbench, protocol models and both levels through placement are in place. Slice route 1 reached GDS and a full sign-off run, which failed on the items in signoff/pending. Slice route 2, on the frozen RTL, reached a routed database with no router violations and its GDS; its sign-off run had not ended when this state was recorded. Top route 2 reached global route with no overflow and was in detailed routing. So neither level of the frozen RTL has a sign-off verdict or flat timing yet, and the slice budget has not been revised.
+The design is not signed off. Both levels of the frozen RTL are routed with no router violations and have a GDS and a full sign-off run: slice route 2 and top route 2, both `SIGNOFF FAIL`, with every failing item in signoff/pending. Flat timing across both levels with extracted parasitics meets setup everywhere and misses hold at FF and skew across levels (Flat timing, run 1), and the slice budget has been revised once from it (Slice budget record). The slice database on record was built to the budget before that revision, so it owes the hold delay that the revised set asks for until its next run. The main open items are skew across levels (161 ps against 100 ps), the top's IR drop (6.2% against its 2.0% share), the flit outputs' hold at FF, the slice's RTL-to-netlist comparison, and a few slew pins at each level.
 
 ## RTL freeze
 
@@ -19,24 +19,31 @@ The RTL is frozen at commit 6ca8032. Its last changes were a ninth record slot (
 | Eviction decision to head flit | 15 cycles | 13 | bench `+test=latency`, 66024d6 | met |
 | Bench mutants, both levels | 26 of 30, 14 of 20 | 29 of 30; 19 (top) and 18 (slice) of 20 | sign-off function checks (`make function-top function-slice`), 6e7e261 | met |
 | Bench coverage, lines and branches, both levels | 90% | 100% and 100% at each level | sign-off function checks, in CI since 53ca765, 6e7e261 | met |
-| Slice setup at SS after placement | WNS -0.050 ns or better | +0.067 ns | runs/slice_route_2.rst, 8b83f53 | met |
-| Slice setup and hold, both modes, SS and FF, routed | 0 ns | route 1 sign-off: setup met, hold -0.035 ps at FF on one endpoint; route 2 flow report: hold +29 ps (SS) and +8 ps (FF), setup -22 ps at SS only from `scan_en` timed at 1 GHz, sign-off not yet run | runs/slice_route_1.rst, af5e867; runs/slice_route_2.rst, 8b83f53 | open |
-| Slice clock insertion | 350 ps | 298.7 ps at SS | runs/slice_route_2.rst, 8b83f53 | met |
-| Slice clock skew | 80 ps | 79.6 ps at SS as the un-derated spread of late arrivals (104.0 ps with the derates on both ends) | runs/slice_route_2.rst, 8b83f53 | met by 0.4 ps as the spread; open with derates |
-| Slice static IR drop per rail | 1.0% | passed, fed at the M6 pins | slice sign-off run, af5e867 | met (estimate: macro power from the limits) |
-| Slice DRC and LVS | no error beyond a stock block's | passed (DRC on 48 of 240 windows) | slice sign-off run, af5e867 | met |
-| Slice cells (synthesis) | 54,000 | 43,541 | slice synthesis of slice route 2, 8b83f53 | met |
-| Slice SLVT share | 28% | 20.7% routed | runs/slice_route_2.rst, 8b83f53 | met |
+| Slice setup and hold, both modes, SS, TT and FF, routed | 0 ns | met in sign-off with the budget before its revision (setup +22.4 ps, hold +7.7 ps); against the revised budget the ports miss hold by up to 66.3 ps at FF | slice route 2 sign-off, 8b83f53; runs/slice_budget.rst | open until the slice is built to the revised budget |
+| Slice clock insertion | 350 ps | 298.7 ps at SS (own report); 288.4 ps in every instance (flat timing) | runs/slice_route_2.rst, 8b83f53; runs/flat_timing_1.rst | met |
+| Slice clock skew | 80 ps | 79.6 ps at SS without derates (own report); 72.0 ps from late arrivals in every instance (flat timing) | runs/slice_route_2.rst, 8b83f53; runs/flat_timing_1.rst | met |
+| Slice slew | 320 ps | 327.6 ps on 26 scan enable pins at FF | slice route 2 sign-off, 8b83f53 | open |
+| Slice RTL against final netlist | no difference | 1,094 of 12,755 registers differ or are unmatched, all in the compressor and packer arrays (cause not settled) | slice route 2 sign-off, 8b83f53 | open |
+| Slice static IR drop per rail | 1.0% | passed, fed at the M6 pins | slice route 2 sign-off, 8b83f53 | met (estimate: macro power from the limits) |
+| Slice DRC and LVS | no error beyond a stock block's | passed (DRC on 42 of 210 windows) | slice route 2 sign-off, 8b83f53 | met |
+| Slice cells (synthesis) | 54,000 | 43,533 | slice route 2 sign-off, 8b83f53 | met |
+| Slice SLVT share | 28% | 20.7% routed | `make level-report`, 8b83f53 | met |
 | Slice starting utilization | 50% | 51.3% at global placement (cells after scan and banks over the core) | CI floorplan check on slice route 2, 8b83f53 | met within the check's 45% to 55% |
-| Top's own cells | 30,000 | 26,352 synthesized; 32,193 placed with taps and placement repair | top synthesis and runs/top_route_2.rst, e5854d3 | met at synthesis; placed count above it |
-| Channel between slices | 12 um | 12 um | runs/top_place_1.rst, 1591d91 | met |
-| Insertion to every sink | 600 ps | 497 ps at SS, global route estimate | runs/top_route_1.rst, e544393 | estimate, not routed |
-| Skew across levels | 100 ps | 79.7 ps from late arrivals, 126.6 ps with the early derate, global route estimate | runs/top_route_1.rst, e544393 | open |
-| Top setup and hold at SS | 0 ns | setup +7.9 ps; hold -101.6 ps on `credit_q` only, with the fast corner's 300 ps credit arrival that the flow and the locked limit apply at SS (the specification gives 600 ps there), global route estimate | runs/top_route_2.rst, e5854d3 | open |
-| Slice clock pins from the top's port (plan, design review R9) | 220 ps | 260.1 to 260.7 ps at SS, placement parasitics | runs/top_route_2.rst, e5854d3 | open |
-| Top static IR drop per rail | 2.0% | not run | | open |
-| Flat setup and hold with extracted parasitics, both modes | 0 ns | not run | | open |
-| Slice and top GDS and full sign-off on the frozen RTL | SIGNOFF PASS | detailed routing of both levels running when recorded | runs/slice_route_2.rst, runs/top_route_2.rst | open |
+| Top's own cells | 30,000 | 26,343 synthesized; 32,193 placed with taps and placement repair | top route 2 sign-off and runs/top_route_2.rst, e5854d3 | met at synthesis; placed count above it |
+| Top SLVT share | 28% | 17.8% routed; 20.3% over both levels | `make level-report`, e5854d3 | met |
+| Channel between slices | 12 um | 12 um | `make level-report`, e5854d3 | met |
+| Insertion to every sink | 600 ps | 570.7 ps at SS, 376.3 ps at FF | runs/flat_timing_1.rst (8b83f53, e5854d3) | met |
+| Skew across levels | 100 ps | 160.8 ps at SS, 132.6 ps at FF, from late arrivals | runs/flat_timing_1.rst (8b83f53, e5854d3) | open |
+| Slice clock pins from the top's port (plan, design review R9) | 220 ps | 231.7 ps (west) and 270.7 ps (east) at SS | runs/top_route_2.rst, e5854d3 | open |
+| Top setup and hold, both modes, SS, TT and FF | 0 ns | setup +45.0 ps; hold -21.7 ps at FF and -125.0 ps at TT on the flit outputs, -9.9 ps on `mesh_credit` in `shift` | top route 2 sign-off, e5854d3 | open |
+| Top slew | 320 ps | 337.7 ps on 7 staging FIFO pins at SS | top route 2 sign-off, e5854d3 | open |
+| Top static IR drop per rail | 2.0% | 6.2% (VDD), 5.8% (VSS) at a staging FIFO SRAM | top route 2 sign-off, e5854d3 | open (estimate: macro power from the specification) |
+| Top DRC and LVS | no error beyond a stock block's | passed (DRC on 211 of 1,054 windows; LVS traces metal to pins, no ASAP7 deck) | top route 2 sign-off, e5854d3 | met |
+| Flat setup and hold with extracted parasitics, both modes | 0 ns | setup met (+23.4 ps at SS); hold -21.7 ps at FF in `func` (flit outputs), -9.3 ps in `shift` | runs/flat_timing_1.rst (8b83f53, e5854d3) | open |
+| Slice boundary paths against the slice budget, every instance | revised budget | every group of every instance, both modes: at least 159.1 ps left on a maximum and 17.5 ps on a minimum; before the revision the old minimum of 0 was missed by up to 62.5 ps | runs/flat_timing_1.rst, runs/slice_budget.rst (8b83f53, e5854d3) | met on the top's side; the slice's side is open until it is built to the revised budget |
+| Slice and top GDS and full sign-off on the frozen RTL | SIGNOFF PASS | GDS of both levels; SIGNOFF FAIL at both levels, every failing item in signoff/pending | runs/slice_route_2.rst, runs/top_route_2.rst | open |
+
+Timing at both levels rests on the typical-only SRAM models with a 10% derate, and IR drop on the macro power that the specification estimates, so those figures are estimates.
 
 ## Using the repository
 
@@ -48,6 +55,11 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make bench` | Testbench on the RTL through the sign-off command, both levels |
 | `make model` | Murphi models of the line protocol and the slice pipeline (outside CI) |
 | `make slice-place`, `make top-place` | Each level through detailed placement |
+| `make signoff` | Both levels from their sources to GDS, both sign-off runs, and the own checks below (hours, outside CI) |
+| `make flat-timing` | Flat timing of both levels with extracted parasitics, the slice budget at every instance, and clock insertion and skew |
+| `make slice-port-slack` | Worst slack of each slice port group inside the slice, for the budget record |
+| `make check-scan`, `make check-fourstate` | Scan shift through every chain of both levels, and the four-state reset run |
+| `make level-report` | SLVT share, utilization, channels, dies and macro orientations |
 | `make images` | Layout pictures in runs/ |
 
-The documents are in doc/: the specification, the interface, the model checking, the design review and the integration notes. Run records are in runs/.
+The documents are in doc/: the specification, the interface, the model checking, the design review and the integration notes. Run records are in runs/. runs/signoff.csv is written by `signoff run ... --record` and holds the figures that the sign-off `record` check compares with.
