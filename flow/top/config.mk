@@ -90,9 +90,12 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Slow-corner targets of the tree in ps: the slice clock pins, the mean of
-# the spine's registers, and the SRAMs' lead on that mean.
+# the spine's registers, and the SRAMs' lead on that mean. The register
+# target stands 70 ps above the plan's because the slices' registers came out
+# at 487 to 526 ps in top route 2, and routing moved the spine's mean 19 ps
+# below the hook's estimate.
 export SLICE_CLOCK_LIMIT = 220
-export REGISTER_CLOCK_TARGET = 455
+export REGISTER_CLOCK_TARGET = 525
 export SRAM_CLOCK_LEAD = 25
 
 # global route
