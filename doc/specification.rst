@@ -389,7 +389,7 @@ Slice port budgets started at 500 ps each way for inputs and outputs, with a min
      - -100 ps
      - 25% of the period
 
-A negative earliest figure is time past the instance's mean register clock for which the slice holds a port path, because the top's registers at the other end are clocked apart from the slice's.
+A negative earliest figure is time past the instance's mean register clock for which the slice holds a port path, because the top's registers at the other end are clocked apart from the slice's. The scan ports (``scan_en``, ``scan_in``, ``scan_out``) keep an earliest figure of 0, since the top holds ``scan_en`` constant in each mode.
 
 Size
 ----

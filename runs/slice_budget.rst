@@ -15,15 +15,18 @@ Revised set
    * - Input, latest arrival (``func``)
      - 500 ps
      - 450 ps
-   * - Input, earliest arrival (both modes)
+   * - Input, earliest arrival (both modes), scan ports apart
      - 0 ps
      - -80 ps
    * - Output, latest required (``func``)
      - 500 ps
      - 600 ps
-   * - Output, earliest required (both modes)
+   * - Output, earliest required (both modes), scan ports apart
      - 0 ps
      - -100 ps
+   * - Scan ports, earliest (both modes)
+     - 0 ps
+     - 0 ps
    * - Every port in ``shift``
      - 20% of the period
      - 25% of the period
@@ -124,6 +127,8 @@ Reasons
 -------
 
 The minimums carry the change. The top's distribution registers reach the east slices' edge registers up to 62.5 ps before those slices' mean clock, and the top's return queue needs the west slices' return flits held 40.2 ps past it, because the slices are clocked apart from the spine (Top route, run 2, Final timing and clocks). The next top run aligns the slices' registers with the spine's, which moves the inputs later and the outputs' hold need up by the same 51 ps (west) to 90 ps (east). The output minimum of -100 ps covers the west slices' -40.2 ps moved by 51 ps, and the input minimum keeps 17 ps over today's worst case, which that move only improves. The input maximum falls to 450 ps, which leaves the top at least 200 ps over today's worst use (250 ps, ``rst_n``) and about 110 ps after that realignment, and gives the slice 50 ps for the hold delay that its inputs now need. The output maximum rises to 600 ps, since the return outputs used 441 of 500 ps and the slice's own return path had 269 ps to spare. In ``shift`` the scan ports pass straight through the top, whose own ports take 20% of the period, so the top used 2.26 ns of the slice's 2.0 ns; 25% covers that.
+
+The scan ports keep a minimum of 0. The revision as first committed gave them the new minimums too, and the slice's next run showed at its clock tree what that asks: hold delay on all 12,719 scan enable pins, where repair stalled at -116 ps on the ``SE`` pins after adding 11% of area (``logs/.../4_1_cts.log``). In the same run the banks were hung 54 to 73 ps after their 233 ps target, against 16 to 26 ps in slice route 2; that was not analysed. The top holds ``scan_en`` constant in both modes, and the scan data kept at least 21.7 ps of hold in flat timing, so the scan ports need no minimum below 0. That run was stopped at its clock tree, and the scan ports were put back to 0 before any database was built on the set.
 
 After
 -----

@@ -389,10 +389,15 @@ if { [info exists ::env(FLAT_CORNER)] } {
           # input: earliest arrival after the mean, against the budget's
           # minimum; output: the top's hold need at the pin, which the slice
           # covers up to the mean less the budget's minimum
+          # the scan ports keep a minimum of 0 in the slice constraints
+          set minimum [expr { $direction eq "in" ? $input_hold_budget : $output_hold_budget }]
+          if { [string match scan_* $group] } {
+            set minimum 0
+          }
           if { $direction eq "in" } {
-            set hold_slack [expr { [tcl::mathfunc::min {*}$early] - $mean - $input_hold_budget }]
+            set hold_slack [expr { [tcl::mathfunc::min {*}$early] - $mean - $minimum }]
           } else {
-            set hold_slack [expr { $mean + $uncertainty(hold) - $output_hold_budget - [tcl::mathfunc::max {*}$early] }]
+            set hold_slack [expr { $mean + $uncertainty(hold) - $minimum - [tcl::mathfunc::max {*}$early] }]
           }
           if { ![dict exists $figures {*}$key hold_slack] || $hold_slack < [dict get $figures {*}$key hold_slack] } {
             dict set figures {*}$key hold_slack $hold_slack

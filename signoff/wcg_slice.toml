@@ -27,9 +27,18 @@ name = "shift"
 sdc = ["constraints/wcg_slice.sdc"]
 
 # the slice port budgets, one set for all four instances, as revised from the
-# first flat timing with extracted parasitics
+# first flat timing with extracted parasitics; the scan ports keep a minimum
+# of 0 and the functional ports take the revised minimums
 [[timing.port]]
 name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["dist_*", "cfg_*", "slice_id*", "rst_n", "ret_*"]
 modes = ["func"]
 input_ns = [-0.08, 0.45]
 output_ns = [-0.1, 0.6]
@@ -38,6 +47,14 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["dist_*", "cfg_*", "slice_id*", "rst_n", "ret_*"]
 modes = ["shift"]
 input_pct = [-0.8, 25.0]
 output_pct = [-1.0, 25.0]
