@@ -105,5 +105,16 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - n/a
      - n/a
      - flat_timing_1.rst, slice_budget.rst
+   * - slice run 3a
+     - a9a0444
+     - wcg_slice, first form of the revised budget
+     - clock tree; stopped there
+     - not timed
+     - not timed
+     - -0.116 after hold repair (scan enable pins), +11% area
+     - not run
+     - not run
+     - not recorded
+     - slice_budget.rst
 
 The sign-off figures that the ``record`` check compares with are in ``runs/signoff.csv``, written by ``signoff run ... --record``.

@@ -107,3 +107,9 @@ Other checks
 ------------
 
 ``make check-scan-top``: ``scan shift: PASS`` for the eight top chains of 1,317 or 1,318 flops and the 32 slice chains through the top, 96 bits each, 0 wrong. ``make level-report``: ``report_levels: PASS``, with SLVT at 20.7% (slice), 17.8% (top) and 20.3% over both levels with four slices counted, against 28%. The layout picture is ``runs/top_route.png`` (``make -C flow top-route-image``: the top's M6, M7 and M9 above the slices).
+
+Next
+----
+
+The settings for the next top run are committed and have not been run: the spine's register target rises from 455 to 525 ps, so that the spine's registers meet the slices' (487 to 526 ps here), and the two slice clock columns are balanced again on a first global route before the flow's own, where the east trunk's detour shows. With this run's figures, the first would move the spine's registers to about 480 to 567 ps and the second would bring the west slices' registers to the east ones' 499 to 571 ps, which would put skew across levels near 90 ps and insertion near 571 ps; both are estimates until the run. The new target leaves the plan's 430 to 500 ps for the spine's sinks (Specification, section Clock tree), which assumed slice pins at 220 ps; the plan is to follow once a run confirms the move. The later flit outputs gain hold at FF by the same move.
+
