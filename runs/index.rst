@@ -116,5 +116,16 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - not run
      - not recorded
      - slice_budget.rst
+   * - slice run 3b
+     - e337c49
+     - wcg_slice, revised budget with the scan ports at 0
+     - clock tree
+     - not timed
+     - not timed
+     - -0.061 after hold repair (``cfg_`` input register), +11% area
+     - not run
+     - not run
+     - not recorded
+     - slice_budget.rst
 
 The sign-off figures that the ``record`` check compares with are in ``runs/signoff.csv``, written by ``signoff run ... --record``.

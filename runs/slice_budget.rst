@@ -134,3 +134,6 @@ After
 -----
 
 The routed slice of run 2 was built to the old set, so against the new set it fails hold on every port group at FF (worst -66.3 ps, ``ret_``) and keeps at least 169 ps of setup at SS: the slice owes the hold delay that the new minimums ask for, which its next run repairs in the flow. The top's side against the new set is in Flat timing, run 1, After the revision. The same set is used for all four instances, and is not revised again.
+
+A second start of the slice on the corrected set (slice run 3b, e337c49) was taken to its clock tree only. Hold repair after the tree found 11,456 endpoints, inserted 4,988 buffers (+11.0% of area) and stopped with ``RSZ-0064`` at -61.2 ps on ``fill_limit_q[3]`` (a ``cfg_`` input register), so the -80 ps input minimum is still costly to repair; the banks were hung as in run 3a. Neither was analysed further, and no later stage of that run was built.
+
