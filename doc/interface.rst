@@ -1,7 +1,7 @@
 Interface
 =========
 
-Headcorn-WCG has one clock, ``clk``, and one reset, ``rst_n``, which is active low and sampled on the rising edge. Every port is synchronous to ``clk``. The compute tile writes stores and configuration beats on the store port, and the gateway sends compressed records to the mesh router on the mesh port. This chapter gives what can be seen at the ports of ``wcg_top`` and of the slice partition ``wcg_slice``, fully enough to verify the design from it.
+Headcorn-WCG has one clock, ``clk``, and one reset, ``rst_n``, which is active low and sampled on the rising edge. Every port is synchronous to ``clk``. The compute tile writes stores and configuration beats on the store port, and the gateway sends compressed records to the mesh router on the mesh port. The behaviour at the ports of ``wcg_top`` and of the slice partition ``wcg_slice`` is specified here fully enough to verify the design from it.
 
 Top ports
 ---------
@@ -28,11 +28,11 @@ Top ports
    * - ``st_ready``
      - out
      - 1
-     - Store beat accepted when high together with ``st_valid``; driven from a register
+     - Store beat accepted when high together with ``st_valid``, driven from a register
    * - ``st_addr``
      - in
      - 40
-     - Byte address, 32-byte aligned; ``st_addr[4:0]`` is ignored
+     - Byte address, 32-byte aligned, with ``st_addr[4:0]`` ignored
    * - ``st_mask``
      - in
      - 32
@@ -64,11 +64,11 @@ Top ports
    * - ``scan_en``
      - in
      - 1
-     - Scan shift enable; held low in functional mode
+     - Scan shift enable, held low in functional mode
    * - ``scan_in``
      - in
      - 40
-     - Scan chain inputs: chains 0 to 7 in the top, then 8 chains for each slice in slice order
+     - Scan chain inputs, with chains 0 to 7 in the top and then 8 chains for each slice in slice order
    * - ``scan_out``
      - out
      - 40
@@ -113,12 +113,12 @@ A configuration write addresses register ``st_addr[11:5]``. Each byte ``b`` of `
      - ``TICK_PERIOD``
      - 16
      - 256
-     - Cycles between age ticks; 0 stops the ticks
+     - Cycles between age ticks. A value of 0 stops the ticks.
    * - 0x43
      - ``FILL_LIMIT``
      - 7
      - 64
-     - A line is evicted once its written-byte count is at least this value; 65 to 127 never match
+     - A line is evicted once its written-byte count is at least this value. Values of 65 to 127 never match.
    * - 0x44
      - ``FLUSH``
      - none
@@ -189,7 +189,14 @@ Each of the 256 destinations has a 16-bit sequence tag, which is zero after rese
 Mesh port
 ---------
 
-A flit is sent in every cycle in which ``mesh_valid`` is high. The gateway holds a credit count that starts at ``MESH_CREDITS`` (8) after reset, decrements on each flit sent and increments on each ``mesh_credit`` pulse. A pulse is registered at the port and counted at the edge after the one that samples it. It sends only while the count is above zero. A flit and a credit in one cycle leave the count unchanged. The router must return a credit for every flit it takes and must never return more than it took. The router is reset together with the gateway, and credits that arrive during reset are ignored.
+A flit is sent in every cycle in which ``mesh_valid`` is high. The gateway holds a credit count that starts at ``MESH_CREDITS`` (8) after reset, decrements on each flit sent and increments on each ``mesh_credit`` pulse. A pulse is registered at the port and counted at the edge after the one that samples it. The gateway sends only while the count is above zero. A flit and a credit in one cycle leave the count unchanged. The router must return a credit for every flit it takes and must never return more than it took.
+
+Timing seen at the ports
+------------------------
+
+In a quiet gateway with credits available, a store that completes a line to ``FILL_LIMIT`` is accepted at edge 0, and the slice makes the eviction decision for that line in the cycle after edge 5 (cycle 6). The head flit of its record is on the mesh port (``mesh_valid`` high) at most 15 cycles after that decision cycle. The testbench measures the eviction latency as the cycle of ``mesh_valid`` with ``mesh_head`` minus the cycle of acceptance minus 6.
+
+The store port accepts one beat per cycle sustained, including a stream in which every store goes to one slice (whole lines at a 256-byte stride), as long as the mesh port drains. With stores that fill whole lines at 50% nonzero density or less, the mesh port keeps up with the store port when the router's ``mesh_credit`` pulse for a flit comes at most five cycles after the cycle in which that flit is on the port. With a later credit the rate falls to 8 / (R + 4) flits per cycle for a return of R cycles, 0.800 at six.
 
 Reset
 -----
@@ -200,13 +207,6 @@ When ``rst_n`` is last sampled low at edge ``q``, the logic reset is released af
 
 Reset drops every open line and every record in flight, returns every tag to zero and restores every credit count. Configuration registers return to their reset values. The router is reset with the gateway and returns no credit for flits sent before the reset.
 
-Timing seen at the ports
-------------------------
-
-In a quiet gateway with credits available, a store that completes a line to ``FILL_LIMIT`` is accepted at edge 0, and the slice makes the eviction decision for that line in the cycle after edge 5 (cycle 6). The head flit of its record is on the mesh port (``mesh_valid`` high) at most 15 cycles after that decision cycle. The testbench measures the eviction latency as the cycle of ``mesh_valid`` with ``mesh_head`` minus the cycle of acceptance minus 6.
-
-The store port accepts one beat per cycle sustained, including a stream in which every store goes to one slice (whole lines at a 256-byte stride), as long as the mesh port drains. With stores that fill whole lines at 50% nonzero density or less, the mesh port keeps up with the store port when the router's ``mesh_credit`` pulse for a flit comes at most five cycles after the cycle in which that flit is on the port. With a later credit the rate falls to 8 / (R + 4) flits per cycle for a return of R cycles, 0.800 at six.
-
 Requests that meet
 ------------------
 
@@ -216,15 +216,15 @@ Requests that meet
    * - Case
      - Outcome
    * - Two stores to one line in consecutive cycles
-     - Both merge into the line in port order; the second wins on bytes both wrote
+     - Both merge into the line in port order, and the second wins on bytes that both wrote
    * - A store meets its line's eviction
-     - If the store's lookup falls after the line's decision cycle, the store opens a new line and both records leave in order; otherwise the store merges into the line (see Lines, ages and eviction)
+     - If the store's lookup falls after the line's decision cycle, the store opens a new line and both records leave in order. Otherwise the store merges into the line (see Lines, ages and eviction).
    * - A flush with stores to its lines
-     - Stores accepted before the flush are in the closing lines; stores accepted after it open new lines, which leave after the closing ones
+     - Stores accepted before the flush are in the closing lines. Stores accepted after it open new lines, which leave after the closing ones.
    * - Two flushes
-     - The second waits at each slice until every line of the first has left; a store between them opens a line that the second flush closes
+     - The second waits at each slice until every line of the first has left. A store between them opens a line that the second flush closes.
    * - ``DEST_MAP`` write while lines of that region are open
-     - Open lines keep their old destination; lines opened after the write take the new one
+     - Open lines keep their old destination, and lines opened after the write take the new one
    * - All-zero-mask store
      - Accepted, opens no line and changes nothing
    * - Back-to-back packets to one destination
@@ -234,11 +234,11 @@ Requests that meet
    * - Configuration beats among stores
      - Take effect in port order
    * - ``mesh_credit`` during reset
-     - Ignored; the count is restored to 8
+     - Ignored, and the count is restored to 8
    * - Reset in mid traffic
-     - Open lines and flits in flight are dropped; no transfer on either port while in reset; the first beat after reset is taken normally
+     - Open lines and flits in flight are dropped, and no transfer happens on either port while in reset. The first beat after reset is taken normally.
    * - Records of several slices
-     - Interleave in any order between packets; a packet is never split
+     - Interleave in any order between packets, and a packet is never split
 
 Slice partition ports
 ---------------------
@@ -259,7 +259,7 @@ Slice partition ports
    * - ``slice_id``
      - in
      - 2
-     - Tied to ``k`` in the top; gives line address bits ``st_addr[7:6]``
+     - Tied to ``k`` in the top and gives line address bits ``st_addr[7:6]``
    * - ``dist_valid``
      - in
      - 1

@@ -83,7 +83,7 @@ The model checks the same ownership and order properties as the line protocol mo
 Selected entry
 ~~~~~~~~~~~~~~
 
-The read registers load the selected line at the end of the select cycle, and the banks are read at the end of the next cycle. A store whose lookup falls in the decision cycle or earlier writes its bank at the end of the select cycle at the latest, so the read sees it. A store whose lookup falls in the select cycle would write at the read edge itself, and its mask bits would miss the captured line. The lookup therefore leaves the selected entry out. The switch ``LOOKUP_EXCLUDES_SELECT`` in ``model/pipeline.m`` lets such a store hit, and ``make -C model select-hit`` builds that variant and prints its trace.
+The lookup leaves the entry in the select register out, because a store whose lookup falls in the select cycle would write its bank at the read edge itself and miss the captured line (Specification, section Eviction path). The switch ``LOOKUP_EXCLUDES_SELECT`` in ``model/pipeline.m`` lets such a store hit, and ``make -C model select-hit`` builds that variant and prints its trace.
 
 Tag forwarding
 ~~~~~~~~~~~~~~
@@ -91,6 +91,30 @@ Tag forwarding
 A row written to the tag SRAM in a cycle cannot be read in that cycle and is not in the read data of a head that read the SRAM before the write. The header builder therefore keeps two holding registers, each with its own row number, destination lane and row contents. The first holds the row that is written to the SRAM in the current cycle. The second holds the row that was written in the previous cycle. A head whose row is being written in its read cycle skips the SRAM read. In the stamp cycle the head takes its row from the newest holding register with a matching row number, and from the SRAM read data only when neither matches.
 
 The switch ``SINGLE_WRITE_BACK`` in ``model/pipeline.m`` selects the design with one write-back register. In it, a head that skips its read takes the row from the register one cycle later, by which time the register holds the next head's row. ``make -C model single-write-back`` builds that variant and prints its trace.
+
+Modelling decisions
+-------------------
+
+The models rest on the following rules of the design:
+
+* The decision uses the registered flags of the entries and leaves out the entry in the select register, whose flags still show until the end of its select cycle.
+* A miss with no free entry takes the entry in the select register, for any rule that picked it. A store that meets its own entry in the select cycle can therefore reopen the same entry as a new line.
+* The victim is picked only under the conditions of the decision stage above. The victim search reads ages two cycles late, and those conditions make its result still valid. Which entry is the victim is left free in the model.
+* A free entry is taken at the lowest index. Among entries of one priority, the decision takes the lowest index. Rows are searched lowest first in the RTL. In the model every available row holds no data and no reference, so the first one found stands for any of them.
+* The written-byte count of an entry is cleared when the entry is taken by a store. Otherwise a refilled entry would carry the old line's count into one fill selection.
+* A hit clears the entry's age. A flush marks every valid entry closing except the selected one, and it waits while any entry is closing, because every closing entry belongs to an earlier flush.
+* A row is back on the free list from the cycle after its read cycle, with no bypass into the read cycle itself. A row taken at an edge is hidden from the search until it leaves the free-row vector at the next edge.
+* A line keeps the destination of the store that allocated it, whatever the destination of a later store that hits it.
+* The tag SRAM write of a row happens two cycles after the head's read cycle, under a mask for the head's lane, and sets that destination's valid bit. The valid bits are read with the SRAM row, and lanes whose bit is clear read as zero. Rows taken from a holding register are used as held.
+
+Limits of the models
+--------------------
+
+The line protocol model leaves out cycle timing, the buffer data, destinations, tags and reset. Byte masks are kept at half-line granularity, ``FILL_LIMIT`` is the whole line, and the input queue has two entries instead of six, because the depth does not change the order in which lookup takes beats. It takes rows from the head of a first-in first-out free list, not the lowest free row as the RTL does, and the pipeline model covers every choice of row. The select register and the victim timing are cycle-level rules and are covered by the pipeline model only.
+
+The pipeline model leaves out the record path, the return queues, the staging FIFO, the mesh credit counter and reset. The record slots appear only as a stall of the decision. Every record is a packet of its own and reaches the header builder in the cycle after its read. Ages are not counted, so any open entry can reach ``AGE_LIMIT`` in any cycle and any valid entry can be the victim. With two entries, a line opened in the select cycle of another cannot be picked before two cycles later, so three heads of one slice never meet in consecutive cycles. A head of another slice is therefore allowed in any cycle without a head of this slice, and it takes one of the three beats. The input queue is one entry deep, and the run is limited to three beats to stay within five minutes. The rumur liveness pass does not finish on this model within the limit, so deadlock is checked instead by a drain rule. From every reachable state it runs the cycles of the drain check above and fails unless the pipeline is then empty. Each of those cycles is also an ordinary cycle rule, so the drain rule adds no behaviour of its own.
+
+Both models check at most two flush beats. Neither model covers configuration writes other than the choice of destination per store, nor the written-byte count at limits other than a full line.
 
 Results
 -------
@@ -164,30 +188,6 @@ Each counterexample is a directed testbench case, in the ``flush``, ``packets`` 
      - The first X record holds F, the stores before it and the two stores after it, with the newest value of each byte. The last two stores leave in a second X record after it, and no record carries the SRAM model's undefined read data.
 
 The pipeline model finds the second case as three heads of other slices for destinations 1, 2 and 0 (tag rows 0, 1, 0) in consecutive cycles, and also as lines of destinations 1 and 0 of one slice with a head of another slice for destination 2 between them. The third case follows the variant's trace: line X ages and is picked, and a store to X arrives at lookup in the cycle after the pick.
-
-Modelling decisions
--------------------
-
-The models rest on the following rules, which the specification states:
-
-* The decision uses the registered flags of the entries and leaves out the entry in the select register, whose flags still show until the end of its select cycle.
-* A miss with no free entry takes the entry in the select register, for any rule that picked it. A store that meets its own entry in the select cycle can therefore reopen the same entry as a new line.
-* The victim is picked only after a miss was blocked at the last edge, with no store written at the last two edges, every entry valid and the select register empty. The victim search reads ages two cycles late, and those conditions make its result still valid. Which entry is the victim is left free in the model.
-* A free entry is taken at the lowest index. Among entries of one priority, the decision takes the lowest index. Rows are searched lowest first in the RTL. In the model every available row holds no data and no reference, so the first one found stands for any of them.
-* The written-byte count of an entry is cleared when the entry is taken by a store. Otherwise a refilled entry would carry the old line's count into one fill selection.
-* A hit clears the entry's age. A flush marks every valid entry closing except the selected one, and it waits while any entry is closing, because every closing entry belongs to an earlier flush.
-* A row is back on the free list from the cycle after its read cycle, with no bypass into the read cycle itself. A row taken at an edge is hidden from the search until it leaves the free-row vector at the next edge.
-* A line keeps the destination of the store that allocated it, whatever the destination of a later store that hits it.
-* The tag SRAM write of a row happens two cycles after the head's read cycle, under a mask for the head's lane, and sets that destination's valid bit. The valid bits are read with the SRAM row, and lanes whose bit is clear read as zero. Rows taken from a holding register are used as held.
-
-Limits of the models
---------------------
-
-The line protocol model leaves out cycle timing, the buffer data, destinations, tags and reset. Byte masks are kept at half-line granularity, ``FILL_LIMIT`` is the whole line, and the input queue has two entries instead of six, because the depth does not change the order in which lookup takes beats. It takes rows from the head of a first-in first-out free list, not the lowest free row as the RTL does, and the pipeline model covers every choice of row. The select register and the victim timing are cycle-level rules and are covered by the pipeline model only.
-
-The pipeline model leaves out the record path, the return queues, the staging FIFO, the mesh credit counter and reset. The record slots appear only as a stall of the decision. Every record is a packet of its own and reaches the header builder in the cycle after its read. Ages are not counted, so any open entry can reach ``AGE_LIMIT`` in any cycle and any valid entry can be the victim. With two entries, a line opened in the select cycle of another cannot be picked before two cycles later, so three heads of one slice never meet in consecutive cycles. A head of another slice is therefore allowed in any cycle without a head of this slice, and it takes one of the three beats. The input queue is one entry deep, and the run is limited to three beats to stay within five minutes. The rumur liveness pass does not finish on this model within the limit, so deadlock is checked instead by a drain rule. From every reachable state it runs the cycles of the drain check above and fails unless the pipeline is then empty. Each of those cycles is also an ordinary cycle rule, so the drain rule adds no behaviour of its own.
-
-Both models check at most two flush beats. Neither model covers configuration writes other than the choice of destination per store, nor the written-byte count at limits other than a full line.
 
 Running the models
 ------------------

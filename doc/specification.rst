@@ -5,7 +5,7 @@ Headcorn-WCG is the compressing write-combining gateway between a compute tile a
 
 A store enters the top level, which decodes configuration beats into its register bank, looks up the destination of every other store in ``DEST_MAP`` and places the store on the distribution bus of the slice that owns its line. The slice matches the line address in its tag CAM and merges the store into a line of its write-combining buffer. A line is later evicted by a flush, by its age, by its written-byte count or as the victim for a store that finds no free entry. The evicted line is read, compressed and packed into flits, which return to the top. The top arbitrates among the four slices, stamps a sequence tag into the head flit of each packet and sends the flits through a staging FIFO to the mesh port.
 
-The ports of both levels, the configuration registers, the record and packet formats, the reset behaviour seen at the ports and the outcome of requests that meet are specified in the Interface. This document gives the architecture behind them.
+The ports of both levels, the configuration registers, the record and packet formats, the reset behaviour seen at the ports and the outcome of requests that meet are specified in the Interface.
 
 Levels and names
 ----------------
@@ -112,12 +112,7 @@ The eviction path can start one line per cycle. A line reaches the record path t
      - Line
      - Read data, mask, address and destination go to the record path (``line_valid``)
 
-The decision takes the first rule that matches, and the lowest entry index among entries of one rule:
-
-a. a closing entry,
-b. an entry whose age has reached ``AGE_LIMIT``,
-c. an entry whose written-byte count has reached ``FILL_LIMIT``,
-d. the age victim, when a miss is waiting for an entry.
+The decision applies the eviction rules of the Interface, section Lines, ages and eviction, in their order (closing, age, fill, victim), and takes the lowest entry index among entries of one rule.
 
 The decision reads each entry's closing bit and its age and fill request flags, all of them flops, and masks the request flags with the entry's valid bit. The entry in the select register is left out of the decision, because its bits still show until the end of its select cycle. Its valid and closing bits are cleared at that edge, so an entry is never picked twice for one line. No entry is picked while the record path has no free slot (see Record path).
 
@@ -130,7 +125,7 @@ Closing lines come first because a flush must finish and because the closing lin
 Record path
 ~~~~~~~~~~~
 
-The record path holds ``RECORD_SLOTS`` (9) lines: a line queue of ``RECORD_SLOTS`` - 4 entries in front of four compression stages. The eviction side holds one credit per slot and spends one at each decision. A credit comes back on a registered pulse in the cycle after a line leaves the last stage, so a line always finds room. When the queue is empty and the first stage can take the line, the line bypasses the queue. A stage moves on when the stage after it is empty or is emptying in that cycle, so lines close up behind a stall at the packer.
+The record path holds ``RECORD_SLOTS`` (9) lines, in a line queue of ``RECORD_SLOTS`` - 4 entries and the four compression stages behind it. The eviction side holds one credit per slot and spends one at each decision. A credit comes back on a registered pulse in the cycle after a line leaves the last stage, so a line always finds room. When the queue is empty and the first stage can take the line, the line bypasses the queue. A stage moves on when the stage after it is empty or is emptying in that cycle, so lines close up behind a stall at the packer.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +139,7 @@ The record path holds ``RECORD_SLOTS`` (9) lines: a line queue of ``RECORD_SLOTS
    * - 3
      - Elements compacted by 0 to 7 places
    * - 4
-     - Elements compacted by 0, 8, 16 or 24 places, with the header and bitmap lanes: the record
+     - Elements compacted by 0, 8, 16 or 24 places, which with the header and bitmap lanes form the record
 
 Bit ``i`` of the bitmap is set when element ``i`` has any bit set. Each nonzero element moves down by the number of zero elements below it. Stage 3 takes the low three bits of that number and stage 4 the high two. Both use one-hot selects. In stage 3 position ``i`` takes the element ``j`` places above it whose low shift bits equal ``j``, and in stage 4 the element ``8j`` places above it whose high shift bits equal ``j``. Elements keep their order, so at most one select of a position is set. A position that takes no element becomes all ones, which pads the record past its last element.
 
@@ -187,7 +182,7 @@ Header builder
 
 The tag SRAM has 64 rows of four 16-bit tags. The tag of destination ``d`` is lane ``d[1:0]`` of row ``d[7:2]``. A head flit reads its row, its tag is stamped into header bits [23:8] and the flit is registered, and the tag plus one is written back under a 16-bit mask. Other flits pass with the same delay. A valid bit for each destination (256 flops), cleared by reset, makes an unwritten tag read as zero, so the SRAM needs no clear.
 
-A row is updated before its SRAM write has happened, and a read issued before that write returns the old row. A head whose row matches any row that has been updated but is not yet readable from the SRAM therefore skips the SRAM read and takes the row from the newest matching holding register. Each holding register keeps its own row number and contents until its SRAM write has happened. With the write two edges after the read, at most two rows are pending at once, so two holding registers are provided. A row is never read and written in one cycle.
+A row is updated before its SRAM write has happened, and a read issued before that write returns the old row. A head whose row is written to the SRAM at its read edge skips the read, since a row is never read and written in one cycle. A head whose row matches any row that has been updated but is not yet readable from the SRAM takes the row from the newest matching holding register instead of the read data. Each holding register keeps its own row number and contents until its SRAM write has happened. With the write two edges after the read, at most two rows are pending at once, so two holding registers are provided.
 
 A single write-back register is not enough. For heads to rows A, B and A in consecutive cycles (destinations 4, 8 and 4), the second head to row A arrives after the register has been loaded with row B but before the write of row A can be read back. Taking the register then gives destination 4 the tag of destination 8, which sits in the same lane of row B.
 
@@ -271,7 +266,7 @@ The table follows one line from the eviction decision to its head flit on the me
    * - 13
      - Mesh output register, FIFO bypassed
 
-The testbench measures 13 cycles. The bound given in the Interface, section Timing seen at the ports, leaves two cycles after cycle 13 for boundary stages added later.
+The ``latency`` run of the testbench measures 13 cycles. The bound given in the Interface, section Timing seen at the ports, leaves two cycles after cycle 13 for boundary stages added later.
 
 Throughput
 ----------
@@ -307,7 +302,7 @@ Memories
      - 4
      - 8.36 x 33.6
 
-The design has 37 SRAMs. Every SRAM is instantiated through its wrapper. A read is synchronous, and its data is valid in the cycle after the read edge and undefined otherwise. A read and a write of one row at one edge is illegal. The macros' shipped simulation models do not match their ports, so the project uses its own models, which return X for such a read, and the pipeline model proves that no row is read and written at one edge. The wrapper holds no assertion, because the sign-off gate simulation starts from random and all-ones states before reset, where any assertion on the macro pins can fire; the internal invariant assertions of the first RTL were taken out for the same reason.
+The design has 37 SRAMs. Every SRAM is instantiated through its wrapper. A read is synchronous, and its data is valid in the cycle after the read edge and undefined otherwise. A read and a write of one row at one edge is illegal. The macros' shipped simulation models do not match their ports, so the project uses its own models, which return X for such a read, and the pipeline model checks that no buffer row or tag row is read and written at one edge (the staging FIFO is outside it, see Staging FIFO). The wrapper holds no assertion, because the sign-off gate simulation starts from random and all-ones states before reset, where any assertion on the macro pins can fire. The internal invariant assertions of the first RTL were taken out for the same reason.
 
 The macros have a typical-only Liberty (218 ps read, 50 ps setup and hold), which is used at every corner with a 10% derate. Every figure that rests on it, such as SRAM path slack, SRAM hold repair and the SRAM clock offset, is an estimate. Every signal pin is on M4 at the macro's left edge, and the supply pins are M4 stripes across the macro. Contents are random at power-up. No function reads a row before writing it, because buffer rows are written in full on allocation, tags are guarded by their valid bits, and FIFO rows are written before they are read.
 
@@ -422,19 +417,21 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is sized at 50% utilization, counted as standard cells after scan plus macros over the slice core. The low figure leaves room for the wiring of the compaction network and the packer rotator. The first estimate of 5,000 um2 of cells gave about 125 x 112 um, but the first synthesis gave 7,877 um2 of cells. With 956 um2 more for the scan flops (a scan flop is 1.35 um wide against 1.08 um for a plain one) and 1,873 um2 of banks, the slice held 10,706 um2 at 32 line entries, which filled half of a 153.36 x 138.24 um core (die 155.52 x 140.40 um). At 24 entries the cells after scan and global placement and the banks come to 9,519 um2, so the core is now 145.152 x 131.22 um and the die 147.312 x 133.38 um, on whole sites and double rows, at 49.9% (the floorplan check in CI). The first routed run used the earlier die.
+The slice is sized at 50% utilization, counted as standard cells after scan plus macros over the slice core. The low figure leaves room for the wiring of the compaction network and the packer rotator. At 24 line entries the cells after scan and global placement and the banks come to 9,519 um2, so the core is 145.152 x 131.22 um and the die 147.312 x 133.38 um, on whole sites and double rows, at 49.9% (the floorplan check in CI).
+
+The first estimate of 5,000 um2 of cells gave about 125 x 112 um, but the first synthesis gave 7,877 um2 of cells. With 956 um2 more for the scan flops (a scan flop is 1.35 um wide against 1.08 um for a plain one) and 1,873 um2 of banks, the slice held 10,706 um2 at 32 line entries, which filled half of a 153.36 x 138.24 um core (die 155.52 x 140.40 um). The first routed run used that earlier die.
 
 The eight banks form one row along the north edge. They stand in four pairs, each pair placed FN then N so that the pins of both macros face a shared channel. The input queue and the CAM sit at the west part of the south edge, the compressor under the banks, and the packer and return register at the east part of the south edge. Every slice port is on the south edge, which faces the spine, with the ``dist_`` pins in the west half, the ``ret_`` pins in the east half and ``clk`` in the middle. Slices route on M1 to M6 and have their supply pins on M6.
 
 Top
 ~~~
 
-The slices sit in a 2x2 with the spine between the upper and the lower pair. The lower pair is mirrored, so the south edge of every slice faces the spine. The plain channel between the left and right slices is 12 um wide and holds no cells. The spine is 70 um high across the full width. It was first planned at 50 um, which fits the 33.6 um FIFO macros with their halos, but global routing then left about 660 horizontal tracks short at the SRAM row, where the distribution buses of the east slices, the return flits of the west slices and the staging traffic cross between macros that block M1 to M4 and slice abstracts that block every layer below M7. At 70 um it converged with no overflow (Top route, run 1). The die is therefore:
+The slices sit in a 2x2 with the spine between the upper and the lower pair. The lower pair is mirrored, so the south edge of every slice faces the spine. The plain channel between the left and right slices is 12 um wide and holds no cells. The spine is 70 um high across the full width. It was first planned at 50 um, which fits the 33.6 um FIFO macros with their halos, but global routing then left about 660 horizontal tracks short at the SRAM row, where the distribution buses of the east slices, the return flits of the west slices and the staging traffic cross between macros that block M1 to M4 and slice abstracts that block every layer below M7. At 70 um it converged with no overflow (Top route, run 1). The die width is twice the slice width plus the channel, and the die height is twice the slice height plus the spine, on whole sites and rows. With the slice die for 24 line entries (147.312 x 133.38 um) this gives about 306.6 x 336.8 um, which is close to 1:1. The first top runs used the earlier slice die for 32 line entries (155.52 x 140.40 um), which gave:
 
 - W = 2 x 155.52 + 12 = 323.08 um,
 - H = 2 x 140.40 + 70 = 350.80 um, rounded up to 351.00 um on whole rows,
 
-which is close to 1:1 (113,402 um2). With the slice die resized for 24 line entries (147.312 x 133.38 um) the same rule gives about 306.6 x 336.8 um.
+also close to 1:1 (113,402 um2).
 
 From the west, the spine holds the store input and the register bank, and then, beside each slice's pins, that slice's distribution register and return queue. The four FIFO macros stand as two facing pairs astride the channel column, with the tag SRAM, the arbiter and the header builder beside them. The mesh output registers sit at the east edge. The store and scan ports are on the west edge and the mesh ports on the east edge, within the spine height where they fit and spread along the edge where they do not. ``clk`` enters the west edge on the spine centre line. The top routes signals on M1 to M7 over the whole die and carries power on M8 and M9.
 
@@ -506,7 +503,7 @@ Each bump is fed in the analysis as a 1.6 um square on its M9 strap, as in the s
 Expected drop
 ~~~~~~~~~~~~~
 
-The figures below are from OpenROAD's analyze_power_grid on the placed top with the sign-off's layer resistances and bump points, the slices and SRAMs at the power above, and the top's cells at 19.8 mW spread over them by area (``make ir-top`` and ``make ir-top-even``). M8 and M9, to which the platform's RC file gives no resistance, take M7's 0.40 ohm/sq. With this the even model repeats the earlier analysis of the pairs alone (12.1 mV on VDD, 13.3 mV on VSS) to within 0.1 mV. In the placed model each bank draws 8.525 mW and the rest of a slice's power is spread over its cells by area. Both levels are taken at placement (``3_place.odb`` of the runs that followed commit 5f5914b), so neither has its clock tree or hold buffers yet. The top route 2 figures are from its sign-off run (top's own power only) and from the same analysis of its database with the slices' power added.
+The figures below rest on the estimated macro power and are estimates. They are from OpenROAD's analyze_power_grid on the placed top with the sign-off's layer resistances and bump points, the slices and SRAMs at the power above, and the top's cells at 19.8 mW spread over them by area (``make ir-top`` and ``make ir-top-even``). M8 and M9, to which the platform's RC file gives no resistance, take M7's 0.40 ohm/sq. With this the even model repeats the earlier analysis of the pairs alone (12.1 mV on VDD, 13.3 mV on VSS) to within 0.1 mV. In the placed model each bank draws 8.525 mW and the rest of a slice's power is spread over its cells by area. Both levels are taken at placement (``3_place.odb`` of the runs that followed commit 5f5914b), so neither has its clock tree or hold buffers yet. The top route 2 figures are from its sign-off run (top's own power only) and from the same analysis of its database with the slices' power added.
 
 .. list-table::
    :header-rows: 1
@@ -537,7 +534,7 @@ With this grid the worst point of the placed model is on VDD at the M6 pin rails
 
 The sign-off's IR check is the even model, so it does not see the bank rows. The placed model is the project's own check of them. The placed model also gives the drop of both levels at the slices' cells and banks directly, with the slice's grid fed from the top's straps rather than at the middle of its pin rails. With this grid that drop is at most 16.4 mV (2.35%) of VDD, at ``u_slice3``'s south-east bank, and 13.6 mV (1.94%) of VSS, against 3%.
 
-In top route 2 the drop to the lane 2 FIFO SRAM built up on every level: along its worst VDD path, 10.8 mV on M8, 10.9 mV on M7, 11.3 mV on M6 and 7.8 mV in the vias and rails from M6 down to its M4 pins. With the pairs alone, about 9 mV of its 11 mV lay between the bumps and the M9 straps over it, and the rest was shared by the levels below.
+In top route 2 the drop to the lane 2 FIFO SRAM built up on every level. Along its worst VDD path it was 10.8 mV on M8, 10.9 mV on M7, 11.3 mV on M6 and 7.8 mV in the vias and rails from M6 down to its M4 pins. With the pairs alone, about 9 mV of its 11 mV lay between the bumps and the M9 straps over it, and the rest was shared by the levels below.
 
 ``make ir-instances`` adds each slice's own worst drop from its sign-off run to the top's drop at its pins in the top's sign-off run, and holds every slice, SRAM and the top's cells to 3% on each rail. It fails when the power that the top's sign-off configuration gives each slice differs by more than 0.05 mW from the power in the slice's own sign-off report, or when that report is missing or its power check has not passed. With this grid the worst in the even model is ``u_slice0`` on VSS, 5.1 mV inside the slice (slice route 2 sign-off) and 13.4 mV at the top, 2.65% in all.
 
@@ -548,9 +545,9 @@ The top's tree starts with a trunk of buffers from the west clock port along the
 
 A slice's registers are clocked at its clock pin's arrival plus the slice's own insertion. The top takes that insertion from the slice's own clock report, as the earliest and the latest late arrival of its registers at SS: the report of the routed slice, or, before it is routed, the report from its global route or its clock tree with estimated parasitics. The top's clock tree stops with an error when no such report exists. The slice's timing view gives its earliest and latest clock tree path only for the other corners' reports, and these lie about 25 ps early against flat timing. Delay buffers in front of the spine's branch, or in front of the slice tree, bring the middle of the spine flops' spread to the middle of the slice registers' spread, and the slices are never delayed past 585 ps. Every clock net that feeds only buffers and spans 40 um or more, which covers the trunk, the slice tree and the upper levels of the spine's register tree, is routed at double width and spacing on the clock layers (M4 to M7), ahead of the signal nets. The slice pins and the two branches are balanced again on the first global route, because placement estimates cannot show how far the router carries a net around the spine's buses. That balance stops once the early pin has overtaken the late one.
 
-The SRAM clock pins are taken off the macro tree and hung on the register tree about 25 ps ahead of its mean (design review R13). This removes most of the hold buffers that the 50 ps SRAM hold would need on the roughly 1,100 SRAM inputs of each slice. Hold buffers are still expected at FF. The mesh and store port registers are kept within 50 ps of the mean arrival.
+The SRAM clock pins are taken off the macro tree and hung on the register tree about 25 ps ahead of its mean (Design review, row R13). This removes most of the hold buffers that the 50 ps SRAM hold would need on the roughly 1,100 SRAM inputs of each slice. Hold buffers are still expected at FF. The mesh and store port registers are kept within 50 ps of the mean arrival.
 
-Skew across levels is the spread of the late arrivals at the slow corner over every flop and SRAM clock pin of both levels, and its 100 ps are shared out as in the table. The slice's own tree is taken at its limit of 80 ps, since slice route 2 measured 72.0 to 79.6 ps, and the four slice clock pins may differ by 10 ps, so the registers of all four slices lie in a window of 90 ps. The spine's flops and SRAMs must lie inside that window. With a spread of at most 55 ps on global routes, the middle of the spine's spread may then stand up to 10 ps from the middle of the window. An SRAM is hung 25 ps ahead of the spine registers' mean but never before the earliest spine register, so the SRAMs widen nothing and the offset of design review R13 is kept. Routing then moves each end of the spine's spread by about 9 ps (top route 2, from global routes to extracted wires), which gives 91.8 ps in all. A slice faster than its limit gives margin back.
+The measured clock figures in this section include SRAM clock pins timed with the typical-only SRAM Liberty (see Memories), so they are estimates. Skew across levels is the spread of the late arrivals at the slow corner over every flop and SRAM clock pin of both levels, and its 100 ps are shared out as in the table. The slice's own tree is taken at its limit of 80 ps, since slice route 2 measured 72.0 to 79.6 ps, and the four slice clock pins may differ by 10 ps, so the registers of all four slices lie in a window of 90 ps. The spine's flops and SRAMs must lie inside that window. With a spread of at most 55 ps on global routes, the middle of the spine's spread may then stand up to 10 ps from the middle of the window. An SRAM is hung 25 ps ahead of the spine registers' mean but never before the earliest spine register, so the SRAMs widen nothing and the offset of design review R13 is kept. Routing then moves each end of the spine's spread by about 9 ps (top route 2, from global routes to extracted wires), which gives 91.8 ps in all. A slice faster than its limit gives margin back.
 
 .. list-table::
    :header-rows: 1
@@ -589,7 +586,7 @@ Skew across levels is the spread of the late arrivals at the slow corner over ev
 Verification plan
 -----------------
 
-Two Murphi models are checked before the lookup and eviction RTL is written. The line model covers line ownership with two entries, three rows, two addresses and two flushes. It has stores, hits, allocation, eviction by flush, age and fill, the victim handshake and row reuse. It checks that every row has one owner, that no store is lost or merged into a line of another address, that lines of one address leave in the order in which they were opened, and that every store and flush completes. It leaves out data values, destinations and byte masks, counts a line as full when both halves are written, lets any open entry reach the age limit at any time, takes any valid entry as the victim, and uses an input queue of two entries. The pipeline model follows the lookup, write, decision, select and read stages cycle by cycle, and the header builder's tag read and write-back with its holding registers, using two tag rows of two destinations and tags counted modulo four. It repeats the store and order checks of the line model at cycle level, and checks that tags of one destination are consecutive, that a tag row is never read and written in one cycle, and that nothing deadlocks. ``make model`` runs both outside CI, and every counterexample becomes a testbench case.
+Line ownership and the sequence tags are checked with two Murphi models, a line protocol model and a pipeline model, before the lookup and eviction RTL is written. ``make model`` runs both outside CI. Their sizes, properties and limits, and the testbench case made from each counterexample, are given in Model checking.
 
 The reference model is a SystemVerilog package, ``wcg_ref_pkg``, written from this document and the Interface. The self-checking testbench drives ``wcg_top``, parses every packet to its end with a receiver model, checks every record against the reference model and fails on any handshake during reset. It is written independently of the RTL. Its runs are selected by ``+test`` and take less than 40 s together.
 
@@ -617,7 +614,7 @@ The reference model is a SystemVerilog package, ``wcg_ref_pkg``, written from th
    * - ``packets``
      - Back-to-back packets to one destination, to the four destinations of one tag row and to rows A, B and A, records to destinations 1, 2 and 2 in consecutive cycles, long records of 23 to 32 nonzero elements, and records of every slice.
    * - ``stride``
-     - A one-slice stream of whole lines 256 bytes apart at one store per cycle, with the five-cycle credit return. Then a stream with a six-cycle credit return, whose mesh rate must be 8 / (6 + 4) = 0.800 flits per cycle within 0.005.
+     - A one-slice stream of whole lines 256 bytes apart at one store per cycle, with the five-cycle credit return. Then a stream with a six-cycle credit return, whose mesh rate must be within 0.005 of the rate given in the Interface, section Timing seen at the ports.
    * - ``random``
      - Random stores, configuration writes and flushes over all slices with random credit delays, in two runs with seeds 1 and 2.
 
