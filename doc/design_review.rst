@@ -113,7 +113,7 @@ Testbench runs are named by their ``+test`` name, and the runs and checks are de
      - One destination at 50% density in one slice (``stride``). Four records of 26 lanes fill 104 lanes and a fifth would pass eight flits, so the fourth record's last chunk closes the packet with 24 lanes in the packer. A full flit and an 8-lane tail are then both due, but the return register takes one flit per cycle and the fill becomes 0 at the close, so the next record's first chunk overwrites the tail. Sending the tail in an extra cycle instead takes 9 packer cycles for every 4 lines, which arrive every 8 cycles, and the store rate falls to 0.89. Records to destinations 1, 1 and 2 in consecutive lines fail the same way.
      - serious
      - None needed in the design. The packer keeps a complete flit until the next chunk shows whether the packet goes on, and the one-destination phase of ``workload`` and the ``stride`` run carry this stream at 1.000 stores per cycle with every record parsed and checked. The Specification, section Packer, states the rule.
-     - ``workload`` with one destination, ``stride``. No run writes the case of records of 16 nonzero elements to destinations 1, 1 and 2 in consecutive lines.
+     - ``workload`` with one destination, ``stride``. ``packets`` with whole lines of 16 nonzero elements to destinations 1, 1 and 2 stored back to back in every slice, each line checked as one record.
    * - T3
      - A store accepted at edge 0 completes a line to ``FILL_LIMIT`` in a quiet gateway, and a store to the same line is accepted at edge 2. Its lookup falls in cycle 6, the decision cycle, so the Specification merges it and the line leaves as one record. The Interface (section Lines, ages and eviction, and the table of requests that meet) says that a store reaching its line in the cycle in which the line is selected opens a new line, which gives two records.
      - minor

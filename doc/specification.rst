@@ -612,7 +612,7 @@ The reference model is a SystemVerilog package, ``wcg_ref_pkg``, written from th
    * - ``reset``
      - Resets of one, three and nine cycles in mid traffic and in mid packet, a store in the first cycle after reset, credits during reset, tags starting at 0 after reset.
    * - ``packets``
-     - Back-to-back packets to one destination, to the four destinations of one tag row and to rows A, B and A, records to destinations 1, 2 and 2 in consecutive cycles, long records of 23 to 32 nonzero elements, and records of every slice.
+     - Back-to-back packets to one destination, to the four destinations of one tag row and to rows A, B and A, records to destinations 1, 2 and 2 in consecutive cycles, long records of 23 to 32 nonzero elements, records of every slice, and whole lines of 16 nonzero elements to destinations 1, 1 and 2 stored back to back in each slice.
    * - ``stride``
      - A one-slice stream of whole lines 256 bytes apart at one store per cycle, with the five-cycle credit return. Then a stream with a six-cycle credit return, whose mesh rate must be within 0.005 of the rate given in the Interface, section Timing seen at the ports.
    * - ``random``

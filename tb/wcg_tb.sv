@@ -1444,7 +1444,52 @@ module wcg_tb;
       void'(store(line_at(int'(page), int'($urandom_range(15, 0)), k % 4, $urandom_range(1, 0)),
                   random_mask(), half_density(int'($urandom_range(100, 0)))));
     end
+    drain();
+
+    // whole lines of 16 nonzero elements to destinations 1, 1 and 2, back to back in every slice
+    void'(write_register(REG_MAP_SHIFT, 12));
+    void'(write_register(REG_DEST_MAP + 1, 1));
+    void'(write_register(REG_DEST_MAP + 2, 2));
+    for (int s = 0; s < 4; s++)
+      one_one_two(s, 16'h2001);
     finish_test();
+  endtask
+
+  // two records of 26 lanes to destination 1 leave 4 lanes in the partial flit, so the record to
+  // destination 2 closes the packet with those lanes as its tail while its own first chunk is placed
+  task automatic one_one_two(int slice, int page);
+    logic [39:0] lines [$];
+    int first_arrival;
+    int appended = 0;
+
+    wait_quiet(30);
+    first_arrival = model.arrivals.size();
+    for (int rep = 0; rep < 24; rep++) begin
+      lines.push_back(line_at(page + 64 * rep, 0, slice));
+      lines.push_back(line_at(page + 64 * rep, 1, slice));
+      lines.push_back(line_at(page + 64 * rep + 1, 0, slice));
+      for (int k = lines.size() - 3; k < lines.size(); k++) begin
+        int low = int'($urandom_range(16, 0));
+        void'(store(lines[k], '1, half_with(low)));
+        void'(store(lines[k] | 40'h20, '1, half_with(16 - low)));
+      end
+      if (rep % 4 == 3) begin
+        wait_sent();
+        wait_cycles(int'($urandom_range(20, 0)));
+      end
+    end
+    drain();
+
+    foreach (lines[k])
+      expect_records(lines[k], 1, "line of 16 nonzero elements to destination 1, 1 or 2");
+    for (int i = first_arrival; i < model.arrivals.size(); i++) begin
+      if (model.arrivals[i].count != 16)
+        fail($sformatf("slice %0d: line %09h has %0d nonzero elements, expected 16", slice,
+                       model.arrivals[i].address, model.arrivals[i].count));
+      if (model.arrivals[i].lane == 26)
+        appended++;
+    end
+    $display("slice %0d: %0d of 24 second records to destination 1 packed behind the first", slice, appended);
   endtask
 
   // one slice at a 256-byte stride
