@@ -146,3 +146,4 @@ slice-image: $(SLICE_RESULTS)/3_place.odb
 
 slice-clean:
 	rm -rf $(SLICE_WORK)/results $(SLICE_WORK)/logs $(SLICE_WORK)/reports $(SLICE_WORK)/objects $(SLICE_STAMPS)
+include $(SLICE_DIR)/eco.mk
