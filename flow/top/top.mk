@@ -4,7 +4,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/wcg_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/wcg_top/base
 TOP_VIEWS = $(TOP_WORK)/views
 TOP_DIR = $(PROJECT_DIR)/flow/top
-TOP_NUM_CORES = 4
+TOP_NUM_CORES = 6
 
 # The top is laid out with its own views of the slice, written from the
 # slice's clock-tree database once there is one, so that the top's back end
@@ -159,3 +159,4 @@ top-route-image: $(TOP_RESULTS)/6_final.gds
 top-signoff: $(TOP_RESULTS)/6_final.gds
 	cd $(PROJECT_DIR) && signoff run signoff/wcg_top.toml -j $(TOP_NUM_CORES) \
 	  -D slice_views=$(patsubst $(PROJECT_DIR)/%,%,$(TOP_SIGNOFF_VIEWS)) --out build/signoff/wcg_top
+include $(TOP_DIR)/eco.mk
