@@ -188,7 +188,7 @@ Testbench runs are named by their ``+test`` name, and the runs and checks are de
      - The M7 pairs were said to cover 41% of M7, but a signal wire must keep 0.072 um from a strap, so they block about 53% of its tracks.
      - minor
      - Made. The Specification gives 54% of the tracks in the spine and the channel and about 80% over the slices with the further VDD strap, and 41% and 60% by area.
-     - Global route of the next top run
+     - Global route of top runs 3e and 4, no overflow, M7 at 3.9% and 3.8%
    * - G5
      - The SRAM grid was said to cross 44 M4 rails of each supply, but the 64x64 macro has 19 VDD and 20 VSS rails and the 128x64 macro 45 of each.
      - minor

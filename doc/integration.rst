@@ -118,24 +118,29 @@ Clock
      - Limit
      - Top route, run 2 (routed)
      - Top run 3e (rebuilt tree, estimated)
+     - Top run 4 (rebuilt tree, global route, estimated)
    * - Slice clock pins
      -
      - 231.7 ps (west), 270.7 ps (east) at SS
      - 292.0 to 292.6 ps at SS
+     - 252.4 to 261.0 ps at SS
    * - Top's registers, mean (the store port reference)
      -
      - 417.7 ps at SS, 310.0 ps at TT, 250.4 ps at FF
      - 575.3 ps at SS
+     - 529.0 ps at SS, 317.1 ps at FF
    * - Latest sink (insertion)
      - 600 ps
      - 570.7 ps at SS, 376.3 ps at FF (Flat timing, run 1)
      - 592.4 ps at SS, 376.3 ps at FF
+     - 559.3 ps at SS, 339.1 ps at FF
    * - Skew across levels
      - 100 ps
      - 160.8 ps at SS, 132.6 ps at FF (Flat timing, run 1)
      - 70.1 ps at SS, 61.5 ps at FF
+     - 72.9 ps at SS, 52.7 ps at FF
 
-The tiles around the gateway must match two of these figures. The compute tile's store port registers must be clocked at the mean arrival at the gateway's registers, because the store budgets count from it at both ends. A tile clocked earlier must cover the difference with its own clock-to-output delay, because the store inputs have a hold margin of 0 ps, and one clocked later loses the difference from its 350 ps. The router's registers must be clocked 600 ps after the gateway's ``clk`` pin at SS, which the mesh port timing assumes. The skew across levels is the block's own and is open. The rebuilt tree (Specification, section Clock tree) centres the spine's registers on the slices' registers, which lie a slice clock pin's arrival plus about 245 to 300 ps after ``clk``, so the mean that the tile must follow moves from about 418 ps to about 575 ps at SS. Its figures above come from the top's clock tree database with estimated parasitics (Top run 3), and the routed top will give the figures that the tile must match.
+The tiles around the gateway must match two of these figures. The compute tile's store port registers must be clocked at the mean arrival at the gateway's registers, because the store budgets count from it at both ends. A tile clocked earlier must cover the difference with its own clock-to-output delay, because the store inputs have a hold margin of 0 ps, and one clocked later loses the difference from its 350 ps. The router's registers must be clocked 600 ps after the gateway's ``clk`` pin at SS, which the mesh port timing assumes. The skew across levels is the block's own and is open. The rebuilt tree (Specification, section Clock tree) centres the spine's registers on the slices' registers, which lie a slice clock pin's arrival plus about 245 to 300 ps after ``clk``, so the mean that the tile must follow moves from about 418 ps to between 529 and 575 ps at SS, depending on the stock tree below the spine's root. Its figures above come from the top's clock tree and global route databases with estimated parasitics (Top runs 3 and 4), and the routed top will give the figures that the tile must match.
 
 Port timing
 -----------

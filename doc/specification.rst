@@ -494,7 +494,7 @@ Vias join every crossing of straps of one rail. The M6 to M7 arrays, over the sp
 
 The sign-off's IR check draws each slice at the middle of each of its 25 M6 pin rails of each supply (0.288 um wide, 1.32 ohm/um), so its 109 mA on each rail gathers on its vertical centre line. This is called the even model below. Every strap that feeds a slice must reach that line. The M7 pairs therefore repeat exactly 60 times across one slice and the channel ((147.312 + 12) / 60 = 2.6552 um), and one pair stands astride the centre line of every slice, VSS 0.512 um to its west and VDD 0.512 um to its east. A VSS pin rail is then fed from 0.512 um on one side and 2.143 um on the other, each path through a V6 array, which is 0.74 ohm in parallel, so its 4.4 mA drops about 3.2 mV there. A VDD pin rail also has the further VDD strap 1.328 um to its west, which gives 0.66 ohm and about 2.9 mV.
 
-In the slice itself the current is not drawn evenly. The banks stand in a 28 um row along the slice's die-edge side, which is the north edge of the die for ``u_slice0`` and ``u_slice1`` and the south edge for the mirrored ``u_slice2`` and ``u_slice3``. The nearest rows of VDD bumps lie at y = 30 um and y = 310 um. The south bank rows (y = 1.7 to 29.7 um) are therefore fed from the north only, and the banks beyond the outer VDD bump columns (x = 30 and 270 um) from further away still. An analysis that lays each slice out in the top from its own placed database, so that every bank and cell draws where it stands, is called the placed model below. With the pairs alone it dropped 22.9 mV (3.27%) of VDD at the pin rails over ``u_slice3``'s east banks, against 12.1 mV at the same slice in the even model. The further VDD strap in each period over the slices brings the placed model within the top's share. It is laid by a macro grid, which covers the whole slice, so it runs over the whole slice and not only over the bank row. The slices' signal pins are on their spine edges, so the top has little reason to lay a wire over a slice. With the strap, about 80% of the M7 tracks over the slices are blocked and 54% in the spine and the channel, because a signal wire must keep 0.072 um from a strap. By area the pairs cover 41% of M7 and the three straps over the slices 60%. In top route 2 the top's signals used about 3% of the M7 tracks. Global routing has not been run with the further VDD strap.
+In the slice itself the current is not drawn evenly. The banks stand in a 28 um row along the slice's die-edge side, which is the north edge of the die for ``u_slice0`` and ``u_slice1`` and the south edge for the mirrored ``u_slice2`` and ``u_slice3``. The nearest rows of VDD bumps lie at y = 30 um and y = 310 um. The south bank rows (y = 1.7 to 29.7 um) are therefore fed from the north only, and the banks beyond the outer VDD bump columns (x = 30 and 270 um) from further away still. An analysis that lays each slice out in the top from its own placed database, so that every bank and cell draws where it stands, is called the placed model below. With the pairs alone it dropped 22.9 mV (3.27%) of VDD at the pin rails over ``u_slice3``'s east banks, against 12.1 mV at the same slice in the even model. The further VDD strap in each period over the slices brings the placed model within the top's share. It is laid by a macro grid, which covers the whole slice, so it runs over the whole slice and not only over the bank row. The slices' signal pins are on their spine edges, so the top has little reason to lay a wire over a slice. With the strap, about 80% of the M7 tracks over the slices are blocked and 54% in the spine and the channel, because a signal wire must keep 0.072 um from a strap. By area the pairs cover 41% of M7 and the three straps over the slices 60%. In top route 2 the top's signals used about 3% of the M7 tracks, and with the further VDD strap global routing in top runs 3e and 4 used 3.9% and 3.8% of M7 with no overflow. Detailed routing has not yet ended on that grid (Top run 4).
 
 M8 and M9 carry the current from the bumps to the slices and to the spine. The deck allows at most 2.0 um of width on either layer and asks 1.0 um between long edges, so both are meshes of 2.0 um straps. On M8 each rail holds a third of the layer (1.2 ohm/sq across the die). On M9 the pitch of 8 um for each rail divides the 40 um bump pitch an odd number of times, so that every bump of each rail lies on a strap of its own rail. In the even model the VDD bumps lie 3.0 to 3.7 um from the slices' centre lines, but the VSS bumps 16.3 to 23.7 um, so VSS is the worse rail there. Its line current of 0.82 mA per um of centre line crosses about 9.6 um of M8 in effect (the two sides in parallel), which gives about 9.5 mV. In the placed model the VSS bumps at y = 10 um and y = 330 um lie inside the bank rows, and VDD is the worse rail.
 
