@@ -171,5 +171,27 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - not run
      - not recorded
      - top_run_3.rst
+   * - slice run 5
+     - c83035a (RTL 6ca8032)
+     - wcg_slice, as run 4 with register arrays named per element in synthesis
+     - GDS, views and a full sign-off run (FAIL on slack alone; rtl passed)
+     - -0.003 at SS (flow); sign-off -0.0049 in func at SS, two input paths
+     - -0.003 (flow)
+     - +0.007 at FF (flow); sign-off hold met
+     - 0
+     - 0 router violations; DRC passed
+     - 9,519.5 um2 cells, 58,042 cells, 59.8%
+     - slice_run_5.rst
+   * - top run 4
+     - c83035a
+     - wcg_top on slice run 4's routed views, redesigned tree and grid
+     - global route; detailed route stopped in its third iteration (5,538 violations after the second)
+     - +0.001 at global route (flow, both corners in one session)
+     - not timed
+     - -0.128 (``mesh_credit``, both corners in one session)
+     - 0
+     - not finished
+     - 85,987 um2 placed with the slices, 83% of the die
+     - top_run_4.rst
 
 The sign-off figures that the ``record`` check compares with are in ``runs/signoff.csv``, written by ``signoff run ... --record``.

@@ -2,9 +2,9 @@
 
 Headcorn-WCG is the compressing write-combining gateway between a compute tile and its mesh router. It merges 32-byte activation stores into 64-byte lines of 32 BF16 elements in four slices, drops the zero elements of each evicted line, and sends the compressed records to the router as 256-bit flits with a 16-bit sequence tag for each destination. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as two levels: the slice partition `wcg_slice`, hardened once and placed four times, and the top `wcg_top`, which holds the store input, register bank, return queues, injection arbiter, header builder and staging FIFO in a spine between the slices.
 
-![Routed top level: the top's M6, M7 and M9 over the four slices and the spine](runs/top_route.png)
+![Top route 2, routed: the top's M6, M7 and M9 over the four slices and the spine](runs/top_route.png)
 
-The design is not signed off. The last complete pass is slice route 2 and top route 2, both routed with no router violations and both `SIGNOFF FAIL`, with every failing item in signoff/pending, and flat timing 1, which met setup and missed hold at FF and skew across levels. Since then the slice budget has been revised once, the top's clock tree and power grid have been redesigned at the causes of their misses and reviewed again (Design review, rows C1 to C7 and G1 to G6), and the slice's register names now survive synthesis. Slice run 4, the first slice built to the revised budget, is routed and passes every sign-off check but the RTL comparison, whose fix came after its synthesis (runs/slice_run_4.rst); the top's new clock and grid have been judged at clock tree and global route on that slice's clock-tree views (runs/top_run_3.rst), so their figures below are estimates. The open items are the rebuilt top and slice through routing and sign-off, skew across levels and insertion on routed databases, the hold of the flit outputs, and the slew pins that the routed runs will show.
+The design is not signed off. The last complete pass of both levels is slice route 2 and top route 2, both routed with no router violations and both `SIGNOFF FAIL`, and flat timing 1, which met setup and missed hold at FF and skew across levels. Since then the slice budget has been revised once, the top's clock tree and power grid have been redesigned at the causes of their misses and reviewed again (Design review, rows C1 to C7 and G1 to G6), and the slice's register names now survive synthesis. Slice run 5, the first slice synthesized with those names, is routed with no router violations, and in its sign-off run every check passed but slack, where two input paths miss setup in `func` at SS by up to 4.9 ps. The RTL comparison, open since slice route 2, now passes (531 of 39,586 points rest on random runs). Its own clock report gives 96.7 ps of skew against 80 ps, because the stock tree hung one register on an upper net of its clock gate's tree (runs/slice_run_5.rst). Top run 4, laid out on slice run 4's routed views with the redesigned tree and grid, reached global route with no overflow, 559.3 ps of insertion and 72.9 ps of skew across levels at SS (estimates); its detailed route was stopped unfinished after two iterations of about 85 minutes each (runs/top_run_4.rst). The open items are an ECO on slice run 5 for its two setup paths and the one register's clock, the cause of the top's slow detailed route, the routed top's sign-off, flat timing on routed databases of both levels, and one `make signoff` from a clean checkout, from which release 1.0 is to be made.
 
 ## RTL freeze
 
@@ -17,31 +17,31 @@ The RTL is frozen at commit 6ca8032. Its last changes were a ninth record slot (
 | Store rate, whole lines at 50% density | 1.0 store per cycle | 1.000 | bench `+test=workload`, 66024d6 | met |
 | Store rate, one slice at 256-byte stride | 1.0 store per cycle | 1.000 | bench `+test=stride`, 66024d6 | met |
 | Eviction decision to head flit | 15 cycles | 13 | bench `+test=latency`, 66024d6 | met |
-| Bench mutants, both levels | 26 of 30, 14 of 20 | 29 of 30; 19 (top) and 18 (slice) of 20 | sign-off function checks (`make function-top function-slice`), 6e7e261 | met |
-| Bench coverage, lines and branches, both levels | 90% | 100% and 100% at each level | sign-off function checks, in CI since 53ca765, 6e7e261 | met |
-| Slice setup and hold, both modes, SS, TT and FF, routed | 0 ns | met in sign-off against the revised budget (flow: setup +7 ps at SS, hold +6 ps at FF) | slice run 4 sign-off, 1617210; runs/slice_run_4.rst | met |
-| Slice clock insertion | 350 ps | 298.7 ps at SS (own report); 288.4 ps in every instance (flat timing); slice run 4 routed: 302.9 ps at SS (own report) | runs/slice_run_4.rst, 1617210; runs/flat_timing_1.rst | met |
-| Slice clock skew | 80 ps | 79.6 ps at SS without derates (own report); 72.0 ps from late arrivals in every instance (flat timing); slice run 4 routed: 66.4 ps at SS without derates (own report) | runs/slice_run_4.rst, 1617210; runs/flat_timing_1.rst | met |
-| Slice slew | 320 ps | no pin over the limit (route 2: 26 scan enable pins up to 327.6 ps) | slice run 4 sign-off, 1617210 | met |
-| Slice RTL against final netlist | no difference | route 2: 1,094 of 12,755 registers paired under wrong names (arrays regrouped by synthesis); with per-element names and the constant `record_n[8..23]` listed as retimed, passed on a synthesized netlist (531 of 39,586 points on random runs) | slice route 2 sign-off, 8b83f53; afc9617 on a synthesized netlist | open until a routed slice is built with that script |
-| Slice static IR drop per rail | 1.0% | passed, fed at the M6 pins | slice route 2 sign-off, 8b83f53 | met (estimate: macro power from the limits) |
-| Slice DRC and LVS | no error beyond a stock block's | passed (DRC on 42 of 210 windows) | slice route 2 sign-off, 8b83f53 | met |
-| Slice cells (synthesis) | 54,000 | 43,533 | slice route 2 sign-off, 8b83f53 | met |
-| Slice SLVT share | 28% | 20.7% routed | `make level-report`, 8b83f53 | met |
+| Bench mutants, both levels | 26 of 30, 14 of 20 | 29 of 30 at each level; 19 (top) and 18 (slice) of 20 control mutants | sign-off function checks in CI (`make ci` in a clean clone), 2bac0d3 | met |
+| Bench coverage, lines and branches, both levels | 90% | 100% and 100% at each level | sign-off function checks in CI, 2bac0d3 | met |
+| Slice setup and hold, both modes, SS, TT and FF, routed | 0 ns | slice run 5: setup -4.9 ps in `func` at SS on two input paths (`dist_data[185]` to `beat_data_q[185]`), hold met; slice run 4: met | slice run 5 sign-off, c83035a; slice run 4 sign-off, 1617210 | open (ECO) |
+| Slice clock insertion | 350 ps | 310.9 ps at SS (own report); 288.4 ps in every instance (flat timing 1) | runs/slice_run_5.rst, c83035a; runs/flat_timing_1.rst | met |
+| Slice clock skew | 80 ps | 96.7 ps at SS without derates (own report), one register at 210.0 ps against 228.1 to 296.1 ps for the rest; slice run 4: 66.4 ps | runs/slice_run_5.rst, c83035a; runs/slice_run_4.rst, 1617210 | open (ECO) |
+| Slice slew | 320 ps | no pin over the limit | slice run 5 sign-off, c83035a | met |
+| Slice RTL against final netlist | no difference | passed on slice run 5 (531 of 39,586 compare points rest on 20,000 random cycles); route 2: 1,094 of 12,755 registers paired under wrong names before the synthesis script named register arrays per element | slice run 5 sign-off, c83035a | met |
+| Slice static IR drop per rail | 1.0% | passed, fed at the M6 pins | slice run 5 sign-off, c83035a | met (estimate: macro power from the limits) |
+| Slice DRC and LVS | no error beyond a stock block's | passed | slice run 5 sign-off, c83035a | met |
+| Slice cells (synthesis) | 54,000 | 43,498 | slice run 5 sign-off, c83035a | met |
+| Slice SLVT share | 28% | 17.5% routed | slice run 5 final report, c83035a | met |
 | Slice starting utilization | 50% | 51.3% at global placement (cells after scan and banks over the core) | CI floorplan check on slice route 2, 8b83f53 | met within the check's 45% to 55% |
 | Top's own cells | 30,000 | 26,343 synthesized; 32,193 placed with taps and placement repair | top route 2 sign-off and runs/top_route_2.rst, e5854d3 | met at synthesis; placed count above it |
 | Top SLVT share | 28% | 17.8% routed; 20.3% over both levels | `make level-report`, e5854d3 | met |
 | Channel between slices | 12 um | 12 um | `make level-report`, e5854d3 | met |
-| Insertion to every sink | 600 ps | 570.7 ps at SS, 376.3 ps at FF (flat timing 1); rebuilt tree: 588.7 ps at SS on global routes (top run 3e, estimated) | runs/flat_timing_1.rst (8b83f53, e5854d3); runs/top_run_3.rst | met on route 2; little margin on the rebuilt tree |
-| Skew across levels | 100 ps | 160.8 ps at SS, 132.6 ps at FF, from late arrivals (flat timing 1, routed); rebuilt tree: 70.1 ps on the tree and 65.1 ps on global routes at SS (top run 3e, estimated) | runs/flat_timing_1.rst (8b83f53, e5854d3); runs/top_run_3.rst (d1758e4, 1079ab6) | open until routed |
-| Spread of the four slice clock pins (Specification, section Clock tree) | 10 ps | 0.5 ps on the tree and 9.3 ps on global routes (top run 3a, estimated); route 2: 39 ps | runs/top_run_3.rst, d1758e4 | open until routed |
+| Insertion to every sink | 600 ps | 570.7 ps at SS, 376.3 ps at FF (flat timing 1); rebuilt tree: 559.3 ps at SS and 339.1 ps at FF on global routes (top run 4, estimated) | runs/flat_timing_1.rst (8b83f53, e5854d3); runs/top_run_4.rst, c83035a | met on route 2; open until the rebuilt top is routed |
+| Skew across levels | 100 ps | 160.8 ps at SS, 132.6 ps at FF, from late arrivals (flat timing 1, routed); rebuilt tree: 72.9 ps at SS and 52.7 ps at FF on global routes (top run 4, estimated) | runs/flat_timing_1.rst (8b83f53, e5854d3); runs/top_run_4.rst, c83035a | open until routed |
+| Spread of the four slice clock pins (Specification, section Clock tree) | 10 ps | 8.6 ps on global routes (top run 4, estimated); route 2: 39 ps | runs/top_run_4.rst, c83035a | open until routed |
 | Top setup and hold, both modes, SS, TT and FF | 0 ns | setup +45.0 ps; hold -21.7 ps at FF and -125.0 ps at TT on the flit outputs, -9.9 ps on `mesh_credit` in `shift` | top route 2 sign-off, e5854d3 | open |
 | Top slew | 320 ps | 337.7 ps on 7 staging FIFO pins at SS | top route 2 sign-off, e5854d3 | open |
 | Top static IR drop per rail | 2.0% | 6.2% (VDD), 5.8% (VSS) at a staging FIFO SRAM (route 2 sign-off); redesigned grid: 1.34% and 1.92% with the sign-off's even slice model, 1.75% and 1.32% with each slice drawing where its cells stand (own analysis of the placed top) | top route 2 sign-off, e5854d3; `make ir-top-even ir-top`, bb7b330 | open until a sign-off run (estimates: macro power from the specification) |
 | Top DRC and LVS | no error beyond a stock block's | passed (DRC on 211 of 1,054 windows; LVS traces metal to pins, no ASAP7 deck) | top route 2 sign-off, e5854d3 | met |
 | Flat setup and hold with extracted parasitics, both modes | 0 ns | setup met (+23.4 ps at SS); hold -21.7 ps at FF in `func` (flit outputs), -9.3 ps in `shift` | runs/flat_timing_1.rst (8b83f53, e5854d3) | open |
 | Slice boundary paths against the slice budget, every instance | revised budget | every group of every instance, both modes: at least 159.1 ps left on a maximum and 17.5 ps on a minimum; before the revision the old minimum of 0 was missed by up to 62.5 ps | runs/flat_timing_1.rst, runs/slice_budget.rst (8b83f53, e5854d3) | met on the top's side; the slice's side is open until it is built to the revised budget |
-| Slice and top GDS and full sign-off on the frozen RTL | SIGNOFF PASS | GDS of both levels; SIGNOFF FAIL at both levels, every failing item in signoff/pending | runs/slice_route_2.rst, runs/top_route_2.rst | open |
+| Slice and top GDS and full sign-off on the frozen RTL | SIGNOFF PASS | slice run 5: GDS and SIGNOFF FAIL on slack alone (two setup paths at -4.9 ps), the item in signoff/pending; top: GDS of top route 2 with SIGNOFF FAIL, and top run 4 not yet routed | runs/slice_run_5.rst (c83035a), runs/top_route_2.rst, runs/top_run_4.rst | open |
 
 Timing at both levels rests on the typical-only SRAM models with a 10% derate, and IR drop on the macro power that the specification estimates, so those figures are estimates.
 
@@ -63,6 +63,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make ir-top`, `make ir-top-even` | Own static IR analysis of the placed top, each slice drawing where its cells stand or evenly at its pins as the sign-off draws it |
 | `make ir-instances` | IR drop of every instance, the slice's own drop added to the top's at its pins, from both sign-off runs |
 | `make -C flow slice-clock-cts slice-clock-grt`, `make -C flow top-clock-cts top-clock-grt` | Clock insertion and skew of each level on its clock tree and global route databases, before detailed routing |
+| `make -C flow slice-eco`, `make -C flow top-eco` | ECO on a level's routed database into its `eco` variant: hold at SS, TT and FF in both modes and slew at SS mended with delay cells that keep SS setup, incremental route, final report and GDS. Its repair has run on a copy of slice run 4; its routed end has not yet been seen, and `make signoff` does not call it yet |
 | `make images` | Layout pictures in runs/ |
 | `make views` | Hand-off views of both levels from their final databases in build/views: GDS, abstract, Liberty and SPEF at SS, TT and FF, netlist, and the constraints of each mode at each corner |
 
