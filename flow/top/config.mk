@@ -80,7 +80,10 @@ TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS) $(SLICE_VIEWS)/wcg_slice_SS.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS) $(SLICE_VIEWS)/wcg_slice_FF.lib
 export TOP_CONSTRAINTS = $(PROJECT_DIR)/constraints/wcg_top.sdc
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# SLVT tree buffers, as in the slice: on top run 6's global routes the LVT
+# tree put the slice pins at 301 to 313 ps and the slice registers 8.7 ps past
+# the insertion limit, and the same routes with SLVT buffers gave 258 to 270 ps
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -94,6 +97,7 @@ export SRAM_CLOCK_LEAD = 25
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # the kit has no antenna rules

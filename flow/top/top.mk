@@ -90,8 +90,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # global route with repair
-$(eval $(call digest,$(TOP_STAMPS)/global_route,$(TOP_RESULTS)/4_cts.odb $(TOP_DIR)/global_route.tcl $(TOP_DIR)/slice_window.tcl \
-  $(TOP_SLICE_CLOCK_REPORT),$(TOP_BACK_SETTINGS)))
+$(eval $(call digest,$(TOP_STAMPS)/global_route,$(TOP_RESULTS)/4_cts.odb $(TOP_DIR)/global_route.tcl $(TOP_DIR)/post_global_route.tcl \
+  $(TOP_DIR)/slice_window.tcl $(TOP_SLICE_CLOCK_REPORT),$(TOP_BACK_SETTINGS)))
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/global_route
 	$(TOP_BACK_ORFS) do-5_1_grt
 
