@@ -172,7 +172,7 @@ Testbench runs are named by their ``+test`` name, and the runs and checks are de
    * - G1
      - Each slice draws its 109 mA per rail evenly at the middle of its 25 M6 pin rails, in the top's IR analysis as in the sign-off, but its eight banks draw 68.2 of its 76.6 mW in a 28 um row along its die-edge side. The south bank rows are fed by VDD bumps from the north only, so the top's VDD drop at the banks is understated, against a margin of 2.6 mV for both levels.
      - serious
-     - Made. The project's own IR analysis lays each slice out in the top from its placed database, so that every bank draws where it stands. With the pairs alone it gave 22.9 mV (3.27%) of VDD at ``u_slice3``'s bank row. A further VDD M7 strap in each period over the slices brings the worst to 12.3 mV (1.75%) in that analysis, and the even model gives 9.4 mV (1.34%) on VDD and 13.4 mV (1.92%) on VSS. The Specification, section Power grid, names the model behind each figure and states that the sign-off's model is the even one.
+     - Made. The project's own IR analysis lays each slice out in the top from its placed database, so that every bank draws where it stands. On the placed databases of the runs that followed commit 5f5914b (before clock tree and hold buffers), with the pairs alone it gave 22.9 mV (3.27%) of VDD at ``u_slice3``'s bank row. A further VDD M7 strap in each period over the slices brings the worst to 12.3 mV (1.75%) in that analysis, and the even model gives 9.4 mV (1.34%) on VDD and 13.4 mV (1.92%) on VSS. The Specification, section Power grid, names the model behind each figure and states that the sign-off's model is the even one.
      - ``make ir-top``, ``make ir-top-even``, ``make ir-top-bad``
    * - G2
      - The slice's power in the top's sign-off configuration (76.6 mW) is typed by hand and goes stale when the slice changes.
