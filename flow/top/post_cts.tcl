@@ -395,7 +395,10 @@ foreach gated {1 0} {
     }
   }
 }
-foreach {gated rounds} {1 4 0 2} {
+# Four rounds on leaf nets: with two, groups that began 40 ps or more early
+# were left one buffer short, and the spread of 473 to 526 ps on the tree
+# became 484 to 582 ps on global routes (top run 7).
+foreach {gated rounds} {1 4 0 4} {
   for { set round 0 } { $round < $rounds } { incr round } {
     set inserted [balance_groups [register_groups $gated] $balance_target $step $gated]
     set values [register_arrivals]
