@@ -314,7 +314,30 @@ proc percentile { values fraction } {
 # driver's clock input (the gate's CLK, or the leaf buffer's A) to the tap
 # of the register tree that brings it to the target. Only taps earlier than
 # the driver's own input qualify, so that none lies below it, and a micron
-# of new wire counts as a fifth of a picosecond.
+# of new wire counts as a fifth of a picosecond. A tap must lie behind the
+# same clock gate as the input, or behind none if the input has none: in top
+# runs 6 to 8 a leaf buffer below the header builder's stamp gate was moved
+# to a free-running tap, and the equivalence check of top run 7 found its 11
+# registers loading in every cycle.
+proc gate_output_above { net } {
+  for { set depth 0 } { $depth < 100 && $net ne "NULL" } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      return $net
+    }
+    set input [$inst findITerm A]
+    if { $input eq "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 proc tree_taps { root_net } {
   set taps {}
   set tree_nets [list $root_net]
@@ -337,7 +360,7 @@ proc tree_taps { root_net } {
 proc pull_late_groups { groups target step gated root_net } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set taps [tree_taps $root_net]
+  set free_taps [tree_taps $root_net]
   set moved 0
   dict for {point pins} $groups {
     set excess [expr { [group_arrival $pins] - $target }]
@@ -353,6 +376,8 @@ proc pull_late_groups { groups target step gated root_net } {
       }
       set input [$driver findITerm A]
     }
+    set gate_output [gate_output_above [$input getNet]]
+    set taps [expr { $gate_output eq "" ? $free_taps : [tree_taps $gate_output] }]
     set input_name "[[$input getInst] getName]/[[$input getMTerm] getName]"
     set input_arrival [late_arrival $input_name]
     set wanted [expr { $input_arrival - $excess }]
