@@ -71,7 +71,7 @@ signoff-slice-check:
 
 signoff-top-layout:
 	$(FLOW) top-slice-ports top-place TOP_SLICE_VIEWS=$(SLICE_BASE)
-	$(FLOW) top-cts top-grt top-route top-final top-gds top-retime top-clock TOP_SLICE_VIEWS=$(SLICE_BASE)
+	$(FLOW) top-cts top-grt top-route top-final top-gds top-retime top-clock top-eco TOP_SLICE_VIEWS=$(SLICE_BASE)
 
 # Hand-off views of both levels from their final databases, each level in a
 # folder of its own under VIEWS_DIR. SLICE_WORK and TOP_WORK name the flow runs
@@ -83,7 +83,7 @@ VIEWS_DIR = $(PROJECT_DIR)/build/views
 VIEWS_CORNERS = SS TT FF
 VIEWS_MODES = func shift
 VIEWS_SLICE_FINAL = $(abspath $(SLICE_WORK))/results/asap7/wcg_slice/base
-VIEWS_TOP_FINAL = $(abspath $(TOP_WORK))/results/asap7/wcg_top/base
+VIEWS_TOP_FINAL = $(abspath $(TOP_WORK))/results/asap7/wcg_top/eco
 VIEWS_SLICE = $(abspath $(VIEWS_DIR))/slice
 VIEWS_TOP = $(abspath $(VIEWS_DIR))/top
 VIEWS_WORK = $(abspath $(VIEWS_DIR))/work

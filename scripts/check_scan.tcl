@@ -23,12 +23,19 @@ switch $level {
 
 # The latest stage that is not older than the chain list is taken, so that a
 # database left over from an earlier run is not read against new chains.
+# The ECO's database, where there is one newer than the routed one, is the
+# final one.
 set results $project/build/$level/results/asap7/$design/base
 set odb_file $results/3_place.odb
-foreach stage {6_final 5_route 4_cts} {
-  if { [file exists $results/$stage.odb] && [file exists $results/scan_chains.txt]
-       && [file mtime $results/$stage.odb] >= [file mtime $results/scan_chains.txt] } {
-    set odb_file $results/$stage.odb
+set stages [list $results/6_final.odb $results/5_route.odb $results/4_cts.odb]
+set eco_odb [file dirname $results]/eco/6_final.odb
+if { [file exists $eco_odb] && [file exists $results/6_final.odb] && [file mtime $eco_odb] >= [file mtime $results/6_final.odb] } {
+  set stages [linsert $stages 0 $eco_odb]
+}
+foreach path $stages {
+  if { [file exists $path] && [file exists $results/scan_chains.txt]
+       && [file mtime $path] >= [file mtime $results/scan_chains.txt] } {
+    set odb_file $path
     break
   }
 }
@@ -36,7 +43,7 @@ set odb_file [env_or SCAN_ODB $odb_file]
 if { ![file exists $odb_file] } {
   fail "no database at $odb_file"
 }
-set chain_file [env_or SCAN_CHAINS [file dirname $odb_file]/scan_chains.txt]
+set chain_file [env_or SCAN_CHAINS $results/scan_chains.txt]
 if { ![file exists $chain_file] } {
   fail "no chain list at $chain_file"
 }

@@ -22,7 +22,7 @@ flat-timing-estimate:
 # on the final results or, before they exist, on the estimate stage
 FLAT_BAD_WORK = $(FLAT_WORK)/bad
 FLAT_FINAL = $(wildcard $(FLAT_PROJECT)/build/signoff/wcg_top/layout/final.v \
-  $(FLAT_PROJECT)/build/top/results/asap7/wcg_top/base/6_final.v)
+  $(FLAT_PROJECT)/build/top/results/asap7/wcg_top/eco/6_final.v)
 FLAT_BAD_STAGE = $(if $(FLAT_FINAL),,$(FLAT_STAGE))
 FLAT_BAD_SOURCE = $(if $(FLAT_FINAL),$(firstword $(FLAT_FINAL)),$(FLAT_BAD_WORK)/$(FLAT_STAGE)/wcg_top.v)
 FLAT_BAD_TIMING = FLAT_WORK=$(FLAT_BAD_WORK) FLAT_STAGE=$(FLAT_BAD_STAGE) FLAT_CORNERS=SS FLAT_MODES=func $(FLAT_TIMING)

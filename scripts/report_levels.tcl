@@ -27,7 +27,11 @@ foreach level {wcg_slice wcg_top} {
     set found $::env(LEVELS_[string toupper [string range $level 4 end]]_ODB)
   } else {
     set found ""
-    foreach stage $stages {
+    if { [file exists [file dirname $results]/eco/6_final.odb] && [file exists $results/6_final.odb]
+         && [file mtime [file dirname $results]/eco/6_final.odb] >= [file mtime $results/6_final.odb] } {
+      set found [file dirname $results]/eco/6_final.odb
+    }
+    foreach stage [expr { $found eq "" ? $stages : {} }] {
       if { [file exists $results/$stage.odb] } {
         set found $results/$stage.odb
         break

@@ -9,10 +9,15 @@ patience = 3
 [vars]
 slice_views = "build/slice/results/asap7/wcg_slice/base"
 
+# the top after its ECO stage, which passes the routed database on unchanged
+# when it has nothing to mend; -D top_variant=base judges the routed database
+# before it
+top_variant = "eco"
+
 [files]
 synth = "build/top/results/asap7/wcg_top/base/1_2_yosys.v"
-odb = "build/top/results/asap7/wcg_top/base/6_final.odb"
-gds = "build/top/results/asap7/wcg_top/base/6_final.gds"
+odb = "build/top/results/asap7/wcg_top/$top_variant/6_final.odb"
+gds = "build/top/results/asap7/wcg_top/$top_variant/6_final.gds"
 
 # Bumps on the M9 straps, each rail on a 40 um grid and 20 um from the other's.
 [power]
