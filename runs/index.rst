@@ -226,5 +226,27 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - not finished
      - not recorded
      - top_run_6.rst
+   * - top run 7
+     - 4cbeab0
+     - wcg_top on slice run 6's routed views, SLVT tree, M5 straps off the pin edges
+     - GDS and a sign-off run (SIGNOFF FAIL; equivalence found a clock gate bypassed by the tree hook)
+     - +0.072 (flow, extracted); sign-off setup met in both modes
+     - 0
+     - -0.0147 at FF, 97 flit outputs (flow); ECO stage run on it
+     - 0
+     - 0 router violations after nine iterations
+     - 7,340.5 um2 cells, 40,506 cells
+     - top_run_7.rst
+   * - top run 8
+     - 964a0e2
+     - wcg_top on top run 7's placement, four leaf balance rounds
+     - detailed route, stopped at the fourth iteration (1,901 violations after the third) once the tree hook's fault was found
+     - +0.023 at global route (flow)
+     - not timed
+     - not timed
+     - 0
+     - not finished
+     - not recorded
+     - top_run_7.rst
 
 The sign-off figures that the ``record`` check compares with are in ``runs/signoff.csv``, written by ``signoff run ... --record``.
