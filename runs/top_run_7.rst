@@ -144,3 +144,33 @@ From ``reports/.../6_final_clock_CORNER.rpt`` (the own clock report on the final
      - 74.6
 
 Insertion, skew across levels and the spread of the slice pins (3.8 ps against 10 ps) are met at every corner. The routed clock came out 30 to 54 ps earlier than the estimate on global routes, and its spread 24 ps narrower: the estimate on global routes was pessimistic for this tree, as the slice's own were (slice run 6: 22 ps). Its SRAM lines and the slices' figures rest on the typical-only SRAM models and on the slice's own clock report, so they are estimates; flat timing on both routed levels is to confirm them.
+
+Sign-off of the routed database
+-------------------------------
+
+``signoff run signoff/wcg_top.toml -j 4 -D slice_views=build/slice/results/asap7/wcg_slice/base -D top_variant=base``, on the routed database before the ECO stage, ended with ``SIGNOFF FAIL``: 22 checks passed, ``electrical`` and ``record`` were open on their pending rows, and six failed::
+
+   FAIL  equiv        fail registers: 11 of 10542 registers' next states differ from the synthesised netlist: u_header_builder.out_data[107], u_header_builder.out_data[48], ...
+   FAIL  rtl          fail registers: 11 of 10542 registers' next states differ from the RTL: (the same 11)
+   OPEN  electrical   fail slew/func/SS: 1 pins over; worst u_inject_arb/_1694_/A1 0.3251 ns (at most 0.32)
+   FAIL  slack        fail output_hold/func/FF: -0.014465 ns (at least 0), u_mesh_port/mesh_data[201]$_DFF_P_/QN to mesh_data[201]; 95 of 300 endpoints miss
+   FAIL  ir           fail pending/drop/*: nothing fails under the pending row wcg_top:ir:drop/*: remove the row
+   FAIL  macros       fail pending/lef/wcg_slice: nothing fails under the pending row wcg_top:macros:lef/wcg_slice: remove the row
+   FAIL  levels       fail pending/*: nothing fails under the pending row wcg_top:levels: remove the row
+   SIGNOFF FAIL wcg_top (not signed off): 22 passed; failed: equiv, rtl, macros, ir, slack, levels; open: electrical, record
+
+Passed: lock, placement, size, design, structure, grid, crossings, parasitics, corners, lvs, coverage, exceptions, clocks, constrained, sdc, power, routing, bench, gatesim, mutants, drc (211 of 1,054 windows, 63 minutes) and goals. The sign-off's IR analysis gave 1.44% (10.1 mV) on VDD and 1.92% (13.4 mV) on VSS against the top's 2.0%, with 380.9 mW in all (each slice at the 76.6 mW of its own sign-off run), where top route 2 on the old grid gave 6.2% and 5.8%. The slack check also found the pending rows for flit hold at TT and for ``mesh_credit`` in ``shift`` with nothing failing under them. Those five rows and the one for the slice abstract are removed.
+
+The equivalence and RTL checks found a fault of the top's tree hook. The 11 registers (``out_data[48]`` to ``[52]``, ``[57]`` to ``[61]`` and ``[107]`` of the header builder) hang on one leaf buffer below the stamp clock gate. The hook's step that pulls late groups to earlier taps moved that buffer's input to a tap of the free-running register tree (``clknet_3_6__leaf_clk_regs``), so the registers were clocked in every cycle and no longer held their value while the gate was shut. The tree's taps were taken from the spine's free-running tree for every group, which is right for the gates themselves but not for a leaf buffer behind one. Top runs 6 and 8 made the same move (``1 late leaf nets moved to earlier taps`` in their tree logs). The hook now takes a group's taps from below the clock gate that the group's driver sits behind, or from the free-running tree when there is none (commit 23aa7b4). On the next tree database, that of top run 9, a one-off comparison found every one of the 10,542 spine registers behind the same clock gate as on the placed database; on this run's final database the 11 registers are the only difference.
+
+ECO stage
+---------
+
+``make -C flow top-eco`` was run on this run's routed database as the first routed ECO of the top. Its timing before the edit (``reports/.../eco/eco_timing.rpt``)::
+
+   before SS func setup_wns_ps 71.9 setup_misses 0 hold_wns_ps 9.5 hold_misses 0 slew_misses 1 cap_misses 0 fanout_misses 0
+   before SS shift setup_wns_ps 7551.5 setup_misses 0 hold_wns_ps 2.9 hold_misses 0 slew_misses 1 cap_misses 0 fanout_misses 0
+   before FF func setup_wns_ps 68.5 setup_misses 0 hold_wns_ps -14.7 hold_misses 97 slew_misses 0 cap_misses 0 fanout_misses 0
+   edit SS func setup_wns_ps 71.9 setup_misses 0 hold_wns_ps 0.3 hold_misses 0 slew_misses 0 cap_misses 0 fanout_misses 0
+
+The repair put one delay cell on each of the 97 flit outputs at FF and one more at SS for a hold miss that the FF cells made there, and repaired the slew miss, 99 cells in all, with setup at SS unchanged on the edited database. The incremental route reroutes 197 nets, of which 67 had no guides after the incremental global route, and its first detailed iteration left 1,742 violations across the die.
