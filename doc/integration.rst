@@ -117,30 +117,25 @@ Clock
    * - Point
      - Limit
      - Top route, run 2 (routed)
-     - Top run 3e (rebuilt tree, estimated)
-     - Top run 4 (rebuilt tree, global route, estimated)
+     - Top run 7 (rebuilt tree, routed)
    * - Slice clock pins
      -
      - 231.7 ps (west), 270.7 ps (east) at SS
-     - 292.0 to 292.6 ps at SS
-     - 252.4 to 261.0 ps at SS
+     - 228.3 to 232.1 ps at SS, 182.6 to 186.1 ps at TT, 157.3 to 160.6 ps at FF
    * - Top's registers, mean (the store port reference)
      -
      - 417.7 ps at SS, 310.0 ps at TT, 250.4 ps at FF
-     - 575.3 ps at SS
-     - 529.0 ps at SS, 317.1 ps at FF
+     - 456.2 ps at SS, 359.0 ps at TT, 305.6 ps at FF
    * - Latest sink (insertion)
      - 600 ps
      - 570.7 ps at SS, 376.3 ps at FF (Flat timing, run 1)
-     - 592.4 ps at SS, 376.3 ps at FF
-     - 559.3 ps at SS, 339.1 ps at FF
+     - 528.8 ps at SS, 417.2 ps at TT, 358.0 ps at FF
    * - Skew across levels
      - 100 ps
      - 160.8 ps at SS, 132.6 ps at FF (Flat timing, run 1)
-     - 70.1 ps at SS, 61.5 ps at FF
-     - 72.9 ps at SS, 52.7 ps at FF
+     - 74.6 ps at SS, 77.6 ps at TT, 68.8 ps at FF
 
-The tiles around the gateway must match two of these figures. The compute tile's store port registers must be clocked at the mean arrival at the gateway's registers, because the store budgets count from it at both ends. A tile clocked earlier must cover the difference with its own clock-to-output delay, because the store inputs have a hold margin of 0 ps, and one clocked later loses the difference from its 350 ps. The router's registers must be clocked 600 ps after the gateway's ``clk`` pin at SS, which the mesh port timing assumes. The skew across levels is the block's own and is open. The rebuilt tree (Specification, section Clock tree) centres the spine's registers on the slices' registers, which lie a slice clock pin's arrival plus about 245 to 300 ps after ``clk``, so the mean that the tile must follow moves from about 418 ps to between 529 and 575 ps at SS, depending on the stock tree below the spine's root. Its figures above come from the top's clock tree and global route databases with estimated parasitics (Top runs 3 and 4), and the routed top will give the figures that the tile must match.
+The tiles around the gateway must match two of these figures. The compute tile's store port registers must be clocked at the mean arrival at the gateway's registers, because the store budgets count from it at both ends. A tile clocked earlier must cover the difference with its own clock-to-output delay, because the store inputs have a hold margin of 0 ps, and one clocked later loses the difference from its 350 ps. The router's registers must be clocked 600 ps after the gateway's ``clk`` pin at SS, which the mesh port timing assumes. The rebuilt tree (Specification, section Clock tree) centres the spine's registers on the slices' registers, which lie a slice clock pin's arrival plus 228.5 to 295.2 ps after ``clk`` at SS. The figures of top run 7 come from the top's own clock report on its routed and extracted database, with the slices' registers taken from the slice's own clock report (SS) and timing views (TT, FF). That run is not the delivered database: its tree hook had taken 11 registers off their clock gate (runs/top_run_7.rst), and the top is being rebuilt with the hook fixed, which moves these figures by a few picoseconds. The chip team should take the final figures from the views of the signed-off run. Flat timing on both routed levels has not yet confirmed them.
 
 Port timing
 -----------
@@ -180,7 +175,7 @@ The store port budget gives the tile 350 ps of each store path and the gateway t
 
 The mesh figures rest on the router's registers being clocked 600 ps after the gateway's ``clk`` pin at SS, with 500 ps of each cycle for the path between them. The router's tree is given at SS only. At TT and FF the constraints take it to scale as the gateway's own tree does, which gives flit hold against a router clock of at most 450 ps at TT and 400 ps at FF, and the earliest credit from a router clock of at least 400 ps at TT and 300 ps at FF (Specification, section Port timing). These four figures are assumptions about the neighbouring tile. Chip integration must confirm them or give the real ones, because the output hold repair of the flit outputs and the input hold of ``mesh_credit`` follow from them.
 
-The flit outputs are open at FF. In the sign-off run of top route 2, 94 of 300 missed the 400 ps hold at FF by up to 21.7 ps, and ``mesh_credit`` missed its minimum of 0 in ``shift`` by up to 9.9 ps. The TT misses of that run were judged against the SS figure of 600 ps, which the constraints have since replaced with 450 ps.
+The flit outputs are open at FF. In the sign-off run of top run 7's routed database, 95 of 300 missed the 400 ps hold at FF by up to 14.5 ps, while flit hold at TT and ``mesh_credit`` in ``shift`` passed (top route 2 had missed them too). The ECO stage puts a delay cell on each flit output that misses at FF, and its database has not yet been signed off.
 
 Mesh credit loop
 ----------------
@@ -253,13 +248,13 @@ The static IR drop limit is shared between the levels, because their drops add. 
    * - Slice
      - its M6 supply pins
      - 1.0%
-     - met
-     - slice route 2 sign-off
+     - 0.73% (5.1 mV)
+     - slice run 6 sign-off
    * - Top
      - bump points on M9
      - 2.0%
-     - 6.2% (VDD), 5.8% (VSS), at a staging FIFO SRAM (open)
-     - top route 2 sign-off
+     - 1.44% (VDD), 1.92% (VSS), each slice drawing at its pins
+     - top run 7 sign-off
    * - Block from its bumps
      -
      - 3.0%
@@ -273,16 +268,13 @@ The static IR drop limit is shared between the levels, because their drops add. 
      - Figure
      - Run
    * - Each slice instance
-     - 76.6 mW (open)
-     - slice route 2 sign-off record
-   * - Top's own logic and SRAMs
-     - 70.4 mW (open)
-     - top route 2 sign-off, which counted no slice current
+     - 76.6 mW
+     - slice run 6 sign-off
    * - Whole block, four slices counted
-     - 376.8 mW (open)
-     - top route 2 sign-off record
+     - 380.9 mW
+     - top run 7 sign-off
 
-The power figures come from the sign-off power check with the activity of the bench's ``workload`` run. The top's IR drop in its sign-off run most likely carried no slice current, so the drop in the closing run is expected to be higher. All power and IR drop figures are open until the closing runs of both levels give them, and all rest on estimated SRAM power (section Estimates).
+The power figures come from the sign-off power check with the activity of the bench's ``workload`` run, and all rest on estimated SRAM power (section Estimates). The block's drop from its bumps is the top's drop at a slice's pins plus the slice's own, which ``make ir-instances`` adds up for every instance from the two sign-off runs; it has not yet been run on top run 7's figures. Top run 7 is not the delivered database (section Clock), so these figures are open until the signed-off run gives them.
 
 Estimates
 ---------
