@@ -148,10 +148,13 @@ top-clock: $(TOP_RESULTS)/6_final.odb
 	    RUN_LOG_NAME_STEM=6_final_clock_$$corner || exit 1; \
 	done
 
-# layout picture of the routed top: the top-level routing above the cells
-TOP_IMAGE_LAYERS ?= M6 M7 M9
+# layout picture of the routed top: the top's signal routing on M5 to M7 over
+# the slices' outlines. The supply nets are left out of the picture's DEF,
+# since the M6 and M7 straps cover the whole die.
+TOP_IMAGE_LAYERS ?= M5 M6 M7
 top-route-image: $(TOP_RESULTS)/6_final.gds
 	echo 'read_db $(TOP_RESULTS)/6_final.odb; write_def $(TOP_RESULTS)/6_final_image.def' | openroad -no_init -exit
+	sed -i '/^SPECIALNETS/,/^END SPECIALNETS/d' $(TOP_RESULTS)/6_final_image.def
 	DEF_FILE=$(TOP_RESULTS)/6_final_image.def IMAGE_FILE=$(PROJECT_DIR)/runs/top_route.png FLOW_HOME=$(FLOW_HOME) \
 	SLICE_LEF=$(TOP_SLICE_VIEWS)/wcg_slice.lef IMAGE_LAYERS="$(TOP_IMAGE_LAYERS)" klayout -b -r $(TOP_DIR)/image.py
 
