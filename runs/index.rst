@@ -237,6 +237,17 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - 0 router violations after nine iterations
      - 7,340.5 um2 cells, 40,506 cells
      - top_run_7.rst
+   * - flat timing 2
+     - 1027bb2 (slice), 4cbeab0 (top)
+     - both levels flat, slice run 6 and top run 7 before its ECO
+     - flat timing, both modes, SS and FF
+     - +0.024
+     - 0
+     - -0.0145 at FF, 95 flit outputs
+     - 0
+     - 0 (both routed)
+     - not recorded
+     - flat_timing_2.rst
    * - top run 8
      - 964a0e2
      - wcg_top on top run 7's placement, four leaf balance rounds

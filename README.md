@@ -4,7 +4,7 @@ Headcorn-WCG is the compressing write-combining gateway between a compute tile a
 
 ![Top run 7, routed: the top's signal routing on M5 to M7 in the spine between the four slices, supply straps left out](runs/top_route.png)
 
-The design is not signed off. The slice is: slice run 6, built from commit 1027bb2 on the frozen RTL, routed with no router violations and passed its own sign-off run with `SIGNOFF PASS` (setup +0.36 ps and hold +6.5 ps at the worst corners, skew 78.6 ps in its own clock report). The top is not. Top run 7 (commit 4cbeab0), laid out on slice run 6's routed views with SLVT clock tree buffers and the core grid's M5 straps moved off the pin edges, routed with no violations in nine iterations, and its routed clock meets every limit at SS, TT and FF (SS: insertion 528.8 ps, skew across levels 74.6 ps, slice clock pins 3.8 ps apart; runs/top_run_7.rst). Its sign-off run found the top's IR drop within its 2.0% share (1.44% on VDD, 1.92% on VSS), the slice abstract matching the routed slice's, setup met, and hold missed only on the flit outputs at FF (-14.5 ps), which the ECO stage mends. It also failed the equivalence and RTL checks on 11 registers of the header builder: the top's tree hook had moved a leaf buffer below the stamp clock gate onto a free-running tap, so those registers loaded in every cycle. The hook now moves a group only within its own clock gate's subtree (commit 23aa7b4). On top run 9's tree database every one of the 10,542 spine registers sits behind the same clock gate as before the tree (a one-off comparison of the two databases, not a kept check); the sign-off equivalence check of that run is what counts. Top run 9, the committed flow from that commit on the routed slice's own results (as `make signoff` lays the top out), was in detailed routing when this was written. `make signoff` now runs the top's ECO stage and signs off its database. The open items are the top signed off on that run, flat timing on routed databases of both levels, and one `make signoff` from a clean checkout, from which release 1.0 is to be made.
+The design is not signed off. The slice is: slice run 6, built from commit 1027bb2 on the frozen RTL, routed with no router violations and passed its own sign-off run with `SIGNOFF PASS` (setup +0.36 ps and hold +6.5 ps at the worst corners, skew 78.6 ps in its own clock report). The top is not. Top run 7 (commit 4cbeab0), laid out on slice run 6's routed views with SLVT clock tree buffers and the core grid's M5 straps moved off the pin edges, routed with no violations in nine iterations, and its routed clock meets every limit at SS, TT and FF (SS: insertion 528.8 ps, skew across levels 74.6 ps, slice clock pins 3.8 ps apart; runs/top_run_7.rst). Its sign-off run found the top's IR drop within its 2.0% share (1.44% on VDD, 1.92% on VSS), the slice abstract matching the routed slice's, setup met, and hold missed only on the flit outputs at FF (-14.5 ps), which the ECO stage mends. It also failed the equivalence and RTL checks on 11 registers of the header builder: the top's tree hook had moved a leaf buffer below the stamp clock gate onto a free-running tap, so those registers loaded in every cycle. The hook now moves a group only within its own clock gate's subtree (commit 23aa7b4). On top run 9's tree database every one of the 10,542 spine registers sits behind the same clock gate as before the tree (a one-off comparison of the two databases, not a kept check); the sign-off equivalence check of that run is what counts. Top run 9, the committed flow from that commit on the routed slice's own results (as `make signoff` lays the top out), was in detailed routing when this was written. `make signoff` now runs the top's ECO stage and signs off its database. Flat timing on slice run 6 and top run 7 met setup in both modes, hold in `shift` and every instance's boundary budget, and put skew across levels at 83.2 ps (SS); it missed only the flit outputs' hold at FF (runs/flat_timing_2.rst). The open items are the top signed off on that run, flat timing after its ECO, and one `make signoff` from a clean checkout, from which release 1.0 is to be made.
 
 ## RTL freeze
 
@@ -33,14 +33,14 @@ The RTL is frozen at commit 6ca8032. Its last changes were a ninth record slot (
 | Top SLVT share | 28% | 17.8% routed; 20.3% over both levels | `make level-report`, e5854d3 | met |
 | Channel between slices | 12 um | 12 um | `make level-report`, e5854d3 | met |
 | Insertion to every sink | 600 ps | 528.8 ps at SS, 417.2 ps at TT, 358.0 ps at FF (own clock report on top run 7's routed and extracted database); flat timing 1: 570.7 ps at SS; top run 6 with LVT tree buffers: 608.7 ps at SS on global routes (estimated) | runs/top_run_7.rst, 4cbeab0; runs/flat_timing_1.rst (8b83f53, e5854d3) | met on top run 7; flat timing on routed databases of both levels open |
-| Skew across levels | 100 ps | 74.6 ps at SS, 77.6 ps at TT, 68.8 ps at FF from late arrivals (own clock report on top run 7's routed database, the slice's registers from its own clock report and views); flat timing 1: 160.8 ps at SS before the tree was rebuilt | runs/top_run_7.rst, 4cbeab0; runs/flat_timing_1.rst (8b83f53, e5854d3) | met on top run 7's own report; open until flat timing on routed databases confirms it |
+| Skew across levels | 100 ps | 74.6 ps at SS, 77.6 ps at TT, 68.8 ps at FF from late arrivals (own clock report on top run 7's routed database, the slice's registers from its own clock report and views); flat timing 1: 160.8 ps at SS before the tree was rebuilt | runs/top_run_7.rst, 4cbeab0; runs/flat_timing_1.rst (8b83f53, e5854d3) | met on top run 7 (own report and flat timing 2: 83.2 ps at SS, 62.9 ps at FF); open until the signed-off top is timed |
 | Spread of the four slice clock pins (Specification, section Clock tree) | 10 ps | 3.8 ps at SS (228.3 to 232.1 ps, top run 7 routed); top route 2: 39 ps | runs/top_run_7.rst, 4cbeab0 | met on top run 7 |
 | Top setup and hold, both modes, SS, TT and FF | 0 ns | setup met in both modes; hold met at SS and TT and in `shift`, missed at FF on 95 of 300 flit outputs by up to 14.5 ps (top run 7 sign-off, before its ECO); top route 2: -21.7 ps at FF, -125.0 ps at TT, -9.9 ps in `shift` | top run 7 sign-off, 4cbeab0 | open (the ECO stage adds one delay cell to each flit output; not yet signed off) |
 | Top slew | 320 ps | 325.1 ps on one injection arbiter input at SS (top run 7 sign-off); top route 2: 337.7 ps on 7 staging FIFO pins | top run 7 sign-off, 4cbeab0 | open (repaired by the ECO stage, not yet signed off) |
 | Top static IR drop per rail | 2.0% | 1.44% (10.1 mV) on VDD and 1.92% (13.4 mV) on VSS, each slice drawing 76.6 mW at its pins; top route 2 on the old grid: 6.2% and 5.8% | top run 7 sign-off, 4cbeab0 | met (estimate: macro power from the specification) |
 | Top DRC and LVS | no error beyond a stock block's | passed (DRC on 211 of 1,054 windows; LVS traces metal to pins, no ASAP7 deck) | top route 2 sign-off, e5854d3 | met |
-| Flat setup and hold with extracted parasitics, both modes | 0 ns | setup met (+23.4 ps at SS); hold -21.7 ps at FF in `func` (flit outputs), -9.3 ps in `shift` | runs/flat_timing_1.rst (8b83f53, e5854d3) | open |
-| Slice boundary paths against the slice budget, every instance | revised budget | every group of every instance, both modes: at least 159.1 ps left on a maximum and 17.5 ps on a minimum; before the revision the old minimum of 0 was missed by up to 62.5 ps | runs/flat_timing_1.rst, runs/slice_budget.rst (8b83f53, e5854d3) | met on the top's side in flat timing 1; the slice meets the revised budget in its own sign-off (slice run 6, 1027bb2); flat timing on routed databases of both levels is open |
+| Flat setup and hold with extracted parasitics, both modes | 0 ns | setup +24.3 ps at SS; hold met in `shift` (+6.8 ps) and at SS, missed at FF in `func` on 95 flit outputs by up to 14.5 ps (slice run 6 and top run 7 before its ECO); flat timing 1: -21.7 ps and -9.3 ps in `shift` | runs/flat_timing_2.rst (1027bb2, 4cbeab0) | open (flit outputs, mended by the ECO stage, not yet timed flat) |
+| Slice boundary paths against the slice budget, every instance | revised budget | every group of every instance, both modes: at least 121.1 ps left on a maximum and 18.9 ps of hold; before the revision the old minimum of 0 was missed by up to 62.5 ps | runs/flat_timing_2.rst (1027bb2, 4cbeab0), runs/slice_budget.rst | met |
 | Slice and top GDS and full sign-off on the frozen RTL | SIGNOFF PASS | slice run 6: GDS and SIGNOFF PASS; top run 7: GDS and SIGNOFF FAIL (equivalence and RTL checks: 11 header builder registers lost their clock gate in the tree hook, fixed in 23aa7b4); top run 9 on the fixed hook in progress | runs/slice_run_6.rst (1027bb2), runs/top_run_7.rst (4cbeab0) | open (top) |
 
 Timing at both levels rests on the typical-only SRAM models with a 10% derate, and IR drop on the macro power that the specification estimates, so those figures are estimates.
