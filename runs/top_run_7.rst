@@ -173,4 +173,4 @@ ECO stage
    before FF func setup_wns_ps 68.5 setup_misses 0 hold_wns_ps -14.7 hold_misses 97 slew_misses 0 cap_misses 0 fanout_misses 0
    edit SS func setup_wns_ps 71.9 setup_misses 0 hold_wns_ps 0.3 hold_misses 0 slew_misses 0 cap_misses 0 fanout_misses 0
 
-The repair put one delay cell on each of the 97 flit outputs at FF and one more at SS for a hold miss that the FF cells made there, and repaired the slew miss, 99 cells in all, with setup at SS unchanged on the edited database. The incremental route reroutes 197 nets, of which 67 had no guides after the incremental global route (``rerouting 61 nets`` in the router's log: the global route was only given the nets that the legaliser marked, not all whose wires the stage had destroyed). Detailed routing then worked over the whole die and did not converge: 1,742, 1,198 and 2,940 violations after its first three iterations, which took about 30, 40 and 30 minutes beside top run 9's detailed route. It was stopped there, so the stage wrote no database. The likely cause is the nets left without guides; the stage's global route must be given every net whose wire it destroys. This is open, and it decides whether ``make signoff`` can end with the ECO's database.
+The repair put one delay cell on each of the 97 flit outputs at FF and one more at SS for a hold miss that the FF cells made there, and repaired the slew miss, 99 cells in all, with setup at SS unchanged on the edited database. The incremental route reroutes 197 nets, of which 67 had no guides after the incremental global route (``rerouting 61 nets`` in the router's log: the global route was only given the nets that the legaliser marked, not all whose wires the stage had destroyed). Detailed routing then worked over the whole die and did not converge: 1,742, 1,198 and 2,940 violations after its first three iterations, which took about 30, 40 and 30 minutes beside top run 9's detailed route. It was stopped there, so the stage wrote no database. The likely cause is the nets left without guides; the stage's global route must be given every net whose wire it destroys. A try on a copy of the edited database that took one pin off each touched net and put it back before the incremental global route changed nothing (``rerouting 61 nets``, 67 without guides again) and was not kept. The nets without guides are most likely those that the repair sessions created, which no global route has seen. This is open, and it decides whether ``make signoff`` can end with the ECO's database.
