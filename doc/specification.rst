@@ -541,7 +541,7 @@ In top route 2 the drop to the lane 2 FIFO SRAM built up on every level. Along i
 Clock tree
 ----------
 
-The top's tree starts with a trunk of buffers from the west clock port along the spine to a centre tap midway between the two slice columns, and the port's net has no other load. From the centre tap the slice tree runs to one buffer on the spine's centre line in each column, and from there to one buffer beside each slice clock pin, so that every slice pin is reached through the same three buffers and wires of the same length. The spine's flops and clock gates are on a register tree of their own, which leaves the trunk at the station nearest to its roots. Groups of that tree, behind one clock gate or on one leaf net, whose registers come more than half a buffer after the 98th percentile of the spine's register arrivals move to an earlier tap of the tree, and groups whose latest register comes more than half a buffer before it get a buffer each, a round at a time (four rounds on the gates and four on the leaf nets). Every buffer of the tree is BUFx12 in SLVT, as in the slice. On the same global routes of top run 6, SLVT buffers in place of LVT ones put the slice pins 44 ps earlier and the spine's registers 70 to 81 ps earlier, and the insertion limit could not be met with LVT.
+The top's tree starts with a trunk of buffers from the west clock port along the spine to a centre tap midway between the two slice columns, and the port's net has no other load. From the centre tap the slice tree runs to one buffer on the spine's centre line in each column, and from there to one buffer beside each slice clock pin, so that every slice pin is reached through the same three buffers and wires of the same length. The spine's flops and clock gates are on a register tree of their own, which leaves the trunk at the station nearest to its roots. Groups of that tree, behind one clock gate or on one leaf net, whose registers come more than half a buffer after the 98th percentile of the spine's register arrivals move to an earlier tap of the tree behind the same clock gate (or behind none, for a free-running group), and groups whose latest register comes more than half a buffer before it get a buffer each, a round at a time (four rounds on the gates and four on the leaf nets). Every buffer of the tree is BUFx12 in SLVT, as in the slice. On the same global routes of top run 6, SLVT buffers in place of LVT ones put the slice pins 44 ps earlier and the spine's registers 70 to 81 ps earlier, and the insertion limit could not be met with LVT.
 
 A slice's registers are clocked at its clock pin's arrival plus the slice's own insertion. The top takes that insertion from the slice's own clock report, as the earliest and the latest late arrival of its registers at SS: the report of the routed slice, or, before it is routed, the report from its global route or its clock tree with estimated parasitics. The reports before routing put the slice's registers later than the routed one (slice run 6: 13 ps on the tree and 22 ps on global routes), so the top is built for sign-off only on the routed slice's report. The top's clock tree stops with an error when no such report exists. The slice's timing view gives its earliest and latest clock tree path only for the other corners' reports, and these lie about 25 ps early against flat timing. Delay buffers in front of the spine's branch, or in front of the slice tree, bring the middle of the spine flops' spread to the middle of the slice registers' spread, and the slices are never delayed past 585 ps. Every clock net that feeds only buffers and spans 40 um or more, which covers the trunk, the slice tree and the upper levels of the spine's register tree, is routed at double spacing on the clock layers (M4 to M7), ahead of the signal nets. Its width stays the default, because M2 to M7 take rectangles only and a wider wire meets the default vias in a shape that the rule forbids (Top run 5). The slice pins and the two branches are balanced again on the first global route, because placement estimates cannot show how far the router carries a net around the spine's buses. That balance stops once the early pin has overtaken the late one. The flow's own global route, which routes every net again after that, moved the slice pins 12.4 ps apart in top run 6, so the pins are balanced once more after it, inside an incremental route, on the routes that detailed routing follows.
 
