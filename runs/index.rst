@@ -237,6 +237,17 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - 0 router violations after nine iterations
      - 7,340.5 um2 cells, 40,506 cells
      - top_run_7.rst
+   * - top run 9
+     - 23aa7b4
+     - wcg_top on slice run 6's own results, tree hook keeping clock gates
+     - final database and GDS; ECO and sign-off not ended when this row was written
+     - +0.058 (flow, extracted)
+     - 0
+     - -0.0071 at FF, 32 flit outputs (flow)
+     - 0
+     - 0 router violations after ten iterations
+     - not recorded
+     - top_run_9.rst
    * - flat timing 2
      - 1027bb2 (slice), 4cbeab0 (top)
      - both levels flat, slice run 6 and top run 7 before its ECO

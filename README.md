@@ -4,7 +4,7 @@ Headcorn-WCG is the compressing write-combining gateway between a compute tile a
 
 ![Top run 7, routed: the top's signal routing on M5 to M7 in the spine between the four slices, supply straps left out](runs/top_route.png)
 
-The design is not signed off. The slice is: slice run 6, built from commit 1027bb2 on the frozen RTL, routed with no router violations and passed its own sign-off run with `SIGNOFF PASS` (setup +0.36 ps and hold +6.5 ps at the worst corners, skew 78.6 ps in its own clock report). The top is not. Top run 7 (commit 4cbeab0), laid out on slice run 6's routed views with SLVT clock tree buffers and the core grid's M5 straps moved off the pin edges, routed with no violations in nine iterations, and its routed clock meets every limit at SS, TT and FF (SS: insertion 528.8 ps, skew across levels 74.6 ps, slice clock pins 3.8 ps apart; runs/top_run_7.rst). Its sign-off run found the top's IR drop within its 2.0% share (1.44% on VDD, 1.92% on VSS), the slice abstract matching the routed slice's, setup met, and hold missed only on the flit outputs at FF (-14.5 ps), which the ECO stage mends. It also failed the equivalence and RTL checks on 11 registers of the header builder: the top's tree hook had moved a leaf buffer below the stamp clock gate onto a free-running tap, so those registers loaded in every cycle. The hook now moves a group only within its own clock gate's subtree (commit 23aa7b4). On top run 9's tree database every one of the 10,542 spine registers sits behind the same clock gate as before the tree (a one-off comparison of the two databases, not a kept check); the sign-off equivalence check of that run is what counts. Top run 9, the committed flow from that commit on the routed slice's own results (as `make signoff` lays the top out), was in detailed routing when this was written. `make signoff` now runs the top's ECO stage and signs off its database, but on top run 7 that stage's detailed route did not converge, which is the next fault to mend. Flat timing on slice run 6 and top run 7 met setup in both modes, hold in `shift` and every instance's boundary budget, and put skew across levels at 83.2 ps (SS); it missed only the flit outputs' hold at FF (runs/flat_timing_2.rst). The open items are the top signed off on that run, flat timing after its ECO, and one `make signoff` from a clean checkout, from which release 1.0 is to be made.
+The design is not signed off. The slice is: slice run 6, built from commit 1027bb2 on the frozen RTL, routed with no router violations and passed its own sign-off run with `SIGNOFF PASS` (setup +0.36 ps and hold +6.5 ps at the worst corners, skew 78.6 ps in its own clock report). The top is not. Top run 7 (commit 4cbeab0), laid out on slice run 6's routed views with SLVT clock tree buffers and the core grid's M5 straps moved off the pin edges, routed with no violations in nine iterations, and its routed clock meets every limit at SS, TT and FF (SS: insertion 528.8 ps, skew across levels 74.6 ps, slice clock pins 3.8 ps apart; runs/top_run_7.rst). Its sign-off run found the top's IR drop within its 2.0% share (1.44% on VDD, 1.92% on VSS), the slice abstract matching the routed slice's, setup met, and hold missed only on the flit outputs at FF (-14.5 ps), which the ECO stage mends. It also failed the equivalence and RTL checks on 11 registers of the header builder: the top's tree hook had moved a leaf buffer below the stamp clock gate onto a free-running tap, so those registers loaded in every cycle. The hook now moves a group only within its own clock gate's subtree (commit 23aa7b4). On top run 9's tree database every one of the 10,542 spine registers sits behind the same clock gate as before the tree (a one-off comparison of the two databases, not a kept check); the sign-off equivalence check of that run is what counts. Top run 9, the committed flow from that commit on the routed slice's own results (as `make signoff` lays the top out), routed with no violations; its routed clock meets every limit (SS: insertion 561.4 ps, skew across levels 89.2 ps, slice pins 3.1 ps apart) and its flow timing misses only 32 flit outputs' hold at FF by up to 7.1 ps (runs/top_run_9.rst). Its ECO stage and sign-off had not ended when this was written. `make signoff` now runs the top's ECO stage and signs off its database, but on top run 7 that stage's detailed route did not converge, which is the next fault to mend. Flat timing on slice run 6 and top run 7 met setup in both modes, hold in `shift` and every instance's boundary budget, and put skew across levels at 83.2 ps (SS); it missed only the flit outputs' hold at FF (runs/flat_timing_2.rst). The open items are the top signed off on that run, flat timing after its ECO, and one `make signoff` from a clean checkout, from which release 1.0 is to be made.
 
 ## RTL freeze
 
