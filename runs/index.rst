@@ -245,7 +245,7 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - 0
      - -0.0071 at FF, 32 flit outputs (flow)
      - 0
-     - 0 router violations after ten iterations
+     - 0 router violations after nine iterations
      - not recorded
      - top_run_9.rst
    * - flat timing 2

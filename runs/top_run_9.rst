@@ -3,7 +3,7 @@ Top run 9
 
 The top ``wcg_top`` was built from commit 23aa7b4 in ``build/top`` on 6 threads, as ``make signoff`` lays it out: on the routed slice's own results (``TOP_SLICE_VIEWS`` naming slice run 6's results folder) and centred on slice run 6's routed clock report, by ``make -C flow top-slice-ports top-place``, ``top-cts top-clock-cts``, ``top-grt top-clock-grt``, ``top-route`` and ``top-final top-gds top-retime top-clock``. It is the first top with the tree hook that keeps every group behind its own clock gate. On its tree database a one-off comparison found each of the 10,542 spine registers behind the same clock gate as on the placed database.
 
-Detailed routing ended with no violations after ten iterations (17,862, 2,528, 1,997, 128, 27, 16, 4, 4 and 0 in the logged ones), beside other runs on the machine.
+Detailed routing ended with no violations after nine iterations (17,862, 2,528, 1,997, 128, 27, 16, 4, 4 and 0), in about 2 h 40 min beside other runs on the machine.
 
 From ``reports/.../6_final_timing_CORNER.rpt`` and ``6_final_clock_CORNER.rpt``::
 
