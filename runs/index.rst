@@ -240,13 +240,13 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
    * - top run 9
      - 23aa7b4
      - wcg_top on slice run 6's own results, tree hook keeping clock gates
-     - final database and GDS; ECO and sign-off not ended when this row was written
-     - +0.058 (flow, extracted)
+     - GDS and a sign-off run of the routed database (SIGNOFF OPEN, 27 passed, equivalence and RTL among them; open: flit hold at FF, slew on two staging FIFO inputs, record); its ECO stage's route did not converge
+     - +0.058 (flow and sign-off)
      - 0
-     - -0.0071 at FF, 32 flit outputs (flow)
+     - -0.0069 at FF, 31 flit outputs (sign-off)
      - 0
      - 0 router violations after nine iterations
-     - not recorded
+     - 7,367.2 um2 cells (sign-off)
      - top_run_9.rst
    * - flat timing 2
      - 1027bb2 (slice), 4cbeab0 (top)

@@ -19,4 +19,25 @@ From ``reports/.../6_final_timing_CORNER.rpt`` and ``6_final_clock_CORNER.rpt``:
 
 The slice clock pins lie at 263.1 to 266.2 ps at SS (3.1 ps apart). Insertion and skew across levels are met at every corner, with less room than in top run 7 (528.8 ps and 74.6 ps at SS), whose hook had pulled one late group onto an earlier, free-running tap; the fixed hook leaves that group behind its gate. The FF hold misses are flit outputs again, fewer and smaller than in run 7 (32 endpoints, -7.1 ps).
 
-The run's script went on into the ECO stage, which diverged on top run 7 (runs/top_run_7.rst), and then into the sign-off run. Neither had ended when this record was written, and this run has no sign-off or flat timing yet.
+The run's script went on into the ECO stage (``make -C flow top-eco``). Its repair sessions put 34 cells in: one ``BUFx2_ASAP7_75t_L`` on each of the 32 flit outputs that missed hold at FF, and two buffers from ``repair_design`` on the two staging FIFO inputs over the slew limit. Its detailed route then went as on top run 7: the first pass of the router's first iteration reached 875 violations at 60% and stopped on a pin without access point (DRT-1231) on ``u_ret_queue0/g_slot[2].flit[249]$_DFF_P_/D``, a register whose net the ECO did not touch; the stage's second pass stood at 1,430 violations at 30% when the session that ran it ended. No ECO database exists, and the sign-off run of the script never began.
+
+Sign-off of the routed database
+-------------------------------
+
+``signoff run signoff/wcg_top.toml -j 6 -D slice_views=build/slice/results/asap7/wcg_slice/base -D top_variant=base --out build/signoff/wcg_top_run9_base`` on the run's routed database (before any ECO), 45 minutes: ``SIGNOFF OPEN wcg_top (not signed off): 27 passed; open: slack, electrical, record``. Each open item is listed in signoff/pending.
+
+- Equivalence and RTL: passed (10,542 of 10,542 registers' next states, clocks and resets, 260 of 260 outputs, 2,172 macro inputs, each against the synthesised netlist and against the RTL). Top run 7 had failed both on 11 header builder registers; the fixed tree hook (23aa7b4) mends it.
+- DRC (258 rules, 211 of 1,054 windows), LVS, routing, grid, macros, levels, clocks, power and IR: passed.
+- IR drop: 1.45% (10.1 mV) on VDD at the header builder's tag SRAM and 1.92% (13.4 mV) on VSS at ``u_slice0``, against 2.0%. Power 381.5 mW at TT on the workload run (estimate: macro power from the specification).
+- Port registers' clock spread: 16.8 ps at SS, 14.8 ps at TT and FF, against 50 ps.
+- Setup: +58.3 ps at SS in ``func`` (``u_store_in/head_beat[317]`` to ``u_dist_port1/dist_dest[2]``), met at every corner and in both modes.
+- Hold: met at SS and TT and in ``shift`` at every corner (worst +3.7 ps at FF); ``output_hold/func/FF`` missed on 31 of 300 flit outputs, worst -6.9 ps (``mesh_data[208]``), 82.7 ps in all.
+- Slew: two staging FIFO inputs, ``u_stage_fifo/_2525_/B`` at 341.8 ps and ``u_stage_fifo/_2551_/B`` at 340.3 ps against 320 ps at SS, in both modes.
+- Record: runs/signoff.csv still holds top route 2's figures; it was not renewed, since this database is not the one to be delivered.
+
+The ECO route on a reloaded routed database
+-------------------------------------------
+
+The detailed route of the ECO stage was run again twice, side by side, on 4 threads each, with the router's first iteration only (``-droute_end_iter 1``): once on the stage's edited database of this run (the 34 cells placed, the wires of their 68 nets removed), and once on this run's routed database as it is, with only the fill cells taken out and nothing changed. The two grew the same violations, iteration for iteration: 395 and 393 at 20%, 550 and 505 at 30%, 875 and 755 at 60%. The unchanged database stopped on the same pin without access point as the ECO. So the ECO stage's route does not fail on the edits: the router, given a routed database of this top in a new session, finds violations in wiring that its own run had left clean and that the sign-off DRC passes. In that mode its first three iterations keep every net that has wiring and route only the others, so those violations cannot fall before the fourth; on top run 7 they rose to 2,940 by the third. The violation types and places were not yet read when this record was written. The incremental global route also left 24 of the 68 nets without guides: the repair sessions had made those nets before the route's session began, and the global router reroutes only nets whose pins moved to another cell of its grid.
+
+What the ECO needs next, from these findings: either the router's violations on a reloaded routed database are read and removed at their cause, or the ECO's cells go in before detailed routing (from the routed database's timing, onto the global route database) and the route is run in full, about 2 h 40 min on this top, with a hold margin at the flit outputs for the change from global route to extracted wires (the flow's repair at global route works to a 10 ps hold margin, and run 9's routed flit outputs still miss by up to 7.1 ps).
