@@ -38,6 +38,16 @@ Sign-off of the routed database
 The ECO route on a reloaded routed database
 -------------------------------------------
 
-The detailed route of the ECO stage was run again twice, side by side, on 4 threads each, with the router's first iteration only (``-droute_end_iter 1``): once on the stage's edited database of this run (the 34 cells placed, the wires of their 68 nets removed), and once on this run's routed database as it is, with only the fill cells taken out and nothing changed. The two grew the same violations, iteration for iteration: 395 and 393 at 20%, 550 and 505 at 30%, 875 and 755 at 60%. The unchanged database stopped on the same pin without access point as the ECO. So the ECO stage's route does not fail on the edits: the router, given a routed database of this top in a new session, finds violations in wiring that its own run had left clean and that the sign-off DRC passes. In that mode its first three iterations keep every net that has wiring and route only the others, so those violations cannot fall before the fourth; on top run 7 they rose to 2,940 by the third. The violation types and places were not yet read when this record was written. The incremental global route also left 24 of the 68 nets without guides: the repair sessions had made those nets before the route's session began, and the global router reroutes only nets whose pins moved to another cell of its grid.
+The detailed route of the ECO stage was run again twice, side by side, on 4 threads each, with the router's first iteration only (``-droute_end_iter 1``): once on the stage's edited database of this run (the 34 cells placed, the wires of their 68 nets removed), and once on this run's routed database as it is, with only the fill cells taken out and nothing changed. The two grew the same violations, iteration for iteration: 395 and 393 at 20%, 550 and 505 at 30%, 875 and 755 at 60%. The unchanged database stopped on the same pin without access point as the ECO. So the ECO stage's route does not fail on the edits: the router, given a routed database of this top in a new session, finds violations in wiring that its own run had left clean and that the sign-off DRC passes. In that mode its first three iterations keep every net that has wiring and route only the others, so those violations cannot fall before the fourth; on top run 7 they rose to 2,940 by the third. The ECO database's first iteration ended with 2,240 violations; the router's own table (places not read; its report file is written only at the end of the route, which was stopped after that iteration)::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0     15      0      8      0     13      0      2
+   EOL                  0      2      0      2      0      6      0      0      0      0      0
+   Metal Spacing      768   1161      0     11      0     30      0      0      0      0      0
+   Recheck              0      0      0      0      0      1      0      3      0      2      0
+   Short                0     23      2      9      0     81      0      0      1     37      0
+   eolKeepOut           0     21      0     12      0     27      0      0      0      3      0
+
+Nine in ten are metal spacing on M1 and M2, where the database has no M1 wiring at all (0 um), so they lie between the cells' own M1 shapes and the first vias and M2 stubs of the pin access. Pin access itself came out the same as in the flow's route (427 unique instances, 4,251 pins, 20,462 groups). Where the reloaded access shapes differ from those the flow's route drew is the question for the next session. The incremental global route also left 24 of the 68 nets without guides: the repair sessions had made those nets before the route's session began, and the global router reroutes only nets whose pins moved to another cell of its grid.
 
 What the ECO needs next, from these findings: either the router's violations on a reloaded routed database are read and removed at their cause, or the ECO's cells go in before detailed routing (from the routed database's timing, onto the global route database) and the route is run in full, about 2 h 40 min on this top, with a hold margin at the flit outputs for the change from global route to extracted wires (the flow's repair at global route works to a 10 ps hold margin, and run 9's routed flit outputs still miss by up to 7.1 ps).
