@@ -48,6 +48,6 @@ The detailed route of the ECO stage was run again twice, side by side, on 4 thre
    Short                0     23      2      9      0     81      0      0      1     37      0
    eolKeepOut           0     21      0     12      0     27      0      0      0      3      0
 
-Nine in ten are metal spacing on M1 and M2, where the database has no M1 wiring at all (0 um), so they lie between the cells' own M1 shapes and the first vias and M2 stubs of the pin access. Pin access itself came out the same as in the flow's route (427 unique instances, 4,251 pins, 20,462 groups). Where the reloaded access shapes differ from those the flow's route drew is the question for the next session. The incremental global route also left 24 of the 68 nets without guides: the repair sessions had made those nets before the route's session began, and the global router reroutes only nets whose pins moved to another cell of its grid.
+Of these, 1,929 (86%) are metal spacing on M1 and M2. The database has no M1 wiring at all (0 um), so the M1 ones can only lie between the cells' own M1 shapes and the vias of the pin access; that the M2 ones lie at pin access too is likely but was not read from the report. Pin access itself came out the same as in the flow's route (427 unique instances, 4,251 pins, 20,462 groups). Where the reloaded access shapes differ from those the flow's route drew is the question for the next session. The incremental global route also left 24 of the 68 nets without guides: the repair sessions had made those nets before the route's session began, and the global router reroutes only nets whose pins moved to another cell of its grid.
 
 What the ECO needs next, from these findings: either the router's violations on a reloaded routed database are read and removed at their cause, or the ECO's cells go in before detailed routing (from the routed database's timing, onto the global route database) and the route is run in full, about 2 h 40 min on this top, with a hold margin at the flit outputs for the change from global route to extracted wires (the flow's repair at global route works to a 10 ps hold margin, and run 9's routed flit outputs still miss by up to 7.1 ps).
