@@ -18,16 +18,18 @@ wcg_slice,timed_endpoints,53832
 wcg_slice,wire_length_um,396892
 wcg_top,bench_cycles,4233
 wcg_top,bench_evict_latency_cycles,13
+wcg_top,bench_slow_router_flit_rate,0.8
 wcg_top,bench_store_rate,1
 wcg_top,bench_stride_store_rate,1
-wcg_top,cell_area_um2,7425.49
+wcg_top,cell_area_um2,7367.19
 wcg_top,core_area_um2,103334
 wcg_top,die_area_um2,103334
 wcg_top,excepted_endpoints,0
 wcg_top,exceptions,1
-wcg_top,hold_slack_ns,-0.124984
+wcg_top,hold_slack_ns,-0.006872
 wcg_top,period_ns,1
-wcg_top,power_mw,376.772
-wcg_top,setup_slack_ns,0.045049
+wcg_top,power_mw,381.537
+wcg_top,setup_slack_ns,0.058296
 wcg_top,synth_cells,26343
-wcg_top,wire_length_um,461610
+wcg_top,timed_endpoints,46728
+wcg_top,wire_length_um,464003

@@ -1,0 +1,25 @@
+Top run 10
+==========
+
+Top run 10 is top run 9 again from its clock tree database, with the global route hook changed at commit 2349079 to mend at global route what run 9 had left to its ECO stage. It was built in ``build/top`` on 6 threads by ``make -C flow top-grt top-clock-grt top-route top-final top-gds top-retime top-clock`` with ``TOP_SLICE_VIEWS`` naming slice run 6's results folder, as ``make signoff`` lays the top out. Placement and clock tree are run 9's, since their inputs did not change.
+
+Cause
+-----
+
+Run 9's routed flit outputs missed hold at FF by up to 7.1 ps, although the flow's repair at global route had left them at least 22.0 ps clear. The same path timed on run 9's global route database and on its extracted final database, both at FF with the fast role (``mesh_data[208]``)::
+
+                                         global route   extracted
+   clock at u_mesh_port/mesh_data[208]      321.3 ps     298.3 ps
+   register to port                         109.8 ps     102.6 ps
+   hold slack against 400 ps                +23.1 ps      -7.1 ps
+
+The global route estimate puts the flit registers' clock 23 ps later than extraction does: the tree's nets carry less capacitance once routed (``clock_trunk_0`` 12.2 fF estimated, 7.2 fF extracted), since they run on the clock layers at double spacing. Register to register paths lose most of this error on both sides, but an output timed against the clock pin sees all of it. Over all 259 flit outputs the hold slack fell by 19.7 to 44.5 ps (median 28.3 ps) from global route to extraction, while their SS setup slack never fell below 183.1 ps.
+
+The two slew misses were already there at global route: ``stamp_data[25]`` and ``stamp_data[13]``, each driven by an ``INVx1_ASAP7_75t_L`` in the header builder across the spine to a staging FIFO SRAM's data input and one gate, were at 359.7 ps and 331.5 ps on run 9's global route database. The flow's design repair had run before its timing repair and was not run again after it.
+
+Fix
+---
+
+The global route hook now ends with two repairs. The flit outputs are repaired once more against their hold bound moved by 45 ps, the largest error measured above, and the bound is then put back. The hook writes the constraints out again and stops if any flit bound differs from what the constraints give. Then design rules are repaired once more at the flow's slew and load margins, followed by an incremental global route.
+
+On run 9's global route database the two repairs left every flit output at least 55.1 ps clear of hold on global routes and no slew or load miss, with setup unchanged (+15.2 ps worst on global routes). A copy of the hook with the bound written back with ``-add_delay`` (which keeps the lower of two minimum delays) stopped with ``the flit outputs' hold bounds were not put back as the constraints give them``.
