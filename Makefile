@@ -63,6 +63,7 @@ signoff:
 	  $(MAKE) --no-print-directory check-fourstate || status=1; \
 	  $(MAKE) --no-print-directory flat-timing || status=1; \
 	  $(MAKE) --no-print-directory level-report || status=1; \
+	  $(MAKE) --no-print-directory ir-instances || status=1; \
 	  exit $$status
 
 signoff-slice-check:

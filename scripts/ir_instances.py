@@ -77,6 +77,8 @@ def reported_slice_mw(path):
     if check.get("status") != "pass":
         raise InputError(f"{path}: power check {check.get('status')}, not pass")
     value = check.get("figures", {}).get("power_mw")
+    if isinstance(value, dict):
+        value = value.get("value")
     if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
         raise InputError(f"{path}: power check gives no power_mw")
     return float(value)
