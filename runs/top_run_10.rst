@@ -23,3 +23,45 @@ Fix
 The global route hook now ends with two repairs. The flit outputs are repaired once more against their hold bound moved by 45 ps, the largest error measured above, and the bound is then put back. The hook writes the constraints out again and stops if any flit bound differs from what the constraints give. Then design rules are repaired once more at the flow's slew and load margins, followed by an incremental global route.
 
 On run 9's global route database the two repairs left every flit output at least 55.1 ps clear of hold on global routes and no slew or load miss, with setup unchanged (+15.2 ps worst on global routes). A copy of the hook with the bound written back with ``-add_delay`` (which keeps the lower of two minimum delays) stopped with ``the flit outputs' hold bounds were not put back as the constraints give them``.
+
+Result
+------
+
+Global route took 22 min, with the hook's hold repair placing 549 buffers on the flit outputs (the flow's own repair had placed 199 at its 10 ps margin) and its design repair 12 buffers and 3 resized cells on nine nets. Detailed routing ended with no violations after nine iterations (17,760, 2,737, 2,039, 79, 15, 7, 3, 3 and 0) in 2 h 37 min.
+
+From ``reports/.../6_final_timing_CORNER.rpt`` and ``6_final_clock_CORNER.rpt``::
+
+   cells 41110 cell_area_um2 7397.1 macro_area_um2 79951.6 die_area_um2 103334.2
+   SS setup wns_ps 55.3 tns_ps 0.0 failing_endpoints 0
+   SS hold wns_ps 20.4 tns_ps 0.0 failing_endpoints 0
+   TT setup wns_ps 116.0 tns_ps 0.0 failing_endpoints 0
+   TT hold wns_ps 11.1 tns_ps 0.0 failing_endpoints 0
+   FF setup wns_ps 77.2 tns_ps 0.0 failing_endpoints 0
+   FF hold wns_ps 4.1 tns_ps 0.0 failing_endpoints 0
+   SS all sinks: insertion 560.7 ps (limit 600), skew across levels 89.5 ps (limit 100), spread with derates 146.4 ps met
+   TT all sinks: insertion 434.2 ps (limit 600), skew across levels 66.3 ps (limit 100), spread with derates 108.6 ps met
+   FF all sinks: insertion 374.4 ps (limit 600), skew across levels 62.8 ps (limit 100), spread with derates 98.3 ps met
+
+The flow's own timing now meets setup and hold at every corner. The worst FF hold path is a scan path between two spine registers (+4.1 ps), no longer a flit output, and the slew report lists no pin over the limit. The slice clock pins lie at 262.7 to 265.5 ps at SS (2.8 ps apart).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top run 9
+     - Top run 10
+   * - FF hold, worst (flow)
+     - -7.1 ps, 32 flit outputs
+     - +4.1 ps
+   * - SS setup, worst (flow)
+     - +58.3 ps
+     - +55.3 ps
+   * - Pins over the slew limit
+     - 2 (341.8 ps)
+     - 0
+   * - Cell area
+     - 7,367.2 um2
+     - 7,397.1 um2
+   * - Router iterations
+     - 9
+     - 9
