@@ -158,8 +158,9 @@ top-route-image: $(TOP_RESULTS)/6_final.gds
 	DEF_FILE=$(TOP_RESULTS)/6_final_image.def IMAGE_FILE=$(PROJECT_DIR)/runs/top_route.png FLOW_HOME=$(FLOW_HOME) \
 	SLICE_LEF=$(TOP_SLICE_VIEWS)/wcg_slice.lef IMAGE_LAYERS="$(TOP_IMAGE_LAYERS)" klayout -b -r $(TOP_DIR)/image.py
 
-# sign-off of the top after its ECO, with the routed slice's views
+# sign-off of the top after its ECO, with the routed slice's views. The ECO
+# stage is read first, since a prerequisite is expanded where the rule stands.
+include $(TOP_DIR)/eco.mk
 top-signoff: $(TOP_ECO_RESULTS)/6_final.gds
 	cd $(PROJECT_DIR) && signoff run signoff/wcg_top.toml -j $(TOP_NUM_CORES) \
 	  -D slice_views=$(patsubst $(PROJECT_DIR)/%,%,$(TOP_SIGNOFF_VIEWS)) --out build/signoff/wcg_top
-include $(TOP_DIR)/eco.mk
