@@ -109,33 +109,48 @@ Signals are routed on M1 to M7 over the whole die, and M8 and M9 carry the suppl
 Clock
 -----
 
-``clk`` enters the west edge on the spine centre line. A trunk along the spine feeds a tap at each slice's clock pin, and the spine's registers hang on their own tree. Arrivals below are counted from the ``clk`` pin. The mean is taken midway between early and late arrivals at each register, as the port budgets take it, and the rest are late arrivals.
+``clk`` enters the west edge on the spine centre line. A trunk along the spine feeds a tap at each slice's clock pin, and the spine's registers hang on their own tree. Arrivals below are late arrivals counted from the ``clk`` pin, from the top's own clock report on top run 10's routed and extracted database, with the slices' registers taken from the slice's own clock report (SS) and timing views (TT, FF).
 
 .. list-table::
    :header-rows: 1
 
    * - Point
      - Limit
-     - Top route, run 2 (routed)
-     - Top run 7 (rebuilt tree, routed)
+     - SS
+     - TT
+     - FF
    * - Slice clock pins
+     - within 10 ps of each other
+     - 262.7 to 265.5 ps
+     - 210.9 to 213.7 ps
+     - 182.3 to 185.2 ps
+   * - Slice registers
      -
-     - 231.7 ps (west), 270.7 ps (east) at SS
-     - 228.3 to 232.1 ps at SS, 182.6 to 186.1 ps at TT, 157.3 to 160.6 ps at FF
-   * - Top's registers, mean (the store port reference)
+     - 462.0 to 560.7 ps
+     - 344.6 to 434.2 ps
+     - 294.3 to 374.4 ps
+   * - Top's registers (mean)
      -
-     - 417.7 ps at SS, 310.0 ps at TT, 250.4 ps at FF
-     - 456.2 ps at SS, 359.0 ps at TT, 305.6 ps at FF
+     - 471.1 to 525.0 ps (488.9 ps)
+     - 368.6 to 412.7 ps (384.3 ps)
+     - 311.6 to 354.7 ps (326.6 ps)
+   * - Port registers, furthest from the mean
+     - 50 ps
+     - 15.1 ps
+     - 10.7 ps
+     - 11.1 ps
    * - Latest sink (insertion)
      - 600 ps
-     - 570.7 ps at SS, 376.3 ps at FF (Flat timing, run 1)
-     - 528.8 ps at SS, 417.2 ps at TT, 358.0 ps at FF
+     - 560.7 ps
+     - 434.2 ps
+     - 374.4 ps
    * - Skew across levels
      - 100 ps
-     - 160.8 ps at SS, 132.6 ps at FF (Flat timing, run 1)
-     - 74.6 ps at SS, 77.6 ps at TT, 68.8 ps at FF
+     - 89.5 ps
+     - 66.3 ps
+     - 62.8 ps
 
-The tiles around the gateway must match two of these figures. The compute tile's store port registers must be clocked at the mean arrival at the gateway's registers, because the store budgets count from it at both ends. A tile clocked earlier must cover the difference with its own clock-to-output delay, because the store inputs have a hold margin of 0 ps, and one clocked later loses the difference from its 350 ps. The router's registers must be clocked 600 ps after the gateway's ``clk`` pin at SS, which the mesh port timing assumes. The rebuilt tree (Specification, section Clock tree) centres the spine's registers on the slices' registers, which lie a slice clock pin's arrival plus 228.5 to 295.2 ps after ``clk`` at SS. The figures of top run 7 come from the top's own clock report on its routed and extracted database, with the slices' registers taken from the slice's own clock report (SS) and timing views (TT, FF). That run is not the delivered database: its tree hook had taken 11 registers off their clock gate (runs/top_run_7.rst), and the top is being rebuilt with the hook fixed, which moves these figures by a few picoseconds. The chip team should take the final figures from the views of the signed-off run. Flat timing on both routed levels has not yet confirmed them.
+The tiles around the gateway must match two of these figures. The compute tile's store port registers must be clocked at the mean arrival at the gateway's port registers, because the store budgets count from it at both ends. A tile clocked earlier must cover the difference with its own clock-to-output delay, because the store inputs have a hold margin of 0 ps, and one clocked later loses the difference from its 350 ps. The router's registers must be clocked 600 ps after the gateway's ``clk`` pin at SS, which the mesh port timing assumes. The tree (Specification, section Clock tree) centres the spine's registers on the slices' registers. Flat timing of both routed levels in one timing session is recorded in Flat timing, run 3.
 
 Port timing
 -----------
