@@ -137,3 +137,68 @@ The routed slice of run 2 was built to the old set, so against the new set it fa
 
 A second start of the slice on the corrected set (slice run 3b, e337c49) was taken to its clock tree only. Hold repair after the tree found 11,456 endpoints, inserted 4,988 buffers (+11.0% of area) and stopped with ``RSZ-0064`` at -61.2 ps on ``fill_limit_q[3]`` (a ``cfg_`` input register), so the -80 ps input minimum is still costly to repair; the banks were hung as in run 3a. Neither was analysed further, and no later stage of that run was built.
 
+
+Final flat timing
+-----------------
+
+Flat timing, run 3 times the delivered databases (slice run 6, top run 10) against the revised set. The table gives the top's side of each group at every instance as used, room left and hold margin, in ps, in ``func`` (``shift`` for the scan ports, whose ``func`` figures are not budgeted), beside the worst used figure before the revision. ``shift`` gives the same used figures for the other groups against 25% of its 10 ns period. Every group passes at every instance in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Used before (worst)
+     - ``u_slice0`` used / left / hold
+     - ``u_slice1`` used / left / hold
+     - ``u_slice2`` used / left / hold
+     - ``u_slice3`` used / left / hold
+   * - ``dist_`` in
+     - 164.0
+     - 119.3 / 330.7 / 65.5
+     - 126.5 / 323.5 / 69.5
+     - 111.4 / 338.6 / 66.0
+     - 124.1 / 325.9 / 73.8
+   * - ``cfg_`` in
+     - 231.2
+     - 171.4 / 278.6 / 90.4
+     - 358.7 / 91.3 / 169.2
+     - 211.9 / 238.1 / 89.8
+     - 369.6 / 80.4 / 173.8
+   * - ``rst_n`` in
+     - 249.9
+     - 171.5 / 278.5 / 122.3
+     - 298.5 / 151.5 / 201.0
+     - 124.8 / 325.2 / 94.1
+     - 302.5 / 147.5 / 204.5
+   * - ``ret_credit`` in
+     - 106.5
+     - 99.8 / 350.2 / 78.5
+     - 87.4 / 362.6 / 73.8
+     - 92.2 / 357.8 / 72.9
+     - 98.5 / 351.5 / 82.5
+   * - ``dist_credit`` out
+     - 167.8
+     - 150.7 / 449.3 / 172.7
+     - 120.5 / 479.5 / 168.3
+     - 141.1 / 458.9 / 168.9
+     - 138.1 / 461.9 / 166.5
+   * - ``ret_`` out
+     - 440.9
+     - 352.7 / 247.3 / 92.4
+     - 336.6 / 263.4 / 96.0
+     - 357.2 / 242.8 / 94.7
+     - 346.2 / 253.8 / 99.1
+   * - ``scan_in`` in (``shift``)
+     - 2,259.1
+     - 2123.1 / 376.9 / 10.6
+     - 2246.7 / 253.3 / 80.6
+     - 2101.0 / 399.0 / 1.7
+     - 2214.5 / 285.5 / 62.3
+   * - ``scan_out`` out (``shift``)
+     - 2,224.6
+     - 2082.6 / 417.4 / 64.2
+     - 2181.9 / 318.1 / 127.2
+     - 2062.3 / 437.7 / 57.9
+     - 2178.4 / 321.6 / 122.6
+
+The least room on a maximum is 80.4 ps (``u_slice3`` ``cfg_``), and the least hold margin is 1.7 ps (``u_slice2`` ``scan_in`` at FF). Neither figure asks for another revision, and the set is not revised again.
