@@ -270,5 +270,27 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - not finished
      - not recorded
      - top_run_7.rst
+   * - top run 10
+     - 2349079
+     - wcg_top from top run 9's clock tree, flit outputs repaired 45 ps clear of hold at global route, design rules repaired after timing repair
+     - GDS, ECO stage with nothing to mend
+     - +0.055 (flow)
+     - 0
+     - +0.0041 at FF (flow, a scan path)
+     - 0
+     - 0 router violations after nine iterations
+     - 7,397.1 um2 cells (flow)
+     - top_run_10.rst
+   * - flat timing 3
+     - 1027bb2 (slice), 8fae431 (top run 10)
+     - both levels flat, slice run 6 and top run 10
+     - flat timing, both modes, SS and FF
+     - +0.024
+     - 0
+     - +0.0041 at FF
+     - 0
+     - 0 (both routed)
+     - not recorded
+     - flat_timing_3.rst
 
 The sign-off figures that the ``record`` check compares with are in ``runs/signoff.csv``, written by ``signoff run ... --record``.
