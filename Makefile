@@ -51,7 +51,10 @@ images:
 # its registers 13 ps (tree) and 22 ps (global routes) later than the routed
 # one (slice run 6), and top run 5, centred on the tree's report, aimed its
 # tree 31 ps later than top run 6. The slice's sign-off runs beside the top's
-# flow and sign-off. Every step runs, and the target fails if any of them did.
+# flow. The top's sign-off must follow it, because its levels check reads the
+# slice's sign-off report, which a running slice sign-off has emptied (Release
+# 1.0 runs, third run). Every step runs, and the target fails if any of them
+# did.
 SLICE_BASE = $(PROJECT_DIR)/build/slice/results/asap7/wcg_slice/base
 
 .PHONY: signoff-slice-check signoff-top-layout
@@ -59,6 +62,7 @@ signoff:
 	$(FLOW) slice-gds slice-views
 	status=0; \
 	  $(MAKE) --no-print-directory -k -j 2 signoff-slice-check signoff-top-layout || status=1; \
+	  $(FLOW) top-signoff TOP_SLICE_VIEWS=$(SLICE_BASE) || status=1; \
 	  $(MAKE) --no-print-directory check-scan || status=1; \
 	  $(MAKE) --no-print-directory check-fourstate || status=1; \
 	  $(MAKE) --no-print-directory flat-timing || status=1; \
@@ -72,7 +76,6 @@ signoff-slice-check:
 signoff-top-layout:
 	$(FLOW) top-slice-ports top-place TOP_SLICE_VIEWS=$(SLICE_BASE)
 	$(FLOW) top-cts top-grt top-route top-final top-gds top-retime top-clock top-eco TOP_SLICE_VIEWS=$(SLICE_BASE)
-	$(FLOW) top-signoff TOP_SLICE_VIEWS=$(SLICE_BASE)
 
 # Hand-off views of both levels from their final databases, each level in a
 # folder of its own under VIEWS_DIR. SLICE_WORK and TOP_WORK name the flow runs

@@ -1,0 +1,84 @@
+Release 1.0 runs
+================
+
+Release 1.0 is to be made by one ``make signoff`` in the project's checkout with nothing changed in the working tree. Three such runs were started in the session that built top run 10, on 15 cores. ``build/`` held the results of earlier runs, so each stage whose inputs' content had not changed was reused: the slice from synthesis to its views (slice run 6), and the top from its clock tree to its ECO stage (top run 10). The top's synthesis, floorplan and placement ran again in each, because their flow compares file dates, and gave a placed database equal byte for byte to the one before (SHA-256 ``eb25d10a...``), so its clock tree and later stages were reused. None of the three gave a release.
+
+The first, at commit 4bfc601, was stopped during the top's placement: the pending list still held rows for the top's slew and flit hold, which top run 10 had mended, and the sign-off command fails a run on a pending row under which nothing fails. The rows were removed (8fae431) and the run started again.
+
+Second run, commit 8fae431
+--------------------------
+
+The second run ran every step but the top's sign-off::
+
+   make[2]: *** No rule to make target '/6_final.gds', needed by 'top-signoff'.
+   make[2]: Target 'top-signoff' not remade because of errors.
+
+The top's sign-off rule named the ECO stage's result through a variable that the ECO stage's makefile sets, and that makefile was read after the rule, where the prerequisite had already been expanded. ``ir-instances`` then failed for want of the top's IR results. Earlier top sign-off runs had been started by hand, so the fault had not shown. The ECO stage's makefile is now read before the rule (8d8d2a1). In that attempt the slice's sign-off gave ``SIGNOFF PASS``, and scan, four-state, flat timing (Flat timing, run 3) and the level report passed. Its top ECO stage found no miss at any corner in either mode and passed the routed database on unchanged::
+
+   before FF func setup_wns_ps 77.2 setup_misses 0 hold_wns_ps 4.1 hold_misses 0 slew_misses 0 cap_misses 0 fanout_misses 0
+   before FF shift setup_wns_ps 7699.8 setup_misses 0 hold_wns_ps 8.3 hold_misses 0 slew_misses 0 cap_misses 0 fanout_misses 0
+   [INFO FLW-0964] no cell was changed, so the routed database goes on as it is
+
+Third run, commit 5964354
+-------------------------
+
+The third run went through every step. ``make signoff`` ended with exit status 2. Its results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Slice sign-off (slice run 6)
+     - ``SIGNOFF PASS wcg_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - Top's ECO stage (top run 10)
+     - no miss at SS, TT or FF in either mode, database passed on unchanged
+   * - Top sign-off (top run 10)
+     - ``SIGNOFF FAIL wcg_top (not signed off): 29 passed; failed: levels``
+   * - ``make check-scan``
+     - ``PASS scan wcg_slice: 8 chains`` and ``PASS scan wcg_top: 40 chains``, 96 bits through each chain, none wrong
+   * - ``make check-fourstate``
+     - ``PASS fourstate (good RTL)``, no unknown control output at either level after reset
+   * - ``make flat-timing``
+     - ``flat_timing: PASS`` (Flat timing, run 3, the same figures as in the second run, every budget line equal)
+   * - ``make level-report``
+     - ``report_levels: PASS`` (SLVT 17.4% slice, 23.0% top, 18.2% over both levels, channels 12.000 um, orientations as planned)
+   * - ``make ir-instances``
+     - ``PASS ir-instances: 20 instance rails, worst 2.65% (u_slice0, VSS) against 3.0%`` (estimate)
+
+The top failed on one item, and passed every other check::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail wcg_slice: no run of its own has judged this GDS; see 'signoff help levels'
+
+The ``levels`` check needs the slice's own sign-off run to say PASS on the same layout. In this run the top's sign-off ran beside the slice's, a change made at commit 4b3735c to save the slice sign-off's hour, and the slice's run empties its output folder when it starts. The top's run, started while the slice's was still going, found no slice report. The change is reverted: ``make signoff`` runs the top's sign-off after the slice's again.
+
+The top's figures in this run, all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - Setup
+     - +55.3 ps at SS in ``func`` (``u_store_in/head_beat[317]`` to ``u_dist_port1/dist_dest[2]``), met at every corner in both modes
+   * - Hold
+     - +4.1 ps at FF in both modes (a scan path between two spine registers); flit outputs +9.96 ps at FF (``mesh_data[141]``), +41.7 ps at TT
+   * - Slew and load
+     - no pin over the limit, worst 314 ps (``u_inject_arb/_1334_/B2``) against 320 ps at SS
+   * - Port registers' clock spread
+     - 16.1 ps at SS, 15.1 ps at TT and FF, against 50 ps
+   * - Equivalence and RTL
+     - 10,542 of 10,542 registers, 260 of 260 outputs and 2,172 macro inputs proved against the synthesised netlist and against the RTL
+   * - IR drop
+     - 1.45% (10.1 mV) on VDD at the tag SRAM, 1.92% (13.4 mV) on VSS at ``u_slice0``, against 2.0% (estimate)
+   * - Power
+     - 381.8 mW at TT on the workload run, four slices counted (estimate)
+   * - DRC, LVS, routing, grid, macros
+     - passed (DRC 258 rules on 211 of 1,054 windows, LVS traces metal and vias to the cells' pins, since ASAP7 has no LVS deck)
+   * - Mutants and coverage
+     - 29 of 30 mutants and 19 of 20 control mutants caught, 100% of lines and branches
+   * - Record
+     - 19 of 19 figures within 2% of runs/signoff.csv
+
+Since the top's sign-off runs after the slice's only when ``make signoff`` orders them so, a fourth ``make signoff`` from the reverted commit is the release run. It was not started in the session, which had under two hours left, while one run takes about two and a half hours with the slice's sign-off (about one hour, its RTL comparison alone 58 minutes) and the top's (about 50 minutes) one after the other.
