@@ -3,7 +3,7 @@ Integration notes
 
 Headcorn-WCG is delivered as the hard block ``wcg_top``, which contains four placements of the hardened slice ``wcg_slice``. The chip places 64 gateways, one between each compute tile and its mesh router. The tile abuts the west edge and drives the store port, and the router sits to the east and takes flits from the mesh port. The ports and their behaviour are specified in the Interface. The floorplan, port timing, power grid and clock tree of the block are derived in the Specification.
 
-The block is not signed off. Figures below name the run that measured them. Those that the closing runs of both levels will move are marked open, and the chip team should take the final figures from the views delivered with those runs.
+The block is not yet signed off as a whole. The slice is (slice run 6, SIGNOFF PASS), and the top, top run 10, passed every sign-off check but the one that reads the slice's report, which its run found emptied (Release 1.0 runs, third run). Figures below name the run that measured them. They come from the databases to be delivered, and release 1.0 will be made from these unless a later run changes them.
 
 Neighbours
 ----------
@@ -47,14 +47,14 @@ Hand-off views
    * - ``LEVEL_MODE_CORNER.sdc``
      - Constraints of ``func`` and ``shift`` at each corner, as sign-off reads them (``scan_en`` held by case analysis, the corner's mesh hold figures, the port budgets referred to a register near the mean clock arrival). The slice's constraints are the single budget set used for all four instances, recorded in the Slice budget record.
 
-On the routed databases of slice route 2 and top route 2, ``make views -j 2`` wrote all 30 files (770 MB) in 655 s, with two single-threaded sessions at a time. The slice's timing models matched those that the slice flow wrote for slice route 2 to the byte.
+On slice run 6 and top run 10, ``make views -j 2`` wrote all 30 files (785 MB) in 745 s, with two single-threaded sessions at a time.
 
 Timing that involves an SRAM rests on the typical-only SRAM Liberty with a 10% derate, so every timing model and every SRAM path in the reports is an estimate (section Estimates).
 
 Outline and pins
 ----------------
 
-The block is 306.666 x 336.96 um (top route 2). The spine runs across the full width from y = 133.38 um to 203.38 um, between the upper and lower slice pairs, and every signal pin lies on M4 at the west or east edge within the spine height.
+The block is 306.666 x 336.96 um (top run 10, the outline unchanged since top route 2). The spine runs across the full width from y = 133.38 um to 203.38 um, between the upper and lower slice pairs, and every signal pin lies on M4 at the west or east edge within the spine height.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +190,7 @@ The store port budget gives the tile 350 ps of each store path and the gateway t
 
 The mesh figures rest on the router's registers being clocked 600 ps after the gateway's ``clk`` pin at SS, with 500 ps of each cycle for the path between them. The router's tree is given at SS only. At TT and FF the constraints take it to scale as the gateway's own tree does, which gives flit hold against a router clock of at most 450 ps at TT and 400 ps at FF, and the earliest credit from a router clock of at least 400 ps at TT and 300 ps at FF (Specification, section Port timing). These four figures are assumptions about the neighbouring tile. Chip integration must confirm them or give the real ones, because the output hold repair of the flit outputs and the input hold of ``mesh_credit`` follow from them.
 
-The flit outputs are open at FF. In the sign-off run of top run 7's routed database, 95 of 300 missed the 400 ps hold at FF by up to 14.5 ps, while flit hold at TT and ``mesh_credit`` in ``shift`` passed (top route 2 had missed them too). The ECO stage puts a delay cell on each flit output that misses at FF, and its database has not yet been signed off.
+The flit outputs are repaired at global route 45 ps clear of their FF hold bound, the largest error measured between global route estimates and extraction (top run 10). In the sign-off run of top run 10 they meet hold with +9.96 ps at FF (``mesh_data[141]``) and +41.7 ps at TT, and setup with +184.1 ps at SS. ``mesh_credit`` meets setup with +115.9 ps at TT.
 
 Mesh credit loop
 ----------------
@@ -219,7 +219,7 @@ Reset
 Scan
 ----
 
-The block has 40 scan chains of mux-scan flops, shifted in ``shift`` with ``scan_en`` high at 100 MHz. The scan flop has only an inverted output, so every chain inverts at each flop and the patterns must allow for it. ``scan_en`` must be held low in ``func``. The chain lengths below are those of slice route 2 and top route 2, from the stitcher's chain lists. They follow the placement, so the closing runs' chain lists replace them.
+The block has 40 scan chains of mux-scan flops, shifted in ``shift`` with ``scan_en`` high at 100 MHz. The scan flop has only an inverted output, so every chain inverts at each flop and the patterns must allow for it. ``scan_en`` must be held low in ``func``. The chain lengths below are those of slice run 6 and top run 10, from the stitcher's chain lists.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +243,7 @@ The block has 40 scan chains of mux-scan flops, shifted in ``shift`` with ``scan
      - ``u_slice3``
      - as ``u_slice0``
 
-The block holds 61,418 scan flops. Loading the longest chain takes 1,590 shift cycles, which is 15.9 us at 100 MHz. The own scan check shifted 96 bits through every chain of both levels with none wrong (Top route, run 2).
+The block holds 61,418 scan flops. Loading the longest chain takes 1,590 shift cycles, which is 15.9 us at 100 MHz. The own scan check shifted 96 bits through every chain of both levels with none wrong (Release 1.0 runs, third run).
 
 Power
 -----
@@ -268,13 +268,13 @@ The static IR drop limit is shared between the levels, because their drops add. 
    * - Top
      - bump points on M9
      - 2.0%
-     - 1.44% (VDD), 1.92% (VSS), each slice drawing at its pins
-     - top run 7 sign-off
+     - 1.45% (VDD), 1.92% (VSS), each slice drawing at its pins
+     - top run 10 sign-off
    * - Block from its bumps
      -
      - 3.0%
-     - open
-     -
+     - 2.65% worst (``u_slice0``, VSS), every instance within
+     - ``make ir-instances`` on both sign-off runs
 
 .. list-table::
    :header-rows: 1
@@ -286,10 +286,10 @@ The static IR drop limit is shared between the levels, because their drops add. 
      - 76.6 mW
      - slice run 6 sign-off
    * - Whole block, four slices counted
-     - 380.9 mW
-     - top run 7 sign-off
+     - 381.8 mW
+     - top run 10 sign-off
 
-The power figures come from the sign-off power check with the activity of the bench's ``workload`` run, and all rest on estimated SRAM power (section Estimates). The block's drop from its bumps is the top's drop at a slice's pins plus the slice's own, which ``make ir-instances`` adds up for every instance from the two sign-off runs; it has not yet been run on top run 7's figures. Top run 7 is not the delivered database (section Clock), so these figures are open until the signed-off run gives them.
+The power figures come from the sign-off power check with the activity of the bench's ``workload`` run, and all rest on estimated SRAM power (section Estimates). The block's drop from its bumps is the top's drop at a slice's pins plus the slice's own, which ``make ir-instances`` adds up for every instance from the two sign-off runs. In the third release run it gave 2.65% at worst (13.4 mV of the top at ``u_slice0`` plus 5.1 mV of the slice, on VSS).
 
 Estimates
 ---------

@@ -4,13 +4,11 @@ Headcorn-WCG is the compressing write-combining gateway between a compute tile a
 
 ![Top run 10, routed: the top's signal routing on M5 to M7 in the spine between the four slices, supply straps left out](runs/top_route.png)
 
-The slice is signed off: slice run 6 (commit 1027bb2, frozen RTL) gave `SIGNOFF PASS` again in the release run. The top is not yet: top run 10 (runs/top_run_10.rst) routed with no violations and meets setup, hold, slew, insertion and skew in the flow's own timing at every corner, and flat timing of both delivered databases passed in both modes (runs/flat_timing_3.rst), but its sign-off run inside the release `make signoff` has not ended at this commit.
+The design is not signed off, and release 1.0 has not been made. The slice is signed off: slice run 6 (commit 1027bb2, frozen RTL) gave `SIGNOFF PASS` again in the third release run. The top, top run 10 (runs/top_run_10.rst), passed every sign-off check in that run but one: `levels`, which needs the slice's own sign-off report and found it emptied, because `make signoff` then ran the top's sign-off beside the slice's. That ordering is reverted at commit be7105c. Flat timing of both delivered databases, scan, four-state, the level report and the IR drop of every instance passed in the same run. What is left is one `make signoff` from the reverted commit, with both sign-off runs in order (about two and a half hours).
 
 ## Release 1.0
 
-Release 1.0 is commit 8fae431. One `make signoff` in a clean checkout of that commit (runs/release_1_0.rst) laid out both levels from their sources, with each stage reused from the build cache where its inputs' content had not changed, ran the top's ECO stage, both sign-off runs and the project's own checks. Its results:
-
-The release run has not ended at this commit. Its first attempt is recorded in runs/release_1_0.rst.
+Not yet made. Three `make signoff` runs were started towards it (runs/release_1_0.rst). The third, at commit 5964354, ended with `SIGNOFF PASS wcg_slice` and `SIGNOFF FAIL wcg_top: 29 passed; failed: levels`, with the project's own checks passing. The README will name the release and its commit once one `make signoff` passes at both levels.
 
 ## RTL freeze
 
@@ -18,14 +16,14 @@ The RTL is frozen at commit 6ca8032. Its last changes were a ninth record slot (
 
 ## Targets and measured results
 
-Figures named "release" come from the release 1.0 run at commit 8fae431, on slice run 6's and top run 10's databases.
+Figures named "release" come from the third release run at commit 5964354 (runs/release_1_0.rst), on slice run 6's and top run 10's databases.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Store rate, whole lines at 50% density | 1.0 store per cycle | 1.000 | bench `+test=workload`, release | met |
 | Store rate, one slice at 256-byte stride | 1.0 store per cycle | 1.000 | bench `+test=stride`, release | met |
 | Eviction decision to head flit | 15 cycles | 13 | bench `+test=latency`, release | met |
-| Bench mutants, both levels | 26 of 30, 14 of 20 | 29 of 30 at each level, 90% and 95% of the control mutants (slice, top) | release sign-off runs | met |
+| Bench mutants, both levels | 26 of 30, 14 of 20 | 29 of 30 at each level, 18 (slice) and 19 (top) of 20 control mutants | release sign-off runs | met |
 | Bench coverage, lines and branches, both levels | 90% | 100% and 100% at each level | release sign-off runs | met |
 | Slice setup and hold, both modes, SS, TT and FF, routed | 0 ns | setup +0.36 ps (`func`, SS, `dist_data[185]` to `beat_data_q[185]`), hold +6.5 ps (FF) | release, slice run 6 (1027bb2) | met |
 | Slice clock insertion | 350 ps | 309.9 ps at SS (own report), 256.2 ps mean at SS (sign-off) | runs/slice_run_6.rst, release | met |
@@ -43,16 +41,16 @@ Figures named "release" come from the release 1.0 run at commit 8fae431, on slic
 | Insertion to every sink | 600 ps | 560.7 ps at SS, 434.2 ps at TT, 374.4 ps at FF (own clock report), 562.5 ps at SS, 385.9 ps at FF (flat timing) | runs/top_run_10.rst, runs/flat_timing_3.rst | met |
 | Skew across levels | 100 ps | 89.5 ps at SS, 66.3 ps at TT, 62.8 ps at FF (own clock report), 90.0 ps at SS, 73.9 ps at FF (flat timing) | runs/top_run_10.rst, runs/flat_timing_3.rst | met |
 | Spread of the four slice clock pins (Specification, section Clock tree) | 10 ps | 2.8 ps at SS (262.7 to 265.5 ps) | runs/top_run_10.rst | met |
-| Top setup and hold, both modes, SS, TT and FF | 0 ns | flow: setup +55.3 ps (SS), hold +4.1 ps (FF), met at every corner in both modes; sign-off pending | release, top run 10 | met in the flow, sign-off pending |
-| Top slew | 320 ps | no pin over the limit (flow and ECO stage) | release, top run 10 | met in the flow, sign-off pending |
-| Top static IR drop per rail | 2.0% | top run 9: 1.45% (VDD), 1.92% (VSS), same grid | release, top run 10 | sign-off pending (estimate: macro power from the specification) |
-| IR drop of every instance from the bumps | 3.0% | 2.65% worst (u_slice0, VSS) on slice run 6 and top run 9 | `make ir-instances`, release | met on top run 9, pending (estimate) |
-| Top DRC and LVS | no error beyond a stock block's | top run 9: passed | release, top run 10 | sign-off pending |
+| Top setup and hold, both modes, SS, TT and FF | 0 ns | setup +55.3 ps (SS), hold +4.1 ps (FF), flit outputs +9.96 ps at FF, met at every corner in both modes | release, top run 10 | met |
+| Top slew | 320 ps | no pin over the limit, worst 314 ps | release, top run 10 | met |
+| Top static IR drop per rail | 2.0% | 1.45% (10.1 mV) on VDD, 1.92% (13.4 mV) on VSS, each slice drawing 76.6 mW at its pins | release, top run 10 | met (estimate: macro power from the specification) |
+| IR drop of every instance from the bumps | 3.0% | 2.65% worst (`u_slice0`, VSS), 20 instance rails | `make ir-instances`, release | met (estimate) |
+| Top DRC and LVS | no error beyond a stock block's | passed (DRC, 258 rules on 211 of 1,054 windows, LVS traces metal and vias to pins, since ASAP7 has no LVS deck) | release, top run 10 | met |
 | Flat setup and hold with extracted parasitics, both modes | 0 ns | setup +24.3 ps (SS), hold +4.1 ps (FF), both modes, slice run 6 and top run 10 | runs/flat_timing_3.rst, release | met |
 | Slice boundary paths against the slice budget, every instance | revised budget | every group of every instance, both modes, at least 80.4 ps of room and 1.7 ps of hold | runs/flat_timing_3.rst, release | met |
 | Scan shift through every chain, both levels | no wrong bit | 40 chains, 96 bits each, none wrong | `make check-scan`, release | met |
 | No unknown control output after reset (four-state) | none | no unknown control output at either level | `make check-fourstate`, release | met |
-| Slice and top GDS and full sign-off | SIGNOFF PASS | slice: SIGNOFF PASS, top: pending | release | open (top) |
+| Slice and top GDS and full sign-off | SIGNOFF PASS | slice: SIGNOFF PASS, top: SIGNOFF FAIL on `levels` alone (run order, reverted) | release | open (one `make signoff` to run) |
 
 Timing at both levels rests on the typical-only SRAM models with a 10% derate, and IR drop on the macro power that the specification estimates, so those figures are estimates.
 
@@ -60,11 +58,12 @@ Timing at both levels rests on the typical-only SRAM models with a 10% derate, a
 
 | Item | Best figure | Cause or reason |
 |---|---|---|
+| Release run | every check passed at both levels in the third release run except the top's `levels` | That run's `make signoff` ran the top's sign-off beside the slice's, whose report the top's `levels` check reads. The order is reverted, and one `make signoff` is still to be run |
 | Mesh credit loop margin (signoff/pending `mesh_credit_loop_margin`) | 0.800 flits per cycle with a six-cycle router return (bench run `stride`), 1.0 with five | With the credit registered at the port the loop of `MESH_CREDITS` (8) closes in exactly eight cycles, so a router slower than five cycles lowers the rate. The pool is the specification's, and the Integration notes state the five-cycle return as a requirement on the router |
 | ECO stage with cells to place | not converged on top runs 7 and 9 | The router, given a routed database of this top in a new session, finds violations in wiring that its own run left clean (runs/top_run_9.rst). The top's misses are therefore mended in the flow at global route, and the ECO stage had nothing to do on top run 10 |
 | Flit output hold margin at global route | 45 ps, from one run's measurement | The error between global route estimates and extraction was measured on top run 9 (19.7 to 44.5 ps) and is used as a fixed margin |
 | RTL against the slice's netlist | 531 of 39,586 compare points rest on 20,000 random cycles | Not a full proof for the packer's partial lanes (sign-off note) |
-| TT in flat timing | not timed flat | Flat timing covers SS and FF, the top's own reports and sign-off cover TT |
+| TT in flat timing | not timed flat | Flat timing covers SS and FF. The top's own reports and its sign-off cover TT |
 | Top synthesis to placement in `make signoff` | rerun on every call (about 8 min) | The flow decides those stages by file dates. From the clock tree on, stages are redone only when their inputs' content changes |
 
 ## Using the repository
