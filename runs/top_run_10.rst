@@ -65,3 +65,8 @@ The flow's own timing now meets setup and hold at every corner. The worst FF hol
    * - Router iterations
      - 9
      - 9
+
+Sign-off
+--------
+
+The top's ECO stage, run by the third release run, found no miss at SS, TT or FF in either mode and passed the routed database on unchanged (``FLW-0964``). That run's sign-off of the database passed 29 checks and failed only ``levels``, for want of the slice's report, which the slice's sign-off running beside it had emptied (Release 1.0 runs, third run). Setup +55.3 ps at SS, hold +4.1 ps at FF, the flit outputs +9.96 ps at FF, no pin over the slew limit, and IR drop 1.45% (VDD) and 1.92% (VSS). On global routes the flit outputs had at least 53.4 ps of hold at FF.
