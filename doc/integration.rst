@@ -3,7 +3,7 @@ Integration notes
 
 Headcorn-WCG is delivered as the hard block ``wcg_top``, which contains four placements of the hardened slice ``wcg_slice``. The chip places 64 gateways, one between each compute tile and its mesh router. The tile abuts the west edge and drives the store port, and the router sits to the east and takes flits from the mesh port. The ports and their behaviour are specified in the Interface. The floorplan, port timing, power grid and clock tree of the block are derived in the Specification.
 
-The block is not yet signed off as a whole. The slice is (slice run 6, SIGNOFF PASS), and the top, top run 10, passed every sign-off check but the one that reads the slice's report, which its run found emptied (Release 1.0 runs, third run). Figures below name the run that measured them. They come from the databases to be delivered, and release 1.0 will be made from these unless a later run changes them.
+The block is not yet signed off as a whole. The slice is (slice run 6, SIGNOFF PASS), and the top, top run 10, passed every sign-off check but the one that reads the slice's report, which its run found emptied (Release 1.0 runs, third run). Run again after the slice's, the top's sign-off passed every check. Figures below name the run that measured them. They come from the databases to be delivered, and release 1.0 will be made from these unless a later run changes them.
 
 Neighbours
 ----------

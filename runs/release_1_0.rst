@@ -81,4 +81,13 @@ The top's figures in this run, all passed:
    * - Record
      - 19 of 19 figures within 2% of runs/signoff.csv
 
+Top sign-off after the slice's
+------------------------------
+
+Once the third run had ended, the top's sign-off was run once more by hand, on the same databases and with the slice's ``SIGNOFF PASS`` report of that run in place, at commit 55da616 (whose changes since 5964354 are documents only): ``signoff run signoff/wcg_top.toml -j 6 -D slice_views=build/slice/results/asap7/wcg_slice/base --out build/signoff/wcg_top_after``, 47 minutes::
+
+   SIGNOFF PASS wcg_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its ``levels`` check passed, and every figure equals the third run's. This shows that both levels pass, but it is not the release: that is one ``make signoff`` run.
+
 Since the top's sign-off runs after the slice's only when ``make signoff`` orders them so, a fourth ``make signoff`` from the reverted commit is the release run. It was not started in the session, which had under two hours left, while one run takes about two and a half hours with the slice's sign-off (about one hour, its RTL comparison alone 58 minutes) and the top's (about 50 minutes) one after the other.

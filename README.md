@@ -4,7 +4,7 @@ Headcorn-WCG is the compressing write-combining gateway between a compute tile a
 
 ![Top run 10, routed: the top's signal routing on M5 to M7 in the spine between the four slices, supply straps left out](runs/top_route.png)
 
-The design is not signed off, and release 1.0 has not been made. The slice is signed off: slice run 6 (commit 1027bb2, frozen RTL) gave `SIGNOFF PASS` again in the third release run. The top, top run 10 (runs/top_run_10.rst), passed every sign-off check in that run but one: `levels`, which needs the slice's own sign-off report and found it emptied, because `make signoff` then ran the top's sign-off beside the slice's. That ordering is reverted at commit be7105c. Flat timing of both delivered databases, scan, four-state, the level report and the IR drop of every instance passed in the same run. What is left is one `make signoff` from the reverted commit, with both sign-off runs in order (about two and a half hours).
+The design is not signed off, and release 1.0 has not been made. The slice is signed off: slice run 6 (commit 1027bb2, frozen RTL) gave `SIGNOFF PASS` again in the third release run. The top, top run 10 (runs/top_run_10.rst), passed every sign-off check in that run but one: `levels`, which needs the slice's own sign-off report and found it emptied, because `make signoff` then ran the top's sign-off beside the slice's. That ordering is reverted at commit be7105c. Flat timing of both delivered databases, scan, four-state, the level report and the IR drop of every instance passed in the same run. Run again by hand after the slice's, on the same databases, the top's sign-off gave `SIGNOFF PASS wcg_top: 30 passed` (runs/release_1_0.rst). What is left is one `make signoff` from the reverted commit, with both sign-off runs in order (about two and a half hours).
 
 ## Release 1.0
 
@@ -50,7 +50,7 @@ Figures named "release" come from the third release run at commit 5964354 (runs/
 | Slice boundary paths against the slice budget, every instance | revised budget | every group of every instance, both modes, at least 80.4 ps of room and 1.7 ps of hold | runs/flat_timing_3.rst, release | met |
 | Scan shift through every chain, both levels | no wrong bit | 40 chains, 96 bits each, none wrong | `make check-scan`, release | met |
 | No unknown control output after reset (four-state) | none | no unknown control output at either level | `make check-fourstate`, release | met |
-| Slice and top GDS and full sign-off | SIGNOFF PASS | slice: SIGNOFF PASS, top: SIGNOFF FAIL on `levels` alone (run order, reverted) | release | open (one `make signoff` to run) |
+| Slice and top GDS and full sign-off | SIGNOFF PASS | slice: SIGNOFF PASS, top: SIGNOFF FAIL on `levels` alone in the release run (run order, reverted), SIGNOFF PASS (30 checks) when run after the slice's by hand | release, runs/release_1_0.rst | open (one `make signoff` to run) |
 
 Timing at both levels rests on the typical-only SRAM models with a 10% derate, and IR drop on the macro power that the specification estimates, so those figures are estimates.
 
