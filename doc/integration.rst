@@ -3,7 +3,7 @@ Integration notes
 
 Headcorn-WCG is delivered as the hard block ``wcg_top``, which contains four placements of the hardened slice ``wcg_slice``. The chip places 64 gateways, one between each compute tile and its mesh router. The tile abuts the west edge and drives the store port, and the router sits to the east and takes flits from the mesh port. The ports and their behaviour are specified in the Interface. The floorplan, port timing, power grid and clock tree of the block are derived in the Specification.
 
-The block is not yet signed off as a whole. The slice is (slice run 6, SIGNOFF PASS), and the top, top run 10, passed every sign-off check but the one that reads the slice's report, which its run found emptied (Release 1.0 runs, third run). Run again after the slice's, the top's sign-off passed every check. Figures below name the run that measured them. They come from the databases to be delivered, and release 1.0 will be made from these unless a later run changes them.
+The block is signed off as release 1.0 (commit 0d54f02). One ``make signoff`` gave ``SIGNOFF PASS`` for the slice (slice run 6) and for the top (top run 10), and the project checks passed in the same run (Release 1.0 runs, fourth run). Figures below name the run that measured them, and all come from the delivered databases.
 
 Neighbours
 ----------
@@ -243,7 +243,7 @@ The block has 40 scan chains of mux-scan flops, shifted in ``shift`` with ``scan
      - ``u_slice3``
      - as ``u_slice0``
 
-The block holds 61,418 scan flops. Loading the longest chain takes 1,590 shift cycles, which is 15.9 us at 100 MHz. The own scan check shifted 96 bits through every chain of both levels with none wrong (Release 1.0 runs, third run).
+The block holds 61,418 scan flops. Loading the longest chain takes 1,590 shift cycles, which is 15.9 us at 100 MHz. The own scan check shifted 96 bits through every chain of both levels with none wrong (Release 1.0 runs, fourth run).
 
 Power
 -----
@@ -289,7 +289,7 @@ The static IR drop limit is shared between the levels, because their drops add. 
      - 381.8 mW
      - top run 10 sign-off
 
-The power figures come from the sign-off power check with the activity of the bench's ``workload`` run, and all rest on estimated SRAM power (section Estimates). The block's drop from its bumps is the top's drop at a slice's pins plus the slice's own, which ``make ir-instances`` adds up for every instance from the two sign-off runs. In the third release run it gave 2.65% at worst (13.4 mV of the top at ``u_slice0`` plus 5.1 mV of the slice, on VSS).
+The power figures come from the sign-off power check with the activity of the bench's ``workload`` run, and all rest on estimated SRAM power (section Estimates). The block's drop from its bumps is the top's drop at a slice's pins plus the slice's own, which ``make ir-instances`` adds up for every instance from the two sign-off runs. In the release run it gave 2.65% at worst (13.4 mV of the top at ``u_slice0`` plus 5.1 mV of the slice, on VSS).
 
 Estimates
 ---------

@@ -292,5 +292,16 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - 0 (both routed)
      - not recorded
      - flat_timing_3.rst
+   * - release 1.0 (fourth ``make signoff``)
+     - 0d54f02
+     - both levels, slice run 6 and top run 10 reused by content
+     - SIGNOFF PASS at both levels (29 and 30 checks), project checks passed
+     - +0.0004 (slice), +0.055 (top), +0.024 (flat), all at SS
+     - 0
+     - +0.0065 (slice), +0.0041 (top and flat), all at FF
+     - 0
+     - 0 (sign-off DRC at both levels)
+     - 9,544.8 um2 slice cells, 7,408 um2 top cells (sign-off)
+     - release_1_0.rst
 
 The sign-off figures that the ``record`` check compares with are in ``runs/signoff.csv``, written by ``signoff run ... --record``.

@@ -1,7 +1,7 @@
 Release 1.0 runs
 ================
 
-Release 1.0 is to be made by one ``make signoff`` in the project's checkout with nothing changed in the working tree. Three such runs were started in the session that built top run 10, on 15 cores. ``build/`` held the results of earlier runs, so each stage whose inputs' content had not changed was reused: the slice from synthesis to its views (slice run 6), and the top from its clock tree to its ECO stage (top run 10). The top's synthesis, floorplan and placement ran again in each, because their flow compares file dates, and gave a placed database equal byte for byte to the one before (SHA-256 ``eb25d10a...``), so its clock tree and later stages were reused. None of the three gave a release.
+Release 1.0 is commit 0d54f02. It was made by the fourth ``make signoff`` in the project's checkout with nothing changed in the working tree, which gave ``SIGNOFF PASS`` at both levels with every project check passing. The four runs were made on 15 cores. ``build/`` held the results of earlier runs, so each stage whose inputs' content had not changed was reused: the slice from synthesis to its views (slice run 6), and the top from its clock tree to its ECO stage (top run 10). The top's synthesis, floorplan and placement ran again in each, because their flow compared file dates, and gave a placed database equal byte for byte to the one before (SHA-256 ``eb25d10a...``), so its clock tree and later stages were reused. The first three runs gave no release.
 
 The first, at commit 4bfc601, was stopped during the top's placement: the pending list still held rows for the top's slew and flit hold, which top run 10 had mended, and the sign-off command fails a run on a pending row under which nothing fails. The rows were removed (8fae431) and the run started again.
 
@@ -90,4 +90,42 @@ Once the third run had ended, the top's sign-off was run once more by hand, on t
 
 Its ``levels`` check passed, and every figure equals the third run's. This shows that both levels pass, but it is not the release: that is one ``make signoff`` run.
 
-Since the top's sign-off runs after the slice's only when ``make signoff`` orders them so, a fourth ``make signoff`` from the reverted commit is the release run. It was not started in the session, which had under two hours left, while one run takes about two and a half hours with the slice's sign-off (about one hour, its RTL comparison alone 58 minutes) and the top's (about 50 minutes) one after the other.
+Since the top's sign-off runs after the slice's only when ``make signoff`` orders them so, a fourth ``make signoff`` from the reverted commit was needed for the release.
+
+Fourth run, commit 0d54f02: release 1.0
+---------------------------------------
+
+The fourth run was started from commit 0d54f02, whose Makefile runs the top's sign-off after the slice's. It took 2 h 4 min: the slice's sign-off 58 min, ended by its RTL comparison, with the top's synthesis to placement, timing at each corner and clock reports beside it, then the top's sign-off 45 min and the project's checks 21 min. ``make signoff`` ended with exit status 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Slice sign-off (slice run 6)
+     - ``SIGNOFF PASS wcg_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - Top's ECO stage (top run 10)
+     - up to date from the third run (no miss at SS, TT or FF in either mode, database passed on unchanged)
+   * - Top sign-off (top run 10)
+     - ``SIGNOFF PASS wcg_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
+   * - ``make check-scan``
+     - ``PASS scan wcg_slice: 8 chains`` and ``PASS scan wcg_top: 40 chains``
+   * - ``make check-fourstate``
+     - ``PASS fourstate (good RTL)``
+   * - ``make flat-timing``
+     - ``flat_timing: PASS``, SS and FF in both modes (Flat timing, run 3, every figure equal)
+   * - ``make level-report``
+     - ``report_levels: PASS``
+   * - ``make ir-instances``
+     - ``PASS ir-instances: 20 instance rails, worst 2.65% (u_slice0, VSS) against 3.0%`` (estimate)
+
+The top's ``levels`` check, which had failed in the third run, passed::
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS wcg_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure of both sign-off runs equals the third run's: at the top, setup +55.3 ps (SS, ``func``), hold +4.1 ps (FF), IR drop 1.45% on VDD and 1.92% on VSS, power 381.8 mW; at the slice, setup +0.36 ps (SS), hold +6.5 ps (FF), IR drop 0.73%. The flat timing figures are those of Flat timing, run 3 (setup +24.3 ps at SS, hold +4.1 ps at FF, skew across levels 90.0 ps at SS).
+
+What the release run did not do: it did not rebuild the layouts from an empty ``build/``, since that takes longer than one working session (about 3 h for the slice and 3 h 30 min for the top after it). Flat timing in the release run covers SS and FF, as the script then did. The IR figures rest on the specification's estimated SRAM power and the timing on the typical-only SRAM models with a 10% derate.

@@ -4,11 +4,11 @@ Headcorn-WCG is the compressing write-combining gateway between a compute tile a
 
 ![Top run 10, routed: the top's signal routing on M5 to M7 in the spine between the four slices, supply straps left out](runs/top_route.png)
 
-The design is not signed off, and release 1.0 has not been made. The slice is signed off: slice run 6 (commit 1027bb2, frozen RTL) gave `SIGNOFF PASS` again in the third release run. The top, top run 10 (runs/top_run_10.rst), passed every sign-off check in that run but one: `levels`, which needs the slice's own sign-off report and found it emptied, because `make signoff` then ran the top's sign-off beside the slice's. That ordering is reverted at commit be7105c. Flat timing of both delivered databases, scan, four-state, the level report and the IR drop of every instance passed in the same run. Run again by hand after the slice's, on the same databases, the top's sign-off gave `SIGNOFF PASS wcg_top: 30 passed` (runs/release_1_0.rst). What is left is one `make signoff` from the reverted commit, with both sign-off runs in order (about two and a half hours).
+The design is signed off. One `make signoff` at commit 0d54f02 gave `SIGNOFF PASS wcg_slice` (29 checks passed) and `SIGNOFF PASS wcg_top` (30 checks passed), and every project check passed in the same run: scan shift through all 40 chains, the four-state reset run, flat timing of both levels with extracted parasitics, the level report and the IR drop of every instance (runs/release_1_0.rst). The slice is slice run 6 (runs/slice_run_6.rst) and the top is top run 10 (runs/top_run_10.rst).
 
 ## Release 1.0
 
-Not yet made. Three `make signoff` runs were started towards it (runs/release_1_0.rst). The third, at commit 5964354, ended with `SIGNOFF PASS wcg_slice` and `SIGNOFF FAIL wcg_top: 29 passed; failed: levels`, with the project's own checks passing. The README will name the release and its commit once one `make signoff` passes at both levels.
+Release 1.0 is commit 0d54f02, made by the fourth `make signoff` towards it (runs/release_1_0.rst, fourth run, 2 h 4 min). That run reused the layouts already built in `build/` wherever their inputs' content had not changed, as `make` does. The first three runs gave no release: one was stopped for a pending row that no longer applied, one stopped for a make rule fault, and one ran the top's sign-off beside the slice's, which emptied the report that the top's `levels` check reads. signoff/pending holds one row, `mesh_credit_loop_margin`, which is the project's own and not a sign-off miss (see Open items).
 
 ## RTL freeze
 
@@ -16,7 +16,7 @@ The RTL is frozen at commit 6ca8032. Its last changes were a ninth record slot (
 
 ## Targets and measured results
 
-Figures named "release" come from the third release run at commit 5964354 (runs/release_1_0.rst), on slice run 6's and top run 10's databases.
+Figures named "release" come from the release run, the fourth `make signoff` at commit 0d54f02 (runs/release_1_0.rst), on slice run 6's and top run 10's databases. The third release run at commit 5964354 gave the same figures.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -50,7 +50,7 @@ Figures named "release" come from the third release run at commit 5964354 (runs/
 | Slice boundary paths against the slice budget, every instance | revised budget | every group of every instance, both modes, at least 80.4 ps of room and 1.7 ps of hold | runs/flat_timing_3.rst, release | met |
 | Scan shift through every chain, both levels | no wrong bit | 40 chains, 96 bits each, none wrong | `make check-scan`, release | met |
 | No unknown control output after reset (four-state) | none | no unknown control output at either level | `make check-fourstate`, release | met |
-| Slice and top GDS and full sign-off | SIGNOFF PASS | slice: SIGNOFF PASS, top: SIGNOFF FAIL on `levels` alone in the release run (run order, reverted), SIGNOFF PASS (30 checks) when run after the slice's by hand | release, runs/release_1_0.rst | open (one `make signoff` to run) |
+| Slice and top GDS and full sign-off | SIGNOFF PASS | `SIGNOFF PASS wcg_slice` (29 checks), `SIGNOFF PASS wcg_top` (30 checks), project checks passed | release, 0d54f02, runs/release_1_0.rst | met |
 
 Timing at both levels rests on the typical-only SRAM models with a 10% derate, and IR drop on the macro power that the specification estimates, so those figures are estimates.
 
@@ -58,7 +58,6 @@ Timing at both levels rests on the typical-only SRAM models with a 10% derate, a
 
 | Item | Best figure | Cause or reason |
 |---|---|---|
-| Release run | every check passed at both levels in the third release run except the top's `levels` | That run's `make signoff` ran the top's sign-off beside the slice's, whose report the top's `levels` check reads. The order is reverted, and one `make signoff` is still to be run |
 | Mesh credit loop margin (signoff/pending `mesh_credit_loop_margin`) | 0.800 flits per cycle with a six-cycle router return (bench run `stride`), 1.0 with five | With the credit registered at the port the loop of `MESH_CREDITS` (8) closes in exactly eight cycles, so a router slower than five cycles lowers the rate. The pool is the specification's, and the Integration notes state the five-cycle return as a requirement on the router |
 | ECO stage with cells to place | not converged on top runs 7 and 9 | The router, given a routed database of this top in a new session, finds violations in wiring that its own run left clean (runs/top_run_9.rst). The top's misses are therefore mended in the flow at global route, and the ECO stage had nothing to do on top run 10 |
 | Flit output hold margin at global route | 45 ps, from one run's measurement | The error between global route estimates and extraction was measured on top run 9 (19.7 to 44.5 ps) and is used as a fixed margin |
