@@ -74,7 +74,8 @@ signoff-slice-check:
 	$(FLOW) slice-signoff
 
 signoff-top-layout:
-	$(FLOW) top-slice-ports top-place TOP_SLICE_VIEWS=$(SLICE_BASE)
+	$(FLOW) top-slice-ports TOP_SLICE_VIEWS=$(SLICE_BASE)
+	$(FLOW) top-place TOP_SLICE_VIEWS=$(SLICE_BASE)
 	$(FLOW) top-cts top-grt top-route top-final top-gds top-retime top-clock top-eco TOP_SLICE_VIEWS=$(SLICE_BASE)
 
 # Hand-off views of both levels from their final databases, each level in a

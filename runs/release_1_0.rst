@@ -129,3 +129,8 @@ The top's ``levels`` check, which had failed in the third run, passed::
 Every figure of both sign-off runs equals the third run's: at the top, setup +55.3 ps (SS, ``func``), hold +4.1 ps (FF), IR drop 1.45% on VDD and 1.92% on VSS, power 381.8 mW; at the slice, setup +0.36 ps (SS), hold +6.5 ps (FF), IR drop 0.73%. The flat timing figures are those of Flat timing, run 3 (setup +24.3 ps at SS, hold +4.1 ps at FF, skew across levels 90.0 ps at SS).
 
 What the release run did not do: it did not rebuild the layouts from an empty ``build/``, since that takes longer than one working session (about 3 h for the slice and 3 h 30 min for the top after it). Flat timing in the release run covers SS and FF, as the script then did. The IR figures rest on the specification's estimated SRAM power and the timing on the typical-only SRAM models with a 10% derate.
+
+After the release
+-----------------
+
+The top's synthesis, floorplan and placement are now redone only when their inputs' content changes, as the slice's stages and the top's later stages already were. Each stage has a stamp with the SHA-256 of its inputs (the RTL, the slice's port list, abstract and SS view, the top's settings, constraints and hook scripts, and the stage before) and of its settings. In a second checkout with an empty ``build/``, ``make -C flow top-place`` on slice run 6's views built the top from synthesis to the placed database ``eb25d10a...``, the release's. After every RTL file, top hook script, settings file and constraint file had been touched, a second call ran nothing. In the release checkout the first call rebuilt the three stages once, since no stamps existed yet, and gave the same placed database, a second call ran nothing, and the top's clock tree, global route, route, final, GDS and ECO stages were all found up to date.

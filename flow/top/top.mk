@@ -48,14 +48,45 @@ top-slice-ports:
 	TMPDIR=/tmp yosys -q -p "read_liberty -lib $(TOP_SLICE_VIEWS)/wcg_slice_SS.lib; write_verilog -noattr -blackboxes $(TOP_VIEWS)/ports.v"
 	sed -e '/^\/\*/d' -e 's/ VSS, VDD,//' -e '/VDD;/d' -e '/VSS;/d' $(TOP_VIEWS)/ports.v > $(TOP_VIEWS)/wcg_slice_ports.v
 
-top-synth:
-	$(TOP_ORFS) synth
+# Synthesis, floorplan and placement are redone when their inputs' content
+# changes, as the back end is, since the flow itself compares file dates and a
+# checkout laid anew is newer than every result.
+TOP_STAMPS = $(TOP_WORK)/stamps
+TOP_FRONT_SETTINGS = NUM_CORES=$(TOP_NUM_CORES) DONT_USE_CELLS=$(DONT_USE_CELLS) SLICE_VIEWS=$(TOP_SLICE_VIEWS)
+TOP_SLICE_VIEW_FILES = $(TOP_SLICE_VIEWS)/wcg_slice.lef $(TOP_SLICE_VIEWS)/wcg_slice_SS.lib
 
-top-floorplan: top-synth
-	$(TOP_ORFS) floorplan
+# synthesis, with the slice as a black box from its port list
+TOP_SYNTH_INPUTS = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)) $(TOP_VIEWS)/wcg_slice_ports.v $(TOP_CONFIG) \
+  $(PROJECT_DIR)/constraints/wcg_top.sdc
+$(eval $(call digest,$(TOP_STAMPS)/yosys,$(TOP_SYNTH_INPUTS),$(TOP_FRONT_SETTINGS)))
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/yosys
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys
 
-top-place: top-floorplan
-	$(TOP_ORFS) place
+$(eval $(call digest,$(TOP_STAMPS)/synth,$(TOP_RESULTS)/1_2_yosys.v $(PROJECT_DIR)/constraints/wcg_top.sdc \
+  $(TOP_SLICE_VIEW_FILES),$(TOP_FRONT_SETTINGS)))
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth
+	cp $(PROJECT_DIR)/constraints/wcg_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth
+
+top-synth: $(TOP_RESULTS)/1_synth.odb
+
+# floorplan, pins, slices and SRAMs, taps and grid
+TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_synth.odb $(TOP_CONFIG) $(TOP_DIR)/pins.tcl $(TOP_DIR)/floorplan.tcl \
+  $(TOP_DIR)/pdn.tcl $(SHARED_FLOW_DIR)/scan_swap.tcl $(TOP_SLICE_VIEW_FILES)
+$(eval $(call digest,$(TOP_STAMPS)/floorplan,$(TOP_FLOORPLAN_INPUTS),$(TOP_FRONT_SETTINGS)))
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
+	$(TOP_ORFS) do-floorplan
+
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+
+# placement, scan stitching, repair and detailed placement
+TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(TOP_DIR)/scan.tcl $(SHARED_FLOW_DIR)/scan_stitch.tcl \
+  $(TOP_SLICE_VIEW_FILES)
+$(eval $(call digest,$(TOP_STAMPS)/place,$(TOP_PLACE_INPUTS),$(TOP_FRONT_SETTINGS)))
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
+	$(TOP_ORFS) do-place
+
+top-place: $(TOP_RESULTS)/3_place.odb
 
 # placed timing at the slow corner, die and spine figures
 top-report:
@@ -73,7 +104,6 @@ top-image:
 # Back-end stages run on the front end's cores, with both corners loaded from
 # the tree onward. The stock metrics are left out, since the final report
 # times each corner itself.
-TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_BACK_ORFS = $(TOP_ORFS) CORNERS='slow fast' SKIP_REPORT_METRICS=1
 TOP_BACK_SETTINGS = NUM_CORES=$(TOP_NUM_CORES) DONT_USE_CELLS=$(DONT_USE_CELLS) SLICE_VIEWS=$(TOP_SLICE_VIEWS)
 

@@ -8,7 +8,7 @@ The design is signed off. One `make signoff` at commit 0d54f02 gave `SIGNOFF PAS
 
 ## Release 1.0
 
-Release 1.0 is commit 0d54f02, made by the fourth `make signoff` towards it (runs/release_1_0.rst, fourth run, 2 h 4 min). That run reused the layouts already built in `build/` wherever their inputs' content had not changed, as `make` does. The first three runs gave no release: one was stopped for a pending row that no longer applied, one stopped for a make rule fault, and one ran the top's sign-off beside the slice's, which emptied the report that the top's `levels` check reads. signoff/pending holds one row, `mesh_credit_loop_margin`, which is the project's own and not a sign-off miss (see Open items).
+Release 1.0 is commit 0d54f02, made by the fourth `make signoff` towards it (runs/release_1_0.rst, fourth run, 2 h 4 min). That run reused the layouts already built in `build/` wherever their inputs' content had not changed, as `make` does, except the top's synthesis, floorplan and placement, which the flow then decided by file dates and which gave the same placed database byte for byte. Since the release, those three stages are also redone only when their inputs' content changes (runs/release_1_0.rst, After the release). The first three runs gave no release: one was stopped for a pending row that no longer applied, one stopped for a make rule fault, and one ran the top's sign-off beside the slice's, which emptied the report that the top's `levels` check reads. signoff/pending holds one row, `mesh_credit_loop_margin`, which is the project's own and not a sign-off miss (see Open items).
 
 ## RTL freeze
 
@@ -63,7 +63,6 @@ Timing at both levels rests on the typical-only SRAM models with a 10% derate, a
 | Flit output hold margin at global route | 45 ps, from one run's measurement | The error between global route estimates and extraction was measured on top run 9 (19.7 to 44.5 ps) and is used as a fixed margin |
 | RTL against the slice's netlist | 531 of 39,586 compare points rest on 20,000 random cycles | Not a full proof for the packer's partial lanes (sign-off note) |
 | TT in flat timing | not timed flat | Flat timing covers SS and FF. The top's own reports and its sign-off cover TT |
-| Top synthesis to placement in `make signoff` | rerun on every call (about 8 min) | The flow decides those stages by file dates. From the clock tree on, stages are redone only when their inputs' content changes |
 
 ## Using the repository
 
