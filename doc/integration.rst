@@ -150,7 +150,7 @@ Clock
      - 66.3 ps
      - 62.8 ps
 
-The tiles around the gateway must match two of these figures. The compute tile's store port registers must be clocked at the mean arrival at the gateway's port registers, because the store budgets count from it at both ends. A tile clocked earlier must cover the difference with its own clock-to-output delay, because the store inputs have a hold margin of 0 ps, and one clocked later loses the difference from its 350 ps. The router's registers must be clocked 600 ps after the gateway's ``clk`` pin at SS, which the mesh port timing assumes. The tree (Specification, section Clock tree) centres the spine's registers on the slices' registers. Flat timing of both routed levels in one timing session is recorded in Flat timing, run 3.
+The tiles around the gateway must match two of these figures. The compute tile's store port registers must be clocked at the mean arrival at the gateway's port registers, because the store budgets count from it at both ends. A tile clocked earlier must cover the difference with its own clock-to-output delay, because the store inputs have a hold margin of 0 ps, and one clocked later loses the difference from its 350 ps. The router's registers must be clocked 600 ps after the gateway's ``clk`` pin at SS, which the mesh port timing assumes. The tree (Specification, section Clock tree) centres the spine's registers on the slices' registers. Flat timing of both routed levels in one timing session, at SS, TT and FF, is recorded in Flat timing, run 4.
 
 Port timing
 -----------

@@ -303,5 +303,16 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - 0 (sign-off DRC at both levels)
      - 9,544.8 um2 slice cells, 7,408 um2 top cells (sign-off)
      - release_1_0.rst
+   * - flat timing 4
+     - 0d54f02 (databases), TT added to the script after it
+     - both levels flat, slice run 6 and top run 10, from the release run's sign-off netlists and parasitics
+     - flat timing, both modes, SS, TT and FF
+     - +0.024 (SS), +0.116 (TT)
+     - 0
+     - +0.0041 (FF), +0.0111 (TT)
+     - 0
+     - 0 (both routed)
+     - not recorded
+     - flat_timing_4.rst
 
 The sign-off figures that the ``record`` check compares with are in ``runs/signoff.csv``, written by ``signoff run ... --record``.

@@ -462,7 +462,7 @@ if { [info exists ::env(FLAT_CORNER)] } {
 # flow's final database, else the flow's, extracted here when the flow has
 # written no SPEF.
 set failures 0
-set corners {SS FF}
+set corners {SS TT FF}
 if { [info exists ::env(FLAT_CORNERS)] } {
   set corners $::env(FLAT_CORNERS)
 }

@@ -38,16 +38,16 @@ Figures named "release" come from the release run, the fourth `make signoff` at 
 | Top's own cells | 30,000 | 26,343 synthesized, 41,110 placed with taps, hold and repair buffers | release, top run 10 | met at synthesis, placed count above it |
 | Top SLVT share | 28% | 23.0% routed, 18.2% over both levels | `make level-report`, release | met |
 | Channel between slices | 12 um | 12 um | `make level-report`, release | met |
-| Insertion to every sink | 600 ps | 560.7 ps at SS, 434.2 ps at TT, 374.4 ps at FF (own clock report), 562.5 ps at SS, 385.9 ps at FF (flat timing) | runs/top_run_10.rst, runs/flat_timing_3.rst | met |
-| Skew across levels | 100 ps | 89.5 ps at SS, 66.3 ps at TT, 62.8 ps at FF (own clock report), 90.0 ps at SS, 73.9 ps at FF (flat timing) | runs/top_run_10.rst, runs/flat_timing_3.rst | met |
+| Insertion to every sink | 600 ps | 560.7 ps at SS, 434.2 ps at TT, 374.4 ps at FF (own clock report), 562.5 ps at SS, 448.1 ps at TT, 385.9 ps at FF (flat timing) | runs/top_run_10.rst, runs/flat_timing_4.rst | met |
+| Skew across levels | 100 ps | 89.5 ps at SS, 66.3 ps at TT, 62.8 ps at FF (own clock report), 90.0 ps at SS, 78.9 ps at TT, 73.9 ps at FF (flat timing) | runs/top_run_10.rst, runs/flat_timing_4.rst | met |
 | Spread of the four slice clock pins (Specification, section Clock tree) | 10 ps | 2.8 ps at SS (262.7 to 265.5 ps) | runs/top_run_10.rst | met |
 | Top setup and hold, both modes, SS, TT and FF | 0 ns | setup +55.3 ps (SS), hold +4.1 ps (FF), flit outputs +9.96 ps at FF, met at every corner in both modes | release, top run 10 | met |
 | Top slew | 320 ps | no pin over the limit, worst 314 ps | release, top run 10 | met |
 | Top static IR drop per rail | 2.0% | 1.45% (10.1 mV) on VDD, 1.92% (13.4 mV) on VSS, each slice drawing 76.6 mW at its pins | release, top run 10 | met (estimate: macro power from the specification) |
 | IR drop of every instance from the bumps | 3.0% | 2.65% worst (`u_slice0`, VSS), 20 instance rails | `make ir-instances`, release | met (estimate) |
 | Top DRC and LVS | no error beyond a stock block's | passed (DRC, 258 rules on 211 of 1,054 windows, LVS traces metal and vias to pins, since ASAP7 has no LVS deck) | release, top run 10 | met |
-| Flat setup and hold with extracted parasitics, both modes | 0 ns | setup +24.3 ps (SS), hold +4.1 ps (FF), both modes, slice run 6 and top run 10 | runs/flat_timing_3.rst, release | met |
-| Slice boundary paths against the slice budget, every instance | revised budget | every group of every instance, both modes, at least 80.4 ps of room and 1.7 ps of hold | runs/flat_timing_3.rst, release | met |
+| Flat setup and hold with extracted parasitics, both modes | 0 ns | setup +24.3 ps (SS), hold +4.1 ps (FF), both modes, slice run 6 and top run 10, and at TT setup +115.9 ps, hold +11.1 ps | release (SS and FF), runs/flat_timing_4.rst (SS, TT and FF) | met |
+| Slice boundary paths against the slice budget, every instance | revised budget | every group of every instance, both modes, SS, TT and FF, at least 80.4 ps of room and 1.7 ps of hold | release, runs/flat_timing_4.rst | met |
 | Scan shift through every chain, both levels | no wrong bit | 40 chains, 96 bits each, none wrong | `make check-scan`, release | met |
 | No unknown control output after reset (four-state) | none | no unknown control output at either level | `make check-fourstate`, release | met |
 | Slice and top GDS and full sign-off | SIGNOFF PASS | `SIGNOFF PASS wcg_slice` (29 checks), `SIGNOFF PASS wcg_top` (30 checks), project checks passed | release, 0d54f02, runs/release_1_0.rst | met |
@@ -62,7 +62,6 @@ Timing at both levels rests on the typical-only SRAM models with a 10% derate, a
 | ECO stage with cells to place | not converged on top runs 7 and 9 | The router, given a routed database of this top in a new session, finds violations in wiring that its own run left clean (runs/top_run_9.rst). The top's misses are therefore mended in the flow at global route, and the ECO stage had nothing to do on top run 10 |
 | Flit output hold margin at global route | 45 ps, from one run's measurement | The error between global route estimates and extraction was measured on top run 9 (19.7 to 44.5 ps) and is used as a fixed margin |
 | RTL against the slice's netlist | 531 of 39,586 compare points rest on 20,000 random cycles | Not a full proof for the packer's partial lanes (sign-off note) |
-| TT in flat timing | not timed flat | Flat timing covers SS and FF. The top's own reports and its sign-off cover TT |
 
 ## Using the repository
 
