@@ -1,7 +1,7 @@
 Flat timing, run 4
 ==================
 
-Flat timing now covers TT as well as SS and FF. Since release 1.0 the script's list of corners holds TT, the only change to the script, since sign-off writes the parasitics of both levels at all three corners and the constraints already give TT its own router clock and credit window. Run 4 timed the release's databases, slice run 6 and top run 10, from the release run's sign-off netlists and parasitics, in six sessions of 280 to 346 s each on two threads. The full log is ``build/flat/flat_timing.log``.
+Flat timing now covers TT as well as SS and FF. Since release 1.0 (commit 8860b2d) the script's list of corners holds TT, the only change to the script, since sign-off writes the parasitics of both levels at all three corners and the constraints already give TT its own router clock and credit window. Run 4 timed the release's databases, slice run 6 and top run 10, from the release run's sign-off netlists and parasitics, in six sessions of 280 to 346 s each on two threads. The full log is ``build/flat/flat_timing.log``.
 
 .. code-block:: text
 

@@ -304,7 +304,7 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - 9,544.8 um2 slice cells, 7,408 um2 top cells (sign-off)
      - release_1_0.rst
    * - flat timing 4
-     - 0d54f02 (databases), TT added to the script after it
+     - 8860b2d, on the release's databases
      - both levels flat, slice run 6 and top run 10, from the release run's sign-off netlists and parasitics
      - flat timing, both modes, SS, TT and FF
      - +0.024 (SS), +0.116 (TT)
@@ -314,5 +314,16 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - 0 (both routed)
      - not recorded
      - flat_timing_4.rst
+   * - rebuild 1
+     - 0d54f02
+     - both levels from an empty ``build/`` in a second checkout
+     - GDS of both levels and the slice's views, equal to the release's (GDS and SPEF but for their dates)
+     - as release 1.0
+     - as release 1.0
+     - as release 1.0
+     - 0
+     - 0 router violations after nine iterations at each level
+     - as release 1.0
+     - rebuild_1.rst
 
 The sign-off figures that the ``record`` check compares with are in ``runs/signoff.csv``, written by ``signoff run ... --record``.

@@ -8,7 +8,7 @@ The design is signed off. One `make signoff` at commit 0d54f02 gave `SIGNOFF PAS
 
 ## Release 1.0
 
-Release 1.0 is commit 0d54f02, made by the fourth `make signoff` towards it (runs/release_1_0.rst, fourth run, 2 h 4 min). That run reused the layouts already built in `build/` wherever their inputs' content had not changed, as `make` does, except the top's synthesis, floorplan and placement, which the flow then decided by file dates and which gave the same placed database byte for byte. Since the release, those three stages are also redone only when their inputs' content changes (runs/release_1_0.rst, After the release). The first three runs gave no release: one was stopped for a pending row that no longer applied, one stopped for a make rule fault, and one ran the top's sign-off beside the slice's, which emptied the report that the top's `levels` check reads. signoff/pending holds one row, `mesh_credit_loop_margin`, which is the project's own and not a sign-off miss (see Open items).
+Release 1.0 is commit 0d54f02, made by the fourth `make signoff` towards it (runs/release_1_0.rst, fourth run, 2 h 4 min). That run reused the layouts already built in `build/` wherever their inputs' content had not changed, as `make` does, except the top's synthesis, floorplan and placement, which the flow then decided by file dates and which gave the same placed database byte for byte. Since the release, those three stages are also redone only when their inputs' content changes (runs/release_1_0.rst, After the release). Both levels were also built again from an empty `build/` in a second checkout of the release commit, and the routed and final databases, netlists, parasitics, slice views and GDS of both levels came out equal to the release's, the GDS and SPEF but for their dates (runs/rebuild_1.rst). The first three runs gave no release: one was stopped for a pending row that no longer applied, one stopped for a make rule fault, and one ran the top's sign-off beside the slice's, which emptied the report that the top's `levels` check reads. signoff/pending holds one row, `mesh_credit_loop_margin`, which is the project's own and not a sign-off miss (see Open items).
 
 ## RTL freeze
 
