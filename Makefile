@@ -2,7 +2,7 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff
 FLOW = $(MAKE) --no-print-directory -C $(PROJECT_DIR)/flow
 
-.PHONY: ci layout-checks function-slice function-top bench early check-floorplan model slice-gp slice-place top-place images signoff clean
+.PHONY: ci layout-checks function-slice function-top function-eco eco-sources bench early check-floorplan model slice-gp slice-place top-place images signoff clean
 
 # the test command of the continuous integration: the function checks of both
 # levels run beside the slice flow
@@ -18,9 +18,24 @@ function-slice:
 function-top:
 	signoff run signoff/wcg_top.toml --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_OUT)/wcg_top.function
 
-bench:
+bench: eco-sources
 	signoff run signoff/wcg_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/wcg_slice.bench
 	signoff run signoff/wcg_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/wcg_top.bench
+	signoff run signoff/wcg_top_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/wcg_top_eco.bench
+
+# Sources of the release 1.1 ECO: the frozen RTL and bench with the patches in
+# eco/ applied, in a copy that is made again at every call
+ECO_SOURCES = $(PROJECT_DIR)/build/eco/src
+ECO_PATCHES = $(sort $(wildcard $(PROJECT_DIR)/eco/*.patch))
+
+eco-sources:
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
+
+function-eco: eco-sources
+	signoff run signoff/wcg_top_eco.toml --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_OUT)/wcg_top_eco.function
 
 # constraints and taps before routing
 early: slice-gp

@@ -18,7 +18,7 @@ Neighbours
    * - Tile reset controller
      - Drives ``rst_n`` from a register clocked by ``clk``, timed like a store input. The same reset reaches the router in the same cycle.
    * - Mesh router
-     - Holds at least ``MESH_CREDITS`` (8) flits for the gateway and returns each credit within five cycles (section Mesh credit loop). Its registers are clocked as the mesh port timing assumes. It returns one ``mesh_credit`` pulse for every flit it takes and never more, is reset together with the gateway, and returns no credit for flits sent before the reset (Interface, sections Mesh port and Reset).
+     - Holds as many flits for the gateway as the credit pool in ``MESH_CREDITS``, which the chip sets to at most that buffer and, for one flit per cycle, to at least the router's credit return time plus four cycles (section Mesh credit loop). Its registers are clocked as the mesh port timing assumes. It returns one ``mesh_credit`` pulse for every flit it takes and never more, is reset together with the gateway, and returns no credit for flits sent before the reset (Interface, sections Mesh port and Reset).
    * - Chip clock
      - Reaches ``clk`` on the west edge, on the spine centre line.
    * - Chip power grid
@@ -195,21 +195,35 @@ The flit outputs are repaired at global route 45 ps clear of their FF hold bound
 Mesh credit loop
 ----------------
 
-The gateway starts with ``MESH_CREDITS`` (8) credits and sends a flit only with a credit in hand. The loop of one credit runs from the flit on the port through the router, back on ``mesh_credit``, through the port's input register and the credit counter, to the next flit. With the router returning each credit five cycles after its flit is on the port, the loop is exactly eight cycles and the port sends a flit in every cycle. The loop has no margin.
+The gateway sends a flit only with a credit in hand. The loop of one credit runs from the flit on the port through the router, back on ``mesh_credit``, through the port's input register and the credit counter, to the next flit. The router's part is its return time R, counted from the cycle in which the flit is on the port to the cycle of its ``mesh_credit`` pulse. The gateway's own part is four cycles for a flit read from the staging FIFO: the pulse is registered at the port, the counter shows it at the next edge, the flit is committed, and it is read from the FIFO and registered at the port. A flit that bypasses the empty FIFO saves one of them. A pool of P credits therefore keeps the port busy in every cycle when P is at least R + 4, and the router must hold P flits for the gateway, so P must not exceed its flit buffer B.
 
-The router must therefore meet both of these:
+With P = R + 3 the port keeps up only while no flit waits in the staging FIFO. Any stall of the port leaves flits in the FIFO, and from then on each credit takes R + 4 cycles to go round, so the port carries P / (R + 4) flits per cycle until the FIFO is empty again. With the mesh port carrying one flit per store cycle at 50% density (Specification, section Throughput), the FIFO then does not drain and the store port falls to the same rate once it is full.
 
 .. list-table::
    :header-rows: 1
 
-   * - Requirement
-     - Value
-   * - Flit buffer for the gateway
-     - at least 8 flits
-   * - ``mesh_credit`` pulse for a flit, counted from the cycle in which the flit is on the port
-     - at most 5 cycles
+   * - Router return R (cycles)
+     - Least pool for one flit per cycle
+     - Rate with the reset pool of 8, flits waiting
+   * - 4 or less
+     - R + 4
+     - 1.000
+   * - 5
+     - 9
+     - 0.889
+   * - 6
+     - 10
+     - 0.800
+   * - 7
+     - 11
+     - 0.727
+   * - 11
+     - 15
+     - 0.533
 
-A router that takes R cycles for its credit, with R above 5, runs the gateway's counter dry. Each credit then takes R + 4 cycles to go round, against R + 3 while the counter holds a credit, because a staged flit is committed a cycle before it leaves and the counter must show the returned credit before the next flit is committed. The port then carries 8 / (R + 4) flits per cycle, 0.800 for a six-cycle return. The testbench run ``stride`` measures this rate with the mesh port held busy and fails outside 0.800 ± 0.005. It measured 0.800 (559 flits in 699 cycles) at both levels' bench checks. A probe with a seven-cycle return, not kept as a test, gave 0.728 against 8 / 11. With the mesh port carrying one flit per store cycle at 50% density (Specification, section Throughput), the store rate falls by the same factor. A router that needs a longer return must hold R + 3 flits for the gateway and needs a larger ``MESH_CREDITS``, which is a change to the RTL.
+The pool is the ``MESH_CREDITS`` register (Interface, sections Configuration registers and Mesh port). It resets to 8, so a gateway that is never configured behaves as release 1.0, which fixes the pool at 8. The chip sets it once after reset, by a configuration write from the compute tile, before any store that can reach the mesh. The value is R + 4 for the router in use, or B if that is smaller, in which case the port runs at B / (R + 4). The largest pool is 15, so a router whose return is longer than 11 cycles cannot keep the port busy. A write while flits are in flight is allowed. The count moves by the change of the pool, and a lowered pool holds the port until the flits outstanding are fewer than the new pool. The router must keep room for the old pool until then, which a buffer of the largest pool set since reset gives. A write of 0 is ignored.
+
+Release 1.0 has a fixed pool of 8. It keeps the port busy with R of at most 4 cycles, and with R of 5 only while no flit waits in the staging FIFO, which its own bench runs showed (the ``stride`` and ``workload`` runs at R = 5 measure one flit and one store per cycle from an empty FIFO). Its integration notes asked for R of at most 5 and B of at least 8 flits.
 
 Reset
 -----

@@ -124,6 +124,11 @@ A configuration write addresses register ``st_addr[11:5]``. Each byte ``b`` of `
      - none
      - none
      - A write with ``st_mask[0]`` set evicts every open line
+   * - 0x45
+     - ``MESH_CREDITS``
+     - 4
+     - 8
+     - Credit pool of the mesh port, 1 to 15 (section Mesh port). The value is ``st_data[3:0]``. A write whose ``st_data[3:0]`` is 0 is ignored and the register keeps its value, whatever bits [7:4] hold. Release 1.0 has no such register: its pool is fixed at 8 and a write to 0x45 is ignored as at any unlisted index.
 
 Configuration beats take effect in port order. A store accepted after a configuration write sees the new value, and one accepted before it sees the old value. ``AGE_LIMIT`` and ``FILL_LIMIT`` are held in each slice and change there within four cycles of the write, so a line that is open across such a write may be judged by either value in that window.
 
@@ -189,14 +194,20 @@ Each of the 256 destinations has a 16-bit sequence tag, which is zero after rese
 Mesh port
 ---------
 
-A flit is sent in every cycle in which ``mesh_valid`` is high. The gateway holds a credit count that starts at ``MESH_CREDITS`` (8) after reset, decrements on each flit sent and increments on each ``mesh_credit`` pulse. A pulse is registered at the port and counted at the edge after the one that samples it. The gateway sends only while the count is above zero. A flit and a credit in one cycle leave the count unchanged. The router must return a credit for every flit it takes and must never return more than it took.
+A flit is sent in every cycle in which ``mesh_valid`` is high. The gateway holds a credit count, which is the credit pool in force less the flits sent whose credits it has not yet counted. After reset the pool is 8, the reset value of ``MESH_CREDITS``, and the count is 8. The count decrements on each flit sent and increments on each ``mesh_credit`` pulse. A pulse is registered at the port and counted at the edge after the one that samples it. The gateway sends only while the count is above zero. A flit and a credit in one cycle leave the count unchanged. The router must return a credit for every flit it takes and must never return more than it took.
+
+A flit is committed in the cycle in which the count is above zero and the staging FIFO offers it, and the count falls by one at the edge that ends that cycle. A flit that bypasses the empty staging FIFO is on the port in the cycle after its commit, and a flit read from the FIFO two cycles after it. A ``mesh_credit`` pulse sampled at edge ``e`` is counted at edge ``e + 1``, so with the count at zero the next flit is on the port in cycle ``e + 3`` at the earliest, when it comes from the FIFO.
+
+A ``MESH_CREDITS`` write moves the count by the new value less the old one, at one edge together with any flit committed and any credit counted in that cycle. A raised pool is in force at that edge, and more flits can then be outstanding at once. A lowered pool can take the count to zero or below, and no flit is then committed until enough credits have come back to take the count above zero. The lowered pool is in force from then on, so the router must keep room for the old pool until the gateway sends again. The flits outstanding, counted as flits on the port whose ``mesh_credit`` pulse has not yet come, never exceed the pool in force. Two writes apply one after the other, in port order.
+
+The count moves at the third edge after the write reaches the head of the store input. With no beat waiting ahead of it, that is the edge at which it is accepted, so for a write accepted at edge ``c`` every flit committed from cycle ``c + 3`` on, which is on the port from cycle ``c + 4`` on, is counted against the new pool. A store beat waits at the head of the store input until its slice has a distribution credit, and a write behind it waits too. A testbench that cannot tell whether a beat waited ahead of the write can accept either pool until the first cycle after the write in which ``st_ready`` is high with no beat waiting.
 
 Timing seen at the ports
 ------------------------
 
 In a quiet gateway with credits available, a store that completes a line to ``FILL_LIMIT`` is accepted at edge 0, and the slice makes the eviction decision for that line in the cycle after edge 5 (cycle 6). The head flit of its record is on the mesh port (``mesh_valid`` high) at most 15 cycles after that decision cycle. The testbench measures the eviction latency as the cycle of ``mesh_valid`` with ``mesh_head`` minus the cycle of acceptance minus 6.
 
-The store port accepts one beat per cycle sustained, including a stream in which every store goes to one slice (whole lines at a 256-byte stride), as long as the mesh port drains. With stores that fill whole lines at 50% nonzero density or less, the mesh port keeps up with the store port when the router's ``mesh_credit`` pulse for a flit comes at most five cycles after the cycle in which that flit is on the port. With a later credit the rate falls to 8 / (R + 4) flits per cycle for a return of R cycles, 0.800 at six.
+The store port accepts one beat per cycle sustained, including a stream in which every store goes to one slice (whole lines at a 256-byte stride), as long as the mesh port drains. With stores that fill whole lines at 50% nonzero density or less, the mesh port keeps up with the store port when the router's ``mesh_credit`` pulse for a flit comes at most P - 4 cycles after the cycle in which that flit is on the port, for a pool P. A return of R cycles with P = R + 3 keeps up only while no flit waits in the staging FIFO, because a flit read from the FIFO needs one cycle more. Once flits wait in the FIFO, the mesh port carries P / (R + 4) flits per cycle for a pool below R + 4, 0.800 for the reset pool of 8 and a six-cycle return.
 
 Reset
 -----
@@ -234,7 +245,15 @@ Requests that meet
    * - Configuration beats among stores
      - Take effect in port order
    * - ``mesh_credit`` during reset
-     - Ignored, and the count is restored to 8
+     - Ignored, and the pool and the count are restored to 8
+   * - ``MESH_CREDITS`` write with flits outstanding
+     - The count moves by the new pool less the old one. A lowered pool holds the port until the flits outstanding are fewer than the new pool.
+   * - ``MESH_CREDITS`` write in a cycle with a flit sent and a credit counted
+     - All three apply at one edge
+   * - ``MESH_CREDITS`` write of 0
+     - Ignored
+   * - ``MESH_CREDITS`` write in the first cycle after reset
+     - Taken normally, and applied to the reset pool of 8
    * - Reset in mid traffic
      - Open lines and flits in flight are dropped, and no transfer happens on either port while in reset. The first beat after reset is taken normally.
    * - Records of several slices

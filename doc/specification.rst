@@ -32,7 +32,7 @@ The design has two levels. The slice partition is hardened once and placed four 
    * - Slice port prefixes
      - ``dist_`` store distribution, ``ret_`` flit return, ``cfg_`` settings, ``scan_`` test
    * - Package
-     - ``wcg_pkg``, which holds ``LINE_ENTRIES``, ``RECORD_SLOTS``, ``DIST_CREDITS``, ``RET_CREDITS`` and ``MESH_CREDITS``
+     - ``wcg_pkg``, which holds ``LINE_ENTRIES``, ``RECORD_SLOTS``, ``DIST_CREDITS``, ``RET_CREDITS``, ``MESH_CREDITS`` (the mesh credit pool, and from release 1.1 the reset value of the register of that name) and the register indices
    * - SRAM wrappers
      - ``wcg_sram_64x64`` (``fakeregfile_64x64``), ``wcg_sram_128x64`` (``fakeregfile_128x64``)
    * - Clock gate wrapper
@@ -194,7 +194,9 @@ The staging FIFO holds 128 flits in four 128x64 SRAMs, one 64-bit quarter of the
 Mesh port
 ~~~~~~~~~
 
-The mesh output registers sit at the east edge. A flit leaves when the credit counter is above zero. The counter starts at ``MESH_CREDITS`` and counts ``mesh_credit`` pulses after the input register. The router is reset with the gateway, so the counter and the router agree after reset.
+The mesh output registers sit at the east edge. A flit leaves when the credit counter is above zero. The counter starts at the reset pool of 8 and counts ``mesh_credit`` pulses after the input register. The router is reset with the gateway, so the counter and the router agree after reset.
+
+From release 1.1 the pool is the ``MESH_CREDITS`` register, which the register bank holds at the west end of the spine. The mesh port registers the setting once at the east end, because the two ends are about 260 um apart, and keeps a second copy as the pool in force. In the cycle in which the two copies differ, the counter moves by their difference. The counter is five bits wide and signed, so a lowered pool can take it below zero, and a flit is committed only while it is above zero. A write therefore reaches the counter three edges after the register bank decodes it. The count lies between -14 (pool 15 with 15 flits outstanding, lowered to 1) and 15. Release 1.0 fixes the pool at ``MESH_CREDITS`` = 8 in ``wcg_pkg``.
 
 Credit pools
 ------------
@@ -217,15 +219,15 @@ No ready signal crosses the slice boundary, and every slice port is registered o
      - about 5 cycles
      - ``RET_CREDITS``
    * - Mesh
-     - output register, router, ``mesh_credit`` input register, counter
-     - set by the router
-     - ``MESH_CREDITS``
+     - commit, FIFO read, output register, router, ``mesh_credit`` input register, counter
+     - router return + 4 cycles, + 3 when the FIFO is bypassed
+     - ``MESH_CREDITS`` register
 
 A loop of about five cycles needs five credits to move one beat per cycle with no margin, so each pool has six slots. Every boundary stage that is added later lengthens its loop by one cycle and adds one slot to its pool.
 
 The input queue of a slice has exactly as many entries as the top has distribution credits. When lookup stalls, every credit that the top holds can turn into a beat that is already on its way, and without a ready the slice cannot refuse it. A queue with fewer entries than credits would drop those beats. The return queues follow the same rule for the return credits.
 
-The mesh loop must be no longer than ``MESH_CREDITS`` cycles for the port to send a flit in every cycle. The router's part of it is given in the Interface, section Timing seen at the ports.
+The mesh loop must be no longer than the pool in ``MESH_CREDITS`` for the port to send a flit in every cycle. The gateway's part of it is four cycles for a flit read from the staging FIFO and three for a flit that bypasses it. The rule that relates the pool to the router's return time and buffer is given in the Integration notes, section Mesh credit loop.
 
 Latency budget
 --------------
@@ -271,7 +273,7 @@ The ``latency`` run of the testbench measures 13 cycles. The bound given in the 
 Throughput
 ----------
 
-Two stores fill a line. At 50% density a line has 16 nonzero elements, so its record is 10 + 16 = 26 lanes and needs two flits of 16 lanes even alone in its packet. The store port brings at most one line every two cycles, so the mesh port must carry one flit per store cycle. Every stage from the packer to the mesh output register therefore passes one flit per cycle without a gap, and each credit loop is shorter than its pool, the mesh loop included against ``MESH_CREDITS``. Coalescing records of one destination in the packer lowers the flit count during bursts.
+Two stores fill a line. At 50% density a line has 16 nonzero elements, so its record is 10 + 16 = 26 lanes and needs two flits of 16 lanes even alone in its packet. The store port brings at most one line every two cycles, so the mesh port must carry one flit per store cycle. Every stage from the packer to the mesh output register therefore passes one flit per cycle without a gap, and no credit loop is longer than its pool, the mesh loop included against the pool in ``MESH_CREDITS``. Coalescing records of one destination in the packer lowers the flit count during bursts.
 
 A stream of whole lines that all fall in one slice (lines 256 bytes apart) puts the full store rate on one distribution loop and the full flit rate on one return loop, which the pool sizes above allow. The testbench measures the rate with one destination, with every line to a different destination, and with the one-slice stream.
 

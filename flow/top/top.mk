@@ -52,7 +52,10 @@ top-slice-ports:
 # changes, as the back end is, since the flow itself compares file dates and a
 # checkout laid anew is newer than every result.
 TOP_STAMPS = $(TOP_WORK)/stamps
-TOP_FRONT_SETTINGS = NUM_CORES=$(TOP_NUM_CORES) DONT_USE_CELLS=$(DONT_USE_CELLS) SLICE_VIEWS=$(TOP_SLICE_VIEWS)
+# the slice views are named relative to the checkout, so that a checkout at
+# another path finds its stamps current
+TOP_SLICE_VIEWS_NAME = $(patsubst $(PROJECT_DIR)/%,%,$(abspath $(TOP_SLICE_VIEWS)))
+TOP_FRONT_SETTINGS = NUM_CORES=$(TOP_NUM_CORES) DONT_USE_CELLS=$(DONT_USE_CELLS) SLICE_VIEWS=$(TOP_SLICE_VIEWS_NAME)
 TOP_SLICE_VIEW_FILES = $(TOP_SLICE_VIEWS)/wcg_slice.lef $(TOP_SLICE_VIEWS)/wcg_slice_SS.lib
 
 # synthesis, with the slice as a black box from its port list
@@ -105,7 +108,7 @@ top-image:
 # the tree onward. The stock metrics are left out, since the final report
 # times each corner itself.
 TOP_BACK_ORFS = $(TOP_ORFS) CORNERS='slow fast' SKIP_REPORT_METRICS=1
-TOP_BACK_SETTINGS = NUM_CORES=$(TOP_NUM_CORES) DONT_USE_CELLS=$(DONT_USE_CELLS) SLICE_VIEWS=$(TOP_SLICE_VIEWS)
+TOP_BACK_SETTINGS = NUM_CORES=$(TOP_NUM_CORES) DONT_USE_CELLS=$(DONT_USE_CELLS) SLICE_VIEWS=$(TOP_SLICE_VIEWS_NAME)
 
 .PHONY: top-clock-cts top-clock-grt top-cts top-grt top-route top-final top-gds top-retime top-clock top-route-image top-signoff
 

@@ -1,0 +1,116 @@
+include = "signoff/wcg_top.limits.toml"
+name = "wcg_top-eco"
+design = "eco/wcg_top_eco.json"
+# every tool's time-out is tripled, as for the released top
+patience = 3
+
+# the routed slice's abstract and timing views, as for the released top
+[vars]
+slice_views = "build/slice/results/asap7/wcg_slice/base"
+
+# The patched RTL's synthesis, and the released top's database after the ECO
+# stage that adds the mesh credit pool register
+[files]
+synth = "build/eco/synth/wcg_top.v"
+odb = "build/top/results/asap7/wcg_top/credits/6_final.odb"
+gds = "build/top/results/asap7/wcg_top/credits/6_final.gds"
+
+# The start is release 1.0's top. Ports, pin shapes, outline and every start
+# cell's place are kept. The clock tree gains the new registers' sinks and the
+# netlist its new cells, so neither is kept.
+[frozen]
+start = "build/top/results/asap7/wcg_top/eco/6_final.odb"
+keep = ["ports", "pins", "outline", "placement"]
+reason = "a functional ECO: the mesh credit pool becomes a register, whose flops and logic are new cells on the released placement"
+
+# Bumps on the M9 straps, each rail on a 40 um grid and 20 um from the other's.
+[power]
+# Each slice draws the power of its own sign-off run (slice route 2) at its M6
+# pins, since its timing view carries none.
+macro_mw.wcg_slice = 76.6
+sources.VDD = [
+  ["M9", 30.0, 30.0], ["M9", 70.0, 30.0], ["M9", 110.0, 30.0], ["M9", 150.0, 30.0], ["M9", 190.0, 30.0], ["M9", 230.0, 30.0], ["M9", 270.0, 30.0],
+  ["M9", 30.0, 70.0], ["M9", 70.0, 70.0], ["M9", 110.0, 70.0], ["M9", 150.0, 70.0], ["M9", 190.0, 70.0], ["M9", 230.0, 70.0], ["M9", 270.0, 70.0],
+  ["M9", 30.0, 110.0], ["M9", 70.0, 110.0], ["M9", 110.0, 110.0], ["M9", 150.0, 110.0], ["M9", 190.0, 110.0], ["M9", 230.0, 110.0], ["M9", 270.0, 110.0],
+  ["M9", 30.0, 150.0], ["M9", 70.0, 150.0], ["M9", 110.0, 150.0], ["M9", 150.0, 150.0], ["M9", 190.0, 150.0], ["M9", 230.0, 150.0], ["M9", 270.0, 150.0],
+  ["M9", 30.0, 190.0], ["M9", 70.0, 190.0], ["M9", 110.0, 190.0], ["M9", 150.0, 190.0], ["M9", 190.0, 190.0], ["M9", 230.0, 190.0], ["M9", 270.0, 190.0],
+  ["M9", 30.0, 230.0], ["M9", 70.0, 230.0], ["M9", 110.0, 230.0], ["M9", 150.0, 230.0], ["M9", 190.0, 230.0], ["M9", 230.0, 230.0], ["M9", 270.0, 230.0],
+  ["M9", 30.0, 270.0], ["M9", 70.0, 270.0], ["M9", 110.0, 270.0], ["M9", 150.0, 270.0], ["M9", 190.0, 270.0], ["M9", 230.0, 270.0], ["M9", 270.0, 270.0],
+  ["M9", 30.0, 310.0], ["M9", 70.0, 310.0], ["M9", 110.0, 310.0], ["M9", 150.0, 310.0], ["M9", 190.0, 310.0], ["M9", 230.0, 310.0], ["M9", 270.0, 310.0]
+]
+sources.VSS = [
+  ["M9", 10.0, 10.0], ["M9", 50.0, 10.0], ["M9", 90.0, 10.0], ["M9", 130.0, 10.0], ["M9", 170.0, 10.0], ["M9", 210.0, 10.0], ["M9", 250.0, 10.0], ["M9", 290.0, 10.0],
+  ["M9", 10.0, 50.0], ["M9", 50.0, 50.0], ["M9", 90.0, 50.0], ["M9", 130.0, 50.0], ["M9", 170.0, 50.0], ["M9", 210.0, 50.0], ["M9", 250.0, 50.0], ["M9", 290.0, 50.0],
+  ["M9", 10.0, 90.0], ["M9", 50.0, 90.0], ["M9", 90.0, 90.0], ["M9", 130.0, 90.0], ["M9", 170.0, 90.0], ["M9", 210.0, 90.0], ["M9", 250.0, 90.0], ["M9", 290.0, 90.0],
+  ["M9", 10.0, 130.0], ["M9", 50.0, 130.0], ["M9", 90.0, 130.0], ["M9", 130.0, 130.0], ["M9", 170.0, 130.0], ["M9", 210.0, 130.0], ["M9", 250.0, 130.0], ["M9", 290.0, 130.0],
+  ["M9", 10.0, 170.0], ["M9", 50.0, 170.0], ["M9", 90.0, 170.0], ["M9", 130.0, 170.0], ["M9", 170.0, 170.0], ["M9", 210.0, 170.0], ["M9", 250.0, 170.0], ["M9", 290.0, 170.0],
+  ["M9", 10.0, 210.0], ["M9", 50.0, 210.0], ["M9", 90.0, 210.0], ["M9", 130.0, 210.0], ["M9", 170.0, 210.0], ["M9", 210.0, 210.0], ["M9", 250.0, 210.0], ["M9", 290.0, 210.0],
+  ["M9", 10.0, 250.0], ["M9", 50.0, 250.0], ["M9", 90.0, 250.0], ["M9", 130.0, 250.0], ["M9", 170.0, 250.0], ["M9", 210.0, 250.0], ["M9", 250.0, 250.0], ["M9", 290.0, 250.0],
+  ["M9", 10.0, 290.0], ["M9", 50.0, 290.0], ["M9", 90.0, 290.0], ["M9", 130.0, 290.0], ["M9", 170.0, 290.0], ["M9", 210.0, 290.0], ["M9", 250.0, 290.0], ["M9", 290.0, 290.0],
+  ["M9", 10.0, 330.0], ["M9", 50.0, 330.0], ["M9", 90.0, 330.0], ["M9", 130.0, 330.0], ["M9", 170.0, 330.0], ["M9", 210.0, 330.0], ["M9", 250.0, 330.0], ["M9", 290.0, 330.0]
+]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "wcg_slice"
+lef = "$slice_views/wcg_slice.lef"
+gds = "build/slice/results/asap7/wcg_slice/base/6_final.gds"
+lib = { SS = "$slice_views/wcg_slice_SS.lib", TT = "$slice_views/wcg_slice_TT.lib", FF = "$slice_views/wcg_slice_FF.lib" }
+
+# stores are 32-byte aligned
+[[allow]]
+what = "unread_input"
+names = ["st_addr[0]", "st_addr[1]", "st_addr[2]", "st_addr[3]", "st_addr[4]"]
+reason = "the store port ignores st_addr[4:0], since every store is 32-byte aligned"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wcg_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wcg_top.sdc"]
+
+# scan is stitched after placement, so the RTL has the ports but no chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and are stitched into chains after global placement"
+
+# runs of the mesh credit pool register, a second bench of the same top
+[[extra_bench]]
+top = "wcg_tb"
+files = ["build/eco/src/tb/wcg_ref_pkg.sv", "build/eco/src/tb/wcg_tb.sv"]
+plusargs = ["+test=pool_reset", "+test=pool_rule", "+test=pool_change", "+test=pool_limits", "+test=pool_after_reset"]
+
+# with a six-cycle router return and flits waiting in the staging FIFO, the
+# least pool that the integration rule gives (10) reaches one flit per cycle
+[[goal]]
+figure = "bench_pool_rule_flit_rate"
+min = 1.0
+
+# one credit below it gives 9 / (6 + 4)
+[[goal]]
+figure = "bench_pool_short_flit_rate"
+min = 0.895
+max = 0.905
+
+# the store rate with the rule's pool and a six-cycle return
+[[goal]]
+figure = "bench_pool_rule_store_rate"
+min = 1.0
+
+# with the pool left at its reset value of 8, the stride run's six-cycle
+# router still gives 8 / (6 + 4)
+[[goal]]
+figure = "bench_slow_router_flit_rate"
+min = 0.795
+max = 0.805
