@@ -5,9 +5,9 @@ FLOW = $(MAKE) --no-print-directory -C $(PROJECT_DIR)/flow
 .PHONY: ci layout-checks function-slice function-top function-eco eco-sources bench early check-floorplan model slice-gp slice-place top-place images signoff clean
 
 # the test command of the continuous integration: the function checks of both
-# levels run beside the slice flow
+# levels and of the release 1.1 ECO run beside the slice flow
 ci:
-	$(MAKE) --no-print-directory -j 3 function-slice function-top layout-checks
+	$(MAKE) --no-print-directory -j 4 function-slice function-top function-eco layout-checks
 
 layout-checks: check-floorplan early
 

@@ -340,3 +340,8 @@ The slice is hardened once and placed four times. Its ``slice_id`` input is tied
      - MX
 
 The lower pair is mirrored about the horizontal axis so that the pin edge of every slice faces the spine. A mirrored instance sees different wire lengths to the spine than an upright one, and the single slice budget covers the worst of these contexts.
+
+Late changes
+------------
+
+The layout of release 1.0 has no spare cells, at either level. A late change can therefore not be made in the metal layers alone, on release 1.0 or on release 1.1. Every change adds cells, which are placed in the space that fill cells hold and need new base layers, as the ECO of release 1.1 does. The frozen layout was not rebuilt to add spares.

@@ -12,7 +12,8 @@ constants, which the ECO script finds in the database by name.
 Output lines, one item each:
   module INSTANCE
   cell NAME TYPE                      new combinational cell
-  flop NAME TYPE new|changed          register by its name in the netlist
+  flop NAME TYPE new|changed FULL     register by its name without and with
+                                      the reset suffix
   conn CELL PIN REF                   input of a new cell or new register
   drive CELL PIN REF                  output of a new cell
   dpin FLOP REF                       data input of a changed register
@@ -186,7 +187,7 @@ def main():
             if kind == "flop":
                 cell = new.cells[new.flops[name]]
                 status = "new" if name in new_flops else "changed"
-                print(f"flop {name} {cell['type']} {status}", file=out)
+                print(f"flop {name} {cell['type']} {status} {new.flops[name].lstrip(chr(92))}", file=out)
                 print(f"dpin {name} {ref(cell['connections']['D'][0])}", file=out)
             else:
                 print(f"output {name} {ref(endpoints[(kind, name)][0])}", file=out)
