@@ -312,36 +312,51 @@ foreach anchor_name [array names by_anchor] {
   lappend chain_edits [list [plain $anchor_name] [lmap inst $by_anchor($anchor_name) { $inst getName }]]
 }
 
-# long nets between the register bank and the mesh port get repeaters
+# Loads of a new cell's net that lie far from it, such as the mesh port's
+# copy of the pool across the spine, are driven through repeaters.
 set repeater [$db findMaster $::env(ECO_REPEATER)]
 set spacing [expr { $::env(ECO_REPEATER_SPACING_UM) * [$block getDbUnitsPerMicron] }]
 foreach net_name [dict keys $touched] {
   set net [dict get $touched $net_name]
   set driver NULL
-  set loads {}
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
       set driver $iterm
-    } elseif { [$iterm isInputSignal] } {
-      lappend loads $iterm
     }
   }
-  if { $driver eq "NULL" || [llength $loads] != 1 || [lsearch -exact $created [$driver getInst]] < 0 } {
+  if { $driver eq "NULL" || [lsearch -exact $created [$driver getInst]] < 0 } {
     continue
   }
   lassign [inst_center [$driver getInst]] x0 y0
-  lassign [inst_center [[lindex $loads 0] getInst]] x1 y1
-  set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
-  set count [expr { int($length / $spacing) }]
-  if { $count == 0 } {
+  set far {}
+  set far_x 0
+  set far_y 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lassign [inst_center [$iterm getInst]] x y
+    if { abs($x - $x0) + abs($y - $y0) > $spacing } {
+      lappend far $iterm
+      incr far_x $x
+      incr far_y $y
+    }
+  }
+  if { ![llength $far] } {
     continue
   }
-  set load [lindex $loads 0]
-  $load disconnect
+  set x1 [expr { $far_x / [llength $far] }]
+  set y1 [expr { $far_y / [llength $far] }]
+  set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+  set count [expr { int($length / $spacing) }]
+  foreach iterm $far {
+    $iterm disconnect
+  }
+  set base [string map {[ _ ] ""} [plain $net_name]]
   set previous $net
   for { set step 1 } { $step <= $count } { incr step } {
     set fraction [expr { double($step) / ($count + 1) }]
-    set inst [odb::dbInst_create $block $repeater "[string map {[ _ ] ""} [plain $net_name]]_repeater_$step"]
+    set inst [odb::dbInst_create $block $repeater "${base}_repeater_$step"]
     set x [expr { int($x0 + ($x1 - $x0) * $fraction) }]
     set y [expr { int($y0 + ($y1 - $y0) * $fraction) }]
     free_sites $x $y
@@ -349,13 +364,15 @@ foreach net_name [dict keys $touched] {
     $inst setPlacementStatus PLACED
     lappend created $inst
     [$inst findITerm A] connect $previous
-    set next [odb::dbNet_create $block "[string map {[ _ ] ""} [plain $net_name]]_repeated_$step"]
+    set next [odb::dbNet_create $block "${base}_repeated_$step"]
     [$inst findITerm Y] connect $next
     touch $next
     set previous $next
   }
-  $load connect $previous
-  utl::info FLW 987 "[plain $net_name]: [format %.0f [expr { $length / [$block getDbUnitsPerMicron] }]] um, $count repeaters"
+  foreach iterm $far {
+    $iterm connect $previous
+  }
+  utl::info FLW 987 "[plain $net_name]: [llength $far] loads [format %.0f [expr { double($length) / [$block getDbUnitsPerMicron] }]] um away, $count repeaters"
 }
 
 # legalise the new cells only
