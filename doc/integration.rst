@@ -233,7 +233,7 @@ Reset
 Scan
 ----
 
-The block has 40 scan chains of mux-scan flops, shifted in ``shift`` with ``scan_en`` high at 100 MHz. The scan flop has only an inverted output, so every chain inverts at each flop and the patterns must allow for it. ``scan_en`` must be held low in ``func``. The chain lengths below are those of slice run 6 and top run 10, from the stitcher's chain lists.
+The block has 40 scan chains of mux-scan flops, shifted in ``shift`` with ``scan_en`` high at 100 MHz. ``scan_en`` must be held low in ``func``. The scan flop has only an inverted output, so every flop inverts the bit that it passes on, and a chain of an odd number of flops delivers at ``scan_out`` the complement of what entered at ``scan_in``. The buffers on the chains do not invert. The table gives each chain as it is seen at the block's ports, with the lengths of slice run 6 and top run 10.
 
 .. list-table::
    :header-rows: 1
@@ -241,23 +241,71 @@ The block has 40 scan chains of mux-scan flops, shifted in ``shift`` with ``scan
    * - ``scan_in`` and ``scan_out`` bits
      - Chains
      - Length (flops)
+     - Inverted at ``scan_out``
    * - [7:0]
      - Top
-     - 1,317 (chains 0 and 4), 1,318 (others)
+     - 1,317 (bits 0 and 4), 1,318 (others)
+     - bits 0 and 4
    * - [15:8]
-     - ``u_slice0``
-     - 1,589 (chain 0), 1,590 (others)
+     - ``u_slice0``, chains 0 to 7
+     - 1,589 (bit 8), 1,590 (others)
+     - bit 8
    * - [23:16]
-     - ``u_slice1``
-     - as ``u_slice0``
+     - ``u_slice1``, chains 0 to 7
+     - 1,589 (bit 16), 1,590 (others)
+     - bit 16
    * - [31:24]
-     - ``u_slice2``
-     - as ``u_slice0``
+     - ``u_slice2``, chains 0 to 7
+     - 1,589 (bit 24), 1,590 (others)
+     - bit 24
    * - [39:32]
-     - ``u_slice3``
-     - as ``u_slice0``
+     - ``u_slice3``, chains 0 to 7
+     - 1,589 (bit 32), 1,590 (others)
+     - bit 32
 
-The block holds 61,418 scan flops. Loading the longest chain takes 1,590 shift cycles, which is 15.9 us at 100 MHz. The own scan check shifted 96 bits through every chain of both levels with none wrong (Release 1.0 runs, fourth run).
+The block holds 61,418 scan flops. Loading the longest chain takes 1,590 shift cycles, which is 15.9 us at 100 MHz.
+
+Scan checks
+~~~~~~~~~~~
+
+The three scan checks shift patterns through the chains in Icarus, on netlists written from the layout databases with the kit's cell models. Each chain gets a 96-bit pattern followed by zeros until the pattern has left the longest chain, and every bit that comes out is compared with the bit that went in, complemented where the chain inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Netlist
+     - What is covered
+     - Result
+   * - ``make check-scan-slice``
+     - The slice alone, from its latest database that is not older than its chain list
+     - Its 8 chains, traced flop by flop against the stitcher's chain list and shifted at their full lengths with the inversion that the trace gives
+     - PASS, no bit wrong (Release 1.0 runs, fourth run)
+   * - ``make check-scan-top``
+     - The top, each slice replaced by a shift model in which every chain is one flop that does not invert
+     - The top's 8 chains at their full lengths, and the wiring of bits 8 to 39 from ``scan_in`` to each slice's pins and back to ``scan_out``. Those 32 chains are shifted with a length of 1, so the slices' own chains are not covered
+     - PASS, no bit wrong (Release 1.0 runs, fourth run)
+   * - ``make check-scan-block``
+     - The top's final database of the ECO variant, with the slice's final netlist at all four instances
+     - All 40 chains through both levels at their full lengths, each against the length and inversion in the table above
+     - not run on the release, see below
+
+The first two checks take their expected lengths and inversions from the stitcher's chain lists and their own trace, so only the block check tests the table. It reads the table from ``tests/cases/block_chains.txt``, one line for each bit, which must be changed together with the table. The length of a chain is measured as the shift edge after which its first known bit comes out, because every flop starts unknown, and its inversion is read from the 96 compared bits, which are either all right or all wrong when the length is right. The check prints one line for each chain and ends with ``PASS scan wcg_top block`` only when every chain has the table's length and inversion and no bit is wrong. ``SCAN_TOP_ODB`` and ``SCAN_SLICE_ODB`` select other databases, for example placed ones, since the chains are stitched at placement. A top whose chains change, for example by an ECO that adds registers to them, fails the check until the table is brought to it.
+
+``make check-scan-block-bad`` runs the block check on a copy of the table in which bit 17 (chain 1 of ``u_slice1``) is one flop longer and bit 24 (chain 0 of ``u_slice2``) does not invert. It passes only when the check fails on exactly those two chains.
+
+The block check was added after release 1.0. It has not been run on the release's databases or on any final top database. It was run on a rebuild of both levels from an empty build folder, with the slice's final database, and passed with the top's database after placement (chains stitched, no clock tree yet), after clock tree synthesis and after global route. Every chain had the table's length and inversion::
+
+   chain 0 top: length 1317, expected 1317, inverting, expected inverting, ok
+   chain 8 u_slice0: length 1589, expected 1589, inverting, expected inverting, ok
+   chain 39 u_slice3: length 1590, expected 1590, not inverting, expected not inverting, ok
+   PASS scan wcg_top block
+
+On the placed top it took 243 s (32 s to compile, 206 s to simulate) and at most 3.9 GB, and on the global route database 259 s and 4.0 GB. With the placed top ``make check-scan-block-bad`` passed, the check failing on the two altered chains::
+
+   chain 17 u_slice1: length 1590, expected 1591, inversion not measured, expected not inverting, FAIL
+   chain 24 u_slice2: length 1589, expected 1589, inverting, expected not inverting, FAIL
+   FAIL scan wcg_top block
 
 Power
 -----

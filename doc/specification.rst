@@ -398,20 +398,240 @@ A negative earliest figure is time past the instance's mean register clock for w
 Size
 ----
 
+The requirements estimate a slice at about 27,000 cells and the top's own logic at about 15,000, which gives about 123,000 cells for the placed design. The limit of each level, its planned count, is twice its estimate. The measured sizes below are those of the released layouts, slice run 6 and top run 10, and are well above the estimates for the reasons given in this section. Counts are of standard cells. Macros are left out, and so are taps, tie cells and fill in the layout counts.
+
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Estimate (cells)
-     - Limit (cells)
+     - Estimate
+     - Limit
+     - Synthesized
+     - Placed and routed
    * - Slice
      - 27,000
      - 54,000
+     - 43,490
+     - 58,380
    * - Top, own cells
      - 15,000
      - 30,000
+     - 26,343
+     - 41,110
+   * - Design, four slices and the top
+     - 123,000
+     - 246,000
+     - 200,303
+     - 274,630
 
-The estimates give about 123,000 cells for the placed design. ``LINE_ENTRIES`` may be 24 to 48. The first synthesis gave 55,843 slice cells at 32 entries, so ``LINE_ENTRIES`` is 24, the value in that range nearest to the estimate. The limits are the planned counts that sign-off holds each synthesized netlist to, at 1.5 times the limit. The clock tree, the port delay cells and hold repair are added after synthesis and are not counted, so slice run 6 placed 58,380 cells from 43,490 synthesized.
+Sign-off holds each synthesized netlist, without its buffers, inverters and tie cells, to 1.5 times its limit, which is 81,000 cells for the slice and 45,000 for the top. The two netlists hold 35,986 and 21,090 such cells, and at synthesis both levels are also below the limit itself. No limit applies to the cells that layout adds, so the top's 41,110 placed cells break no limit.
+
+``LINE_ENTRIES`` may be 24 to 48. The first synthesis gave 55,843 slice cells at 32 entries, so ``LINE_ENTRIES`` is 24, the value in that range nearest to the estimate. With the frozen RTL a slice has 48,916 cells at 32 entries, 5,426 more than at 24.
+
+Cells at synthesis
+~~~~~~~~~~~~~~~~~~
+
+Each level is synthesized with its hierarchy kept down to the clock gate wrappers, so the synthesis statistics give every unit its own count, and the units add up to the level's total. The figures are from synthesis with the flow's settings (Size count, run 1). Flip-flops are counted before scan replacement, which rebuilds each one as the scan flop of the same drive and adds no cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice unit
+     - Instance
+     - Cells
+     - Flip-flops
+   * - Edge registers and reset
+     - ``wcg_slice``
+     - 715
+     - 350
+   * - Input queue
+     - ``u_in_queue``
+     - 3,837
+     - 2,040
+   * - Tag CAM entries (24)
+     - ``u_tag_cam/g_entry``
+     - 11,570
+     - 3,048
+   * - Tag CAM match, pick and field selection
+     - ``u_tag_cam``
+     - 3,829
+     - 75
+   * - Free-row list
+     - ``u_free_rows``
+     - 615
+     - 71
+   * - Eviction select
+     - ``u_evict_select``
+     - 2,001
+     - 299
+   * - Line buffer write and read path
+     - ``u_line_buffer``
+     - 1,171
+     - 297
+   * - Line queue (five record slots)
+     - ``u_record_path/u_queue``
+     - 6,130
+     - 3,106
+   * - Compressor
+     - ``u_record_path/u_compress``
+     - 8,907
+     - 2,866
+   * - Packer
+     - ``u_record_path/u_pack``
+     - 4,707
+     - 566
+   * - Record path control
+     - ``u_record_path``
+     - 8
+     - 1
+   * - Slice
+     -
+     - 43,490
+     - 12,719
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top unit
+     - Instance
+     - Cells
+     - Flip-flops
+   * - Store input
+     - ``u_store_in``
+     - 2,892
+     - 649
+   * - Register bank
+     - ``u_reg_bank``
+     - 1,577
+     - 564
+   * - Distribution ports (four)
+     - ``u_dist_port0`` to ``u_dist_port3``
+     - 2,756
+     - 1,336
+   * - Return queues (four)
+     - ``u_ret_queue0`` to ``u_ret_queue3``
+     - 11,356
+     - 6,256
+   * - Injection arbiter
+     - ``u_inject_arb``
+     - 1,308
+     - 272
+   * - Header builder
+     - ``u_header_builder``
+     - 3,642
+     - 918
+   * - Staging FIFO
+     - ``u_stage_fifo``
+     - 2,246
+     - 281
+   * - Mesh port
+     - ``u_mesh_port``
+     - 552
+     - 264
+   * - Reset and tie cells
+     - ``wcg_top``
+     - 14
+     - 2
+   * - Top
+     -
+     - 26,343
+     - 10,542
+
+Synthesized flat, the top has 26,110 cells, 233 fewer, because the mapper can then merge inverters on flip-flop outputs into the logic of the next module. No flat figure exists for the slice (Size count, run 1).
+
+Cells added in layout
+~~~~~~~~~~~~~~~~~~~~~
+
+The slice's timing-driven global placement removes the buffers of synthesis and buffers the design again, and the clock tree, the port delay cells and hold repair follow. The slice's figures are from its databases rebuilt from an empty build folder at commit 593f305, which match every count that slice run 6 records (43,490 synthesized, 1,218 port delay cells on the tree, 1,477 hold cells at global route and 58,380 in all). They are detailed in Size count, run 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice cells added or removed
+     - Instance names
+     - Cells
+   * - Synthesis buffers, removed
+     - synthesis names
+     - -2,651
+   * - Tie cells, counted at synthesis only
+     - synthesis names
+     - -2
+   * - Port buffers
+     - ``input*``, ``output*``
+     - 610
+   * - Design repair (slew, capacitance, fanout, long wires)
+     - ``place*``, ``wire*``, ``load_slew*``, ``rebuffer*``
+     - 1,340
+   * - Scan enable tree and scan output buffers
+     - ``scan_enable_*``, ``scan_out_buffer_*``
+     - 473
+   * - Clock tree buffers
+     - ``clkbuf_*``, ``delaybuf_*``, ``bank_clkbuf_*``
+     - 1,571
+   * - Clock tree dummy loads
+     - ``clkload*``
+     - 1,072
+   * - Port delay cells
+     - ``port_delay_*``
+     - 1,213
+   * - Hold repair, after the tree and at global route
+     - ``hold*``
+     - 11,264
+   * - Change in all
+     -
+     - 14,890
+
+The final slice also holds 1,679 taps, 27 tie cells and 50,690 fill and decap cells, none of which is counted. Of the hold cells, 8,383 lie on paths that end at a scan input, because a scan shift path runs from one flip-flop's output straight to the next one's scan input.
+
+The top keeps the buffers of its synthesis, because its global placement is not timing driven. Its figures are from its databases rebuilt in ``build/top`` after the slice, whose count at global route equals that of top run 10's final database. The routed top's count was not taken, since its route had not ended (Size count, run 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top cells added or removed
+     - Instance names
+     - Cells
+   * - Tie cells, counted at synthesis only
+     - synthesis names
+     - -3
+   * - Port buffers
+     - ``input*``, ``output*``
+     - 651
+   * - Design repair (slew, capacitance, fanout, long wires)
+     - ``wire*``, ``load_slew*``, ``rebuffer*``
+     - 2,110
+   * - Clock tree buffers of the stock builder
+     - ``clkbuf_*``, ``delaybuf_*``
+     - 1,305
+   * - Clock tree dummy loads
+     - ``clkload*``
+     - 762
+   * - Clock tree hooks (balance, trunk, slice pins, SRAM taps)
+     - ``clock_*``, ``slice_clock_*``, ``spine_clock_root``, ``sram_clock_buffer_*``
+     - 654
+   * - Hold repair, after the tree and at global route
+     - ``hold*``
+     - 9,288
+   * - Change in all
+     -
+     - 14,767
+
+The top also holds 2,885 taps and 264 tie cells, which are not counted. Of its hold cells, 6,637 lie on paths that end at a scan input.
+
+Why the sizes exceed the estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The synthesized slice is 1.61 times its estimate. It holds 12,719 flip-flops, 4,056 inverters on flip-flop outputs, 2,651 buffers, 85 clock gates, 2 tie cells and 23,977 other logic cells. The flip-flops and their inverters alone come to 16,775 cells, 62% of the estimate.
+
+- CAM entries. The estimate took 350 cells for an entry. An entry stores 127 bits (line address, destination, age, written-byte mask, count, row and four state bits), and its own module has 483 cells, of which 127 are flip-flops and 134 inverters. The CAM's match, pick and field selection adds 126 cells for each entry and the eviction select 73, so an entry costs about 680 cells. The 24 entries with their CAM logic come to 15,399 cells, against 8,400 at the estimate's rate.
+- Wide registers. 9,225 flip-flops hold beats, lines and flits: six 331-bit beats in the input queue (2,040), five 618-bit lines in the line queue (3,106), the compressor's stage registers (2,866), the packer's registers (566), the edge registers (350) and the line buffer's registers (297). The line queue holds the record slots beyond the compressor's four stages, and takes 6,130 cells with its selection.
+- Inverted flip-flop outputs. ASAP7's scan flop has only an inverted output, so synthesis maps every register to the flip-flop that has the same output (``DFFHQNx1``), and 4,056 inverters restore a true output on 4,030 flip-flops.
+- Datapath logic. The compressor takes 6,037 cells besides its flip-flops and clock gates for the zero test, the prefix sums and the five compaction stages of a 512-bit line, about 2.4 cells for each bit and stage. The packer takes 4,124 to pick a 256-bit chunk of the record, rotate it by 0 to 15 lanes in two four-way stages and merge it with the partial flit, about 16 cells for each flit bit.
+- Synthesis buffers. Synthesis places 2,651 buffers, which layout removes again.
+
+The top is 1.76 times its estimate. Its 10,542 flip-flops and the 3,584 or more inverters on their outputs come to 94% of the estimate. The four return queues hold six 258-bit flits each in flip-flops and take 11,356 cells, 43% of the top, and the distribution and mesh ports are registers with an inverter on almost every output.
+
+In layout the slice grows by 34% and the top by 56%, in both cases mostly through hold repair, of which about three quarters lies on scan shift paths. Both placed counts are above the limits, which bound synthesis only.
 
 Floorplan
 ---------

@@ -325,5 +325,27 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - 0 router violations after nine iterations at each level
      - as release 1.0
      - rebuild_1.rst
+   * - size 1
+     - 0d54f02 (release 1.0 RTL), this session's rebuild
+     - both levels, synthesis and layout counts
+     - cell count of every unit at synthesis and of what layout adds
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - 43,490 slice and 26,343 top cells synthesized, 58,380 and 41,110 placed
+     - size_1.rst
+   * - ECO route 1
+     - 6e1c614, on this session's slice rebuild
+     - wcg_slice routed database, reloaded and routed again with no edit
+     - incremental detailed route, then wiring compared with the start
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 683 after one iteration with the clock rule kept, 0 with it lifted
+     - unchanged
+     - eco_route_1.rst
 
 The sign-off figures that the ``record`` check compares with are in ``runs/signoff.csv``, written by ``signoff run ... --record``.

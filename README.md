@@ -4,7 +4,7 @@ Headcorn-WCG is the compressing write-combining gateway between a compute tile a
 
 ![Top run 10, routed: the top's signal routing on M5 to M7 in the spine between the four slices, supply straps left out](runs/top_route.png)
 
-The design is signed off. One `make signoff` at commit 0d54f02 gave `SIGNOFF PASS wcg_slice` (29 checks passed) and `SIGNOFF PASS wcg_top` (30 checks passed), and every project check passed in the same run: scan shift through all 40 chains, the four-state reset run, flat timing of both levels with extracted parasitics, the level report and the IR drop of every instance (runs/release_1_0.rst). The slice is slice run 6 (runs/slice_run_6.rst) and the top is top run 10 (runs/top_run_10.rst).
+The design is signed off. One `make signoff` at commit 0d54f02 gave `SIGNOFF PASS wcg_slice` (29 checks passed) and `SIGNOFF PASS wcg_top` (30 checks passed), and every project check passed in the same run: scan shift through the slice's 8 chains and through the top's 40 with each slice as a one-flop shift model, the four-state reset run, flat timing of both levels with extracted parasitics, the level report and the IR drop of every instance (runs/release_1_0.rst). The slice is slice run 6 (runs/slice_run_6.rst) and the top is top run 10 (runs/top_run_10.rst).
 
 ## Release 1.0
 
@@ -32,10 +32,10 @@ Figures named "release" come from the release run, the fourth `make signoff` at 
 | Slice RTL and netlist equivalence | no difference | passed (531 of 39,586 compare points rest on 20,000 random cycles) | release, slice run 6 | met |
 | Slice static IR drop per rail | 1.0% | 0.73% (5.1 mV), fed at the M6 pins | release, slice run 6 | met (estimate: macro power from the specification) |
 | Slice DRC and LVS | no error beyond a stock block's | passed (258 rules) | release, slice run 6 | met |
-| Slice cells (synthesis) | 54,000 | 43,490 | release, slice run 6 | met |
+| Slice cells, synthesized (estimate 27,000) | 54,000, and 81,000 at sign-off without buffers, inverters and ties | 43,490 (35,986 without buffers, inverters and ties), and 58,380 placed and routed with the clock tree, port, hold and repair cells | release, slice run 6, units and layout additions in runs/size_1.rst | met |
 | Slice SLVT share | 28% | 17.4% routed | `make level-report`, release | met |
 | Slice starting utilization | 50% | 51.3% at global placement (cells after scan and banks over the core) | CI floorplan check | met within the check's 45% to 55% |
-| Top's own cells | 30,000 | 26,343 synthesized, 41,110 placed with taps, hold and repair buffers | release, top run 10 | met at synthesis, placed count above it |
+| Top's own cells, synthesized (estimate 15,000) | 30,000, and 45,000 at sign-off without buffers, inverters and ties | 26,343 (21,090 without buffers, inverters and ties), and 41,110 placed and routed | release, top run 10, units in runs/size_1.rst | met at synthesis, and no limit applies to the placed count |
 | Top SLVT share | 28% | 23.0% routed, 18.2% over both levels | `make level-report`, release | met |
 | Channel between slices | 12 um | 12 um | `make level-report`, release | met |
 | Insertion to every sink | 600 ps | 560.7 ps at SS, 434.2 ps at TT, 374.4 ps at FF (own clock report), 562.5 ps at SS, 448.1 ps at TT, 385.9 ps at FF (flat timing) | runs/top_run_10.rst, runs/flat_timing_4.rst | met |
@@ -48,7 +48,8 @@ Figures named "release" come from the release run, the fourth `make signoff` at 
 | Top DRC and LVS | no error beyond a stock block's | passed (DRC, 258 rules on 211 of 1,054 windows, LVS traces metal and vias to pins, since ASAP7 has no LVS deck) | release, top run 10 | met |
 | Flat setup and hold with extracted parasitics, both modes | 0 ns | setup +24.3 ps (SS), hold +4.1 ps (FF), both modes, slice run 6 and top run 10, and at TT setup +115.9 ps, hold +11.1 ps | release (SS and FF), runs/flat_timing_4.rst (SS, TT and FF) | met |
 | Slice boundary paths against the slice budget, every instance | revised budget | every group of every instance, both modes, SS, TT and FF, at least 80.4 ps of room and 1.7 ps of hold | release, runs/flat_timing_4.rst | met |
-| Scan shift through every chain, both levels | no wrong bit | 40 chains, 96 bits each, none wrong | `make check-scan`, release | met |
+| Scan shift, slice and top apart | no wrong bit | 96 bits through each chain, none wrong: the slice's 8 chains at full length, the top's 8 at full length and its wiring of the 32 slice chains with each slice as a one-flop model | `make check-scan`, release | met |
+| Scan shift through the whole block, each chain's length and inversion as in the Integration notes, section Scan | no wrong bit, no chain off the table | 40 chains at full length, 96 bits each, none wrong and every chain as the table, on a rebuild's final slice with the top's placed, clock tree and global route databases | `make check-scan-block`, after the release | not run on the release or on a final top |
 | No unknown control output after reset (four-state) | none | no unknown control output at either level | `make check-fourstate`, release | met |
 | Slice and top GDS and full sign-off | SIGNOFF PASS | `SIGNOFF PASS wcg_slice` (29 checks), `SIGNOFF PASS wcg_top` (30 checks), project checks passed | release, 0d54f02, runs/release_1_0.rst | met |
 
@@ -62,6 +63,7 @@ Timing at both levels rests on the typical-only SRAM models with a 10% derate, a
 | ECO stage with cells to place | not converged on top runs 7 and 9 | The router, given a routed database of this top in a new session, finds violations in wiring that its own run left clean (runs/top_run_9.rst). The top's misses are therefore mended in the flow at global route, and the ECO stage had nothing to do on top run 10 |
 | Flit output hold margin at global route | 45 ps, from one run's measurement | The error between global route estimates and extraction was measured on top run 9 (19.7 to 44.5 ps) and is used as a fixed margin |
 | RTL against the slice's netlist | 531 of 39,586 compare points rest on 20,000 random cycles | Not a full proof for the packer's partial lanes (sign-off note) |
+| Scan shift through the whole block on final databases (`make check-scan-block`) | passed on a rebuild's final slice with the top's placed, clock tree and global route databases | The check came after release 1.0, and the rebuilt top had no final database when it was run |
 
 ## Using the repository
 
@@ -76,7 +78,8 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make signoff` | Both levels from their sources to GDS, the top's ECO stage, both sign-off runs, and the own checks below (hours, outside CI) |
 | `make flat-timing` | Flat timing of both levels with extracted parasitics, the slice budget at every instance, and clock insertion and skew |
 | `make slice-port-slack` | Worst slack of each slice port group inside the slice, for the budget record |
-| `make check-scan`, `make check-fourstate` | Scan shift through every chain of both levels, and the four-state reset run |
+| `make check-scan`, `make check-fourstate` | Scan shift through the slice's chains and through the top's with one-flop slice models, and the four-state reset run |
+| `make check-scan-block` | Scan shift through all 40 chains of the whole block at full length, the top's final netlist with the slice's at every instance, against the chain table of the Integration notes |
 | `make level-report` | SLVT share, utilization, channels, dies and macro orientations |
 | `make ir-top`, `make ir-top-even` | Own static IR analysis of the placed top, each slice drawing where its cells stand or evenly at its pins as the sign-off draws it |
 | `make ir-instances` | IR drop of every instance, the slice's own drop added to the top's at its pins, from both sign-off runs |
