@@ -68,21 +68,23 @@ images:
 # tree 31 ps later than top run 6. The slice's sign-off runs beside the top's
 # flow. The top's sign-off must follow it, because its levels check reads the
 # slice's sign-off report, which a running slice sign-off has emptied (Release
-# 1.0 runs, third run). Every step runs, and the target fails if any of them
-# did.
+# 1.0 runs, third run). Release 1.1 comes last, after every release 1.0
+# check. Every step runs, and the target fails if any of them did.
 SLICE_BASE = $(PROJECT_DIR)/build/slice/results/asap7/wcg_slice/base
 
-.PHONY: signoff-slice-check signoff-top-layout
+.PHONY: signoff-slice-check signoff-top-layout signoff-eco signoff-eco-check
 signoff:
 	$(FLOW) slice-gds slice-views
 	status=0; \
 	  $(MAKE) --no-print-directory -k -j 2 signoff-slice-check signoff-top-layout || status=1; \
 	  $(FLOW) top-signoff TOP_SLICE_VIEWS=$(SLICE_BASE) || status=1; \
 	  $(MAKE) --no-print-directory check-scan || status=1; \
+	  $(MAKE) --no-print-directory check-scan-block || status=1; \
 	  $(MAKE) --no-print-directory check-fourstate || status=1; \
 	  $(MAKE) --no-print-directory flat-timing || status=1; \
 	  $(MAKE) --no-print-directory level-report || status=1; \
 	  $(MAKE) --no-print-directory ir-instances || status=1; \
+	  $(MAKE) --no-print-directory signoff-eco || status=1; \
 	  exit $$status
 
 signoff-slice-check:
@@ -92,6 +94,34 @@ signoff-top-layout:
 	$(FLOW) top-slice-ports TOP_SLICE_VIEWS=$(SLICE_BASE)
 	$(FLOW) top-place TOP_SLICE_VIEWS=$(SLICE_BASE)
 	$(FLOW) top-cts top-grt top-route top-final top-gds top-retime top-clock top-eco TOP_SLICE_VIEWS=$(SLICE_BASE)
+
+# Release 1.1 on the released top: the ECO and its null run, the ECO's
+# sign-off, and the own checks on the ECO's top with the released slice. The
+# checks write under build/checks/eco, so release 1.0's results stay.
+CREDITS_RESULTS = $(PROJECT_DIR)/build/top/results/asap7/wcg_top/credits
+ECO_CHECKS = $(PROJECT_DIR)/build/checks/eco
+
+signoff-eco: eco-sources
+	status=0; \
+	  $(MAKE) -C eco credits null-eco TOP_SLICE_VIEWS=$(SLICE_BASE) || status=1; \
+	  $(MAKE) --no-print-directory signoff-eco-check || status=1; \
+	  $(MAKE) --no-print-directory check-scan-top SCAN_TOP_LEVEL_ODB=$(CREDITS_RESULTS)/6_final.odb \
+	    SCAN_TOP_CHAINS=$(CREDITS_RESULTS)/scan_chains.txt SCAN_TOP_WORK=$(ECO_CHECKS)/scan/top || status=1; \
+	  $(MAKE) --no-print-directory check-scan-block SCAN_TOP_ODB=$(CREDITS_RESULTS)/6_final.odb \
+	    SCAN_BLOCK_TABLE=$(PROJECT_DIR)/tests/cases/block_chains_eco.txt SCAN_BLOCK_WORK=$(ECO_CHECKS)/scan/block || status=1; \
+	  $(MAKE) --no-print-directory check-fourstate FOURSTATE_SOURCES=$(ECO_SOURCES) \
+	    FOURSTATE_WORK=$(ECO_CHECKS)/fourstate || status=1; \
+	  $(MAKE) --no-print-directory flat-timing FLAT_TOP_RESULTS=$(CREDITS_RESULTS) \
+	    FLAT_TOP_SIGNOFF=$(SIGNOFF_OUT)/wcg_top_eco FLAT_WORK=$(ECO_CHECKS)/flat || status=1; \
+	  $(MAKE) --no-print-directory level-report LEVELS_TOP_ODB=$(CREDITS_RESULTS)/6_final.odb || status=1; \
+	  $(MAKE) --no-print-directory ir-instances IR_CONFIG=$(PROJECT_DIR)/signoff/wcg_top_eco.toml \
+	    IR_TOP=$(SIGNOFF_OUT)/wcg_top_eco/ir || status=1; \
+	  exit $$status
+
+# A recipe line that calls make also runs under make -n, so the sign-off run
+# has a target of its own and is only printed there.
+signoff-eco-check:
+	signoff run signoff/wcg_top_eco.toml -j 6 --out $(SIGNOFF_OUT)/wcg_top_eco
 
 # Hand-off views of both levels from their final databases, each level in a
 # folder of its own under VIEWS_DIR. SLICE_WORK and TOP_WORK name the flow runs

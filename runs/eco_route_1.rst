@@ -43,7 +43,7 @@ Slice null ECO: ``eco/null.tcl`` on the slice's routed database (slice run 6 as 
      - 683 (249 M1, 433 M2, 1 M3, all metal spacing)
      - 0
    * - Iterations
-     - not ended
+     - stopped at 40% of the second, still at 683
      - 1, 19 min
    * - Wiring and components against the start
      - not compared
@@ -54,4 +54,4 @@ The wiring comparison writes both databases as DEF and compares the components, 
 What was not run
 ----------------
 
-The top's null ECO waits for the top's routed database of this session. The run that kept the rule was stopped after its first iteration.
+The top's null ECO waits for the top's routed database of this session. The run that kept the rule was stopped in its second iteration, still at 683 violations, since its first three iterations cannot move the wires concerned.

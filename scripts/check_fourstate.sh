@@ -6,7 +6,8 @@ variant=good
 if [ "${1:-}" = "--bad" ]; then
   variant=bad
 fi
-work=$project/build/checks/fourstate/$variant
+sources=${FOURSTATE_SOURCES:-$project}
+work=${FOURSTATE_WORK:-$project/build/checks/fourstate}/$variant
 cell_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 sim_seconds=300
 
@@ -22,16 +23,17 @@ done
 for file in "$cell_models" "$project/tests/cases/clock_gate_cells.v" "$project/scripts/fourstate_tb.sv"; do
   [ -f "$file" ] || fail "$file is missing"
 done
+[ -d "$sources/rtl/models" ] || fail "$sources/rtl/models is missing"
 
 rm -rf "$work"
 mkdir -p "$work"
 
 # with --bad, a copy of the RTL with tests/cases/fourstate_bad.patch applied
-source_root=$project
+source_root=$sources
 if [ $variant = bad ]; then
   source_root=$work/source
   mkdir -p "$source_root"
-  cp -r "$project/rtl" "$source_root/"
+  cp -r "$sources/rtl" "$source_root/"
   patch -d "$source_root" -p1 < "$project/tests/cases/fourstate_bad.patch" > "$work/patch.log" 2>&1 \
     || fail "tests/cases/fourstate_bad.patch does not apply (see $work/patch.log)"
 fi
@@ -44,9 +46,12 @@ result=0
 for level in wcg_top wcg_slice; do
   files=$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
     "$project/designs/$level.json" "$source_root") || fail "cannot read designs/$level.json"
+  for file in $files; do
+    [ -f "$file" ] || fail "$file is missing"
+  done
   printf '(* blackbox *) module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK); endmodule\n' > "$work/blackboxes.v"
   TMPDIR=/tmp timeout 300 yosys -q -l "$work/$level.yosys.log" -p "
-    read_verilog -lib $work/blackboxes.v $project/rtl/models/fakeregfile_64x64.v $project/rtl/models/fakeregfile_128x64.v
+    read_verilog -lib $work/blackboxes.v $source_root/rtl/models/fakeregfile_64x64.v $source_root/rtl/models/fakeregfile_128x64.v
     read_slang $files
     hierarchy -top $level
     proc
@@ -56,7 +61,7 @@ for level in wcg_top wcg_slice; do
     || fail "$level: yosys could not read the RTL (see $work/$level.yosys.log)"
 
   iverilog -g2012 -o "$work/$level.vvp" -s fourstate_${level#wcg_}_tb \
-    "$project/scripts/fourstate_tb.sv" "$work/$level.v" "$project"/rtl/models/*.v \
+    "$project/scripts/fourstate_tb.sv" "$work/$level.v" "$source_root"/rtl/models/*.v \
     "$project/tests/cases/clock_gate_cells.v" "$cell_models" > "$work/$level.iverilog.log" 2>&1 \
     || fail "$level: iverilog failed (see $work/$level.iverilog.log)"
 

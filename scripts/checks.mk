@@ -2,11 +2,16 @@ CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_WORK = $(CHECKS_PROJECT)/build/checks
 SCAN_CHECK = openroad -no_init -exit $(CHECKS_PROJECT)/scripts/check_scan.tcl
 
-.PHONY: check-fourstate check-fourstate-bad check-scan check-scan-slice check-scan-top check-scan-bad
+.PHONY: check-fourstate check-fourstate-bad check-scan check-scan-slice check-scan-top check-scan-bad \
+  check-scan-block check-scan-block-bad
 
-# four-state reset run of the top and the slice RTL
+# four-state reset run of the top and the slice RTL, from the folder that
+# holds rtl/
+FOURSTATE_SOURCES ?= $(CHECKS_PROJECT)
+FOURSTATE_WORK ?= $(CHECKS_WORK)/fourstate
+
 check-fourstate:
-	$(CHECKS_PROJECT)/scripts/check_fourstate.sh
+	FOURSTATE_SOURCES=$(FOURSTATE_SOURCES) FOURSTATE_WORK=$(FOURSTATE_WORK) $(CHECKS_PROJECT)/scripts/check_fourstate.sh
 
 # the same run on an RTL copy whose mesh credit counter has no reset
 check-fourstate-bad:
@@ -21,8 +26,14 @@ check-scan: check-scan-slice check-scan-top
 check-scan-slice:
 	SCAN_LEVEL=slice $(SCAN_CHECK)
 
+# An empty database or chain list lets the script take the top's latest
+# database and the flow's own chain list.
+SCAN_TOP_LEVEL_ODB ?=
+SCAN_TOP_CHAINS ?=
+SCAN_TOP_WORK ?= $(CHECKS_WORK)/scan/top
+
 check-scan-top:
-	SCAN_LEVEL=top $(SCAN_CHECK)
+	SCAN_LEVEL=top SCAN_ODB=$(SCAN_TOP_LEVEL_ODB) SCAN_CHAINS=$(SCAN_TOP_CHAINS) SCAN_WORK=$(SCAN_TOP_WORK) $(SCAN_CHECK)
 
 # the slice with two scan inputs swapped between chains 0 and 1
 check-scan-bad:
@@ -33,13 +44,41 @@ check-scan-bad:
 	test $$(grep -cE '^chain [2-7]: length .*, ok$$' $(CHECKS_WORK)/scan_bad.log) -eq 6
 	grep '^FAIL scan wcg_slice' $(CHECKS_WORK)/scan_bad.log
 
+# The whole block, the top's netlist with the slice's at all four instances,
+# shifted through all 40 chains at their full lengths against the chain table
+# of the integration notes. Either database can be given, for example a placed
+# one, since the chains are stitched at placement.
+SCAN_TOP_ODB ?= $(CHECKS_PROJECT)/build/top/results/asap7/wcg_top/eco/6_final.odb
+SCAN_SLICE_ODB ?= $(CHECKS_PROJECT)/build/slice/results/asap7/wcg_slice/base/6_final.odb
+SCAN_BLOCK_TABLE ?= $(CHECKS_PROJECT)/tests/cases/block_chains.txt
+SCAN_BLOCK_WORK ?= $(CHECKS_WORK)/scan/block
+SCAN_BLOCK_CHECK = SCAN_TOP_ODB=$(SCAN_TOP_ODB) SCAN_SLICE_ODB=$(SCAN_SLICE_ODB) FLOW_HOME=$(FLOW_HOME) \
+  tclsh $(CHECKS_PROJECT)/scripts/check_scan_block.tcl
+
+check-scan-block:
+	SCAN_TABLE=$(SCAN_BLOCK_TABLE) SCAN_WORK=$(SCAN_BLOCK_WORK) $(SCAN_BLOCK_CHECK)
+
+# the chain table with chain 1 of u_slice1 one flop longer and chain 0 of
+# u_slice2 not inverting
+check-scan-block-bad:
+	mkdir -p $(SCAN_BLOCK_WORK)/bad
+	awk '$$1 == 17 { $$3 += 1 } $$1 == 24 { $$4 = $$4 == "yes" ? "no" : "yes" } { print }' \
+	  $(CHECKS_PROJECT)/tests/cases/block_chains.txt > $(SCAN_BLOCK_WORK)/bad/block_chains.txt
+	! SCAN_TABLE=$(SCAN_BLOCK_WORK)/bad/block_chains.txt SCAN_WORK=$(SCAN_BLOCK_WORK)/bad $(SCAN_BLOCK_CHECK) \
+	  > $(SCAN_BLOCK_WORK)/bad.log 2>&1
+	grep -E '^chain 17 u_slice1: length 1590, expected 1591, .*, FAIL$$' $(SCAN_BLOCK_WORK)/bad.log
+	grep -E '^chain 24 u_slice2: length 1589, expected 1589, inverting, expected not inverting, FAIL$$' $(SCAN_BLOCK_WORK)/bad.log
+	test $$(grep -cE '^chain [0-9]+ (top|u_slice[0-3]): .*, ok$$' $(SCAN_BLOCK_WORK)/bad.log) -eq 38
+	test "$$(tail -n 1 $(SCAN_BLOCK_WORK)/bad.log)" = 'FAIL scan wcg_top block'
+
 .PHONY: ir-instances ir-instances-bad
 
 # IR drop of every instance, the slice's own drop added at each slice, per rail
 # against the specification's 3%. The ir check runs at the typical corner, and
 # the slice's power in the top's configuration must be the slice's own.
+IR_CONFIG ?= $(CHECKS_PROJECT)/signoff/wcg_top.toml
 IR_INSTANCES = python3 $(CHECKS_PROJECT)/scripts/ir_instances.py --supply 0.7 --limit 3.0 \
-  --config $(CHECKS_PROJECT)/signoff/wcg_top.toml
+  --config $(IR_CONFIG)
 IR_SLICE ?= $(CHECKS_PROJECT)/build/signoff/wcg_slice/ir
 IR_SLICE_REPORT ?= $(CHECKS_PROJECT)/build/signoff/wcg_slice/report.json
 IR_TOP ?= $(CHECKS_PROJECT)/build/signoff/wcg_top/ir

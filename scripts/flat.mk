@@ -1,13 +1,18 @@
 FLAT_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FLAT_WORK = $(FLAT_PROJECT)/build/flat
+FLAT_WORK ?= $(FLAT_PROJECT)/build/flat
 FLAT_TIMING = sta -no_init -threads 2 -exit $(FLAT_PROJECT)/scripts/flat_timing.tcl
 
 .PHONY: flat-timing flat-timing-estimate flat-timing-bad slice-port-slack level-report
 
-# both levels flat, each corner and mode in a session of its own
+# Both levels flat, each corner and mode in a session of its own. The top's
+# files are looked for in its flow results and its sign-off run.
+FLAT_TOP_RESULTS ?= $(FLAT_PROJECT)/build/top/results/asap7/wcg_top/base
+FLAT_TOP_SIGNOFF ?= $(FLAT_PROJECT)/build/signoff/wcg_top
+
 flat-timing:
 	mkdir -p $(FLAT_WORK)
-	$(FLAT_TIMING) > $(FLAT_WORK)/flat_timing.log 2>&1; status=$$?; \
+	FLAT_WORK=$(FLAT_WORK) FLAT_TOP_RESULTS=$(FLAT_TOP_RESULTS) FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) \
+	  $(FLAT_TIMING) > $(FLAT_WORK)/flat_timing.log 2>&1; status=$$?; \
 	  grep -v '^Warning 1212' $(FLAT_WORK)/flat_timing.log; exit $$status
 
 # the same on an earlier stage of both levels, with estimated parasitics
@@ -53,6 +58,9 @@ slice-port-slack:
 	  [ $$status -eq 0 ] || exit 1; \
 	done; done
 
-# Vt share, utilization, channels, dies and macro orientations
+# Vt share, utilization, channels, dies and macro orientations. With no top
+# database given, the top's latest one is taken.
+LEVELS_TOP_ODB ?=
+
 level-report:
-	openroad -no_init -threads 2 -exit $(FLAT_PROJECT)/scripts/report_levels.tcl
+	LEVELS_TOP_ODB=$(LEVELS_TOP_ODB) openroad -no_init -threads 2 -exit $(FLAT_PROJECT)/scripts/report_levels.tcl

@@ -2,7 +2,7 @@ set script [file normalize [info script]]
 set project [file dirname [file dirname $script]]
 set work $project/build/flat
 if { [info exists ::env(FLAT_WORK)] } {
-  set work [file normalize $::env(FLAT_WORK)]
+  set work [file join [pwd] $::env(FLAT_WORK)]
 }
 set flow_home /opt/orfs/flow
 if { [info exists ::env(FLOW_HOME)] } {
@@ -497,6 +497,12 @@ foreach level {wcg_slice wcg_top} {
   set short [string range $level 4 end]
   set results $project/build/$short/results/asap7/$level/base
   set signoff $project/build/signoff/$level
+  foreach {name folder} [list RESULTS results SIGNOFF signoff] {
+    set override FLAT_[string toupper $short]_$name
+    if { [info exists ::env($override)] && $::env($override) ne "" } {
+      set $folder [file join [pwd] $::env($override)]
+    }
+  }
   set override_netlist FLAT_[string toupper $short]_NETLIST
   set override_spef FLAT_[string toupper $short]_SPEF
   if { [info exists ::env($override_netlist)] && [info exists ::env($override_spef)] } {

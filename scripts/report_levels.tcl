@@ -23,8 +23,9 @@ proc um { value } {
 set blocks [dict create]
 foreach level {wcg_slice wcg_top} {
   set results $project/build/[string range $level 4 end]/results/asap7/$level/base
-  if { [info exists ::env(LEVELS_[string toupper [string range $level 4 end]]_ODB)] } {
-    set found $::env(LEVELS_[string toupper [string range $level 4 end]]_ODB)
+  set override LEVELS_[string toupper [string range $level 4 end]]_ODB
+  if { [info exists ::env($override)] && $::env($override) ne "" } {
+    set found $::env($override)
   } else {
     set found ""
     if { [file exists [file dirname $results]/eco/6_final.odb] && [file exists $results/6_final.odb]
