@@ -133,7 +133,8 @@ VIEWS_DIR = $(PROJECT_DIR)/build/views
 VIEWS_CORNERS = SS TT FF
 VIEWS_MODES = func shift
 VIEWS_SLICE_FINAL = $(abspath $(SLICE_WORK))/results/asap7/wcg_slice/base
-VIEWS_TOP_FINAL = $(abspath $(TOP_WORK))/results/asap7/wcg_top/eco
+VIEWS_TOP_VARIANT = eco
+VIEWS_TOP_FINAL = $(abspath $(TOP_WORK))/results/asap7/wcg_top/$(VIEWS_TOP_VARIANT)
 VIEWS_SLICE = $(abspath $(VIEWS_DIR))/slice
 VIEWS_TOP = $(abspath $(VIEWS_DIR))/top
 VIEWS_WORK = $(abspath $(VIEWS_DIR))/work
@@ -142,9 +143,13 @@ VIEWS_SESSION = FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads 1 -exit $(VIEW
 VIEWS_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
-.PHONY: views views-slice views-top
+.PHONY: views views-slice views-top views-eco
 
 views: views-slice views-top
+
+# the release 1.1 top, from the ECO's credits variant, in a folder of its own
+views-eco:
+	$(MAKE) --no-print-directory views-top VIEWS_TOP_VARIANT=credits VIEWS_DIR=$(PROJECT_DIR)/build/views_eco
 
 views-slice: $(VIEWS_SLICE)/wcg_slice.gds $(VIEWS_SLICE)/wcg_slice.lef $(VIEWS_SLICE)/wcg_slice_func_SS.sdc
 

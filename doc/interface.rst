@@ -196,11 +196,11 @@ Mesh port
 
 A flit is sent in every cycle in which ``mesh_valid`` is high. The gateway holds a credit count, which is the credit pool in force less the flits sent whose credits it has not yet counted. After reset the pool is 8, the reset value of ``MESH_CREDITS``, and the count is 8. The count decrements on each flit sent and increments on each ``mesh_credit`` pulse. A pulse is registered at the port and counted at the edge after the one that samples it. The gateway sends only while the count is above zero. A flit and a credit in one cycle leave the count unchanged. The router must return a credit for every flit it takes and must never return more than it took.
 
-A flit is committed in the cycle in which the count is above zero and the staging FIFO offers it, and the count falls by one at the edge that ends that cycle. A flit that bypasses the empty staging FIFO is on the port in the cycle after its commit, and a flit read from the FIFO two cycles after it. A ``mesh_credit`` pulse sampled at edge ``e`` is counted at edge ``e + 1``, so with the count at zero the next flit is on the port in cycle ``e + 3`` at the earliest, when it comes from the FIFO.
+A flit is committed in the cycle in which the count is above zero and the staging FIFO offers it, and the count falls by one at the edge that ends that cycle. A flit that bypasses the empty staging FIFO is on the port in the cycle after its commit, and a flit read from the FIFO two cycles after it. A ``mesh_credit`` pulse sampled at edge ``e`` is counted at edge ``e + 1``, so with the count at zero the next flit is on the port in cycle ``e + 3`` when it bypasses the FIFO and in cycle ``e + 4`` when it comes from the FIFO. Cycles are numbered as in section Timing seen at the ports, cycle ``n`` ending at edge ``n``.
 
-A ``MESH_CREDITS`` write moves the count by the new value less the old one, at one edge together with any flit committed and any credit counted in that cycle. A raised pool is in force at that edge, and more flits can then be outstanding at once. A lowered pool can take the count to zero or below, and no flit is then committed until enough credits have come back to take the count above zero. The lowered pool is in force from then on, so the router must keep room for the old pool until the gateway sends again. The flits outstanding, counted as flits on the port whose ``mesh_credit`` pulse has not yet come, never exceed the pool in force. Two writes apply one after the other, in port order.
+A ``MESH_CREDITS`` write moves the count by the new value less the old one, at one edge together with any flit committed and any credit counted in that cycle. A raised pool is in force at that edge, and more flits can then be outstanding at once. A lowered pool can take the count to zero or below, and no flit is then committed until enough credits have come back to take the count above zero. Every flit is committed against the pool in force in its commit cycle, so the flits outstanding, counted as flits on the port whose ``mesh_credit`` pulse has not yet come, never exceed that pool. Flits committed under the old pool can still be outstanding after a lowering, so the router must keep room for the old pool until they have all been answered. Two writes apply one after the other, in port order.
 
-The count moves at the third edge after the write reaches the head of the store input. With no beat waiting ahead of it, that is the edge at which it is accepted, so for a write accepted at edge ``c`` every flit committed from cycle ``c + 3`` on, which is on the port from cycle ``c + 4`` on, is counted against the new pool. A store beat waits at the head of the store input until its slice has a distribution credit, and a write behind it waits too. A testbench that cannot tell whether a beat waited ahead of the write can accept either pool until the first cycle after the write in which ``st_ready`` is high with no beat waiting.
+The count moves at the third edge after the write reaches the head of the store input. With no beat waiting ahead of it, that is the edge at which it is accepted, so for a write accepted at edge ``c`` the count moves at edge ``c + 3`` and every flit committed from cycle ``c + 4`` on is counted against the new pool. Flits on the port up to cycle ``c + 5`` can still have been committed under the old pool, and every flit from cycle ``c + 6`` on was committed under the new one. A store beat waits at the head of the store input until its slice has a distribution credit, and a write behind it waits too. A testbench that cannot tell whether a beat waited ahead of the write can accept either pool until both ports have been idle and every credit has come back.
 
 Timing seen at the ports
 ------------------------
