@@ -10,6 +10,22 @@ The design is signed off. One `make signoff` at commit 0d54f02 gave `SIGNOFF PAS
 
 Release 1.0 is commit 0d54f02, made by the fourth `make signoff` towards it (runs/release_1_0.rst, fourth run, 2 h 4 min). That run reused the layouts already built in `build/` wherever their inputs' content had not changed, as `make` does, except the top's synthesis, floorplan and placement, which the flow then decided by file dates and which gave the same placed database byte for byte. Since the release, those three stages are also redone only when their inputs' content changes (runs/release_1_0.rst, After the release). Both levels were also built again from an empty `build/` in a second checkout of the release commit, and the routed and final databases, netlists, parasitics, slice views and GDS of both levels came out equal to the release's, the GDS and SPEF but for their dates (runs/rebuild_1.rst). The first three runs gave no release: one was stopped for a pending row that no longer applied, one stopped for a make rule fault, and one ran the top's sign-off beside the slice's, which emptied the report that the top's `levels` check reads. signoff/pending holds one row, `mesh_credit_loop_margin`, which is the project's own and not a sign-off miss (see Open items).
 
+## Release 1.1 (in progress)
+
+Release 1.1 makes the mesh credit pool a configuration register, ``MESH_CREDITS`` at index 0x45 (Interface, sections Configuration registers and Mesh port). It resets to 8, so a gateway that is never configured behaves as release 1.0, and the chip sets it to the router's credit return time plus four cycles (Integration notes, section Mesh credit loop). The change is an ECO on release 1.0's signed-off top: the RTL and bench changes are patches in eco/ that `make eco-sources` applies to a copy, the frozen RTL, designs/ and flow scripts stay as they are, and `make -C eco credits` edits the released top's routed database into the top's `credits` variant and routes it incrementally. The slice is not touched. The ECO has its own sign-off configuration, signoff/wcg_top_eco.toml, with the same locked limits, a `[frozen]` table whose start is release 1.0's top, and the ECO's targets as goals.
+
+The incremental route, which had not converged on this top (top runs 7 and 9), was found to fail on the clock nets' non-default rule: a new session's router reads their routed wires without the taper marks at the pins, so the vias there count against the rule's double spacing. With the rule lifted for the length of the route and put back after, the slice's routed database reloaded and routed again with no edit ends with 0 violations and its wiring unchanged, against 683 violations with the rule kept (runs/eco_route_1.rst).
+
+| Target | Goal | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Flit rate, six-cycle router, pool 10 (the rule's least), flits waiting | 1.000 | 1.000 | ECO bench, `stride` | met on the patched RTL |
+| Flit rate, same with pool 9 | 9 / 10 = 0.900 | 0.900 | ECO bench, `stride` | met on the patched RTL |
+| Store rate, six-cycle router, pool 10 | 1.000 | 1.000 | ECO bench, `stride` | met on the patched RTL |
+| Flit rate, six-cycle router, pool left at 8 | 0.800 | 0.800 | ECO bench, `stride` | met on the patched RTL |
+| Eviction decision to head flit | 15 cycles | 13 | ECO bench, `latency` | met on the patched RTL |
+| Null ECO: routed database routed again with no edit | 0 violations, wiring unchanged | 0, unchanged (slice); top not yet run | runs/eco_route_1.rst | open for the top |
+| ECO of the top, sign-off | SIGNOFF PASS | not yet run | | open |
+
 ## RTL freeze
 
 The RTL is frozen at commit 6ca8032. Its last changes were a ninth record slot (design review T5: a 24-line flush burst needs nine records in flight) and a register on `mesh_credit` at the port (the credit's 300 to 1,100 ps arrival window left no delay through the counter logic that met setup and hold at the top's global route). The RTL and designs/ have not changed since. Later changes to the frozen design are ECOs: a script on the routed database, with any RTL or test change as a patch in eco/ and its own sign-off configuration.
@@ -59,8 +75,8 @@ Timing at both levels rests on the typical-only SRAM models with a 10% derate, a
 
 | Item | Best figure | Cause or reason |
 |---|---|---|
-| Mesh credit loop margin (signoff/pending `mesh_credit_loop_margin`) | 0.800 flits per cycle with a six-cycle router return (bench run `stride`), 1.0 with five | With the credit registered at the port the loop of `MESH_CREDITS` (8) closes in exactly eight cycles, so a router slower than five cycles lowers the rate. The pool is the specification's, and the Integration notes state the five-cycle return as a requirement on the router |
-| ECO stage with cells to place | not converged on top runs 7 and 9 | The router, given a routed database of this top in a new session, finds violations in wiring that its own run left clean (runs/top_run_9.rst). The top's misses are therefore mended in the flow at global route, and the ECO stage had nothing to do on top run 10 |
+| Mesh credit loop margin, release 1.0 only (signoff/pending `mesh_credit_loop_margin`) | 0.800 flits per cycle with a six-cycle router return (bench run `stride`), and 0.890 with a five-cycle return once flits wait in the staging FIFO (a probe, design review E9) | Release 1.0's fixed pool of 8 keeps the port busy only for a return of at most four cycles once flits wait. Release 1.1 makes the pool a register and meets 1.000 with a pool of 10 at a six-cycle return. The row stays for the frozen release 1.0 |
+| Release 1.0's ECO stage with cells to place (`make -C flow top-eco`) | not converged on top runs 7 and 9 | The frozen stage keeps the clock nets' non-default rule through its route (runs/eco_route_1.rst). The release 1.1 stage lifts it for the route. The top's misses in release 1.0 were mended in the flow at global route, and the ECO stage had nothing to do on top run 10 |
 | Flit output hold margin at global route | 45 ps, from one run's measurement | The error between global route estimates and extraction was measured on top run 9 (19.7 to 44.5 ps) and is used as a fixed margin |
 | RTL against the slice's netlist | 531 of 39,586 compare points rest on 20,000 random cycles | Not a full proof for the packer's partial lanes (sign-off note) |
 | Scan shift through the whole block on final databases (`make check-scan-block`) | passed on a rebuild's final slice with the top's placed, clock tree and global route databases | The check came after release 1.0, and the rebuilt top had no final database when it was run |
@@ -84,6 +100,8 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make ir-top`, `make ir-top-even` | Own static IR analysis of the placed top, each slice drawing where its cells stand or evenly at its pins as the sign-off draws it |
 | `make ir-instances` | IR drop of every instance, the slice's own drop added to the top's at its pins, from both sign-off runs |
 | `make -C flow slice-clock-cts slice-clock-grt`, `make -C flow top-clock-cts top-clock-grt` | Clock insertion and skew of each level on its clock tree and global route databases, before detailed routing |
+| `make -C eco credits`, `make -C eco null-eco` | Release 1.1: the patched top synthesized, the changed cones taken from it, the released top edited and routed incrementally into its `credits` variant, then timed at every corner and mode; and the released top routed again with no edit, its wiring compared with the start |
+| `make signoff-eco`, `make views-eco` | Release 1.1's ECO, its sign-off and the own checks on its top (also the last step of `make signoff`), and the hand-off views of its top in build/views_eco |
 | `make -C flow slice-eco`, `make -C flow top-eco` | ECO on a level's routed database into its `eco` variant: hold at SS, TT and FF in both modes and slew at SS mended with delay cells that keep SS setup, incremental route, final report and GDS. With no miss it passes the routed database on unchanged, as on top run 10. `make signoff` runs the top's and signs off its database. Its incremental detailed route has not converged on this top (top runs 7 and 9, runs/top_run_9.rst) |
 | `make images` | Layout pictures in runs/ |
 | `make views` | Hand-off views of both levels from their final databases in build/views: GDS, abstract, Liberty and SPEF at SS, TT and FF, netlist, and the constraints of each mode at each corner |
