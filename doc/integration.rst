@@ -3,7 +3,7 @@ Integration notes
 
 Headcorn-WCG is delivered as the hard block ``wcg_top``, which contains four placements of the hardened slice ``wcg_slice``. The chip places 64 gateways, one between each compute tile and its mesh router. The tile abuts the west edge and drives the store port, and the router sits to the east and takes flits from the mesh port. The ports and their behaviour are specified in the Interface. The floorplan, port timing, power grid and clock tree of the block are derived in the Specification.
 
-The block is signed off as release 1.0 (commit 0d54f02). One ``make signoff`` gave ``SIGNOFF PASS`` for the slice (slice run 6) and for the top (top run 10), and the project checks passed in the same run (Release 1.0 runs, fourth run). Figures below name the run that measured them, and all come from the delivered databases.
+The block is signed off as release 1.0 (commit 0d54f02). One ``make signoff`` gave ``SIGNOFF PASS`` for the slice (slice run 6) and for the top (top run 10), and the project checks passed in the same run (Release 1.0 runs, fourth run). Figures below name the run that measured them, and all come from the delivered databases. Release 1.1 makes the mesh credit pool a configuration register by an ECO on release 1.0's top (section Mesh credit loop). It is not yet signed off, and until it is, the layout figures below are release 1.0's.
 
 Neighbours
 ----------
