@@ -840,6 +840,22 @@ The reference model is a SystemVerilog package, ``wcg_ref_pkg``, written from th
    * - ``random``
      - Random stores, configuration writes and flushes over all slices with random credit delays, in two runs with seeds 1 and 2.
 
+Release 1.1 keeps these twelve runs and adds the ``MESH_CREDITS`` register to the reference model, with phases after the release runs' own. The router model checks in every run that no flit arrives with more flits outstanding than the pool in force (Interface, section Mesh port).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.1 phases
+   * - ``config``
+     - The reset pool of 8 against a router that holds its credits, writes of 1, 15, 0 and 0x10, and a write with ``st_mask[0]`` clear.
+   * - ``reset``
+     - A ``MESH_CREDITS`` write in the first cycle after reset, and a reset in the middle of a pool change, which restores 8.
+   * - ``stride``
+     - A six-cycle router with flits waiting in the staging FIFO: pool 10 must give one flit per cycle, pool 9 0.900 and the store rate 1.000 with pool 10. A router of eight cycles with pools 12 and 11, a pool of 1 and a pool of 15.
+   * - ``random``
+     - Pool writes in mid traffic, raising and lowering, one in a cycle with a flit committed and a credit counted.
+
 The sign-off command draws mutants over the RTL and requires the bench to catch them. Five mutants that survive the current draws cannot be reached from the ports, and no test is written for them:
 
 .. list-table::

@@ -87,23 +87,26 @@
    int starved_total = 0;
    int starved_at [int];
  
-@@ -117,6 +131,38 @@ module wcg_tb;
+@@ -117,6 +131,41 @@ module wcg_tb;
      return int'($urandom_range(credit_delay_high, credit_delay_low));
    endfunction
  
-+  // A write accepted at edge c moves the count at edge c + 3, and a change of the count shows at the
-+  // port three cycles later, as a counted credit does. Every flit from cycle c + 6 on is therefore
-+  // sent under the new pool. That holds only when no beat waits ahead of the write, which the test
-+  // states for each write it makes. Any other write may take effect later, so until the gateway has
-+  // gone idle the larger of the old and new pool is allowed.
-+  localparam int POOL_TO_PORT = 6;
++  // For a write accepted at edge c with no beat waiting ahead of it, the count moves at edge c + 3
++  // and every flit committed from cycle c + 4 on counts against the new pool. A flit is on the port
++  // one cycle after its commit through the bypass and two from the staging FIFO, so the old pool
++  // alone holds up to cycle c + 4, either pool in cycle c + 5, and the new pool alone from c + 6.
++  // A write with a beat ahead of it moves the count later, so either pool is then allowed from
++  // cycle c + 5 until both ports have been idle with every credit back. The tests mark the writes
++  // that have no beat ahead of them (settled).
++  localparam int NEW_POOL_FIRST = 5;
++  localparam int NEW_POOL_ONLY = 6;
 +
 +  function automatic int pool_limit(int at);
 +    int limit = pool_known;
 +    foreach (pool_steps[i]) begin
-+      if (at < pool_steps[i].cycle + POOL_TO_PORT)
++      if (at < pool_steps[i].cycle + NEW_POOL_FIRST)
 +        break;
-+      if (pool_steps[i].settled)
++      if (pool_steps[i].settled && at >= pool_steps[i].cycle + NEW_POOL_ONLY)
 +        limit = pool_steps[i].pool;
 +      else if (pool_steps[i].pool > limit)
 +        limit = pool_steps[i].pool;
@@ -114,7 +117,7 @@
 +  function automatic void retire_pool_steps(bit idle);
 +    int last = -1;
 +    foreach (pool_steps[i])
-+      if (cycle >= pool_steps[i].cycle + POOL_TO_PORT && (idle || pool_steps[i].settled))
++      if (cycle >= pool_steps[i].cycle + NEW_POOL_ONLY && (idle || pool_steps[i].settled))
 +        last = i;
 +    if (last >= 0) begin
 +      pool_known = pool_steps[last].pool;
@@ -126,7 +129,7 @@
    // port monitors, router and receiver
    always @(posedge clk) begin
      bit in_reset;
-@@ -138,8 +184,10 @@ module wcg_tb;
+@@ -138,8 +187,10 @@ module wcg_tb;
        if (mesh_valid)
          fail("flit sent while in reset");
        model.reset();
@@ -138,7 +141,7 @@
        in_packet = 1'b0;
        packet_flits.delete();
        head_log.delete();
-@@ -159,6 +207,13 @@ module wcg_tb;
+@@ -159,6 +210,13 @@ module wcg_tb;
            if (!model.is_config(beat.address))
              stores_taken++;
            model.accept(beat.address, beat.mask, beat.data);
@@ -152,7 +155,7 @@
          end
          beat_taken = 1'b1;
          await_first_beat = 1'b0;
-@@ -171,9 +226,9 @@ module wcg_tb;
+@@ -171,9 +229,9 @@ module wcg_tb;
  
        // mesh port
        if (mesh_valid) begin
@@ -165,7 +168,7 @@
          credit_due.push_back(cycle + credit_delay());
          flits_seen++;
          last_flit_cycle = cycle;
-@@ -212,15 +267,21 @@ module wcg_tb;
+@@ -212,15 +270,21 @@ module wcg_tb;
            end
          end
        end
@@ -191,7 +194,7 @@
      starved_at[cycle] = starved_total;
  
      if (cycle == ready_deadline) begin
-@@ -256,9 +317,11 @@ module wcg_tb;
+@@ -256,9 +320,11 @@ module wcg_tb;
      if (!reset_seen_2) begin
        if (pulse_in_reset)
          mesh_credit = 1'($urandom_range(1, 0));
@@ -204,7 +207,7 @@
      end
    end
  
-@@ -396,8 +459,8 @@ module wcg_tb;
+@@ -396,8 +462,8 @@ module wcg_tb;
      drain();
      if (in_packet)
        fail("packet left open");
@@ -215,7 +218,7 @@
      compare("final contents");
      $display("stores %0d, configuration beats %0d, packets %0d, flits %0d, records %0d",
               model.stores_accepted, model.configs_accepted, packets_seen, flits_seen, model.records_received);
-@@ -1025,8 +1088,8 @@ module wcg_tb;
+@@ -1025,8 +1091,8 @@ module wcg_tb;
      wait_cycles(700);
      if (ready_low_cycles == low_before)
        fail("st_ready never fell with the mesh stalled");
@@ -226,7 +229,64 @@
      credit_hold = 1'b0;
      wait_sent();
      drain();
-@@ -1602,6 +1665,316 @@ module wcg_tb;
+@@ -1176,6 +1242,10 @@ module wcg_tb;
+     int id;
+     int spread;
+     max_cycles = 30000;
++
++    // the reset pool, before the sweep of unlisted indices below writes all ones to MESH_CREDITS
++    pool_reset_value(16'hC000);
++
+     set_credit_delay(1, 6);
+     void'(write_register(REG_TICK_PERIOD, 0));
+ 
+@@ -1296,6 +1366,11 @@ module wcg_tb;
+     fill_edges(49, 16'h3580, 16);
+     fill_edges(1, 16'h3590, 20);
+     void'(write_register(REG_FILL_LIMIT, 64));
++
++    // pool 15 from the sweep, writes that leave it, and the pool's limits
++    pool_start();
++    pool_ignored_writes(15, 16'hC010);
++    pool_limits();
+     finish_test();
+   endtask
+ 
+@@ -1369,6 +1444,9 @@ module wcg_tb;
+       wait_sent();
+       drain();
+     end
++
++    pool_start();
++    pool_across_reset();
+     finish_test();
+   endtask
+ 
+@@ -1497,7 +1575,7 @@ module wcg_tb;
+     int first_id;
+     int last_id;
+     real rate;
+-    max_cycles = 20000;
++    max_cycles = 30000;
+     set_credit_delay(5, 5);
+     gap_percent = 0;
+     wait_sent();
+@@ -1508,6 +1586,7 @@ module wcg_tb;
+     if (rate < 1.0)
+       fail($sformatf("one-slice store rate %.3f below one store per cycle", rate));
+     slow_router_rate();
++    pool_rule_rates();
+     finish_test();
+   endtask
+ 
+@@ -1598,10 +1677,368 @@ module wcg_tb;
+         @(negedge clk);
+     end
+     wait_sent();
+-    gap_percent = 0;
++
++    pool_start();
++    pool_changes();
      finish_test();
    endtask
  
@@ -270,14 +330,18 @@
 +
 +  localparam real POOL_RATE_TOLERANCE = 0.005;
 +
++  // Mesh rate with flits waiting in the staging FIFO. The router returns each credit delay cycles
++  // after its flit, and with the count at zero a pulse sampled at edge e brings the next flit from
++  // the FIFO onto the port in cycle e + 4, so a pool below delay + 4 carries pool / (delay + 4).
 +  function automatic real predicted_rate(int pool, int delay);
-+    if (pool >= delay + 3)
++    if (pool >= delay + 4)
 +      return 1.0;
 +    return real'(pool) / real'(delay + 4);
 +  endfunction
 +
-+  // flit rate with the mesh port held busy by full lines, as in the slow router phase
-+  task automatic pool_flit_rate(int pool, int delay, int page, int lines, output real rate);
++  // Flit rate with the mesh port held busy by full lines. With staged set, the router first holds
++  // its credits until sixteen lines wait in the staging FIFO, and the stream keeps it from emptying.
++  task automatic pool_flit_rate(int pool, int delay, int page, int lines, bit staged, output real rate);
 +    int first_id;
 +    int last_id;
 +    int start;
@@ -285,7 +349,13 @@
 +    wait_quiet(50);
 +    void'(write_pool(64'(pool), 1'b1));
 +    set_credit_delay(delay, delay);
++    if (staged) begin
++      credit_hold = 1'b1;
++      load_lines(page + 16'h0080, 16);
++      expect_held(pool, $sformatf("pool %0d before the rate", pool));
++    end
 +    stream_lines(line_at(page, 0, 0), lines, 64, 16, first_id, last_id);
++    credit_hold = 1'b0;
 +    wait_sent();
 +    start = accept_cycle[first_id] + 100;
 +    stop = start + 700;
@@ -296,8 +366,7 @@
 +             flits_at[stop] - flits_at[start], stop - start, rate);
 +  endtask
 +
-+  task automatic check_flit_rate(int pool, int delay, real rate);
-+    real expected = predicted_rate(pool, delay);
++  task automatic check_flit_rate(int pool, int delay, real expected, real rate);
 +    if (rate < expected - POOL_RATE_TOLERANCE || rate > expected + POOL_RATE_TOLERANCE)
 +      fail($sformatf("pool %0d, %0d-cycle credit return: flit rate %.3f, expected %.3f within %.3f",
 +                     pool, delay, rate, expected, POOL_RATE_TOLERANCE));
@@ -319,61 +388,80 @@
 +    void'(write_register(REG_MAP_SHIFT, 12));
 +  endtask
 +
-+  // reset pool against a router that holds its credits, and writes that must leave it
-+  task automatic test_pool_reset();
-+    max_cycles = 10000;
++  // registers at their reset values with the gateway quiet, so that whole lines leave as they fill
++  task automatic pool_start();
++    credit_hold = 1'b0;
++    gap_percent = 0;
++    set_credit_delay(3, 6);
++    drain();
++    void'(write_register(REG_MAP_SHIFT, RESET_MAP_SHIFT));
++    void'(write_register(REG_AGE_LIMIT, RESET_AGE_LIMIT));
++    void'(write_register(REG_TICK_PERIOD, RESET_TICK_PERIOD));
++    void'(write_register(REG_FILL_LIMIT, RESET_FILL_LIMIT));
++    wait_quiet(40);
++  endtask
++
++  // reset pool against a router that holds its credits
++  task automatic pool_reset_value(int page);
 +    set_credit_delay(3, 6);
 +    credit_hold = 1'b1;
-+    load_lines(16'hC000, 32);
++    load_lines(page, 32);
 +    expect_held(MESH_POOL_RESET, "reset pool");
 +    credit_hold = 1'b0;
 +    wait_quiet(40);
++  endtask
 +
-+    // a write of 0, one without byte 0, and one with only bits above the register
++  // a write of 0, one without st_mask[0], and two with bits above [3:0] only
++  task automatic pool_ignored_writes(int pool, int page);
 +    void'(write_pool(0, 1'b1));
 +    void'(write_pool(64'h3, 1'b1, 8'hFE));
++    void'(write_pool(64'h10, 1'b1));
 +    void'(write_pool(64'h1F0, 1'b1));
 +    credit_hold = 1'b1;
-+    load_lines(16'hC010, 32);
-+    expect_held(MESH_POOL_RESET, "after writes that leave the pool");
++    load_lines(page, 32);
++    expect_held(pool, "after writes that leave the pool");
 +    credit_hold = 1'b0;
-+    finish_test();
++    wait_quiet(40);
 +  endtask
 +
 +  // integration rule for the pool, at two return times
-+  task automatic test_pool_rule();
++  task automatic pool_rule_rates();
 +    real rate;
-+    max_cycles = 30000;
-+    pool_flit_rate(9, 6, 16'hC100, 400, rate);
++    pool_flit_rate(10, 6, 16'hC100, 400, 1'b1, rate);
 +    $display("FIGURE pool_rule_flit_rate %.3f", rate);
-+    check_flit_rate(9, 6, rate);
-+    pool_flit_rate(8, 6, 16'hC200, 400, rate);
++    check_flit_rate(10, 6, predicted_rate(10, 6), rate);
++    pool_flit_rate(9, 6, 16'hC200, 400, 1'b1, rate);
 +    $display("FIGURE pool_short_flit_rate %.3f", rate);
-+    check_flit_rate(8, 6, rate);
-+    pool_flit_rate(11, 8, 16'hC300, 400, rate);
-+    check_flit_rate(11, 8, rate);
-+    pool_flit_rate(10, 8, 16'hC400, 400, rate);
-+    check_flit_rate(10, 8, rate);
-+    pool_store_rate(9, 6, 16'hC500, 2500, rate);
++    check_flit_rate(9, 6, predicted_rate(9, 6), rate);
++    pool_flit_rate(12, 8, 16'hC300, 400, 1'b1, rate);
++    check_flit_rate(12, 8, predicted_rate(12, 8), rate);
++    pool_flit_rate(11, 8, 16'hC400, 400, 1'b1, rate);
++    check_flit_rate(11, 8, predicted_rate(11, 8), rate);
++
++    // With the staging FIFO empty, a pulse sampled at edge e brings the next flit onto the port in
++    // cycle e + 3 through the bypass, so one credit less still keeps up.
++    pool_flit_rate(9, 6, 16'hC500, 400, 1'b0, rate);
++    check_flit_rate(9, 6, 1.0, rate);
++
++    pool_store_rate(10, 6, 16'hC600, 2500, rate);
 +    $display("FIGURE pool_rule_store_rate %.3f", rate);
 +    if (rate < 1.0)
-+      fail($sformatf("store rate %.3f below one store per cycle with pool 9 and a six-cycle return", rate));
-+    finish_test();
++      fail($sformatf("store rate %.3f below one store per cycle with pool 10 and a six-cycle return", rate));
 +  endtask
 +
 +  // raised and lowered with flits outstanding
-+  task automatic test_pool_change();
++  task automatic pool_changes();
 +    int id;
 +    int first_id;
 +    int last_id;
 +    int values [5] = '{8, 3, 15, 1, 8};
-+    max_cycles = 30000;
 +    set_credit_delay(2, 7);
++    void'(write_pool(8, 1'b1));
 +
 +    // held credits returned one group at a time
 +    credit_hold = 1'b1;
 +    load_lines(16'hC600, 32);
-+    expect_held(8, "reset pool");
++    expect_held(8, "pool 8");
 +    void'(write_pool(3, 1'b1));
 +    expect_held(8, "pool lowered to 3 with 8 outstanding");
 +    return_credits(5);
@@ -435,17 +523,15 @@
 +      stream_lines(line_at(16'hC808 + 16 * v, 0, 0), 40, 64, int'($urandom_range(16, 4)), first_id, last_id);
 +    end
 +    wait_sent();
-+    finish_test();
 +  endtask
 +
 +  // pools of 1 and 15, and writes of 0
-+  task automatic test_pool_limits();
++  task automatic pool_limits();
 +    real rate;
-+    max_cycles = 30000;
 +
 +    // one flit outstanding at a time
-+    pool_flit_rate(1, 3, 16'hCA00, 80, rate);
-+    check_flit_rate(1, 3, rate);
++    pool_flit_rate(1, 3, 16'hCA00, 80, 1'b1, rate);
++    check_flit_rate(1, 3, predicted_rate(1, 3), rate);
 +    credit_hold = 1'b1;
 +    load_lines(16'hCA10, 16);
 +    expect_held(1, "pool 1");
@@ -487,17 +573,15 @@
 +    expect_held(3, "pool 3 written as 0xF3");
 +    credit_hold = 1'b0;
 +    wait_quiet(40);
-+    pool_flit_rate(15, 11, 16'hCB00, 400, rate);
-+    check_flit_rate(15, 11, rate);
-+    finish_test();
++    pool_flit_rate(15, 11, 16'hCB00, 400, 1'b1, rate);
++    check_flit_rate(15, 11, predicted_rate(15, 11), rate);
 +  endtask
 +
-+  // reset in mid traffic after a write, and a write in the first cycle after reset
-+  task automatic test_pool_after_reset();
++  // reset in mid traffic under a written pool, around a write, and a write in the first cycle after reset
++  task automatic pool_across_reset();
 +    int id;
 +    int first_id;
 +    int last_id;
-+    max_cycles = 20000;
 +    pulse_in_reset = 1'b1;
 +    set_credit_delay(2, 6);
 +    void'(write_pool(13, 1'b1));
@@ -525,6 +609,29 @@
 +    credit_hold = 1'b0;
 +    drain();
 +
++    // With rst_n first sampled low at edge c + 1, where c is the write's edge, the logic reset meets
++    // the count at edge c + 3, the edge at which the write would move it. Later resets find it moved.
++    for (int delay = 1; delay <= 3; delay++) begin
++      int pool = (delay == 2) ? 14 : 3;
++      credit_hold = 1'b1;
++      load_lines(16'hCD00 + 32 * delay, 32);
++      expect_held(MESH_POOL_RESET, "reset pool before the write");
++      id = write_pool(64'(pool), 1'b1);
++      while (!accept_cycle.exists(id))
++        @(negedge clk);
++      wait_cycles(delay - 1);
++      rst_n = 1'b0;
++      wait_cycles(2);
++      rst_n = 1'b1;
++      credit_hold = 1'b0;
++      wait_quiet(40);
++      credit_hold = 1'b1;
++      load_lines(16'hCD10 + 32 * delay, 32);
++      expect_held(MESH_POOL_RESET, $sformatf("reset sampled %0d edges after a write of %0d", delay, pool));
++      credit_hold = 1'b0;
++      drain();
++    end
++
 +    // the write waits through the reset and is taken in the first cycle st_ready is high
 +    rst_n = 1'b0;
 +    wait_cycles(2);
@@ -537,21 +644,36 @@
 +    if (!accept_cycle.exists(id))
 +      fail("pool write offered through the reset was never taken");
 +    credit_hold = 1'b0;
-+    finish_test();
 +  endtask
 +
    // run selection
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -1622,6 +1995,11 @@ module wcg_tb;
+@@ -1622,6 +2059,27 @@ module wcg_tb;
        "packets": test_packets();
        "stride": test_stride();
        "random": test_random();
-+      "pool_reset": test_pool_reset();
-+      "pool_rule": test_pool_rule();
-+      "pool_change": test_pool_change();
-+      "pool_limits": test_pool_limits();
-+      "pool_after_reset": test_pool_after_reset();
++      "pool_reset": begin
++        pool_reset_value(16'hC000);
++        pool_ignored_writes(MESH_POOL_RESET, 16'hC010);
++        finish_test();
++      end
++      "pool_rule": begin
++        pool_rule_rates();
++        finish_test();
++      end
++      "pool_change": begin
++        pool_changes();
++        finish_test();
++      end
++      "pool_limits": begin
++        pool_limits();
++        finish_test();
++      end
++      "pool_after_reset": begin
++        pool_across_reset();
++        finish_test();
++      end
        default: begin
          fail($sformatf("unknown test %s", test_name));
          $finish;

@@ -11,7 +11,7 @@ slice_views = "build/slice/results/asap7/wcg_slice/base"
 # The patched RTL's synthesis, and the released top's database after the ECO
 # stage that adds the mesh credit pool register
 [files]
-synth = "build/eco/synth/wcg_top.v"
+synth = "build/top/results/asap7/wcg_top/credits/1_2_yosys.v"
 odb = "build/top/results/asap7/wcg_top/credits/6_final.odb"
 gds = "build/top/results/asap7/wcg_top/credits/6_final.gds"
 
@@ -85,14 +85,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan and are stitched into chains after global placement"
 
-# runs of the mesh credit pool register, a second bench of the same top
-[[extra_bench]]
-top = "wcg_tb"
-files = ["build/eco/src/tb/wcg_ref_pkg.sv", "build/eco/src/tb/wcg_tb.sv"]
-plusargs = ["+test=pool_reset", "+test=pool_rule", "+test=pool_change", "+test=pool_limits", "+test=pool_after_reset"]
-
-# with a six-cycle router return and flits waiting in the staging FIFO, the
-# least pool that the integration rule gives (10) reaches one flit per cycle
+# The stride run's pool phases. With a six-cycle router return and flits
+# waiting in the staging FIFO, the least pool that the integration rule gives
+# (10) reaches one flit per cycle.
 [[goal]]
 figure = "bench_pool_rule_flit_rate"
 min = 1.0
@@ -114,3 +109,10 @@ min = 1.0
 figure = "bench_slow_router_flit_rate"
 min = 0.795
 max = 0.805
+
+# The fault's patch is written against the patched sources, so the build
+# remakes them and applies it there instead of to the frozen RTL.
+[[fault]]
+name = "mesh_credits_bad"
+build = "make eco-sources && patch -s -p1 -d build/eco/src < tests/cases/mesh_credits_bad.patch"
+fails = "bench"
