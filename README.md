@@ -23,6 +23,7 @@ The incremental route, which had not converged on this top (top runs 7 and 9), w
 | Store rate, six-cycle router, pool 10 | 1.000 | 1.000 | ECO bench, `stride` | met on the patched RTL |
 | Flit rate, six-cycle router, pool left at 8 | 0.800 | 0.800 | ECO bench, `stride` | met on the patched RTL |
 | Eviction decision to head flit | 15 cycles | 13 | ECO bench, `latency` | met on the patched RTL |
+| ECO bench mutants and coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 19 of 20 control mutants, none surviving in the changed modules; 100% of lines and branches | ECO function checks | met on the patched RTL |
 | Null ECO: routed database routed again with no edit | 0 violations, wiring unchanged | 0, unchanged (slice); top not yet run | runs/eco_route_1.rst | open for the top |
 | ECO of the top, sign-off | SIGNOFF PASS | not yet run | | open |
 
