@@ -347,5 +347,16 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - 683 after one iteration with the clock rule kept, 0 with it lifted
      - unchanged
      - eco_route_1.rst
+   * - rebuild 2
+     - 593f305 (slice), 947a540 (top)
+     - both levels from an empty ``build/`` on a new machine
+     - slice to GDS and views, top to detailed route and beyond
+     - as slice run 6 and top run 10
+     - as slice run 6 and top run 10
+     - as slice run 6 and top run 10
+     - 0
+     - 0 router violations after nine iterations at each level, the same sequences as slice run 6 and top run 10
+     - as release 1.0
+     - rebuild_2.rst
 
 The sign-off figures that the ``record`` check compares with are in ``runs/signoff.csv``, written by ``signoff run ... --record``.

@@ -18,7 +18,7 @@ Synthesis to GDS and the views took 2 h 10 min, 1 h 25 min of it in detailed rou
 Top
 ---
 
-The top's detailed route gave 17,760 violations after its first iteration, as top run 10.
+The top came out as top run 10 as far as it was compared. Its detailed route gave the same violations after each iteration (17,760, 2,737, 2,039, 79, 15, 7, 3, 3 and 0), in 2 h 11 min beside other runs. Its synthesis, floorplan, placement, clock tree and global route took 31 min.
 
 What was not compared
 ---------------------
