@@ -16,6 +16,8 @@ Release 1.1 makes the mesh credit pool a configuration register, ``MESH_CREDITS`
 
 The incremental route, which had not converged on this top (top runs 7 and 9), was found to fail on the clock nets' non-default rule: a new session's router reads their routed wires without the taper marks at the pins, so the vias there count against the rule's double spacing. With the rule lifted for the length of the route and put back after, the slice's routed database reloaded and routed again with no edit ends with 0 violations and its wiring unchanged, against 683 violations with the rule kept (runs/eco_route_1.rst).
 
+What is done: the patched RTL and bench, their function checks (also in CI), the documents and the review rows E1 to E9, the ECO scripts (tried on a placement of the released top), and the null ECO on the slice. What is not: the ECO has not yet been run on the top's routed database, so neither the top's null ECO, nor the ECO's layout, timing, scan and sign-off figures, nor release 1.1 exist. Both levels were rebuilt from an empty `build/` on a new machine for this work (runs/rebuild_2.rst).
+
 | Target | Goal | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Flit rate, six-cycle router, pool 10 (the rule's least), flits waiting | 1.000 | 1.000 | ECO bench, `stride` | met on the patched RTL |
