@@ -55,7 +55,7 @@ credits-patch: $(CREDITS_RESULTS)/eco_patch.txt
 # join the anchor's scan chain after it.
 ECO_ANCHORS = u_mesh_port credit_count\[0\] u_reg_bank fill_limit\[0\]
 ECO_EDIT_SETTINGS = ECO_ANCHORS='$(ECO_ANCHORS)' ECO_REPEATER=BUFx4f_ASAP7_75t_L ECO_REPEATER_SPACING_UM=60 \
-  ECO_FILL_WINDOW_UM=6
+  ECO_FILL_WINDOW_UM=8
 
 # edit and incremental route, into the credits variant
 $(eval $(call digest,$(ECO_STAMPS)/edit,$(ECO_START)/6_final.odb $(CREDITS_RESULTS)/eco_patch.txt $(ECO_DIR)/credits.tcl \

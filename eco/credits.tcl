@@ -90,7 +90,7 @@ proc touch { net } {
 proc free_sites { x y } {
   upvar block block removed_fill removed_fill
   set half_width [expr { $::env(ECO_FILL_WINDOW_UM) * [$block getDbUnitsPerMicron] }]
-  set half_height [expr { 2 * 270 * [$block getDbUnitsPerMicron] / 1000 }]
+  set half_height $half_width
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] getType] ne "CORE_SPACER" } {
       continue
