@@ -1,7 +1,7 @@
 ECO route 1: the null ECO
 =========================
 
-Top runs 7 and 9 showed that the ECO stage's incremental detailed route does not converge on this top: the routed database, reloaded in a new session and routed again with no edit at all, grew 395 violations by 20% of the router's first iteration and 2,240 by its end, 86% of them metal spacing on M1 and M2, where its own route had left none (runs/top_run_9.rst). This record finds the cause and shows a null ECO that ends clean with its wiring unchanged.
+Top runs 7 and 9 showed that the ECO stage's incremental detailed route does not converge on this top: the routed database, reloaded in a new session and routed again with no edit at all, grew 395 violations by 20% of the router's first iteration and 2,240 by its end, 86% of them metal spacing on M1 and M2, where its own route had left none (runs/top_run_9.rst). This record finds the cause and shows a null ECO that ends clean with its wiring unchanged, on the slice and on the top.
 
 Cause
 -----
@@ -51,7 +51,33 @@ Slice null ECO: ``eco/null.tcl`` on the slice's routed database (slice run 6 as 
 
 The wiring comparison writes both databases as DEF and compares the components, supply nets and signal nets line by line, with ``TAPER`` left out. It was seen to fail once on a start whose fill cells had been removed.
 
+Top null ECO: ``make -C eco null-eco`` on release 1.0's top as rebuild 2 built it again (top run 10's ``eco`` variant, the start of the release 1.1 ECO), six threads, 15 min from start to end of the comparison::
+
+   [INFO FLW-0990] 285 routed nets leave their non-default rule for the route
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 00:51:07, elapsed time = 00:09:09, memory = 13115.00 (MB), peak = 14841.05 (MB)
+   [INFO FLW-0966] detailed route ends with no violations
+   [INFO DPL-0001] Placed 0 filler instances.
+   compared 1139947 lines of components and wiring, 0 differ
+   PASS null ECO: components and wiring unchanged
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, database reloaded and routed again
+     - Rule kept (top run 9)
+     - Rule lifted for the route
+   * - Violations during the first iteration
+     - 395 at 20%, 875 at 60%, 2,240 at its end (86% metal spacing on M1 and M2)
+     - 0 at every step
+   * - Pin without access point (DRT-1231)
+     - stopped the route at 60%
+     - none
+   * - Wiring and components against the start
+     - not compared
+     - equal
+
 What was not run
 ----------------
 
-The top's null ECO waits for the top's routed database of this session. The run that kept the rule was stopped in its second iteration, still at 683 violations, since its first three iterations cannot move the wires concerned.
+The run that kept the rule on the slice was stopped in its second iteration, still at 683 violations, since its first three iterations cannot move the wires concerned. The top's figures with the rule kept are top run 9's, on that run's database. Top run 9's pin without access point was not looked into further, since it did not recur with the rule lifted.

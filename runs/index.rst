@@ -337,14 +337,14 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - 43,490 slice and 26,343 top cells synthesized, 58,380 and 41,110 placed
      - size_1.rst
    * - ECO route 1
-     - 6e1c614, on this session's slice rebuild
-     - wcg_slice routed database, reloaded and routed again with no edit
+     - 6e1c614 (slice), 797e36d (top), on rebuild 2's databases
+     - wcg_slice and wcg_top routed databases, reloaded and routed again with no edit
      - incremental detailed route, then wiring compared with the start
      - not timed
      - not timed
      - not timed
      - 0
-     - 683 after one iteration with the clock rule kept, 0 with it lifted
+     - slice 683 after one iteration with the clock rule kept, 0 with it lifted; top 0 with it lifted
      - unchanged
      - eco_route_1.rst
    * - rebuild 2

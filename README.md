@@ -14,9 +14,9 @@ Release 1.0 is commit 0d54f02, made by the fourth `make signoff` towards it (run
 
 Release 1.1 makes the mesh credit pool a configuration register, ``MESH_CREDITS`` at index 0x45 (Interface, sections Configuration registers and Mesh port). It resets to 8, so a gateway that is never configured behaves as release 1.0, and the chip sets it to the router's credit return time plus four cycles (Integration notes, section Mesh credit loop). The change is an ECO on release 1.0's signed-off top: the RTL and bench changes are patches in eco/ that `make eco-sources` applies to a copy, the frozen RTL, designs/ and flow scripts stay as they are, and `make -C eco credits` edits the released top's routed database into the top's `credits` variant and routes it incrementally. The slice is not touched. The ECO has its own sign-off configuration, signoff/wcg_top_eco.toml, with the same locked limits, a `[frozen]` table whose start is release 1.0's top, and the ECO's targets as goals.
 
-The incremental route, which had not converged on this top (top runs 7 and 9), was found to fail on the clock nets' non-default rule: a new session's router reads their routed wires without the taper marks at the pins, so the vias there count against the rule's double spacing. With the rule lifted for the length of the route and put back after, the slice's routed database reloaded and routed again with no edit ends with 0 violations and its wiring unchanged, against 683 violations with the rule kept (runs/eco_route_1.rst).
+The incremental route, which had not converged on this top (top runs 7 and 9), was found to fail on the clock nets' non-default rule: a new session's router reads their routed wires without the taper marks at the pins, so the vias there count against the rule's double spacing. With the rule lifted for the length of the route and put back after, the routed database reloaded and routed again with no edit ends with 0 violations and its wiring unchanged, on the slice (683 violations with the rule kept) and on the top (2,240 with it kept, top run 9) (runs/eco_route_1.rst).
 
-What is done: the patched RTL and bench, their function checks (also in CI), the documents and the review rows E1 to E9, the ECO scripts (tried on a placement of the released top), and the null ECO on the slice. What is not: the ECO has not yet been run on the top's routed database, so neither the top's null ECO, nor the ECO's layout, timing, scan and sign-off figures, nor release 1.1 exist. Both levels were rebuilt from an empty `build/` on a new machine for this work (runs/rebuild_2.rst).
+What is done: the patched RTL and bench, their function checks (also in CI), the documents and the review rows E1 to E9, the ECO scripts (tried on a placement of the released top), and the null ECO on the slice and on the top. What is not: the ECO's incremental route on the top was running when this was written, so the ECO's layout, timing, scan and sign-off figures and release 1.1 do not exist yet. Both levels were rebuilt from an empty `build/` on a new machine for this work (runs/rebuild_2.rst).
 
 | Target | Goal | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -26,7 +26,7 @@ What is done: the patched RTL and bench, their function checks (also in CI), the
 | Flit rate, six-cycle router, pool left at 8 | 0.800 | 0.800 | ECO bench, `stride` | met on the patched RTL |
 | Eviction decision to head flit | 15 cycles | 13 | ECO bench, `latency` | met on the patched RTL |
 | ECO bench mutants and coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 19 of 20 control mutants, none surviving in the changed modules; 100% of lines and branches | ECO function checks | met on the patched RTL |
-| Null ECO: routed database routed again with no edit | 0 violations, wiring unchanged | 0, unchanged (slice); top not yet run | runs/eco_route_1.rst | open for the top |
+| Null ECO: routed database routed again with no edit | 0 violations, wiring unchanged | 0 violations and unchanged on the slice and on the top (top: 9 min of routing, 1,139,947 DEF lines equal) | runs/eco_route_1.rst | met |
 | ECO of the top, sign-off | SIGNOFF PASS | not yet run | | open |
 
 ## RTL freeze
