@@ -358,5 +358,16 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - 0 router violations after nine iterations at each level, the same sequences as slice run 6 and top run 10
      - as release 1.0
      - rebuild_2.rst
+   * - ECO credits 1
+     - 8fbf3a0, on rebuild 2's release top
+     - wcg_top, release 1.1 ECO (``MESH_CREDITS`` register)
+     - edit, incremental route, extraction and timing at every corner and mode
+     - +0.0565 (SS ``func``)
+     - 0
+     - +0.0041 (FF ``func``)
+     - 0
+     - 0 router violations after four iterations
+     - 117 cells added
+     - eco_credits_1.rst
 
 The sign-off figures that the ``record`` check compares with are in ``runs/signoff.csv``, written by ``signoff run ... --record``.

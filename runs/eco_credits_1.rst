@@ -1,0 +1,100 @@
+ECO credits 1: the mesh credit pool register on the released top
+================================================================
+
+The release 1.1 ECO was run on release 1.0's top as rebuild 2 built it again (top run 10's ``eco`` variant), by ``make -C eco credits`` at commit 8fbf3a0 on six threads, into the top's ``credits`` variant. It is the first change made to the frozen layout.
+
+Patch
+-----
+
+The patched RTL was synthesized as the released top was (26,401 cells against 26,343). ``eco/cones.py`` compared the two syntheses module by module and took from the patched one every cell in the input cones of the registers and outputs that changed: in ``u_mesh_port`` the five count registers (``credit_count[4]`` new), the eight pool copies and ``credit_ok``, and in ``u_reg_bank`` the four ``mesh_credits`` registers. ``eco/credits.tcl`` then made the edit on the routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - Cells added
+     - 117: 95 logic cells of the cones, 13 scan flops (SDFHx1), 9 repeaters (BUFx4f)
+   * - Start cells moved or removed
+     - none but fill: 3,684 fill cells cleared round the new cells, 3,621 placed again after the route
+   * - Registers whose data input moved to a new cone
+     - 4 (``credit_count[0]`` to ``[3]``)
+   * - Old driver released from its net
+     - 1 (``u_mesh_port/_566_`` no longer drives ``mesh_credit_ok``; its cone stays in place without loads)
+   * - Nets routed again
+     - 147
+   * - Scan chains changed
+     - the chain of ``u_reg_bank/fill_limit[0]`` gains 4 flops and the chain of ``u_mesh_port/credit_count[0]`` gains 9, each right after that register
+
+The new registers are clocked from the leaf net of the register beside them, and take their scan enable from the same net. The copy of the pool across the spine (148 um) gets two repeaters on each bit, and ``mesh_credit_ok`` one, because its new driver stands 80 um from the staging FIFO's loads.
+
+A first try stopped in detailed placement (DPL-0036 on six cells) because fill was cleared in a window only two rows high. The window is now square, 16 um a side.
+
+Route
+-----
+
+The incremental route lifted the non-default rule from the 285 routed clock nets that kept their wires (runs/eco_route_1.rst) and converged in its fourth iteration, 20 min in all::
+
+   [INFO FLW-0988] 117 cells added, 3684 fill cells removed, 147 nets to route
+   [INFO FLW-0990] 285 routed nets leave their non-default rule for the route
+   [INFO DRT-0199]   Number of violations = 484.
+   [INFO DRT-0199]   Number of violations = 91.
+   [INFO DRT-0199]   Number of violations = 92.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0966] detailed route ends with no violations
+   [INFO DPL-0001] Placed 3621 filler instances.
+
+The first iteration's 484 violations were shorts and end-of-line spacing between the new wires and the kept ones, mostly on M2 to M4. They fell to 0 once the router could move the kept wires near them.
+
+Timing
+------
+
+Timing of the extracted ECO database at each corner and mode, with sign-off's constraints and the routed slice's views (``credits-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup (ps), released top
+     - Setup (ps), ECO
+     - Hold (ps), released top
+     - Hold (ps), ECO
+   * - SS ``func``
+     - 55.3
+     - 56.5
+     - 20.4
+     - 20.4
+   * - SS ``shift``
+     - 7,558.3
+     - 7,560.4
+     - 18.9
+     - 13.8
+   * - TT ``func``
+     - 116.0
+     - 121.2
+     - 11.1
+     - 11.1
+   * - TT ``shift``
+     - 7,650.2
+     - 7,651.9
+     - 15.6
+     - 9.5
+   * - FF ``func``
+     - 77.2
+     - 81.8
+     - 4.1
+     - 4.1
+   * - FF ``shift``
+     - 7,699.8
+     - 7,701.3
+     - 8.3
+     - 7.7
+
+The released top's figures are those of the same timing sessions on rebuild 2's ``eco`` variant. The scan shift paths through the new registers lower hold in ``shift`` at SS and TT by about 5 ps, still above 9 ps.
+
+No endpoint misses setup or hold at any corner in either mode, and no pin misses slew, capacitance or fanout. The ECO stage's repair therefore had nothing to mend.
+
+What was not run
+----------------
+
+Sign-off of the ECO's configuration and the own checks on its top were started after this record was written. Release 1.1 needs them and one ``make signoff``.

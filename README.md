@@ -16,7 +16,7 @@ Release 1.1 makes the mesh credit pool a configuration register, ``MESH_CREDITS`
 
 The incremental route, which had not converged on this top (top runs 7 and 9), was found to fail on the clock nets' non-default rule: a new session's router reads their routed wires without the taper marks at the pins, so the vias there count against the rule's double spacing. With the rule lifted for the length of the route and put back after, the routed database reloaded and routed again with no edit ends with 0 violations and its wiring unchanged, on the slice (683 violations with the rule kept) and on the top (2,240 with it kept, top run 9) (runs/eco_route_1.rst).
 
-What is done: the patched RTL and bench, their function checks (also in CI), the documents and the review rows E1 to E9, the ECO scripts (tried on a placement of the released top), and the null ECO on the slice and on the top. What is not: the ECO's incremental route on the top was running when this was written, so the ECO's layout, timing, scan and sign-off figures and release 1.1 do not exist yet. Both levels were rebuilt from an empty `build/` on a new machine for this work (runs/rebuild_2.rst).
+What is done: the patched RTL and bench, their function checks (also in CI), the documents and the review rows E1 to E9, the ECO scripts (tried on a placement of the released top), and the null ECO on the slice and on the top. The ECO itself has been made on the rebuilt release top: its incremental route ended with no violation and its timing meets every corner and mode (runs/eco_credits_1.rst). What is not done: the ECO's sign-off and the own checks on its top were running when this was written, and release 1.1 needs one `make signoff` that the README matches. Both levels were rebuilt from an empty `build/` on a new machine for this work (runs/rebuild_2.rst).
 
 | Target | Goal | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -27,7 +27,9 @@ What is done: the patched RTL and bench, their function checks (also in CI), the
 | Eviction decision to head flit | 15 cycles | 13 | ECO bench, `latency` | met on the patched RTL |
 | ECO bench mutants and coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 19 of 20 control mutants, none surviving in the changed modules; 100% of lines and branches | ECO function checks | met on the patched RTL |
 | Null ECO: routed database routed again with no edit | 0 violations, wiring unchanged | 0 violations and unchanged on the slice and on the top (top: 9 min of routing, 1,139,947 DEF lines equal) | runs/eco_route_1.rst | met |
-| ECO of the top, sign-off | SIGNOFF PASS | not yet run | | open |
+| ECO's incremental route on the top | 0 violations | 0 after four iterations (484, 91, 92, 0), 117 cells added, no start cell moved, 3,684 fill cells cleared and 3,621 placed again | runs/eco_credits_1.rst, 8fbf3a0 | met |
+| ECO top's setup and hold, both modes, SS, TT and FF (flow timing, extracted) | 0 ns | setup +56.5 ps (SS `func`), hold +4.1 ps (FF `func`), no miss at any corner or mode | runs/eco_credits_1.rst, 8fbf3a0 | met (the flow's own timing, not sign-off) |
+| ECO of the top, sign-off | SIGNOFF PASS | running | | open |
 
 ## RTL freeze
 
