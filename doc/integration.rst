@@ -265,6 +265,12 @@ The block has 40 scan chains of mux-scan flops, shifted in ``shift`` with ``scan
 
 The block holds 61,418 scan flops. Loading the longest chain takes 1,590 shift cycles, which is 15.9 us at 100 MHz.
 
+Release 1.1 adds 13 scan flops to the top's chains. Chain 1 (bit 1) gains the four ``MESH_CREDITS`` registers after ``u_reg_bank/fill_limit[0]`` and holds 1,322 flops, and chain 4 (bit 4) gains the nine new mesh port registers after ``u_mesh_port/credit_count[0]`` and holds 1,326, so it no longer inverts. Every other chain is as above, and the block holds 61,431 scan flops. ``tests/cases/block_chains_eco.txt`` gives release 1.1's table to the block check, which passed on the ECO's final top with the slice's final netlist (ECO credits 1)::
+
+   chain 1 top: length 1322, expected 1322, not inverting, expected not inverting, ok
+   chain 4 top: length 1326, expected 1326, not inverting, expected not inverting, ok
+   PASS scan wcg_top block
+
 Scan checks
 ~~~~~~~~~~~
 
@@ -288,13 +294,13 @@ The three scan checks shift patterns through the chains in Icarus, on netlists w
    * - ``make check-scan-block``
      - The top's final database of the ECO variant, with the slice's final netlist at all four instances
      - All 40 chains through both levels at their full lengths, each against the length and inversion in the table above
-     - not run on the release, see below
+     - PASS on rebuild 2's release 1.0 top and on the release 1.1 ECO's top, see below
 
 The first two checks take their expected lengths and inversions from the stitcher's chain lists and their own trace, so only the block check tests the table. It reads the table from ``tests/cases/block_chains.txt``, one line for each bit, which must be changed together with the table. The length of a chain is measured as the shift edge after which its first known bit comes out, because every flop starts unknown, and its inversion is read from the 96 compared bits, which are either all right or all wrong when the length is right. The check prints one line for each chain and ends with ``PASS scan wcg_top block`` only when every chain has the table's length and inversion and no bit is wrong. ``SCAN_TOP_ODB`` and ``SCAN_SLICE_ODB`` select other databases, for example placed ones, since the chains are stitched at placement. A top whose chains change, for example by an ECO that adds registers to them, fails the check until the table is brought to it.
 
 ``make check-scan-block-bad`` runs the block check on a copy of the table in which bit 17 (chain 1 of ``u_slice1``) is one flop longer and bit 24 (chain 0 of ``u_slice2``) does not invert. It passes only when the check fails on exactly those two chains.
 
-The block check was added after release 1.0. It has not been run on the release's databases or on any final top database. It was run on a rebuild of both levels from an empty build folder, with the slice's final database, and passed with the top's database after placement (chains stitched, no clock tree yet), after clock tree synthesis and after global route. Every chain had the table's length and inversion::
+The block check was added after release 1.0. It was run on rebuild 2, which built both levels again from an empty build folder with the router figures of slice run 6 and top run 10, with the slice's final database. It passed with release 1.0's final top (the ``eco`` variant that sign-off judges), and before that with the top's database after placement, after clock tree synthesis and after global route. Every chain had the table's length and inversion::
 
    chain 0 top: length 1317, expected 1317, inverting, expected inverting, ok
    chain 8 u_slice0: length 1589, expected 1589, inverting, expected inverting, ok

@@ -70,7 +70,7 @@ Figures named "release" come from the release run, the fourth `make signoff` at 
 | Flat setup and hold with extracted parasitics, both modes | 0 ns | setup +24.3 ps (SS), hold +4.1 ps (FF), both modes, slice run 6 and top run 10, and at TT setup +115.9 ps, hold +11.1 ps | release (SS and FF), runs/flat_timing_4.rst (SS, TT and FF) | met |
 | Slice boundary paths against the slice budget, every instance | revised budget | every group of every instance, both modes, SS, TT and FF, at least 80.4 ps of room and 1.7 ps of hold | release, runs/flat_timing_4.rst | met |
 | Scan shift, slice and top apart | no wrong bit | 96 bits through each chain, none wrong: the slice's 8 chains at full length, the top's 8 at full length and its wiring of the 32 slice chains with each slice as a one-flop model | `make check-scan`, release | met |
-| Scan shift through the whole block, each chain's length and inversion as in the Integration notes, section Scan | no wrong bit, no chain off the table | 40 chains at full length, 96 bits each, none wrong and every chain as the table, on a rebuild's final slice with the top's placed, clock tree and global route databases | `make check-scan-block`, after the release | not run on the release or on a final top |
+| Scan shift through the whole block, each chain's length and inversion as in the Integration notes, section Scan | no wrong bit, no chain off the table | 40 chains at full length, 96 bits each, none wrong and every chain as the table, on rebuild 2's final slice and final release top (runs/rebuild_2.rst), and on the release 1.1 ECO's top with its own table | `make check-scan-block`, after the release | met on rebuild 2's databases, which repeat the release's router figures |
 | No unknown control output after reset (four-state) | none | no unknown control output at either level | `make check-fourstate`, release | met |
 | Slice and top GDS and full sign-off | SIGNOFF PASS | `SIGNOFF PASS wcg_slice` (29 checks), `SIGNOFF PASS wcg_top` (30 checks), project checks passed | release, 0d54f02, runs/release_1_0.rst | met |
 
@@ -84,7 +84,7 @@ Timing at both levels rests on the typical-only SRAM models with a 10% derate, a
 | Release 1.0's ECO stage with cells to place (`make -C flow top-eco`) | not converged on top runs 7 and 9 | The frozen stage keeps the clock nets' non-default rule through its route (runs/eco_route_1.rst). The release 1.1 stage lifts it for the route. The top's misses in release 1.0 were mended in the flow at global route, and the ECO stage had nothing to do on top run 10 |
 | Flit output hold margin at global route | 45 ps, from one run's measurement | The error between global route estimates and extraction was measured on top run 9 (19.7 to 44.5 ps) and is used as a fixed margin |
 | RTL against the slice's netlist | 531 of 39,586 compare points rest on 20,000 random cycles | Not a full proof for the packer's partial lanes (sign-off note) |
-| Scan shift through the whole block on final databases (`make check-scan-block`) | passed on a rebuild's final slice with the top's placed, clock tree and global route databases | The check came after release 1.0, and the rebuilt top had no final database when it was run |
+| Scan shift through the whole block of release 1.0 (`make check-scan-block`) | passed on rebuild 2's final databases | The check came after release 1.0, so it ran on the databases that rebuild 2 built again, not on the release run's own, which were lost with the machine |
 
 ## Using the repository
 
