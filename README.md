@@ -29,6 +29,7 @@ What is done: the patched RTL and bench, their function checks (also in CI), the
 | Null ECO: routed database routed again with no edit | 0 violations, wiring unchanged | 0 violations and unchanged on the slice and on the top (top: 9 min of routing, 1,139,947 DEF lines equal) | runs/eco_route_1.rst | met |
 | ECO's incremental route on the top | 0 violations | 0 after four iterations (484, 91, 92, 0), 117 cells added, no start cell moved, 3,684 fill cells cleared and 3,621 placed again | runs/eco_credits_1.rst, 8fbf3a0 | met |
 | ECO top's setup and hold, both modes, SS, TT and FF (flow timing, extracted) | 0 ns | setup +56.5 ps (SS `func`), hold +4.1 ps (FF `func`), no miss at any corner or mode | runs/eco_credits_1.rst, 8fbf3a0 | met (the flow's own timing, not sign-off) |
+| ECO top's SLVT share, channels, orientations | 28%, 12 um | 23.1% of the top's cells, 18.2% over both levels, channels 12 um, every macro as planned | `make level-report` on the ECO top | met |
 | ECO of the top, sign-off | SIGNOFF PASS | running | | open |
 
 ## RTL freeze
