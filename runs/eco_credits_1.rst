@@ -94,7 +94,33 @@ The released top's figures are those of the same timing sessions on rebuild 2's 
 
 No endpoint misses setup or hold at any corner in either mode, and no pin misses slew, capacitance or fanout. The ECO stage's repair therefore had nothing to mend.
 
+Sign-off
+--------
+
+``make signoff-eco-check`` (``signoff run signoff/wcg_top_eco.toml -j 6 --out build/signoff/wcg_top_eco``), 47 min, run beside the slice's own sign-off::
+
+   PASS  frozen       4 of 4 items passed, 122 s
+   PASS  equiv        6 of 6 items passed, 609 s
+   PASS  drc          3 of 3 items passed, 742 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 117 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail wcg_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for wcg_top-eco: run once with --record, and commit it
+   SIGNOFF FAIL wcg_top-eco (not signed off): 30 passed; failed: levels, record; not applicable: antenna, rebuilt
+
+- ``frozen``: ports, pin shapes, outline and placement have 0 changes against release 1.0's top. Its figures: cells_added 117, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 468. The clock tree and the netlist are not kept, since the new registers are new sinks and new cells.
+- ``equiv``: 10,555 of 10,555 registers' next states, clocks and resets, 260 of 260 outputs and 2,172 macro inputs proved equal to the patched RTL's synthesis, and ``rtl`` the same against the patched RTL.
+- ``slack``: setup +56.5 ps (``func``, SS), hold +4.1 ps (FF), met in both modes at every corner. Power 381.8 mW.
+- ``goals``: the pool figures of the bench (1.000, 0.900, store rate 1.000 and 0.800 with pool 8) and the release goals.
+- ``levels`` failed because the slice's own sign-off of rebuild 2 had not yet ended, as in the third release 1.0 run. ``record`` had no row for the new configuration.
+
+The configuration was run again with ``--record`` once the slice's sign-off was under way, which gives the record its row.
+
+The own checks on the ECO's top: ``make check-scan-block`` with release 1.1's chain table passed (chains 1 and 4 at 1,322 and 1,326 flops), and ``make level-report`` on the ECO top passed (SLVT 23.1% of the top's cells, 18.2% over both levels).
+
 What was not run
 ----------------
 
-Sign-off of the ECO's configuration and the own checks on its top were started after this record was written. Release 1.1 needs them and one ``make signoff``.
+Release 1.1 needs one ``make signoff`` from a clean checkout, which builds the ECO and signs it off after release 1.0's verdicts. Flat timing and the per-instance IR drop of the ECO's top wait for the sign-off runs of both levels.
