@@ -20,6 +20,11 @@ Top
 
 The top came out as top run 10 as far as it was compared. Its detailed route gave the same violations after each iteration (17,760, 2,737, 2,039, 79, 15, 7, 3, 3 and 0), in 2 h 11 min beside other runs. Its synthesis, floorplan, placement, clock tree and global route took 31 min.
 
+Sign-off of the rebuilt slice
+-----------------------------
+
+``make -C flow slice-signoff`` on the rebuilt slice gave ``SIGNOFF PASS wcg_slice: 29 passed``, its ``record`` check finding all 19 recorded figures within 2% of release 1.0's rows in runs/signoff.csv. The top's release 1.0 sign-off was not run again. The top's ``eco`` stage found no miss at any corner or mode (setup +55.3 ps at SS, hold +4.1 ps at FF) and passed the routed database on, and the whole-block scan run passed on it.
+
 What was not compared
 ---------------------
 
