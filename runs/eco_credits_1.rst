@@ -123,4 +123,4 @@ The own checks on the ECO's top: ``make check-scan-block`` with release 1.1's ch
 What was not run
 ----------------
 
-Release 1.1 needs one ``make signoff`` from a clean checkout, which builds the ECO and signs it off after release 1.0's verdicts. Flat timing and the per-instance IR drop of the ECO's top wait for the sign-off runs of both levels.
+Release 1.1 needs one ``make signoff`` from a clean checkout, which builds the ECO and signs it off after release 1.0's verdicts. Flat timing of the ECO's top with the released slice (``make flat-timing`` with the ECO's settings, on the first sign-off run's netlist and parasitics and rebuild 2's slice sign-off) passed at SS, TT and FF in both modes: setup +24.3 ps at SS, hold +4.1 ps at FF, insertion 563.2 ps and skew across levels 88.7 ps at SS, 73.6 ps at FF, as release 1.0's figures. ``make ir-instances`` on the same runs gave 2.65% at worst against 3.0%, an estimate.

@@ -30,6 +30,7 @@ What is done: the patched RTL and bench, their function checks (also in CI), the
 | ECO's incremental route on the top | 0 violations | 0 after four iterations (484, 91, 92, 0), 117 cells added, no start cell moved, 3,684 fill cells cleared and 3,621 placed again | runs/eco_credits_1.rst, 8fbf3a0 | met |
 | ECO top's setup and hold, both modes, SS, TT and FF (flow timing, extracted) | 0 ns | setup +56.5 ps (SS `func`), hold +4.1 ps (FF `func`), no miss at any corner or mode | runs/eco_credits_1.rst, 8fbf3a0 | met (the flow's own timing, not sign-off) |
 | ECO top's SLVT share, channels, orientations | 28%, 12 um | 23.1% of the top's cells, 18.2% over both levels, channels 12 um, every macro as planned | `make level-report` on the ECO top | met |
+| Flat timing, ECO top with the released slice, both modes, SS, TT and FF | 0 ns, insertion 600 ps, skew 100 ps | setup +24.3 ps (SS), hold +4.1 ps (FF), TT setup +121.1 ps; insertion 563.2 / 448.6 / 386.4 ps and skew across levels 88.7 / 78.1 / 73.6 ps at SS / TT / FF; every slice budget group met | `make flat-timing` on the ECO's first sign-off run, runs/eco_credits_1.rst | met |
 | IR drop of every instance from the bumps, ECO top | 3.0% | 2.65% worst (`u_slice0`, VSS), 20 instance rails | `make ir-instances` on the ECO's first sign-off run and rebuild 2's slice sign-off | met (estimate) |
 | ECO of the top, sign-off | SIGNOFF PASS | first run: 30 passed, `frozen` (0 changes to ports, pins, outline and placement; 117 cells added, 0 removed or moved), `equiv` and `rtl` proved, slack +56.5 ps / +4.1 ps; failed `levels` (the slice's own sign-off of rebuild 2 had not ended) and `record` (no row yet) | runs/eco_credits_1.rst | open: a run with the slice's sign-off in place and `--record` |
 
