@@ -116,7 +116,7 @@ Sign-off
 - ``goals``: the pool figures of the bench (1.000, 0.900, store rate 1.000 and 0.800 with pool 8) and the release goals.
 - ``levels`` failed because the slice's own sign-off of rebuild 2 had not yet ended, as in the third release 1.0 run. ``record`` had no row for the new configuration.
 
-The configuration was run again with ``--record`` once the slice's sign-off was under way, which gives the record its row.
+The configuration was run again with ``--record`` after the slice's own sign-off had passed (``SIGNOFF PASS wcg_slice: 29 passed``), 43 min, and ``runs/signoff.csv`` holds its rows. It ended ``SIGNOFF FAIL wcg_top-eco (not signed off): 30 passed; failed: levels``, with the same message for ``wcg_slice``. The levels check needs the slice's own passing run on the same GDS and RTL. The likely cause, not yet tested, is that the ECO's design reads the slice's RTL from the patched copy, whose ``wcg_pkg`` gained the new register index, so the slice's sources differ from the ones its own run judged although the slice's logic does not change. Moving the index out of the package, or judging the slice with the same copy, is the next step.
 
 The own checks on the ECO's top: ``make check-scan-block`` with release 1.1's chain table passed (chains 1 and 4 at 1,322 and 1,326 flops), and ``make level-report`` on the ECO top passed (SLVT 23.1% of the top's cells, 18.2% over both levels).
 

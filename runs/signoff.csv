@@ -33,3 +33,23 @@ wcg_top,setup_slack_ns,0.058296
 wcg_top,synth_cells,26343
 wcg_top,timed_endpoints,46728
 wcg_top,wire_length_um,464003
+wcg_top-eco,bench_cycles,4233
+wcg_top-eco,bench_evict_latency_cycles,13
+wcg_top-eco,bench_pool_rule_flit_rate,1
+wcg_top-eco,bench_pool_rule_store_rate,1
+wcg_top-eco,bench_pool_short_flit_rate,0.9
+wcg_top-eco,bench_slow_router_flit_rate,0.8
+wcg_top-eco,bench_store_rate,1
+wcg_top-eco,bench_stride_store_rate,1
+wcg_top-eco,cell_area_um2,7424.38
+wcg_top-eco,core_area_um2,103334
+wcg_top-eco,die_area_um2,103334
+wcg_top-eco,excepted_endpoints,0
+wcg_top-eco,exceptions,1
+wcg_top-eco,hold_slack_ns,0.004056
+wcg_top-eco,period_ns,1
+wcg_top-eco,power_mw,381.79
+wcg_top-eco,setup_slack_ns,0.056531
+wcg_top-eco,synth_cells,26401
+wcg_top-eco,timed_endpoints,46780
+wcg_top-eco,wire_length_um,465383

@@ -32,7 +32,7 @@ What is done: the patched RTL and bench, their function checks (also in CI), the
 | ECO top's SLVT share, channels, orientations | 28%, 12 um | 23.1% of the top's cells, 18.2% over both levels, channels 12 um, every macro as planned | `make level-report` on the ECO top | met |
 | Flat timing, ECO top with the released slice, both modes, SS, TT and FF | 0 ns, insertion 600 ps, skew 100 ps | setup +24.3 ps (SS), hold +4.1 ps (FF), TT setup +121.1 ps; insertion 563.2 / 448.6 / 386.4 ps and skew across levels 88.7 / 78.1 / 73.6 ps at SS / TT / FF; every slice budget group met | `make flat-timing` on the ECO's first sign-off run, runs/eco_credits_1.rst | met |
 | IR drop of every instance from the bumps, ECO top | 3.0% | 2.65% worst (`u_slice0`, VSS), 20 instance rails | `make ir-instances` on the ECO's first sign-off run and rebuild 2's slice sign-off | met (estimate) |
-| ECO of the top, sign-off | SIGNOFF PASS | first run: 30 passed, `frozen` (0 changes to ports, pins, outline and placement; 117 cells added, 0 removed or moved), `equiv` and `rtl` proved, slack +56.5 ps / +4.1 ps; failed `levels` (the slice's own sign-off of rebuild 2 had not ended) and `record` (no row yet) | runs/eco_credits_1.rst | open: a run with the slice's sign-off in place and `--record` |
+| ECO of the top, sign-off | SIGNOFF PASS | first run: 30 passed, `frozen` (0 changes to ports, pins, outline and placement; 117 cells added, 0 removed or moved), `equiv` and `rtl` proved, slack +56.5 ps / +4.1 ps; failed `levels` and `record`; a second run with `--record` after the slice's own sign-off passed failed `levels` alone, most likely because the ECO's copy of `wcg_pkg`, which the slice also reads, differs from the one the slice's run judged (not yet tested) | runs/eco_credits_1.rst | open |
 
 ## RTL freeze
 
