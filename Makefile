@@ -2,12 +2,12 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff
 FLOW = $(MAKE) --no-print-directory -C $(PROJECT_DIR)/flow
 
-.PHONY: ci layout-checks function-slice function-top function-eco eco-sources bench early check-floorplan model slice-gp slice-place top-place images signoff clean
+.PHONY: ci layout-checks function-slice function-top bench early check-floorplan model slice-gp slice-place top-place images signoff clean
 
 # the test command of the continuous integration: the function checks of both
-# levels and of the release 1.1 ECO run beside the slice flow
+# levels run beside the slice flow
 ci:
-	$(MAKE) --no-print-directory -j 4 function-slice function-top function-eco layout-checks
+	$(MAKE) --no-print-directory -j 4 function-slice function-top layout-checks
 
 layout-checks: check-floorplan early
 
@@ -18,24 +18,9 @@ function-slice:
 function-top:
 	signoff run signoff/wcg_top.toml --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_OUT)/wcg_top.function
 
-bench: eco-sources
+bench:
 	signoff run signoff/wcg_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/wcg_slice.bench
 	signoff run signoff/wcg_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/wcg_top.bench
-	signoff run signoff/wcg_top_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/wcg_top_eco.bench
-
-# Sources of the release 1.1 ECO: the frozen RTL and bench with the patches in
-# eco/ applied, in a copy that is made again at every call
-ECO_SOURCES = $(PROJECT_DIR)/build/eco/src
-ECO_PATCHES = $(sort $(wildcard $(PROJECT_DIR)/eco/*.patch))
-
-eco-sources:
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(ECO_SOURCES)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
-
-function-eco: eco-sources
-	signoff run signoff/wcg_top_eco.toml --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_OUT)/wcg_top_eco.function
 
 # constraints and taps before routing
 early: slice-gp
@@ -68,11 +53,11 @@ images:
 # tree 31 ps later than top run 6. The slice's sign-off runs beside the top's
 # flow. The top's sign-off must follow it, because its levels check reads the
 # slice's sign-off report, which a running slice sign-off has emptied (Release
-# 1.0 runs, third run). Release 1.1 comes last, after every release 1.0
-# check. Every step runs, and the target fails if any of them did.
+# 1.0 runs, third run). Every step runs, and the target fails if any of them
+# did.
 SLICE_BASE = $(PROJECT_DIR)/build/slice/results/asap7/wcg_slice/base
 
-.PHONY: signoff-slice-check signoff-top-layout signoff-eco signoff-eco-check
+.PHONY: signoff-slice-check signoff-top-layout
 signoff:
 	$(FLOW) slice-gds slice-views
 	status=0; \
@@ -84,7 +69,6 @@ signoff:
 	  $(MAKE) --no-print-directory flat-timing || status=1; \
 	  $(MAKE) --no-print-directory level-report || status=1; \
 	  $(MAKE) --no-print-directory ir-instances || status=1; \
-	  $(MAKE) --no-print-directory signoff-eco || status=1; \
 	  exit $$status
 
 signoff-slice-check:
@@ -94,34 +78,6 @@ signoff-top-layout:
 	$(FLOW) top-slice-ports TOP_SLICE_VIEWS=$(SLICE_BASE)
 	$(FLOW) top-place TOP_SLICE_VIEWS=$(SLICE_BASE)
 	$(FLOW) top-cts top-grt top-route top-final top-gds top-retime top-clock top-eco TOP_SLICE_VIEWS=$(SLICE_BASE)
-
-# Release 1.1 on the released top: the ECO and its null run, the ECO's
-# sign-off, and the own checks on the ECO's top with the released slice. The
-# checks write under build/checks/eco, so release 1.0's results stay.
-CREDITS_RESULTS = $(PROJECT_DIR)/build/top/results/asap7/wcg_top/credits
-ECO_CHECKS = $(PROJECT_DIR)/build/checks/eco
-
-signoff-eco: eco-sources
-	status=0; \
-	  $(MAKE) -C eco credits null-eco TOP_SLICE_VIEWS=$(SLICE_BASE) || status=1; \
-	  $(MAKE) --no-print-directory signoff-eco-check || status=1; \
-	  $(MAKE) --no-print-directory check-scan-top SCAN_TOP_LEVEL_ODB=$(CREDITS_RESULTS)/6_final.odb \
-	    SCAN_TOP_CHAINS=$(CREDITS_RESULTS)/scan_chains.txt SCAN_TOP_WORK=$(ECO_CHECKS)/scan/top || status=1; \
-	  $(MAKE) --no-print-directory check-scan-block SCAN_TOP_ODB=$(CREDITS_RESULTS)/6_final.odb \
-	    SCAN_BLOCK_TABLE=$(PROJECT_DIR)/tests/cases/block_chains_eco.txt SCAN_BLOCK_WORK=$(ECO_CHECKS)/scan/block || status=1; \
-	  $(MAKE) --no-print-directory check-fourstate FOURSTATE_SOURCES=$(ECO_SOURCES) \
-	    FOURSTATE_WORK=$(ECO_CHECKS)/fourstate || status=1; \
-	  $(MAKE) --no-print-directory flat-timing FLAT_TOP_RESULTS=$(CREDITS_RESULTS) \
-	    FLAT_TOP_SIGNOFF=$(SIGNOFF_OUT)/wcg_top_eco FLAT_WORK=$(ECO_CHECKS)/flat || status=1; \
-	  $(MAKE) --no-print-directory level-report LEVELS_TOP_ODB=$(CREDITS_RESULTS)/6_final.odb || status=1; \
-	  $(MAKE) --no-print-directory ir-instances IR_CONFIG=$(PROJECT_DIR)/signoff/wcg_top_eco.toml \
-	    IR_TOP=$(SIGNOFF_OUT)/wcg_top_eco/ir || status=1; \
-	  exit $$status
-
-# A recipe line that calls make also runs under make -n, so the sign-off run
-# has a target of its own and is only printed there.
-signoff-eco-check:
-	signoff run signoff/wcg_top_eco.toml -j 6 --out $(SIGNOFF_OUT)/wcg_top_eco
 
 # Hand-off views of both levels from their final databases, each level in a
 # folder of its own under VIEWS_DIR. SLICE_WORK and TOP_WORK name the flow runs
@@ -143,13 +99,9 @@ VIEWS_SESSION = FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads 1 -exit $(VIEW
 VIEWS_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
-.PHONY: views views-slice views-top views-eco
+.PHONY: views views-slice views-top
 
 views: views-slice views-top
-
-# the release 1.1 top, from the ECO's credits variant, in a folder of its own
-views-eco:
-	$(MAKE) --no-print-directory views-top VIEWS_TOP_VARIANT=credits VIEWS_DIR=$(PROJECT_DIR)/build/views_eco
 
 views-slice: $(VIEWS_SLICE)/wcg_slice.gds $(VIEWS_SLICE)/wcg_slice.lef $(VIEWS_SLICE)/wcg_slice_func_SS.sdc
 

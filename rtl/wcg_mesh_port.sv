@@ -6,6 +6,7 @@ module wcg_mesh_port
   input  logic                 rst_local_n,
   input  logic                 scan_en,
 
+  input  logic [3:0]           pool,
   input  logic                 take,
   input  logic                 flit_valid,
   input  logic                 flit_head,
@@ -20,14 +21,17 @@ module wcg_mesh_port
   input  logic                 mesh_credit
 );
 
-  logic [3:0] credit_count;
-  logic       credit_q;
-  logic       flit_clk;
+  logic signed [4:0] credit_count;
+  logic [3:0]        pool_near;
+  logic [3:0]        pool_used;
+  logic signed [4:0] pool_change;
+  logic              credit_q;
+  logic              flit_clk;
 
   // The credit pulse is registered at the port: it arrives 300 to 1,100 ps
   // after the clock pin, which leaves no room for the counter's logic between
-  // setup and hold. The extra cycle lengthens the credit loop to MESH_CREDITS
-  // cycles with the router's five-cycle return, so one flit per cycle holds.
+  // setup and hold. The extra cycle is one of the three that the gateway adds
+  // to the credit loop.
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
       credit_q <= 1'b0;
@@ -36,17 +40,32 @@ module wcg_mesh_port
     end
   end
 
+  // Pool register copies. The pool setting comes from the register bank at the
+  // far end of the spine, so it is registered here once before use, and the
+  // pool in force is kept to move the count by the change of the setting.
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      pool_near <= 4'(MESH_CREDITS);
+      pool_used <= 4'(MESH_CREDITS);
+    end else begin
+      pool_near <= pool;
+      pool_used <= pool_near;
+    end
+  end
+
+  assign pool_change = $signed({1'b0, pool_near}) - $signed({1'b0, pool_used});
+
   // credit counter
-  assign credit_ok = credit_count != '0;
+  // The count is the pool in force less the flits outstanding. A lowered pool
+  // can take it below zero, and no flit is committed until it is above zero.
+  assign credit_ok = credit_count > 5'sd0;
 
   // the credit is taken when a flit is committed, which is a cycle before a staged flit leaves
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
-      credit_count <= 4'(MESH_CREDITS);
-    end else if (take && !credit_q) begin
-      credit_count <= credit_count - 4'd1;
-    end else if (!take && credit_q) begin
-      credit_count <= credit_count + 4'd1;
+      credit_count <= 5'(MESH_CREDITS);
+    end else begin
+      credit_count <= credit_count + pool_change - 5'(take) + 5'(credit_q);
     end
   end
 

@@ -32,6 +32,7 @@ package wcg_pkg;
   localparam logic [6:0] REG_TICK_PERIOD = 7'h42;
   localparam logic [6:0] REG_FILL_LIMIT = 7'h43;
   localparam logic [6:0] REG_FLUSH = 7'h44;
+  localparam logic [6:0] REG_MESH_CREDITS = 7'h45;
 
   localparam int RESET_MAP_SHIFT = 12;
   localparam int RESET_AGE_LIMIT = 16;

@@ -13,6 +13,7 @@ module wcg_reg_bank
   output logic [5:0]      map_shift,
   output logic [5:0]      age_limit,
   output logic [6:0]      fill_limit,
+  output logic [3:0]      mesh_credits,
   output logic            age_tick
 );
 
@@ -53,6 +54,7 @@ module wcg_reg_bank
       age_limit <= 6'(RESET_AGE_LIMIT);
       fill_limit <= 7'(RESET_FILL_LIMIT);
       tick_period <= 16'(RESET_TICK_PERIOD);
+      mesh_credits <= 4'(MESH_CREDITS);
     end else if (config_write) begin
       if (config_index == 7'(REG_MAP_SHIFT) && config_mask[0]) begin
         map_shift <= config_data[5:0];
@@ -68,6 +70,10 @@ module wcg_reg_bank
       end
       if (config_index == 7'(REG_TICK_PERIOD) && config_mask[1]) begin
         tick_period[15:8] <= config_data[15:8];
+      end
+      // a pool of zero would stop the mesh port for good, so such a write is dropped
+      if (config_index == 7'(REG_MESH_CREDITS) && config_mask[0] && config_data[3:0] != '0) begin
+        mesh_credits <= config_data[3:0];
       end
     end
   end

@@ -33,6 +33,7 @@ module wcg_top
   logic [5:0]                    map_shift;
   logic [5:0]                    age_limit;
   logic [6:0]                    fill_limit;
+  logic [3:0]                    mesh_credits;
   logic                          age_tick;
 
   logic [3:0]                    credit_ok;
@@ -132,6 +133,7 @@ module wcg_top
     .map_shift(map_shift),
     .age_limit(age_limit),
     .fill_limit(fill_limit),
+    .mesh_credits(mesh_credits),
     .age_tick(age_tick)
   );
 
@@ -442,6 +444,7 @@ module wcg_top
     .rst_port_n(rst_port_n),
     .rst_local_n(rst_local_n),
     .scan_en(scan_en),
+    .pool(mesh_credits),
     .take(mesh_take),
     .flit_valid(flit_valid),
     .flit_head(flit_head),

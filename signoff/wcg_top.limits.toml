@@ -47,7 +47,28 @@ against = "pin"
 output_ns = [-0.4, -0.1]
 load_ff = 10.0
 
-# store port and the rest, against the mean clock arrival at the registers (the compute tile abuts)
+# store port and reset: launched and captured by the compute tile's registers, which are
+# clocked 600 ps after the clock pin at SS like every neighbouring tile, with 350 ps of each
+# path outside the block. Inputs arrive by 0.95 ns, and not before 0.6 ns at SS, which the
+# constraints lower at the fast corner to the tile's earlier tree. st_ready must arrive 350 ps
+# before the tile's next edge (-0.25 ns) and hold past its capture edge, 600 ps at SS and at
+# most 400 ps at FF (the SS tree scaled as this block's own tree scales). One figure binds
+# every corner, so the hold figure is the fast corner's and the constraints hold SS to -0.6 ns.
+[[timing.port]]
+name = ["st_valid", "st_addr", "st_mask", "st_data", "rst_n"]
+modes = ["func"]
+against = "pin"
+input_ns = [0.6, 0.95]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["st_ready"]
+modes = ["func"]
+against = "pin"
+output_ns = [-0.4, -0.25]
+load_ff = 5.0
+
+# the test ports, against the mean clock arrival at the registers
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

@@ -80,3 +80,34 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan and are stitched into chains after global placement"
+
+# The stride run's pool phases. With a six-cycle router return and flits
+# waiting in the staging FIFO, the least pool that the integration rule gives
+# (10) reaches one flit per cycle.
+[[goal]]
+figure = "bench_pool_rule_flit_rate"
+min = 1.0
+
+# one credit below it gives 9 / (6 + 4)
+[[goal]]
+figure = "bench_pool_short_flit_rate"
+min = 0.895
+max = 0.905
+
+# the store rate with the rule's pool and a six-cycle return
+[[goal]]
+figure = "bench_pool_rule_store_rate"
+min = 1.0
+
+# with the pool left at its reset value of 8, the stride run's six-cycle
+# router still gives 8 / (6 + 4)
+[[goal]]
+figure = "bench_slow_router_flit_rate"
+min = 0.795
+max = 0.805
+
+# the register bank takes a pool write of 0, which stops the mesh port
+[[fault]]
+name = "mesh_credits_bad"
+patch = "tests/cases/mesh_credits_bad.patch"
+fails = "bench"

@@ -4,6 +4,8 @@ package wcg_ref_pkg;
 
   localparam logic [27:0] CONFIG_PAGE = 28'hFFFFFFF;
   localparam int COUNT_END = 63;
+  localparam logic [6:0] MESH_POOL_REGISTER = 7'h45;
+  localparam int MESH_POOL_RESET = 8;
 
   typedef logic [33:0] line_address_t;
   typedef logic [511:0] line_data_t;
@@ -103,6 +105,7 @@ package wcg_ref_pkg;
     logic [5:0] age_limit;
     logic [15:0] tick_period;
     logic [6:0] fill_limit;
+    logic [3:0] mesh_pool;
 
     // lines that may still be open, for their destination
     bit line_open [line_address_t];
@@ -143,6 +146,7 @@ package wcg_ref_pkg;
       age_limit = 6'(RESET_AGE_LIMIT);
       tick_period = 16'(RESET_TICK_PERIOD);
       fill_limit = 7'(RESET_FILL_LIMIT);
+      mesh_pool = 4'(MESH_POOL_RESET);
       line_open.delete();
       line_dest.delete();
       line_written.delete();
@@ -179,6 +183,7 @@ package wcg_ref_pkg;
         REG_AGE_LIMIT: old_value = 64'(age_limit);
         REG_TICK_PERIOD: old_value = 64'(tick_period);
         REG_FILL_LIMIT: old_value = 64'(fill_limit);
+        MESH_POOL_REGISTER: old_value = 64'(mesh_pool);
         default: old_value = (index < 64) ? 64'(dest_map[index]) : '0;
       endcase
       new_value = old_value;
@@ -197,6 +202,8 @@ package wcg_ref_pkg;
         fill_limit = new_value[6:0];
       else if (index == REG_FLUSH && mask[0])
         flush();
+      else if (index == MESH_POOL_REGISTER && new_value[3:0] != 4'd0)
+        mesh_pool = new_value[3:0];
     endfunction
 
     function void flush();
