@@ -51,45 +51,70 @@ set_load 10 $mesh_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# port budget against the mean arrival, 20% of the period in shift
+# test ports against the mean arrival, every port in shift at 20% of the period
 set budget 350
 if {$mode eq "shift"} {
   set budget [expr {0.2 * $clk_period}]
 }
 
-# reset
-set_input_delay {*}$outside -max $budget [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+# neighbouring tiles
+# The compute tile's and the router's registers are clocked 600 ps after our
+# clock pin at SS. At TT and FF their trees are taken to scale as this block's
+# own tree does (0.786 and 0.668), which puts their edge at 471.6 ps and
+# 400.8 ps. Hold against their capture edge is rounded up to the next 10 ps,
+# and the earliest store launch down to 10 ps and then 10 ps more, so that a
+# layout whose tree scales a little differently still stays inside the rule.
+# The credit keeps 400 ps and 300 ps, which lie further below it.
+# The flow repairs both corners in one session with the fast figures, because
+# delay cells that hold 410 ps at FF give over 600 ps at SS. Sign-off gives
+# each corner its own earliest input figure, since the fast one at SS would
+# ask for delay at the capture registers. For the same reason the flow's
+# session takes the SS store figure, which would otherwise put about 100 ps of
+# delay on every store input. At FF the store inputs hold by about 60 ps
+# without delay, and sign-off checks them there with the fast figure.
+set capture_hold -410
+set store_min 390
+set credit_min 300
+if {![info exists ::env(SIGNOFF_ROLE)]} {
+  set store_min 600
+}
+if {$role eq "typical"} {
+  set capture_hold -480
+  set store_min 460
+  set credit_min 400
+} elseif {$role ne "fast"} {
+  set capture_hold -600
+  set store_min 600
+  set credit_min 600
+}
 
-# store port
-set_input_delay {*}$outside -max $budget $store_inputs
-set_input_delay {*}$outside -min 0 $store_inputs
-set_output_delay {*}$outside -max $budget [get_ports st_ready]
-set_output_delay {*}$outside -min 0 [get_ports st_ready]
+# reset and store port
+# The tile takes 350 ps of each path from its 600 ps edge, so 950 ps in and
+# -250 ps out.
+if {$mode eq "func"} {
+  set_input_delay -clock clk -max 950 [get_ports rst_n]
+  set_input_delay -clock clk -min $store_min [get_ports rst_n]
+  set_input_delay -clock clk -max 950 $store_inputs
+  set_input_delay -clock clk -min $store_min $store_inputs
+  set_output_delay -clock clk -max -250 [get_ports st_ready]
+  set_output_delay -clock clk -min $capture_hold [get_ports st_ready]
+} else {
+  set_input_delay {*}$outside -max $budget [get_ports rst_n]
+  set_input_delay {*}$outside -min 0 [get_ports rst_n]
+  set_input_delay {*}$outside -max $budget $store_inputs
+  set_input_delay {*}$outside -min 0 $store_inputs
+  set_output_delay {*}$outside -max $budget [get_ports st_ready]
+  set_output_delay {*}$outside -min 0 [get_ports st_ready]
+}
 
 # mesh port
-# In func it is timed against the clock pin. The router's registers are clocked
-# 600 ps after our pin at SS. At the other corners the router's tree is taken
-# to scale as this block's own tree does, which gives at most 400 ps at FF and
-# 450 ps at TT for flit hold, and at least 300 ps and 400 ps for the credit's
-# earliest arrival. The flow repairs both corners in one session with the fast
-# figures, because delay cells that hold 400 ps at FF give over 600 ps at SS.
-# Each corner keeps its own credit figure, since the fast one at SS would ask
-# about 190 ps of delay at the capture register.
+# The router takes 500 ps of each path from its 600 ps edge, so 1100 ps in
+# and -100 ps out.
 if {$mode eq "func"} {
-  set flit_hold -400
-  set credit_min 300
-  if {$role eq "typical"} {
-    set flit_hold -450
-    set credit_min 400
-  } elseif {$role ne "fast"} {
-    set flit_hold -600
-    set credit_min 600
-  }
   set_input_delay -clock clk -max 1100 [get_ports mesh_credit]
   set_input_delay -clock clk -min $credit_min [get_ports mesh_credit]
   set_output_delay -clock clk -max -100 $mesh_outputs
-  set_output_delay -clock clk -min $flit_hold $mesh_outputs
+  set_output_delay -clock clk -min $capture_hold $mesh_outputs
 } else {
   set_input_delay {*}$outside -max $budget [get_ports mesh_credit]
   set_input_delay {*}$outside -min 0 [get_ports mesh_credit]

@@ -3,7 +3,7 @@ Integration notes
 
 Headcorn-WCG is delivered as the hard block ``wcg_top``, which contains four placements of the hardened slice ``wcg_slice``. The chip places 64 gateways, one between each compute tile and its mesh router. The tile abuts the west edge and drives the store port, and the router sits to the east and takes flits from the mesh port. The ports and their behaviour are specified in the Interface. The floorplan, port timing, power grid and clock tree of the block are derived in the Specification.
 
-The block is signed off as release 1.0 (commit 0d54f02). One ``make signoff`` gave ``SIGNOFF PASS`` for the slice (slice run 6) and for the top (top run 10), and the project checks passed in the same run (Release 1.0 runs, fourth run). Figures below name the run that measured them, and all come from the delivered databases. Release 1.1 makes the mesh credit pool a configuration register by an ECO on release 1.0's top (section Mesh credit loop). It is not yet signed off, and until it is, the layout figures below are release 1.0's.
+One ``make signoff`` from a clean checkout rebuilds both levels, runs the ``signoff`` command on the slice and on the top and runs the project's own checks. Its verdict is (to be measured on the new layout) for the slice and (to be measured on the new layout) for the top, at commit (to be measured on the new layout). Layout figures below name the run that measured them.
 
 Neighbours
 ----------
@@ -14,9 +14,9 @@ Neighbours
    * - Neighbour
      - What the gateway needs
    * - Compute tile
-     - Abuts the west edge. It drives the store port and samples ``st_ready`` within the store port budgets below, and clocks its store port registers with the gateway's port registers (section Clock).
+     - Abuts the west edge. It drives the store port and samples ``st_ready`` from registers clocked as the store port timing assumes, 600 ps after the ``clk`` pin at SS like the router's (sections Clock and Port timing).
    * - Tile reset controller
-     - Drives ``rst_n`` from a register clocked by ``clk``, timed like a store input. The same reset reaches the router in the same cycle.
+     - Drives ``rst_n`` from a register clocked like the compute tile's store registers, timed like a store input. The same reset reaches the router in the same cycle.
    * - Mesh router
      - Holds as many flits for the gateway as the credit pool in ``MESH_CREDITS``, which the chip sets to at most that buffer and, for one flit per cycle, to at least the router's credit return time plus four cycles (section Mesh credit loop). Its registers are clocked as the mesh port timing assumes. It returns one ``mesh_credit`` pulse for every flit it takes and never more, is reset together with the gateway, and returns no credit for flits sent before the reset (Interface, sections Mesh port and Reset).
    * - Chip clock
@@ -45,7 +45,7 @@ Hand-off views
    * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - Parasitics extracted from the final database with the kit's extraction rules. ASAP7 has one set of rules, so the three files are the same extraction.
    * - ``LEVEL_MODE_CORNER.sdc``
-     - Constraints of ``func`` and ``shift`` at each corner, as sign-off reads them (``scan_en`` held by case analysis, the corner's mesh hold figures, the port budgets referred to a register near the mean clock arrival). The slice's constraints are the single budget set used for all four instances, recorded in the Slice budget record.
+     - Constraints of ``func`` and ``shift`` at each corner, as sign-off reads them (``scan_en`` held by case analysis, the corner's own figures for the store and mesh ports against the ``clk`` pin, and the other port budgets referred to a register near the mean clock arrival). The slice's constraints are the single budget set used for all four instances, recorded in the Slice budget record.
 
 On slice run 6 and top run 10, ``make views -j 2`` wrote all 30 files (785 MB) in 745 s, with two single-threaded sessions at a time.
 
@@ -54,7 +54,7 @@ Timing that involves an SRAM rests on the typical-only SRAM Liberty with a 10% d
 Outline and pins
 ----------------
 
-The block is 306.666 x 336.96 um (top run 10, the outline unchanged since top route 2). The spine runs across the full width from y = 133.38 um to 203.38 um, between the upper and lower slice pairs, and every signal pin lies on M4 at the west or east edge within the spine height.
+The block is 306.666 x 336.96 um (top run 10). The spine runs across the full width from y = 133.38 um to 203.38 um, between the upper and lower slice pairs, and every signal pin lies on M4 at the west or east edge within the spine height.
 
 .. list-table::
    :header-rows: 1
@@ -150,52 +150,78 @@ Clock
      - 66.3 ps
      - 62.8 ps
 
-The tiles around the gateway must match two of these figures. The compute tile's store port registers must be clocked at the mean arrival at the gateway's port registers, because the store budgets count from it at both ends. A tile clocked earlier must cover the difference with its own clock-to-output delay, because the store inputs have a hold margin of 0 ps, and one clocked later loses the difference from its 350 ps. The router's registers must be clocked 600 ps after the gateway's ``clk`` pin at SS, which the mesh port timing assumes. The tree (Specification, section Clock tree) centres the spine's registers on the slices' registers. Flat timing of both routed levels in one timing session, at SS, TT and FF, is recorded in Flat timing, run 4.
+The registers of the compute tile and of the router must be clocked 600 ps after the gateway's ``clk`` pin at SS, which the port timing assumes. At TT and FF their trees are taken to scale as the gateway's own tree does, which gives the bounds in section Port timing. The tree (Specification, section Clock tree) centres the spine's registers on the slices' registers. Flat timing of both routed levels in one timing session, at SS, TT and FF, is recorded in Flat timing, run 4.
 
 Port timing
 -----------
 
-The store port is timed against the mean clock arrival at the gateway's port registers, and the mesh port against the ``clk`` pin. The table gives the delays outside the block, counted from that reference. In ``shift`` every port has 20% of the 10 ns period each way, against the mean arrival.
+In ``func`` the store port, ``rst_n`` and the mesh port are timed against the ``clk`` pin, and the test ports against the mean clock arrival at the gateway's registers. The table gives the delays outside the block in ``func``, counted from that reference. In ``shift`` every port has 20% of the 10 ns period each way, against the mean arrival.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Latest (``func``)
+     - Latest
      - Earliest at SS
      - Earliest at TT
      - Earliest at FF
    * - ``st_valid``, ``st_addr``, ``st_mask``, ``st_data``, ``rst_n`` (in)
-     - 350 ps
-     - 0 ps
-     - 0 ps
-     - 0 ps
+     - 950 ps
+     - 600 ps
+     - 460 ps
+     - 390 ps
    * - ``st_ready`` (out)
+     - -250 ps
+     - -600 ps
+     - -480 ps
+     - -410 ps
+   * - ``mesh_credit`` (in)
+     - 1100 ps
+     - 600 ps
+     - 400 ps
+     - 300 ps
+   * - ``mesh_valid``, ``mesh_head``, ``mesh_tail``, ``mesh_data`` (out)
+     - -100 ps
+     - -600 ps
+     - -480 ps
+     - -410 ps
+   * - ``scan_en``, ``scan_in`` (in), ``scan_out`` (out)
      - 350 ps
      - 0 ps
      - 0 ps
      - 0 ps
-   * - ``mesh_credit`` (in)
-     - 1.1 ns
-     - 0.6 ns
-     - 0.4 ns
-     - 0.3 ns
-   * - ``mesh_valid``, ``mesh_head``, ``mesh_tail``, ``mesh_data`` (out)
-     - -0.1 ns
-     - -0.6 ns
-     - -0.45 ns
-     - -0.4 ns
 
-The store port budget gives the tile 350 ps of each store path and the gateway the rest of the cycle. The store inputs and ``st_ready`` must not change before the mean clock arrival at the gateway's registers.
+The store figures give the compute tile 350 ps of each path and the mesh figures give the router 500 ps, counted from their registers clocked 600 ps after the ``clk`` pin at SS. The neighbouring trees are given at SS only. At TT and FF the constraints take them to scale as the gateway's own tree does, and the figures are rounded to leave room for a later layout (Specification, section Port timing). These are assumptions about the neighbouring tiles. Chip integration must confirm them or give the real ones, because the output hold repair and the input hold follow from them:
 
-The mesh figures rest on the router's registers being clocked 600 ps after the gateway's ``clk`` pin at SS, with 500 ps of each cycle for the path between them. The router's tree is given at SS only. At TT and FF the constraints take it to scale as the gateway's own tree does, which gives flit hold against a router clock of at most 450 ps at TT and 400 ps at FF, and the earliest credit from a router clock of at least 400 ps at TT and 300 ps at FF (Specification, section Port timing). These four figures are assumptions about the neighbouring tile. Chip integration must confirm them or give the real ones, because the output hold repair of the flit outputs and the input hold of ``mesh_credit`` follow from them.
+- For the hold of ``st_ready`` and of the flit outputs, the compute tile's and the router's registers are clocked at most 480 ps after the ``clk`` pin at TT and at most 410 ps at FF.
+- For the earliest store inputs and ``rst_n``, the compute tile's registers are clocked at least 460 ps after the pin at TT and 390 ps at FF.
+- For the earliest ``mesh_credit``, the router's registers are clocked at least 400 ps after the pin at TT and 300 ps at FF.
 
-The flit outputs are repaired at global route 45 ps clear of their FF hold bound, the largest error measured between global route estimates and extraction (top run 10). In the sign-off run of top run 10 they meet hold with +9.96 ps at FF (``mesh_data[141]``) and +41.7 ps at TT, and setup with +184.1 ps at SS. ``mesh_credit`` meets setup with +115.9 ps at TT.
+The flit outputs are repaired at global route 45 ps clear of their FF hold bound, the largest error measured between global route estimates and extraction (top run 10). Sign-off gives the port paths the worst slack below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup slack
+     - Hold slack
+   * - Store inputs and ``rst_n``
+     - (to be measured on the new layout)
+     - (to be measured on the new layout)
+   * - ``st_ready``
+     - (to be measured on the new layout)
+     - (to be measured on the new layout)
+   * - ``mesh_credit``
+     - (to be measured on the new layout)
+     - (to be measured on the new layout)
+   * - Flit outputs
+     - (to be measured on the new layout)
+     - (to be measured on the new layout)
 
 Mesh credit loop
 ----------------
 
-The gateway sends a flit only with a credit in hand. The loop of one credit runs from the flit on the port through the router, back on ``mesh_credit``, through the port's input register and the credit counter, to the next flit. The router's part is its return time R, counted from the cycle in which the flit is on the port to the cycle of its ``mesh_credit`` pulse. The gateway's own part is four cycles for a flit read from the staging FIFO: the pulse is registered at the port, the counter shows it at the next edge, the flit is committed, and it is read from the FIFO and registered at the port. A flit that bypasses the empty FIFO saves one of them. A pool of P credits therefore keeps the port busy in every cycle when P is at least R + 4, and the router must hold P flits for the gateway, so P must not exceed its flit buffer B.
+The gateway sends a flit only with a credit in hand. The loop of one credit runs from the flit on the port through the router, back on ``mesh_credit``, through the port's input register and the credit counter, to the next flit. The router's part is its return time R, counted from the cycle in which the flit is on the port to the cycle of its ``mesh_credit`` pulse. R is at least 1. The gateway's own part is four cycles for a flit read from the staging FIFO: the pulse is registered at the port, the counter shows it at the next edge, the flit is committed, and it is read from the FIFO and registered at the port. A flit that bypasses the empty FIFO saves one of them. A pool of P credits therefore keeps the port busy in every cycle when P is at least R + 4, and the router must hold P flits for the gateway, so P must not exceed its flit buffer B.
 
 With P = R + 3 the port keeps up only while no flit waits in the staging FIFO. Any stall of the port leaves flits in the FIFO, and from then on each credit takes R + 4 cycles to go round, so the port carries P / (R + 4) flits per cycle until the FIFO is empty again. With the mesh port carrying one flit per store cycle at 50% density (Specification, section Throughput), the FIFO then does not drain and the store port falls to the same rate once it is full.
 
@@ -221,19 +247,17 @@ With P = R + 3 the port keeps up only while no flit waits in the staging FIFO. A
      - 15
      - 0.533
 
-The pool is the ``MESH_CREDITS`` register (Interface, sections Configuration registers and Mesh port). It resets to 8, so a gateway that is never configured behaves as release 1.0, which fixes the pool at 8. The chip sets it once after reset, by a configuration write from the compute tile, before any store that can reach the mesh. The value is R + 4 for the router in use, or B if that is smaller, in which case the port runs at B / (R + 4). The largest pool is 15, so a router whose return is longer than 11 cycles cannot keep the port busy. A write while flits are in flight is allowed. The count moves by the change of the pool, and a lowered pool holds the port until the flits outstanding are fewer than the new pool. The router must keep room for the old pool until then, which a buffer of the largest pool set since reset gives. A write of 0 is ignored.
-
-Release 1.0 has a fixed pool of 8. It keeps the port busy with R of at most 4 cycles, and with R of 5 only while no flit waits in the staging FIFO, which its own bench runs showed (the ``stride`` and ``workload`` runs at R = 5 measure one flit and one store per cycle from an empty FIFO). Its integration notes asked for R of at most 5 and B of at least 8 flits.
+The pool is the ``MESH_CREDITS`` register (Interface, sections Configuration registers and Mesh port). It resets to 8. The chip sets it once after reset, by a configuration write from the compute tile, before any store that can reach the mesh. The value is R + 4 for the router in use, or B if that is smaller, in which case the port runs at B / (R + 4). The largest pool is 15, so a router whose return is longer than 11 cycles cannot keep the port busy. A write while flits are in flight is allowed. The count moves by the change of the pool, and a lowered pool holds the port until the flits outstanding are fewer than the new pool. The router must keep room for the old pool until then, which a buffer of the largest pool set since reset gives. A write of 0 is ignored.
 
 Reset
 -----
 
-``rst_n`` is active low and synchronous to ``clk``. It must come from a register in the tile's reset controller, clocked by ``clk`` and timed like a store input. The gateway registers it once and both levels act on it one cycle later. The ports' behaviour around reset is given in the Interface, section Reset. The router must be reset in the same cycle, because reset restores the gateway's credit count to 8 and ignores credits that arrive during it.
+``rst_n`` is active low and synchronous to ``clk``. It must come from a register in the tile's reset controller, clocked like the compute tile's store registers and timed like a store input (section Port timing). The gateway registers it once and both levels act on it one cycle later. The ports' behaviour around reset is given in the Interface, section Reset. The router must be reset in the same cycle, because reset restores the gateway's credit count to 8 and ignores credits that arrive during it.
 
 Scan
 ----
 
-The block has 40 scan chains of mux-scan flops, shifted in ``shift`` with ``scan_en`` high at 100 MHz. ``scan_en`` must be held low in ``func``. The scan flop has only an inverted output, so every flop inverts the bit that it passes on, and a chain of an odd number of flops delivers at ``scan_out`` the complement of what entered at ``scan_in``. The buffers on the chains do not invert. The table gives each chain as it is seen at the block's ports, with the lengths of slice run 6 and top run 10.
+The block has 40 scan chains of mux-scan flops, shifted in ``shift`` with ``scan_en`` high at 100 MHz. ``scan_en`` must be held low in ``func``. The scan flop has only an inverted output, so every flop inverts the bit that it passes on, and a chain of an odd number of flops delivers at ``scan_out`` the complement of what entered at ``scan_in``. The buffers on the chains do not invert. The chains are stitched after global placement, so their lengths are those of the layout. The table gives each chain as it is seen at the block's ports.
 
 .. list-table::
    :header-rows: 1
@@ -243,33 +267,27 @@ The block has 40 scan chains of mux-scan flops, shifted in ``shift`` with ``scan
      - Length (flops)
      - Inverted at ``scan_out``
    * - [7:0]
-     - Top
-     - 1,317 (bits 0 and 4), 1,318 (others)
-     - bits 0 and 4
+     - Top, chains 0 to 7
+     - (to be measured on the new layout)
+     - (to be measured on the new layout)
    * - [15:8]
      - ``u_slice0``, chains 0 to 7
-     - 1,589 (bit 8), 1,590 (others)
-     - bit 8
+     - (to be measured on the new layout)
+     - (to be measured on the new layout)
    * - [23:16]
      - ``u_slice1``, chains 0 to 7
-     - 1,589 (bit 16), 1,590 (others)
-     - bit 16
+     - (to be measured on the new layout)
+     - (to be measured on the new layout)
    * - [31:24]
      - ``u_slice2``, chains 0 to 7
-     - 1,589 (bit 24), 1,590 (others)
-     - bit 24
+     - (to be measured on the new layout)
+     - (to be measured on the new layout)
    * - [39:32]
      - ``u_slice3``, chains 0 to 7
-     - 1,589 (bit 32), 1,590 (others)
-     - bit 32
+     - (to be measured on the new layout)
+     - (to be measured on the new layout)
 
-The block holds 61,418 scan flops. Loading the longest chain takes 1,590 shift cycles, which is 15.9 us at 100 MHz.
-
-Release 1.1 adds 13 scan flops to the top's chains. Chain 1 (bit 1) gains the four ``MESH_CREDITS`` registers after ``u_reg_bank/fill_limit[0]`` and holds 1,322 flops, and chain 4 (bit 4) gains the nine new mesh port registers after ``u_mesh_port/credit_count[0]`` and holds 1,326, so it no longer inverts. Every other chain is as above, and the block holds 61,431 scan flops. ``tests/cases/block_chains_eco.txt`` gives release 1.1's table to the block check, which passed on the ECO's final top with the slice's final netlist (ECO credits 1)::
-
-   chain 1 top: length 1322, expected 1322, not inverting, expected not inverting, ok
-   chain 4 top: length 1326, expected 1326, not inverting, expected not inverting, ok
-   PASS scan wcg_top block
+The block holds (to be measured on the new layout) scan flops. Loading the longest chain takes (to be measured on the new layout) shift cycles at 100 MHz.
 
 Scan checks
 ~~~~~~~~~~~
@@ -286,32 +304,19 @@ The three scan checks shift patterns through the chains in Icarus, on netlists w
    * - ``make check-scan-slice``
      - The slice alone, from its latest database that is not older than its chain list
      - Its 8 chains, traced flop by flop against the stitcher's chain list and shifted at their full lengths with the inversion that the trace gives
-     - PASS, no bit wrong (Release 1.0 runs, fourth run)
+     - (to be measured on the new layout)
    * - ``make check-scan-top``
      - The top, each slice replaced by a shift model in which every chain is one flop that does not invert
      - The top's 8 chains at their full lengths, and the wiring of bits 8 to 39 from ``scan_in`` to each slice's pins and back to ``scan_out``. Those 32 chains are shifted with a length of 1, so the slices' own chains are not covered
-     - PASS, no bit wrong (Release 1.0 runs, fourth run)
+     - (to be measured on the new layout)
    * - ``make check-scan-block``
-     - The top's final database of the ECO variant, with the slice's final netlist at all four instances
+     - The top's final database (the ``eco`` variant, which sign-off judges), with the slice's final netlist at all four instances
      - All 40 chains through both levels at their full lengths, each against the length and inversion in the table above
-     - PASS on rebuild 2's release 1.0 top and on the release 1.1 ECO's top, see below
+     - (to be measured on the new layout)
 
-The first two checks take their expected lengths and inversions from the stitcher's chain lists and their own trace, so only the block check tests the table. It reads the table from ``tests/cases/block_chains.txt``, one line for each bit, which must be changed together with the table. The length of a chain is measured as the shift edge after which its first known bit comes out, because every flop starts unknown, and its inversion is read from the 96 compared bits, which are either all right or all wrong when the length is right. The check prints one line for each chain and ends with ``PASS scan wcg_top block`` only when every chain has the table's length and inversion and no bit is wrong. ``SCAN_TOP_ODB`` and ``SCAN_SLICE_ODB`` select other databases, for example placed ones, since the chains are stitched at placement. A top whose chains change, for example by an ECO that adds registers to them, fails the check until the table is brought to it.
+The first two checks take their expected lengths and inversions from the stitcher's chain lists and their own trace, so only the block check tests the table. It reads the table from ``tests/cases/block_chains.txt``, one line for each bit, which must be changed together with the table. The length of a chain is measured as the shift edge after which its first known bit comes out, because every flop starts unknown, and its inversion is read from the 96 compared bits, which are either all right or all wrong when the length is right. The check prints one line for each chain and ends with ``PASS scan wcg_top block`` only when every chain has the table's length and inversion and no bit is wrong. ``SCAN_TOP_ODB`` and ``SCAN_SLICE_ODB`` select other databases, for example placed ones, since the chains are stitched at placement. A layout whose chains change fails the check until the table is brought to it. The check takes about four minutes and 4 GB of memory on the placed or globally routed top (rebuild 2).
 
 ``make check-scan-block-bad`` runs the block check on a copy of the table in which bit 17 (chain 1 of ``u_slice1``) is one flop longer and bit 24 (chain 0 of ``u_slice2``) does not invert. It passes only when the check fails on exactly those two chains.
-
-The block check was added after release 1.0. It was run on rebuild 2, which built both levels again from an empty build folder with the router figures of slice run 6 and top run 10, with the slice's final database. It passed with release 1.0's final top (the ``eco`` variant that sign-off judges), and before that with the top's database after placement, after clock tree synthesis and after global route. Every chain had the table's length and inversion::
-
-   chain 0 top: length 1317, expected 1317, inverting, expected inverting, ok
-   chain 8 u_slice0: length 1589, expected 1589, inverting, expected inverting, ok
-   chain 39 u_slice3: length 1590, expected 1590, not inverting, expected not inverting, ok
-   PASS scan wcg_top block
-
-On the placed top it took 243 s (32 s to compile, 206 s to simulate) and at most 3.9 GB, and on the global route database 259 s and 4.0 GB. With the placed top ``make check-scan-block-bad`` passed, the check failing on the two altered chains::
-
-   chain 17 u_slice1: length 1590, expected 1591, inversion not measured, expected not inverting, FAIL
-   chain 24 u_slice2: length 1589, expected 1589, inverting, expected not inverting, FAIL
-   FAIL scan wcg_top block
 
 Power
 -----
@@ -357,7 +362,7 @@ The static IR drop limit is shared between the levels, because their drops add. 
      - 381.8 mW
      - top run 10 sign-off
 
-The power figures come from the sign-off power check with the activity of the bench's ``workload`` run, and all rest on estimated SRAM power (section Estimates). The block's drop from its bumps is the top's drop at a slice's pins plus the slice's own, which ``make ir-instances`` adds up for every instance from the two sign-off runs. In the release run it gave 2.65% at worst (13.4 mV of the top at ``u_slice0`` plus 5.1 mV of the slice, on VSS).
+The power figures come from the sign-off power check with the activity of the bench's ``workload`` run, and all rest on estimated SRAM power (section Estimates). The block's drop from its bumps is the top's drop at a slice's pins plus the slice's own, which ``make ir-instances`` adds up for every instance from the two sign-off runs. On those runs it gave 2.65% at worst (13.4 mV of the top at ``u_slice0`` plus 5.1 mV of the slice, on VSS).
 
 Estimates
 ---------
@@ -398,4 +403,4 @@ The lower pair is mirrored about the horizontal axis so that the pin edge of eve
 Late changes
 ------------
 
-The layout of release 1.0 has no spare cells, at either level. A late change can therefore not be made in the metal layers alone, on release 1.0 or on release 1.1. Every change adds cells, which are placed in the space that fill cells hold and need new base layers, as the ECO of release 1.1 does. The frozen layout was not rebuilt to add spares.
+The layout has no spare cells at either level, so a late change cannot be made in the metal layers alone. Every change adds cells, which are placed in the space that fill cells hold and need new base layers.

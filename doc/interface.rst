@@ -113,7 +113,7 @@ A configuration write addresses register ``st_addr[11:5]``. Each byte ``b`` of `
      - ``TICK_PERIOD``
      - 16
      - 256
-     - Cycles between age ticks. A value of 0 stops the ticks.
+     - Cycles between age ticks. A value of 0 stops the ticks. A write applies to the running count, so the next tick comes at most the new period after the write.
    * - 0x43
      - ``FILL_LIMIT``
      - 7
@@ -128,9 +128,9 @@ A configuration write addresses register ``st_addr[11:5]``. Each byte ``b`` of `
      - ``MESH_CREDITS``
      - 4
      - 8
-     - Credit pool of the mesh port, 1 to 15 (section Mesh port). The value is ``st_data[3:0]``. A write whose ``st_data[3:0]`` is 0 is ignored and the register keeps its value, whatever bits [7:4] hold. Release 1.0 has no such register: its pool is fixed at 8 and a write to 0x45 is ignored as at any unlisted index.
+     - Credit pool of the mesh port, 1 to 15 (section Mesh port). The value is ``st_data[3:0]``. A write whose ``st_data[3:0]`` is 0 is ignored and the register keeps its value, whatever bits [7:4] hold.
 
-Configuration beats take effect in port order. A store accepted after a configuration write sees the new value, and one accepted before it sees the old value. ``AGE_LIMIT`` and ``FILL_LIMIT`` are held in each slice and change there within four cycles of the write, so a line that is open across such a write may be judged by either value in that window.
+Configuration beats take effect in port order. A store accepted after a configuration write sees the new value, and one accepted before it sees the old value. ``AGE_LIMIT`` and ``FILL_LIMIT`` are held in each slice and change there within four cycles of the write reaching the head of the store input, so a line that is open across such a write may be judged by either value in that window.
 
 A line's destination is looked up when the store that opens it is accepted, and an open line keeps its destination. A ``DEST_MAP`` or ``MAP_SHIFT`` write therefore applies to lines opened after it. A later store that hits an open line whose destination the write has changed still merges into that line and leaves with the old destination. A test that needs a known destination for every record flushes before it changes the map.
 
@@ -148,14 +148,14 @@ A line leaves its slice as one record when it is evicted. In each cycle in which
 3. A line whose written-byte count is at least ``FILL_LIMIT``.
 4. The oldest line, when a store misses and no entry is free (the victim).
 
-Which line is taken among several that match one rule is free. A store whose lookup falls in the decision cycle of its line or earlier merges into the line. A store whose lookup falls in any later cycle opens a new line, and the destination sees both records, in order. In a quiet gateway, with a store accepted at edge 0 that completes a line to ``FILL_LIMIT``, a store to that line accepted at edge 2 merges, and one accepted at edge 3 opens a new line.
+Which line is taken among several that match one rule is free. A store whose lookup falls in the decision cycle of its line or earlier merges into the line. A store whose lookup falls in any later cycle opens a new line, and the destination sees both records, in order. In a quiet gateway, with a store accepted at edge 0 that completes a line to ``FILL_LIMIT``, a store to that line accepted at edge 2 merges, and one accepted at edge 3 opens a new line. Near an age eviction, whether a store to the line merges into its record, restarts its age or opens a new line is free.
 
 A flush marks every open line of every slice as closing. A closing line takes no more stores, so a store to its address opens a new line. A flush waits until every line of an earlier flush has left. For every line address, records leave the gateway in the order in which their lines were opened, so a receiver that applies records in arrival order, each under its written-byte mask, ends with the bytes of the last store to each byte.
 
 Records
 -------
 
-Element ``i`` of a line is bytes ``2i`` and ``2i+1``, a BF16 value. An element is zero when all 16 bits are zero, so negative zero (0x8000) is kept. A record is a sequence of 16-bit lanes: eight header lanes, two bitmap lanes, and one lane for each nonzero element in ascending element order. Lane ``m`` of the header holds header bits ``[16m+15:16m]``, and bitmap lanes 8 and 9 hold bitmap bits ``[15:0]`` and ``[31:16]``. Bitmap bit ``i`` is set for a nonzero element ``i``. A record has ``10 + n`` lanes for ``n`` nonzero elements.
+Element ``i`` of a line is a BF16 value, with byte ``2i`` in bits [7:0] and byte ``2i+1`` in bits [15:8]. An element is zero when all 16 bits are zero, so negative zero (0x8000) is kept. A record is a sequence of 16-bit lanes: eight header lanes, two bitmap lanes, and one lane for each nonzero element in ascending element order. Lane ``m`` of the header holds header bits ``[16m+15:16m]``, and bitmap lanes 8 and 9 hold bitmap bits ``[15:0]`` and ``[31:16]``. Bitmap bit ``i`` is set for a nonzero element ``i``. A record has ``10 + n`` lanes for ``n`` nonzero elements.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +178,7 @@ Bytes that the mask does not cover are zero in the record. A receiver writes onl
 Packets
 -------
 
-A packet is one to eight flits, from the flit with ``mesh_head`` to the flit with ``mesh_tail``, both on one flit when it has one. Lane ``L`` of a flit is ``mesh_data[16L+15:16L]``. The lanes of a packet in order form its lane stream, and its records stand back to back in that stream from lane 0 of the head flit. Every record of a packet has the destination of the first. The rest of the last flit after the last record is all ones.
+A packet is one to eight flits, from the flit with ``mesh_head`` to the flit with ``mesh_tail``, both on one flit when it has one. Lane ``L`` of a flit is ``mesh_data[16L+15:16L]``. The lanes of a packet in order form its lane stream, and its records stand back to back in that stream from lane 0 of the head flit. Every record of a packet has the destination of the first. The last record ends in the last flit, and the rest of that flit is all ones.
 
 A receiver reads the lane stream from its start. At each record boundary the packet ends when fewer than 10 lanes remain, or when the count field of the header there is 63 (a header lane 1 of all ones). Otherwise a record of ``10 + n`` lanes follows, and it must lie wholly inside the packet.
 
@@ -231,7 +231,7 @@ Requests that meet
    * - A store meets its line's eviction
      - If the store's lookup falls after the line's decision cycle, the store opens a new line and both records leave in order. Otherwise the store merges into the line (see Lines, ages and eviction).
    * - A flush with stores to its lines
-     - Stores accepted before the flush are in the closing lines. Stores accepted after it open new lines, which leave after the closing ones.
+     - Stores accepted before the flush are in the closing lines. Stores accepted after it open new lines, which leave after the closing lines of their own slice. Records of other slices keep no order with them.
    * - Two flushes
      - The second waits at each slice until every line of the first has left. A store between them opens a line that the second flush closes.
    * - ``DEST_MAP`` write while lines of that region are open
@@ -257,7 +257,7 @@ Requests that meet
    * - Reset in mid traffic
      - Open lines and flits in flight are dropped, and no transfer happens on either port while in reset. The first beat after reset is taken normally.
    * - Records of several slices
-     - Interleave in any order between packets, and a packet is never split
+     - Interleave between packets, the slices with a packet waiting taking turns in round-robin order, and a packet is never split
 
 Slice partition ports
 ---------------------

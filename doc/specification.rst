@@ -32,7 +32,7 @@ The design has two levels. The slice partition is hardened once and placed four 
    * - Slice port prefixes
      - ``dist_`` store distribution, ``ret_`` flit return, ``cfg_`` settings, ``scan_`` test
    * - Package
-     - ``wcg_pkg``, which holds ``LINE_ENTRIES``, ``RECORD_SLOTS``, ``DIST_CREDITS``, ``RET_CREDITS``, ``MESH_CREDITS`` (the mesh credit pool, and from release 1.1 the reset value of the register of that name) and the register indices
+     - ``wcg_pkg``, which holds ``LINE_ENTRIES``, ``RECORD_SLOTS``, ``DIST_CREDITS``, ``RET_CREDITS``, ``MESH_CREDITS`` (the reset value of the mesh credit pool register of that name) and the register indices
    * - SRAM wrappers
      - ``wcg_sram_64x64`` (``fakeregfile_64x64``), ``wcg_sram_128x64`` (``fakeregfile_128x64``)
    * - Clock gate wrapper
@@ -196,7 +196,7 @@ Mesh port
 
 The mesh output registers sit at the east edge. A flit leaves when the credit counter is above zero. The counter starts at the reset pool of 8 and counts ``mesh_credit`` pulses after the input register. The router is reset with the gateway, so the counter and the router agree after reset.
 
-From release 1.1 the pool is the ``MESH_CREDITS`` register, which the register bank holds at the west end of the spine. The mesh port registers the setting once at the east end, because the two ends are about 260 um apart, and keeps a second copy as the pool in force. In the cycle in which the two copies differ, the counter moves by their difference. The counter is five bits wide and signed, so a lowered pool can take it below zero, and a flit is committed only while it is above zero. A write therefore reaches the counter three edges after the register bank decodes it. The count lies between -14 (pool 15 with 15 flits outstanding, lowered to 1) and 15. Release 1.0 fixes the pool at ``MESH_CREDITS`` = 8 in ``wcg_pkg``.
+The pool is the ``MESH_CREDITS`` register, which the register bank holds at the west end of the spine. Its reset value of 8 is ``MESH_CREDITS`` in ``wcg_pkg``. The mesh port registers the setting once at the east end, because the two ends are about 260 um apart, and keeps a second copy as the pool in force. In the cycle in which the two copies differ, the counter moves by their difference. The counter is five bits wide and signed, so a lowered pool can take it below zero, and a flit is committed only while it is above zero. A write therefore reaches the counter three edges after the register bank decodes it. The count lies between -14 (pool 15 with 15 flits outstanding, lowered to 1) and 15.
 
 Credit pools
 ------------
@@ -335,7 +335,7 @@ Clock gating is done only through ``wcg_clock_gate``, on the CAM entries, the pi
 Port timing
 -----------
 
-The compute tile abuts the west edge, so the store port is timed against the mean clock arrival at the port registers. The router is farther away and its registers are clocked 600 ps after the gateway's clock pin at SS, so the mesh port is timed against the pin with that offset included. Output hold is repaired with delay cells in the flow.
+The compute tile and the router are neighbouring tiles, whose clock trees sit at 600 ps. Their registers are clocked 600 ps after the gateway's clock pin at SS, so in ``func`` the store port, ``rst_n`` and the mesh port are timed against the pin with that offset included. The test ports are timed against the mean clock arrival at the gateway's registers. Output hold is repaired with delay cells in the flow.
 
 .. list-table::
    :header-rows: 1
@@ -347,33 +347,39 @@ The compute tile abuts the west edge, so the store port is timed against the mea
      - Hold delay at TT
      - Hold delay at FF
    * - ``st_valid``, ``st_addr``, ``st_mask``, ``st_data``, ``rst_n`` (in)
-     - mean clock arrival at the port registers
-     - 350 ps
-     - 0 ps
-     - 0 ps
-     - 0 ps
+     - clock pin
+     - 950 ps
+     - 600 ps
+     - 460 ps
+     - 390 ps
    * - ``st_ready`` (out)
-     - mean clock arrival at the port registers
-     - 350 ps
-     - 0 ps
-     - 0 ps
-     - 0 ps
+     - clock pin
+     - -250 ps
+     - -600 ps
+     - -480 ps
+     - -410 ps
    * - ``mesh_credit`` (in)
      - clock pin
-     - 1.1 ns
-     - 0.6 ns
-     - 0.4 ns
-     - 0.3 ns
+     - 1100 ps
+     - 600 ps
+     - 400 ps
+     - 300 ps
    * - ``mesh_valid``, ``mesh_head``, ``mesh_tail``, ``mesh_data`` (out)
      - clock pin
-     - -0.1 ns
-     - -0.6 ns
-     - -0.45 ns
-     - -0.4 ns
+     - -100 ps
+     - -600 ps
+     - -480 ps
+     - -410 ps
+   * - ``scan_en``, ``scan_in`` (in), ``scan_out`` (out)
+     - mean clock arrival at the registers
+     - 350 ps
+     - 0 ps
+     - 0 ps
+     - 0 ps
 
-The mesh figures follow from the router's 500 ps share of the cycle. A credit launched 600 ps after the pin arrives 500 ps later, at 1.1 ns. A flit captured at 1.6 ns must arrive 500 ps before that, which is an output delay of -0.1 ns against the next edge. A flit must also not change before the router's capture edge of the same cycle, and a credit launched at the router's earliest edge arrives no sooner than that edge, which gives the hold delays.
+The setup figures follow from each neighbour's share of the path. The compute tile abuts the west edge and takes 350 ps, and the router is farther away and takes 500 ps. A store input launched 600 ps after the pin arrives 350 ps later, at 950 ps, and a credit 500 ps later, at 1100 ps. ``st_ready`` is captured by the tile at 1.6 ns and must arrive 350 ps before that, which is an output delay of -250 ps against the next edge. A flit captured by the router at 1.6 ns must arrive 500 ps before, which gives -100 ps. For hold, an input launched at the neighbour's earliest edge arrives no sooner than that edge, and an output must not change before the neighbour's capture edge of the same cycle.
 
-The router's tree is 600 ps at SS only. At TT and FF it is taken to scale as this block's own tree scales between corners. The mean clock arrival at the top's registers in top route 2 was 417.7 ps at SS, 310.0 ps at TT and 250.4 ps at FF, so the tree shrinks to 0.74 of its SS figure at TT and to 0.60 at FF, and the router's to about 445 ps and 360 ps. Flit hold needs the latest capture edge, so the scaled figure is rounded up to 450 ps at TT and 400 ps at FF. The credit's earliest launch is rounded down, to 400 ps at TT and 300 ps at FF. These are assumptions about the neighbouring tile that chip integration must confirm. In ``shift`` every port has 20% of the period each way.
+The neighbouring trees are given at SS only. At TT and FF they are taken to scale as this block's own tree scales between corners. The mean clock arrival at the top's registers in top run 10 is 488.9 ps at SS, 384.3 ps at TT and 326.6 ps at FF, so the tree shrinks to 0.786 of its SS figure at TT and to 0.668 at FF, and the neighbours' edge to 471.6 ps and 400.8 ps. Output hold needs the latest capture edge, so the scaled figure is rounded up to the next multiple of 10 ps, 480 ps at TT and 410 ps at FF. The earliest store launch is rounded down to a multiple of 10 ps and then by 10 ps more, to 460 ps at TT and 390 ps at FF. Both roundings leave room for a later layout whose tree scales a little differently. The credit's earliest launch of 400 ps at TT and 300 ps at FF lies further below the scaled edge. These are assumptions about the neighbouring tiles that chip integration must confirm. In ``shift`` every port has 20% of the period each way, against the mean clock arrival.
 
 Slice port budgets started at 500 ps each way for inputs and outputs, with a minimum of 0. One set is used unchanged for all four instances, so it must cover the worst context of the mirrored slices. It was revised exactly once, from the first flat timing with extracted parasitics, to the set below. The figures before and after are kept in the Slice budget record.
 
@@ -840,13 +846,13 @@ The reference model is a SystemVerilog package, ``wcg_ref_pkg``, written from th
    * - ``random``
      - Random stores, configuration writes and flushes over all slices with random credit delays, in two runs with seeds 1 and 2.
 
-Release 1.1 keeps these twelve runs and adds the ``MESH_CREDITS`` register to the reference model, with phases after the release runs' own. The router model checks in every run that no flit arrives with more flits outstanding than the pool in force (Interface, section Mesh port).
+The reference model holds the ``MESH_CREDITS`` register, and four of the runs end with the pool phases below. The router model checks in every run that no flit arrives with more flits outstanding than the pool in force (Interface, section Mesh port).
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Release 1.1 phases
+     - Pool phases
    * - ``config``
      - The reset pool of 8 against a router that holds its credits, writes of 1, 15, 0 and 0x10, and a write with ``st_mask[0]`` clear.
    * - ``reset``

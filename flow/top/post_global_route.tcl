@@ -37,18 +37,19 @@ while { $late - $early > $increment / 2 && $step < 4 } {
 utl::info FLW 990 [format "%d pin buffers: slice pins %.1f to %.1f ps, spine registers %.1f to %.1f ps" \
   $step $early $late $first $last]
 
-# flit output hold
+# flit and st_ready output hold
 # The global routes put the flit registers' clock later at FF than the
 # extracted routes do, and the outputs' hold slack fell by 20 to 45 ps
 # between the two in top run 9 (-7.1 ps routed after +22.0 ps here). Port
 # paths see the whole error, while register paths lose it on both sides. So
 # the flit outputs are repaired once more, against their hold bound moved by
 # that error, and the bound is put back before the database is written.
+# st_ready is held to the compute tile's edge in the same way.
 set flit_hold_error 45.0
 set sdc_copy [file join $::env(RESULTS_DIR) 5_1_grt_flit_hold.sdc]
 write_sdc -no_timestamp $sdc_copy
 set file [open $sdc_copy]
-set flit_bounds [lsearch -all -inline -regexp [split [read $file] \n] {^set_output_delay \S+ .* -min .*mesh_}]
+set flit_bounds [lsearch -all -inline -regexp [split [read $file] \n] {^set_output_delay \S+ .* -min .*(mesh_|st_ready)}]
 close $file
 file delete $sdc_copy
 
@@ -65,13 +66,13 @@ foreach line $flit_bounds {
 }
 write_sdc -no_timestamp $sdc_copy
 set file [open $sdc_copy]
-set restored [lsearch -all -inline -regexp [split [read $file] \n] {^set_output_delay \S+ .* -min .*mesh_}]
+set restored [lsearch -all -inline -regexp [split [read $file] \n] {^set_output_delay \S+ .* -min .*(mesh_|st_ready)}]
 close $file
 file delete $sdc_copy
 if { [lmap line $restored { string map {" -add_delay" ""} $line }] ne $flit_bounds } {
   error "the flit outputs' hold bounds were not put back as the constraints give them"
 }
-utl::info FLW 991 "[llength $flit_bounds] flit output hold bounds repaired $flit_hold_error ps clear of the estimate"
+utl::info FLW 991 "[llength $flit_bounds] flit and st_ready output hold bounds repaired $flit_hold_error ps clear of the estimate"
 
 # slew and load after the repairs
 # The flow's timing repair left two staging SRAM data inputs, each driven by
