@@ -207,7 +207,7 @@ Timing seen at the ports
 
 In a quiet gateway with credits available, a store that completes a line to ``FILL_LIMIT`` is accepted at edge 0, and the slice makes the eviction decision for that line in the cycle after edge 5 (cycle 6). The head flit of its record is on the mesh port (``mesh_valid`` high) at most 15 cycles after that decision cycle. The testbench measures the eviction latency as the cycle of ``mesh_valid`` with ``mesh_head`` minus the cycle of acceptance minus 6.
 
-The store port accepts one beat per cycle sustained, including a stream in which every store goes to one slice (whole lines at a 256-byte stride), as long as the mesh port drains. With stores that fill whole lines at 50% nonzero density or less, the mesh port keeps up with the store port when the router's ``mesh_credit`` pulse for a flit comes at most P - 4 cycles after the cycle in which that flit is on the port, for a pool P. A return of R cycles with P = R + 3 keeps up only while no flit waits in the staging FIFO, because a flit read from the FIFO needs one cycle more. Once flits wait in the FIFO, the mesh port carries P / (R + 4) flits per cycle for a pool below R + 4, 0.800 for the reset pool of 8 and a six-cycle return.
+The store port accepts one beat per cycle sustained for every stream of stores, including a stream in which every store goes to one slice (whole lines at a 256-byte stride) and stores that miss a full slice and take a victim, as long as the mesh port drains. With stores that fill whole lines at 50% nonzero density or less, the mesh port keeps up with the store port when the router's ``mesh_credit`` pulse for a flit comes at most P - 4 cycles after the cycle in which that flit is on the port, for a pool P. A return of R cycles with P = R + 3 keeps up only while no flit waits in the staging FIFO, because a flit read from the FIFO needs one cycle more. Once flits wait in the FIFO, the mesh port carries P / (R + 4) flits per cycle for a pool below R + 4, 0.800 for the reset pool of 8 and a six-cycle return.
 
 Reset
 -----

@@ -84,14 +84,14 @@ Each entry holds the fields below. The entries sit behind clock gates whose enab
      - 1 each
      - Open line, and line marked by a flush
 
-A lookup stalls the queue in two cases: a miss that finds neither a free entry nor an entry in the select register, and a flush beat that arrives while an entry of an earlier flush is still closing. The banks have 64 rows. At most ``LINE_ENTRIES`` rows are held by entries, one by the read stage and one by the new line of a miss that takes the selected entry, so a free row is always available when an entry is. The free-row list is a 64-bit vector searched for its lowest set bit. A row taken at an edge leaves the vector one edge later, which keeps the take out of the vector's update path, and it is hidden from the search in between.
+A lookup stalls the queue in two cases: a miss that finds no free entry, no entry in the select register and no victim ready (see Eviction path), and a flush beat that arrives while an entry of an earlier flush is still closing. The banks have 64 rows. At most ``LINE_ENTRIES`` rows are held by entries, one by the read stage and one by the new line of a miss that takes the selected entry, so a free row is always available when an entry is. The free-row list is a 64-bit vector searched for its lowest set bit. A row taken at an edge leaves the vector one edge later, which keeps the take out of the vector's update path, and it is hidden from the search in between.
 
 A flush beat marks every valid entry closing. A closing entry takes no further stores, so a later store to its address opens a new entry, and the closing line is evicted first. Because a flush waits while any entry of an earlier flush is closing, at most one flush is in progress in a slice. Lines of one address therefore leave in the order in which they were opened.
 
 Eviction path
 ~~~~~~~~~~~~~
 
-The eviction path can start one line per cycle. A line reaches the record path three cycles after its decision.
+The eviction path can start one line per cycle. A line reaches the record path three cycles after its decision. A victim has no decision cycle and enters at the select stage, in the lookup cycle of the miss that takes it.
 
 .. list-table::
    :header-rows: 1
@@ -112,15 +112,17 @@ The eviction path can start one line per cycle. A line reaches the record path t
      - Line
      - Read data, mask, address and destination go to the record path (``line_valid``)
 
-The decision applies the eviction rules of the Interface, section Lines, ages and eviction, in their order (closing, age, fill, victim), and takes the lowest entry index among entries of one rule.
+The decision applies the first three eviction rules of the Interface, section Lines, ages and eviction, in their order (closing, age, fill), and takes the lowest entry index among entries of one rule. The victim rule is applied at lookup, below.
 
 The decision reads each entry's closing bit and its age and fill request flags, all of them flops, and masks the request flags with the entry's valid bit. The entry in the select register is left out of the decision, because its bits still show until the end of its select cycle. Its valid and closing bits are cleared at that edge, so an entry is never picked twice for one line. No entry is picked while the record path has no free slot (see Record path).
 
 A store that hits the entry in the decision cycle or earlier writes its bank at the end of the select cycle at the latest, before the read edge, and its mask bits are in the line. A store whose lookup falls in the select cycle would write at the read edge itself, and its mask bits would miss the line, which is invalidated at the end of that cycle. The lookup therefore leaves the selected entry out, and such a store opens a new line (see Model checking, section Results). A waiting miss that finds no free entry takes the selected entry in its select cycle.
 
-The victim is the valid entry of greatest age, the lowest index among equal ages. The search compares ages in pairs within groups of eight entries in one cycle and across the groups in the next, and registers the result, so it reflects the ages of two cycles before. ``LINE_ENTRIES`` must be a multiple of 8 because the search works in groups of eight. The victim is picked only when a miss was blocked at the last edge, no store was written at the last two edges, every entry is valid, no other rule matches and the select register is empty. Under these conditions no entry has been written, freed or taken since the searched cycle, so the victim is still valid, and the waiting miss takes it in its select cycle. A victim is not picked while the select register holds an entry, because the waiting miss takes that entry instead.
+The victim is a valid entry of greatest age. The eviction side keeps a victim queue of three entries, oldest first. In every cycle a search compares the ages of the valid entries outside the queue and the select register, in a tree of pairs that takes the lower index among equal ages, and the oldest of them fills the first empty place of the queue at the next edge. An entry leaves the queue when it is written, because its age then starts again at zero, and when it is no longer valid. Ages grow together and saturate together, so no entry outside the queue is ever older than one inside it. At most one entry is written per cycle, so in a stream of misses the search refills the queue as fast as the misses take its head.
 
-Closing lines come first because a flush must finish and because the closing line must leave ahead of the new line of its address. Age comes ahead of fill because a stream of full lines can keep the fill rule matching in every cycle. If fill came first, an aged line would wait as long as that stream lasts, with its stores held back from the destination. With age first, an aged line is taken at the next decision and the full lines are delayed by one cycle for each aged line. The victim rule comes last because it only serves a store that is waiting for an entry.
+A store that misses with no free entry takes the head of the queue in its lookup cycle, when every entry is valid, the select register is empty, no closing, age or fill request is waiting and a record slot is free. That cycle is the victim's select cycle. The victim's row, mask, line address and destination are loaded into the read registers at its end, while the entry loads the new line and a free row. The victim is therefore read in the next cycle and leaves the slice as any other line does. A victim is not taken while the select register holds an entry, because the miss takes that entry instead, and not while another rule matches, because that line is picked at the same decision and the miss takes it one cycle later. A free or selected entry loads every store and only its valid bit waits for the hit result, but the victim holds an open line, so its tag, mask and age load only a store that takes it.
+
+Closing lines come first because a flush must finish and because the closing line must leave ahead of the new line of its address. Age comes ahead of fill because a stream of full lines can keep the fill rule matching in every cycle. If fill came first, an aged line would wait as long as that stream lasts, with its stores held back from the destination. With age first, an aged line is taken at the next decision and the full lines are delayed by one cycle for each aged line. The victim rule comes last because it only serves a store that finds no entry. A stream of stores that each miss a full slice runs at one store per cycle, each taking the victim that the queue holds for it.
 
 Record path
 ~~~~~~~~~~~

@@ -8,10 +8,13 @@ module wcg_evict_select import wcg_pkg::*; (
   input  logic [LINE_ENTRIES-1:0] entry_age_request,
   input  logic [LINE_ENTRIES-1:0] entry_fill_request,
   input  logic [5:0]              entry_age [LINE_ENTRIES],
-  input  logic                    victim_wanted,
+  input  logic [LINE_ENTRIES-1:0] entry_written,
   input  logic                    line_credit,
   output logic [LINE_ENTRIES-1:0] select,
   output logic                    select_any,
+  output logic [LINE_ENTRIES-1:0] victim,
+  output logic                    victim_ready,
+  input  logic                    victim_take,
 
   input  logic [5:0]              selected_row,
   input  logic [63:0]             selected_mask,
@@ -27,28 +30,29 @@ module wcg_evict_select import wcg_pkg::*; (
 );
 
   localparam int N = LINE_ENTRIES;
-  localparam int GROUPS = N / 8;
-  localparam int TREE = 2 ** $clog2(GROUPS);
+  localparam int TREE = 2 ** $clog2(N);
   localparam int INDEX_BITS = $clog2(N);
   localparam int CREDIT_BITS = $clog2(RECORD_SLOTS + 1);
+  localparam int QUEUE = 3;
 
   logic [CREDIT_BITS-1:0] credits_q;
   logic                   credit_available;
-  logic [N-1:0]           victim_q;
-  logic [N-1:0]           victim_pick;
+  logic                   spend;
   logic [N-1:0]           closing_request;
   logic [N-1:0]           age_request;
   logic [N-1:0]           fill_request;
+  logic                   request_any;
   logic [N-1:0]           choice;
   logic [N-1:0]           pick;
   logic                   pick_any;
 
-  logic [6:0]             group_key [GROUPS];
-  logic [INDEX_BITS-1:0]  group_index [GROUPS];
-  logic [6:0]             group_key_q [GROUPS];
-  logic [INDEX_BITS-1:0]  group_index_q [GROUPS];
-  logic                   victim_valid;
-  logic [INDEX_BITS-1:0]  victim_index;
+  logic [N-1:0]           oldest_q [QUEUE];
+  logic [QUEUE-1:0]       oldest_live;
+  logic [N-1:0]           oldest_next [QUEUE];
+  logic [N-1:0]           search_skip;
+  logic [N-1:0]           search_result;
+  logic                   search_valid;
+  logic [INDEX_BITS-1:0]  search_index;
 
   logic [63:0]            read_mask_q;
   logic [31:0]            read_line_q;
@@ -66,14 +70,17 @@ module wcg_evict_select import wcg_pkg::*; (
   endfunction
 
   // record slots
+  // a pick and a victim never spend in one cycle, since the victim waits for
+  // every request to be served
   assign credit_available = credits_q != '0;
+  assign spend = pick_any || victim_take;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       credits_q <= CREDIT_BITS'(RECORD_SLOTS);
-    end else if (pick_any && !line_credit) begin
+    end else if (spend && !line_credit) begin
       credits_q <= credits_q - 1'b1;
-    end else if (line_credit && !pick_any) begin
+    end else if (line_credit && !spend) begin
       credits_q <= credits_q + 1'b1;
     end
   end
@@ -85,23 +92,20 @@ module wcg_evict_select import wcg_pkg::*; (
   assign age_request = entry_age_request & entry_valid & ~select;
   assign fill_request = entry_fill_request & entry_valid & ~select;
 
-  // a victim is not needed while a selected entry can take the waiting miss
-  assign victim_pick = victim_q & {N{victim_wanted && &entry_valid && !select_any}};
+  assign request_any = |closing_request || |age_request || |fill_request;
 
   always_comb begin
     if (|closing_request) begin
       choice = first_one(closing_request);
     end else if (|age_request) begin
       choice = first_one(age_request);
-    end else if (|fill_request) begin
-      choice = first_one(fill_request);
     end else begin
-      choice = victim_pick;
+      choice = first_one(fill_request);
     end
   end
 
   assign pick = {N{credit_available}} & choice;
-  assign pick_any = credit_available && (|closing_request || |age_request || |fill_request || |victim_pick);
+  assign pick_any = credit_available && request_any;
 
   // select register, cycle 1
   always_ff @(posedge clk) begin
@@ -114,46 +118,33 @@ module wcg_evict_select import wcg_pkg::*; (
     end
   end
 
-  // victim search, pairwise tree over two cycles
-  // each stage carries the ages it compared, so both stages judge one snapshot
+  // Victim queue, the oldest entries oldest first. An entry leaves it when it is
+  // written (age restarted or a new line) or is no longer valid. Every other
+  // entry is at most as old as the entries in the queue, because ages only
+  // grow together and a written entry starts again at zero. At most one entry
+  // is written per cycle, so one search per cycle keeps the queue filled in a
+  // stream of misses that each take the head.
   always_comb begin
-    logic [6:0]            key1 [N/2];
-    logic [INDEX_BITS-1:0] index1 [N/2];
-    logic [6:0]            key2 [N/4];
-    logic [INDEX_BITS-1:0] index2 [N/4];
-    for (int i = 0; i < N/2; i++) begin
-      if ({entry_valid[2*i+1], entry_age[2*i+1]} > {entry_valid[2*i], entry_age[2*i]}) begin
-        key1[i] = {entry_valid[2*i+1], entry_age[2*i+1]};
-        index1[i] = INDEX_BITS'(2*i+1);
-      end else begin
-        key1[i] = {entry_valid[2*i], entry_age[2*i]};
-        index1[i] = INDEX_BITS'(2*i);
-      end
+    for (int i = 0; i < QUEUE; i++) begin
+      oldest_live[i] = |(oldest_q[i] & entry_valid & ~entry_written);
     end
-    for (int i = 0; i < N/4; i++) begin
-      if (key1[2*i+1] > key1[2*i]) begin
-        key2[i] = key1[2*i+1];
-        index2[i] = index1[2*i+1];
-      end else begin
-        key2[i] = key1[2*i];
-        index2[i] = index1[2*i];
-      end
-    end
-    for (int i = 0; i < GROUPS; i++) begin
-      if (key2[2*i+1] > key2[2*i]) begin
-        group_key[i] = key2[2*i+1];
-        group_index[i] = index2[2*i+1];
-      end else begin
-        group_key[i] = key2[2*i];
-        group_index[i] = index2[2*i];
+  end
+
+  always_comb begin
+    victim = '0;
+    for (int i = QUEUE - 1; i >= 0; i--) begin
+      if (oldest_live[i]) begin
+        victim = oldest_q[i];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    group_key_q <= group_key;
-    group_index_q <= group_index;
-  end
+  // A miss takes the selected entry while there is one, and a victim only when
+  // every entry is valid. The victim is read in the cycle it is taken.
+  assign victim_ready = |oldest_live && &entry_valid && credit_available && !select_any && !request_any;
+
+  // search over the entries outside the queue and the select register
+  assign search_skip = oldest_q[0] | oldest_q[1] | oldest_q[2] | select;
 
   always_comb begin
     logic [6:0]            key [2*TREE];
@@ -161,8 +152,8 @@ module wcg_evict_select import wcg_pkg::*; (
     key[0] = '0;
     index[0] = '0;
     for (int i = 0; i < TREE; i++) begin
-      key[TREE+i] = (i < GROUPS) ? group_key_q[i] : '0;
-      index[TREE+i] = (i < GROUPS) ? group_index_q[i] : '0;
+      key[TREE+i] = (i < N) ? {entry_valid[i] && !search_skip[i], entry_age[i]} : '0;
+      index[TREE+i] = INDEX_BITS'(i);
     end
     for (int i = TREE - 1; i >= 1; i--) begin
       if (key[2*i+1] > key[2*i]) begin
@@ -173,12 +164,36 @@ module wcg_evict_select import wcg_pkg::*; (
         index[i] = index[2*i];
       end
     end
-    victim_valid = key[1][6];
-    victim_index = index[1];
+    search_valid = key[1][6];
+    search_index = index[1];
+  end
+
+  assign search_result = N'(search_valid) << search_index;
+
+  // live entries move up, and the search result fills the first empty place
+  always_comb begin
+    int fill;
+    fill = 0;
+    for (int i = 0; i < QUEUE; i++) begin
+      oldest_next[i] = '0;
+    end
+    for (int i = 0; i < QUEUE; i++) begin
+      if (oldest_live[i]) begin
+        oldest_next[fill] = oldest_q[i];
+        fill = fill + 1;
+      end
+    end
+    if (fill < QUEUE) begin
+      oldest_next[fill] = search_result;
+    end
   end
 
   always_ff @(posedge clk) begin
-    victim_q <= N'(victim_valid) << victim_index;
+    if (reset) begin
+      oldest_q <= '{default: '0};
+    end else begin
+      oldest_q <= oldest_next;
+    end
   end
 
   // read stage, cycle 2
@@ -187,14 +202,14 @@ module wcg_evict_select import wcg_pkg::*; (
       read_enable <= 1'b0;
       line_valid <= 1'b0;
     end else begin
-      read_enable <= select_any;
+      read_enable <= select_any || victim_take;
       line_valid <= read_enable;
     end
   end
 
   wcg_clock_gate u_read_gate (
     .clk(clk),
-    .enable(select_any || reset),
+    .enable(select_any || victim_ready || reset),
     .scan_en(scan_en),
     .gated_clk(read_clk)
   );

@@ -71,7 +71,10 @@ module wcg_slice import wcg_pkg::*; (
   logic [N-1:0] entry_age_request;
   logic [N-1:0] entry_fill_request;
   logic [5:0]   entry_age [N];
-  logic         victim_wanted;
+  logic [N-1:0] entry_written;
+  logic [N-1:0] victim;
+  logic         victim_ready;
+  logic         victim_take;
   logic [5:0]   selected_row;
   logic [63:0]  selected_mask;
   logic [31:0]  selected_line;
@@ -176,12 +179,15 @@ module wcg_slice import wcg_pkg::*; (
     .store_row(store_row),
     .select(select),
     .select_any(select_any),
+    .victim(victim),
+    .victim_ready(victim_ready),
+    .victim_take(victim_take),
+    .entry_written(entry_written),
     .entry_valid(entry_valid),
     .entry_closing(entry_closing),
     .entry_age_request(entry_age_request),
     .entry_fill_request(entry_fill_request),
     .entry_age(entry_age),
-    .victim_wanted(victim_wanted),
     .selected_row(selected_row),
     .selected_mask(selected_mask),
     .selected_line(selected_line),
@@ -227,10 +233,13 @@ module wcg_slice import wcg_pkg::*; (
     .entry_age_request(entry_age_request),
     .entry_fill_request(entry_fill_request),
     .entry_age(entry_age),
-    .victim_wanted(victim_wanted),
+    .entry_written(entry_written),
     .line_credit(line_credit),
     .select(select),
     .select_any(select_any),
+    .victim(victim),
+    .victim_ready(victim_ready),
+    .victim_take(victim_take),
     .selected_row(selected_row),
     .selected_mask(selected_mask),
     .selected_line(selected_line),

@@ -23,12 +23,15 @@ module wcg_tag_cam import wcg_pkg::*; (
 
   input  logic [LINE_ENTRIES-1:0] select,
   input  logic                    select_any,
+  input  logic [LINE_ENTRIES-1:0] victim,
+  input  logic                    victim_ready,
+  output logic                    victim_take,
+  output logic [LINE_ENTRIES-1:0] entry_written,
   output logic [LINE_ENTRIES-1:0] entry_valid,
   output logic [LINE_ENTRIES-1:0] entry_closing,
   output logic [LINE_ENTRIES-1:0] entry_age_request,
   output logic [LINE_ENTRIES-1:0] entry_fill_request,
   output logic [5:0]              entry_age [LINE_ENTRIES],
-  output logic                    victim_wanted,
   output logic [5:0]              selected_row,
   output logic [63:0]             selected_mask,
   output logic [31:0]             selected_line,
@@ -47,6 +50,8 @@ module wcg_tag_cam import wcg_pkg::*; (
   logic [N-1:0]  free;
   logic [N-1:0]  free_first;
   logic [N-1:0]  take;
+  logic [N-1:0]  victim_taken;
+  logic [N-1:0]  stage;
   logic [N-1:0]  written;
   logic [31:0]   entry_line [N];
   logic [7:0]    entry_dest [N];
@@ -73,8 +78,6 @@ module wcg_tag_cam import wcg_pkg::*; (
   logic [2:0]    count_part_q [16];
   logic [6:0]    count_value;
   logic          count_full;
-  logic          waiting_q;
-  logic [1:0]    quiet_q;
   logic          count_clk;
 
   // lowest set bit, log-depth prefix
@@ -100,15 +103,20 @@ module wcg_tag_cam import wcg_pkg::*; (
   assign free_first = first_one(free);
 
   // a store meeting its line in the select cycle misses it, and a miss with
-  // no free entry takes the selected entry
+  // no free entry takes the selected entry, or else the victim
   assign hit_any = |hit;
   assign take = (|free) ? free_first : select;
-  assign take_any = (|free) || select_any;
+  assign take_any = (|free) || select_any || victim_ready;
   assign allocate_ok = take_any && row_available;
   assign miss = store_present && !hit_any;
   assign allocate_go = miss && allocate_ok;
-  assign claim = {N{store_present}} & take;
-  assign allocate = {N{allocate_go}} & take;
+  assign victim_take = allocate_go && !(|free) && !select_any;
+  assign victim_taken = {N{victim_take}} & victim;
+
+  // A free or selected entry loads every store, but the victim holds an open
+  // line, so it loads only a store that takes it.
+  assign claim = ({N{store_present}} & take) | victim_taken;
+  assign allocate = ({N{allocate_go}} & take) | victim_taken;
   assign written = hit | allocate;
   assign flush_go = flush_present && !any_closing;
 
@@ -169,14 +177,16 @@ module wcg_tag_cam import wcg_pkg::*; (
     );
   end
 
-  // selected line
+  // selected line, or the victim when the select register is empty
+  assign stage = select_any ? select : victim;
+
   always_comb begin
     selected_row = '0;
     selected_mask = '0;
     selected_line = '0;
     selected_dest = '0;
     for (int e = 0; e < N; e++) begin
-      if (select[e]) begin
+      if (stage[e]) begin
         selected_row = selected_row | entry_row[e];
         selected_mask = selected_mask | entry_mask[e];
         selected_line = selected_line | entry_line[e];
@@ -234,23 +244,6 @@ module wcg_tag_cam import wcg_pkg::*; (
 
   assign count_full = count_value >= fill_limit;
 
-  // victim request
-  // the victim search reads the ages two cycles late, so a victim is used only
-  // after two edges without a hit or allocation and while a miss is blocked
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      waiting_q <= 1'b0;
-      quiet_q <= '0;
-    end else begin
-      waiting_q <= miss && !allocate_ok;
-      if (store_write) begin
-        quiet_q <= '0;
-      end else if (quiet_q != 2'd3) begin
-        quiet_q <= quiet_q + 2'd1;
-      end
-    end
-  end
-
-  assign victim_wanted = waiting_q && quiet_q >= 2'd2;
+  assign entry_written = written_q;
 
 endmodule
