@@ -148,7 +148,7 @@ A line leaves its slice as one record when it is evicted. In each cycle in which
 3. A line whose written-byte count is at least ``FILL_LIMIT``.
 4. The oldest line, when a store misses and no entry is free (the victim).
 
-Which line is taken among several that match one rule is free. A store whose lookup falls in the decision cycle of its line or earlier merges into the line. A store whose lookup falls in any later cycle opens a new line, and the destination sees both records, in order. In a quiet gateway, with a store accepted at edge 0 that completes a line to ``FILL_LIMIT``, a store to that line accepted at edge 2 merges, and one accepted at edge 3 opens a new line. Near an age eviction, whether a store to the line merges into its record, restarts its age or opens a new line is free.
+Which line is taken among several that match one rule is free. A store whose lookup falls in the decision cycle of its line or earlier merges into the line. The decision cycle of a victim is the lookup cycle of the store that takes it. A store whose lookup falls in any later cycle opens a new line, and the destination sees both records, in order. In a quiet gateway, with a store accepted at edge 0 that completes a line to ``FILL_LIMIT``, a store to that line accepted at edge 2 merges, and one accepted at edge 3 opens a new line. Near an age eviction, whether a store to the line merges into its record, restarts its age or opens a new line is free.
 
 A flush marks every open line of every slice as closing. A closing line takes no more stores, so a store to its address opens a new line. A flush waits until every line of an earlier flush has left. For every line address, records leave the gateway in the order in which their lines were opened, so a receiver that applies records in arrival order, each under its written-byte mask, ends with the bytes of the last store to each byte.
 
@@ -207,7 +207,7 @@ Timing seen at the ports
 
 In a quiet gateway with credits available, a store that completes a line to ``FILL_LIMIT`` is accepted at edge 0, and the slice makes the eviction decision for that line in the cycle after edge 5 (cycle 6). The head flit of its record is on the mesh port (``mesh_valid`` high) at most 15 cycles after that decision cycle. The testbench measures the eviction latency as the cycle of ``mesh_valid`` with ``mesh_head`` minus the cycle of acceptance minus 6.
 
-The store port accepts one beat per cycle sustained for every stream of stores, including a stream in which every store goes to one slice (whole lines at a 256-byte stride) and stores that miss a full slice and take a victim, as long as the mesh port drains. With stores that fill whole lines at 50% nonzero density or less, the mesh port keeps up with the store port when the router's ``mesh_credit`` pulse for a flit comes at most P - 4 cycles after the cycle in which that flit is on the port, for a pool P. A return of R cycles with P = R + 3 keeps up only while no flit waits in the staging FIFO, because a flit read from the FIFO needs one cycle more. Once flits wait in the FIFO, the mesh port carries P / (R + 4) flits per cycle for a pool below R + 4, 0.800 for the reset pool of 8 and a six-cycle return.
+The store port accepts one beat per cycle sustained, including a stream in which every store goes to one slice (whole lines at a 256-byte stride) and a stream in which every store misses a full slice and takes a victim, as long as the mesh port drains and each slice packs its records as fast as its lines leave. A slice packs one 16-lane chunk per cycle, and a record of 10 + n lanes takes one chunk for n of 6 or less, two for n of 7 to 22 and three above. A stream of misses on one slice whose victims have n nonzero elements therefore runs at one store per cycle for n of 6 or less and at 0.500 for n of 7 to 22. With stores that fill whole lines at 50% nonzero density or less, the mesh port keeps up with the store port when the router's ``mesh_credit`` pulse for a flit comes at most P - 4 cycles after the cycle in which that flit is on the port, for a pool P. A return of R cycles with P = R + 3 keeps up only while no flit waits in the staging FIFO, because a flit read from the FIFO needs one cycle more. Once flits wait in the FIFO, the mesh port carries P / (R + 4) flits per cycle for a pool below R + 4, 0.800 for the reset pool of 8 and a six-cycle return.
 
 Reset
 -----

@@ -49,7 +49,7 @@ Store path
 The store path takes one store per cycle in three stages.
 
 1. Input queue. Beats from the slice edge register enter a queue of ``DIST_CREDITS`` entries. A slot is returned to the top on ``dist_credit`` when its beat leaves the queue.
-2. Lookup. The line address is compared with every valid entry that is not closing and not in the eviction select register. On a hit the written-byte mask of the entry is updated and its age is cleared. On a miss the lowest free entry is taken together with the lowest free row. When no entry is free, the miss takes the entry in the select register, and with the select register empty it waits. A store with an all-zero byte mask is dropped here. Lookup and update complete in one cycle, so the next store sees the updated CAM without a bypass.
+2. Lookup. The line address is compared with every valid entry that is not closing and not in the eviction select register. On a hit the written-byte mask of the entry is updated and its age is cleared. On a miss the lowest free entry is taken together with the lowest free row. When no entry is free, the miss takes the entry in the select register, or with the select register empty the victim under the conditions of section Eviction path, and otherwise it waits. A store with an all-zero byte mask is dropped here. Lookup and update complete in one cycle, so the next store sees the updated CAM without a bypass.
 3. Write. The registered row address, data and bit mask go to the four banks of the addressed half. An allocating store writes all eight banks under a full mask, with its unwritten bytes and the other half as zero, so a new line needs no separate clear.
 
 The written-byte count follows the mask one cycle later and is recomputed from the mask of the entry just written, with the popcount split over the lookup and count cycles. This keeps a 32-bit popcount out of the lookup loop. The count and the fill request flag are registered at the end of the cycle after the store's lookup, so the eviction decision sees a filled line two cycles after that lookup.
@@ -118,16 +118,18 @@ The decision reads each entry's closing bit and its age and fill request flags, 
 
 A store that hits the entry in the decision cycle or earlier writes its bank at the end of the select cycle at the latest, before the read edge, and its mask bits are in the line. A store whose lookup falls in the select cycle would write at the read edge itself, and its mask bits would miss the line, which is invalidated at the end of that cycle. The lookup therefore leaves the selected entry out, and such a store opens a new line (see Model checking, section Results). A waiting miss that finds no free entry takes the selected entry in its select cycle.
 
-The victim is a valid entry of greatest age. The eviction side keeps a victim queue of three entries, oldest first. In every cycle a search compares the ages of the valid entries outside the queue and the select register, in a tree of pairs that takes the lower index among equal ages, and the oldest of them fills the first empty place of the queue at the next edge. An entry leaves the queue when it is written, because its age then starts again at zero, and when it is no longer valid. Ages grow together and saturate together, so no entry outside the queue is ever older than one inside it. At most one entry is written per cycle, so in a stream of misses the search refills the queue as fast as the misses take its head.
+The victim is a valid entry of greatest age. The eviction side keeps a victim queue of three entries, oldest first, and a search that gives one result per cycle and takes two cycles for it. The first cycle finds the two oldest of each group of eight entries, among the valid entries outside the queue and the select register, and registers them. The second drops any of them that has joined the queue, been selected, been written or been freed since, takes the oldest of those left, the lower index among equal ages, and puts it in the first empty place of the queue at its end. When both entries of a group are dropped, the group's third is not known, so that cycle puts no entry in the queue. ``LINE_ENTRIES`` must be a multiple of 8 because the search works in groups of eight. An entry leaves the queue when it is written, because its age then starts again at zero, and when it is no longer valid. The queue is checked against the entry written at the last edge in every cycle, so an entry that the search puts in the queue at the same edge at which a store writes it leaves again before it can be taken. Ages grow together and saturate together, so no entry outside the queue is ever older than one inside it. At most one entry is written per cycle, and in a stream of misses a group loses at most the entry that joined the queue at the last edge, so the search refills the queue as fast as the misses take its head.
 
-A store that misses with no free entry takes the head of the queue in its lookup cycle, when every entry is valid, the select register is empty, no closing, age or fill request is waiting and a record slot is free. That cycle is the victim's select cycle. The victim's row, mask, line address and destination are loaded into the read registers at its end, while the entry loads the new line and a free row. The victim is therefore read in the next cycle and leaves the slice as any other line does. A victim is not taken while the select register holds an entry, because the miss takes that entry instead, and not while another rule matches, because that line is picked at the same decision and the miss takes it one cycle later. A free or selected entry loads every store and only its valid bit waits for the hit result, but the victim holds an open line, so its tag, mask and age load only a store that takes it.
+A store that misses with no free entry takes the head of the queue in its lookup cycle, when the select register is empty, no closing, age or fill request is waiting and a record slot is free. That cycle is the victim's decision and select cycle, and the victim spends a record slot in it. The victim's row, mask, line address and destination are loaded into the read registers at its end, while the entry loads the new line and a free row, and its age and fill request flags are cleared as at every take. The victim is therefore read in the next cycle and leaves the slice as any other line does. A victim is not taken while the select register holds an entry, because the miss takes that entry instead, and not while another rule matches, because that line is picked at the same decision and the miss takes it one cycle later. A free or selected entry loads every store and only its valid bit waits for the hit result, but the victim holds an open line, so its tag, mask and age load only a store that takes it.
+
+The request flags reach the lookup too late to gate the take, so the victim waits on a flag registered at the last edge instead. The flag is computed from each entry's state before the lookup: it is set when an entry outside the select register is closing or being marked by a flush, when its next age reaches ``AGE_LIMIT``, when its next count reaches ``FILL_LIMIT``, and while either limit is 0. It is therefore set in every cycle in which a request is waiting, and sometimes also when a store that restarts the age has removed the request, so a victim can wait one cycle longer than it needs but never takes a line while another rule matches.
 
 Closing lines come first because a flush must finish and because the closing line must leave ahead of the new line of its address. Age comes ahead of fill because a stream of full lines can keep the fill rule matching in every cycle. If fill came first, an aged line would wait as long as that stream lasts, with its stores held back from the destination. With age first, an aged line is taken at the next decision and the full lines are delayed by one cycle for each aged line. The victim rule comes last because it only serves a store that finds no entry. A stream of stores that each miss a full slice runs at one store per cycle, each taking the victim that the queue holds for it.
 
 Record path
 ~~~~~~~~~~~
 
-The record path holds ``RECORD_SLOTS`` (9) lines, in a line queue of ``RECORD_SLOTS`` - 4 entries and the four compression stages behind it. The eviction side holds one credit per slot and spends one at each decision. A credit comes back on a registered pulse in the cycle after a line leaves the last stage, so a line always finds room. When the queue is empty and the first stage can take the line, the line bypasses the queue. A stage moves on when the stage after it is empty or is emptying in that cycle, so lines close up behind a stall at the packer.
+The record path holds ``RECORD_SLOTS`` (9) lines, in a line queue of ``RECORD_SLOTS`` - 4 entries and the four compression stages behind it. The eviction side holds one credit per slot and spends one at each decision and at each victim take, which never fall in one cycle. A credit comes back on a registered pulse in the cycle after a line leaves the last stage, so a line always finds room. When the queue is empty and the first stage can take the line, the line bypasses the queue. A stage moves on when the stage after it is empty or is emptying in that cycle, so lines close up behind a stall at the packer.
 
 .. list-table::
    :header-rows: 1

@@ -28,7 +28,6 @@ type
   half_t: 0..1;
   sequence_t: 0..STORES;
   aging_t: 0..3;
-  quiet_t: 0..2;
 
   -- buffer data: a store id, or ZERO_DATA for an allocation fill
   data_t: 0..STORES;
@@ -84,10 +83,8 @@ var
   queue_kind: input_kind_t;
   queue_id: store_t;
 
-  -- tag CAM, victim request, free list and buffer
+  -- tag CAM, free list and buffer
   entry: array[entry_t] of entry_record_t;
-  waiting: boolean;
-  quiet: quiet_t;
   free: array[row_t] of boolean;
   taken_valid: boolean;
   taken_row: row_t;
@@ -102,10 +99,9 @@ var
   write_half: half_t;
   write_id: store_t;
 
-  -- select register, and whether it holds a victim
+  -- select register
   select_valid: boolean;
   select_entry: entry_t;
-  select_victim: boolean;
 
   -- read stage
   read_valid: boolean;
@@ -151,11 +147,6 @@ begin
   return select_valid & select_entry = e;
 end;
 
-function victim_selected(): boolean;
-begin
-  return select_valid & select_victim;
-end;
-
 -- the entry in the select register takes no hit
 function hit_entry(e: entry_t; a: address_t): boolean;
 begin
@@ -191,16 +182,13 @@ begin
   endexists;
 end;
 
--- a miss blocked at the last edge, two edges without a store write, every
--- entry valid and the select register empty
-function victim_wanted(): boolean;
+-- a store that misses with every entry valid, the select register empty, no
+-- request waiting, a record slot and a row free takes a victim at lookup
+function victim_taken(stall: boolean): boolean;
 begin
-  return waiting & quiet = 2 & !select_valid & !free_entry_present();
-end;
-
-function victim_path(stall: boolean): boolean;
-begin
-  return !stall & !priority_candidate() & victim_wanted();
+  return !stall & queue_valid & queue_kind = IN_STORE & !select_valid &
+    !free_entry_present() & !priority_candidate() & any_row_available() &
+    !(exists e: entry_t do hit_entry(e, store[queue_id].address) endexists);
 end;
 
 procedure clear_entry(e: entry_t);
@@ -233,8 +221,6 @@ begin
   for e: entry_t do
     clear_entry(e);
   endfor;
-  waiting := false;
-  quiet := 2;
   for r: row_t do
     free[r] := true;
   endfor;
@@ -254,7 +240,6 @@ begin
 
   select_valid := false;
   undefine select_entry;
-  undefine select_victim;
 
   read_valid := false;
   undefine read_line;
@@ -279,11 +264,9 @@ var
   r: row_t;
   pick_valid: boolean;
   pick_entry: entry_t;
-  pick_victim: boolean;
+  victim: boolean;
   popped: boolean;
   hit: boolean;
-  blocked: boolean;
-  store_write: boolean;
   allocated_row: boolean;
   refilled: boolean;
   chosen: entry_t;
@@ -307,10 +290,11 @@ begin
     endif;
   endfor;
 
-  -- decision: closing, aged, full, then the victim of a waiting miss, from
-  -- the registered flags and never the entry in the select register
+  victim := victim_taken(stall);
+
+  -- decision: closing, aged, full, from the registered flags and never the
+  -- entry in the select register
   pick_valid := false;
-  pick_victim := false;
   undefine pick_entry;
   if !stall then
     for e: entry_t do
@@ -334,21 +318,25 @@ begin
         pick_entry := e;
       endif;
     endfor;
-    if !pick_valid & victim_wanted() then
-      pick_valid := true;
-      pick_victim := true;
-      pick_entry := v;
-    endif;
+  endif;
+  if victim & pick_valid then
+    error "victim and decision pick spend one record slot";
   endif;
 
-  -- the read registers take the selected line as it stands at the start
-  -- of the cycle
+  -- the read registers take the selected line, or the victim, as it stands
+  -- at the start of the cycle
   undefine next_read_line;
   if select_valid then
     if !entry[select_entry].valid then
       error "select register holds a free entry";
     endif;
     next_read_line := entry[select_entry].line;
+  endif;
+  if victim then
+    if select_valid then
+      error "victim taken beside the selected entry";
+    endif;
+    next_read_line := entry[v].line;
   endif;
 
   -- read stage
@@ -414,8 +402,6 @@ begin
 
   -- lookup
   popped := false;
-  blocked := false;
-  store_write := false;
   allocated_row := false;
   refilled := false;
   next_write_valid := false;
@@ -462,7 +448,8 @@ begin
             endif;
           endfor;
 
-          -- a miss takes the lowest free entry, else the selected one
+          -- a miss takes the lowest free entry, else the selected one, else
+          -- the victim
           undefine chosen;
           if !hit then
             for e: entry_t do
@@ -472,6 +459,9 @@ begin
             endfor;
             if isundefined(chosen) & select_valid then
               chosen := select_entry;
+            endif;
+            if isundefined(chosen) & victim then
+              chosen := v;
             endif;
           endif;
 
@@ -484,10 +474,7 @@ begin
                 r := x;
               endif;
             endfor;
-            if victim_selected() & chosen != select_entry then
-              error "victim entry not refilled by its miss";
-            endif;
-            if selected(chosen) then
+            if selected(chosen) | (victim & chosen = v) then
               refilled := true;
             endif;
             alias n: entry[chosen] do
@@ -523,31 +510,20 @@ begin
             undefine s.half;
             undefine s.destination;
             popped := true;
-            store_write := true;
-          else
-            blocked := true;
           endif;
         endif;
       endalias;
     endif;
   endif;
 
-  if victim_selected() & !refilled then
-    error "victim selected without a miss to take it";
+  if victim & !refilled then
+    error "victim not refilled by its miss";
   endif;
 
   -- the selected entry leaves the CAM at the end of its select cycle
   if select_valid & !refilled then
     clear_entry(select_entry);
     next_count[select_entry] := 0;
-  endif;
-
-  -- victim request registers
-  waiting := blocked;
-  if store_write then
-    quiet := 0;
-  elsif quiet < 2 then
-    quiet := quiet + 1;
   endif;
 
   write_valid := next_write_valid;
@@ -695,16 +671,14 @@ begin
     undefine head_destination;
   endif;
 
-  read_valid := select_valid;
+  read_valid := select_valid | victim;
   read_line := next_read_line;
 
   select_valid := pick_valid;
   if pick_valid then
     select_entry := pick_entry;
-    select_victim := pick_victim;
   else
     undefine select_entry;
-    undefine select_victim;
   endif;
 
   -- age limit reached in this cycle
@@ -725,12 +699,13 @@ end;
 function cycle_allowed(stall: boolean; aging: aging_t; v: entry_t; other: other_t): boolean;
 begin
   return
-    (stall -> (priority_candidate() | victim_wanted())) &
+    (stall -> (priority_candidate() | victim_taken(false))) &
     (forall e: entry_t do
-       bit(aging, e) -> (entry[e].valid & !entry[e].closing & !entry[e].aged & !selected(e))
+       bit(aging, e) ->
+         (entry[e].valid & !entry[e].closing & !entry[e].aged & !selected(e) &
+          !(victim_taken(stall) & e = v))
      endforall) &
-    (victim_path(stall) -> (entry[v].valid & !entry[v].closing)) &
-    (!victim_path(stall) -> v = 0) &
+    (!victim_taken(stall) -> v = 0) &
     (other < DESTINATIONS -> (!read_valid & stores_sent < STORES));
 end;
 
@@ -763,7 +738,8 @@ begin
   mask := 0;
   weight := 1;
   for e: entry_t do
-    if entry[e].valid & !entry[e].closing & !entry[e].aged & !selected(e) then
+    if entry[e].valid & !entry[e].closing & !entry[e].aged & !selected(e) &
+       !(victim_taken(false) & e = 0) then
       mask := mask + weight;
     endif;
     if e < ENTRIES - 1 then
@@ -773,28 +749,17 @@ begin
   return mask;
 end;
 
-function drain_victim(): entry_t;
-begin
-  if victim_path(false) then
-    for e: entry_t do
-      if entry[e].valid & !entry[e].closing then
-        return e;
-      endif;
-    endfor;
-  endif;
-  return 0;
-end;
-
 -- no input, no stall and every open entry at AGE_LIMIT, so every store and
 -- flush taken so far must leave within DRAIN_LIMIT cycles. The cycles run
--- in one rule, because each of them is also a cycle rule.
+-- in one rule, because each of them is also a cycle rule. Every entry is
+-- valid when a victim is taken, so entry 0 stands for the victim.
 rule "drain"
   !idle()
 ==>
 begin
   for i := 1 to DRAIN_LIMIT do
     if !idle() then
-      cycle(false, aging_all(), drain_victim(), DESTINATIONS);
+      cycle(false, aging_all(), 0, DESTINATIONS);
     endif;
   endfor;
   if !idle() then
@@ -851,7 +816,7 @@ ruleset stall: boolean; aging: aging_t; v: entry_t do
       ==>
       begin
         cycle(stall, aging, v, DESTINATIONS);
-          if !queue_valid then
+        if !queue_valid then
           take_store(IN_STORE, a, h, d);
         endif;
       end;

@@ -9,6 +9,7 @@ module wcg_evict_select import wcg_pkg::*; (
   input  logic [LINE_ENTRIES-1:0] entry_fill_request,
   input  logic [5:0]              entry_age [LINE_ENTRIES],
   input  logic [LINE_ENTRIES-1:0] entry_written,
+  input  logic                    request_soon,
   input  logic                    line_credit,
   output logic [LINE_ENTRIES-1:0] select,
   output logic                    select_any,
@@ -30,7 +31,8 @@ module wcg_evict_select import wcg_pkg::*; (
 );
 
   localparam int N = LINE_ENTRIES;
-  localparam int TREE = 2 ** $clog2(N);
+  localparam int GROUPS = N / 8;
+  localparam int TREE = 2 ** $clog2(GROUPS);
   localparam int INDEX_BITS = $clog2(N);
   localparam int CREDIT_BITS = $clog2(RECORD_SLOTS + 1);
   localparam int QUEUE = 3;
@@ -42,6 +44,7 @@ module wcg_evict_select import wcg_pkg::*; (
   logic [N-1:0]           age_request;
   logic [N-1:0]           fill_request;
   logic                   request_any;
+  logic                   request_near_q;
   logic [N-1:0]           choice;
   logic [N-1:0]           pick;
   logic                   pick_any;
@@ -50,6 +53,15 @@ module wcg_evict_select import wcg_pkg::*; (
   logic [QUEUE-1:0]       oldest_live;
   logic [N-1:0]           oldest_next [QUEUE];
   logic [N-1:0]           search_skip;
+  logic [N-1:0]           search_drop;
+  logic [6:0]             first_key [GROUPS];
+  logic [INDEX_BITS-1:0]  first_index [GROUPS];
+  logic [6:0]             second_key [GROUPS];
+  logic [INDEX_BITS-1:0]  second_index [GROUPS];
+  logic [6:0]             first_key_q [GROUPS];
+  logic [INDEX_BITS-1:0]  first_index_q [GROUPS];
+  logic [6:0]             second_key_q [GROUPS];
+  logic [INDEX_BITS-1:0]  second_index_q [GROUPS];
   logic [N-1:0]           search_result;
   logic                   search_valid;
   logic [INDEX_BITS-1:0]  search_index;
@@ -68,6 +80,44 @@ module wcg_evict_select import wcg_pkg::*; (
     end
     return request & ~(prefix << 1);
   endfunction
+
+  // the two oldest of two sorted pairs, the lower half winning ties
+  task automatic top_two(
+    input  logic [6:0]            low_first_key,
+    input  logic [INDEX_BITS-1:0] low_first_index,
+    input  logic [6:0]            low_second_key,
+    input  logic [INDEX_BITS-1:0] low_second_index,
+    input  logic [6:0]            high_first_key,
+    input  logic [INDEX_BITS-1:0] high_first_index,
+    input  logic [6:0]            high_second_key,
+    input  logic [INDEX_BITS-1:0] high_second_index,
+    output logic [6:0]            out_first_key,
+    output logic [INDEX_BITS-1:0] out_first_index,
+    output logic [6:0]            out_second_key,
+    output logic [INDEX_BITS-1:0] out_second_index
+  );
+    if (high_first_key > low_first_key) begin
+      out_first_key = high_first_key;
+      out_first_index = high_first_index;
+      if (high_second_key > low_first_key) begin
+        out_second_key = high_second_key;
+        out_second_index = high_second_index;
+      end else begin
+        out_second_key = low_first_key;
+        out_second_index = low_first_index;
+      end
+    end else begin
+      out_first_key = low_first_key;
+      out_first_index = low_first_index;
+      if (high_first_key > low_second_key) begin
+        out_second_key = high_first_key;
+        out_second_index = high_first_index;
+      end else begin
+        out_second_key = low_second_key;
+        out_second_index = low_second_index;
+      end
+    end
+  endtask
 
   // record slots
   // a pick and a victim never spend in one cycle, since the victim waits for
@@ -122,8 +172,8 @@ module wcg_evict_select import wcg_pkg::*; (
   // written (age restarted or a new line) or is no longer valid. Every other
   // entry is at most as old as the entries in the queue, because ages only
   // grow together and a written entry starts again at zero. At most one entry
-  // is written per cycle, so one search per cycle keeps the queue filled in a
-  // stream of misses that each take the head.
+  // is written per cycle, so one search result per cycle keeps the queue
+  // filled in a stream of misses that each take the head.
   always_comb begin
     for (int i = 0; i < QUEUE; i++) begin
       oldest_live[i] = |(oldest_q[i] & entry_valid & ~entry_written);
@@ -139,21 +189,101 @@ module wcg_evict_select import wcg_pkg::*; (
     end
   end
 
-  // A miss takes the selected entry while there is one, and a victim only when
-  // every entry is valid. The victim is read in the cycle it is taken.
-  assign victim_ready = |oldest_live && &entry_valid && credit_available && !select_any && !request_any;
+  // The victim waits while any entry requests eviction. The requests are read
+  // from a flag registered at the last edge, which is set for every request
+  // and sometimes without one, because the flags themselves reach this point
+  // too late for the lookup.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_near_q <= 1'b0;
+    end else begin
+      request_near_q <= request_soon;
+    end
+  end
 
-  // search over the entries outside the queue and the select register
+  // A miss takes the selected entry while there is one, and the victim only
+  // when no entry is free. The victim is read in the cycle it is taken.
+  assign victim_ready = |oldest_live && credit_available && !select_any && !request_near_q;
+
+  // Victim search over two cycles. The first keeps the two oldest entries of
+  // each group of eight outside the queue and the select register. The
+  // second drops those that have since joined the queue, been selected,
+  // written or freed, and takes the oldest of what is left. A group that has
+  // lost both is not searched further, and that cycle fills no place.
   assign search_skip = oldest_q[0] | oldest_q[1] | oldest_q[2] | select;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [6:0]            key_a [4];
+      logic [INDEX_BITS-1:0] index_a [4];
+      logic [6:0]            key_b [4];
+      logic [INDEX_BITS-1:0] index_b [4];
+      logic [6:0]            merge_key_a [2];
+      logic [INDEX_BITS-1:0] merge_index_a [2];
+      logic [6:0]            merge_key_b [2];
+      logic [INDEX_BITS-1:0] merge_index_b [2];
+      for (int i = 0; i < 4; i++) begin
+        int low;
+        logic [6:0] key_low;
+        logic [6:0] key_high;
+        low = 8 * g + 2 * i;
+        key_low = {entry_valid[low] && !search_skip[low], entry_age[low]};
+        key_high = {entry_valid[low+1] && !search_skip[low+1], entry_age[low+1]};
+        if (key_high > key_low) begin
+          key_a[i] = key_high;
+          index_a[i] = INDEX_BITS'(low + 1);
+          key_b[i] = key_low;
+          index_b[i] = INDEX_BITS'(low);
+        end else begin
+          key_a[i] = key_low;
+          index_a[i] = INDEX_BITS'(low);
+          key_b[i] = key_high;
+          index_b[i] = INDEX_BITS'(low + 1);
+        end
+      end
+      for (int i = 0; i < 2; i++) begin
+        top_two(key_a[2*i], index_a[2*i], key_b[2*i], index_b[2*i],
+                key_a[2*i+1], index_a[2*i+1], key_b[2*i+1], index_b[2*i+1],
+                merge_key_a[i], merge_index_a[i], merge_key_b[i], merge_index_b[i]);
+      end
+      top_two(merge_key_a[0], merge_index_a[0], merge_key_b[0], merge_index_b[0],
+              merge_key_a[1], merge_index_a[1], merge_key_b[1], merge_index_b[1],
+              first_key[g], first_index[g], second_key[g], second_index[g]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_key_q <= first_key;
+    first_index_q <= first_index;
+    second_key_q <= second_key;
+    second_index_q <= second_index;
+  end
+
+  assign search_drop = search_skip | entry_written | ~entry_valid;
 
   always_comb begin
     logic [6:0]            key [2*TREE];
     logic [INDEX_BITS-1:0] index [2*TREE];
+    logic                  lost;
+    lost = 1'b0;
     key[0] = '0;
     index[0] = '0;
-    for (int i = 0; i < TREE; i++) begin
-      key[TREE+i] = (i < N) ? {entry_valid[i] && !search_skip[i], entry_age[i]} : '0;
-      index[TREE+i] = INDEX_BITS'(i);
+    for (int g = 0; g < TREE; g++) begin
+      key[TREE+g] = '0;
+      index[TREE+g] = '0;
+      if (g < GROUPS) begin
+        if (first_key_q[g][6] && !search_drop[first_index_q[g]]) begin
+          key[TREE+g] = first_key_q[g];
+          index[TREE+g] = first_index_q[g];
+        end else if (first_key_q[g][6] && second_key_q[g][6]) begin
+          if (!search_drop[second_index_q[g]]) begin
+            key[TREE+g] = second_key_q[g];
+            index[TREE+g] = second_index_q[g];
+          end else begin
+            lost = 1'b1;
+          end
+        end
+      end
     end
     for (int i = TREE - 1; i >= 1; i--) begin
       if (key[2*i+1] > key[2*i]) begin
@@ -164,7 +294,7 @@ module wcg_evict_select import wcg_pkg::*; (
         index[i] = index[2*i];
       end
     end
-    search_valid = key[1][6];
+    search_valid = key[1][6] && !lost;
     search_index = index[1];
   end
 
@@ -209,7 +339,7 @@ module wcg_evict_select import wcg_pkg::*; (
 
   wcg_clock_gate u_read_gate (
     .clk(clk),
-    .enable(select_any || victim_ready || reset),
+    .enable(select_any || (victim_ready && &entry_valid) || reset),
     .scan_en(scan_en),
     .gated_clk(read_clk)
   );

@@ -75,6 +75,7 @@ module wcg_slice import wcg_pkg::*; (
   logic [N-1:0] victim;
   logic         victim_ready;
   logic         victim_take;
+  logic         request_soon;
   logic [5:0]   selected_row;
   logic [63:0]  selected_mask;
   logic [31:0]  selected_line;
@@ -183,6 +184,7 @@ module wcg_slice import wcg_pkg::*; (
     .victim_ready(victim_ready),
     .victim_take(victim_take),
     .entry_written(entry_written),
+    .request_soon(request_soon),
     .entry_valid(entry_valid),
     .entry_closing(entry_closing),
     .entry_age_request(entry_age_request),
@@ -234,6 +236,7 @@ module wcg_slice import wcg_pkg::*; (
     .entry_fill_request(entry_fill_request),
     .entry_age(entry_age),
     .entry_written(entry_written),
+    .request_soon(request_soon),
     .line_credit(line_credit),
     .select(select),
     .select_any(select_any),

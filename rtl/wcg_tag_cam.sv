@@ -27,6 +27,7 @@ module wcg_tag_cam import wcg_pkg::*; (
   input  logic                    victim_ready,
   output logic                    victim_take,
   output logic [LINE_ENTRIES-1:0] entry_written,
+  output logic                    request_soon,
   output logic [LINE_ENTRIES-1:0] entry_valid,
   output logic [LINE_ENTRIES-1:0] entry_closing,
   output logic [LINE_ENTRIES-1:0] entry_age_request,
@@ -51,6 +52,7 @@ module wcg_tag_cam import wcg_pkg::*; (
   logic [N-1:0]  free_first;
   logic [N-1:0]  take;
   logic [N-1:0]  victim_taken;
+  logic [N-1:0]  entry_request_soon;
   logic [N-1:0]  stage;
   logic [N-1:0]  written;
   logic [31:0]   entry_line [N];
@@ -169,6 +171,7 @@ module wcg_tag_cam import wcg_pkg::*; (
       .closing(entry_closing[e]),
       .age_request(entry_age_request[e]),
       .fill_request(entry_fill_request[e]),
+      .request_soon(entry_request_soon[e]),
       .age(entry_age[e]),
       .line(entry_line[e]),
       .dest(entry_dest[e]),
@@ -245,5 +248,8 @@ module wcg_tag_cam import wcg_pkg::*; (
   assign count_full = count_value >= fill_limit;
 
   assign entry_written = written_q;
+
+  // a limit of zero makes every new line request eviction at once
+  assign request_soon = |entry_request_soon || age_limit_zero || fill_limit_zero;
 
 endmodule

@@ -28,6 +28,7 @@ module wcg_tag_entry import wcg_pkg::*; (
   output logic        closing,
   output logic        age_request,
   output logic        fill_request,
+  output logic        request_soon,
   output logic [5:0]  age,
   output logic [31:0] line,
   output logic [7:0]  dest,
@@ -52,6 +53,12 @@ module wcg_tag_entry import wcg_pkg::*; (
   assign written = hit && store_present;
   assign touched = written || claim;
   assign age_step = (age_tick && age != 6'd63) ? age + 6'd1 : age;
+
+  // Whether the entry requests eviction after this edge, from the state before
+  // the lookup, so a store that restarts the age is not seen. It may be set
+  // when the request is not, never the other way round.
+  assign request_soon = !select && (closing || (flush && valid)
+                     || (valid && (age_step >= age_limit || (count_write ? count_full : count >= fill_limit))));
 
   always_ff @(posedge clk) begin
     if (reset) begin
