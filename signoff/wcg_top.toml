@@ -111,3 +111,20 @@ max = 0.805
 name = "mesh_credits_bad"
 patch = "tests/cases/mesh_credits_bad.patch"
 fails = "bench"
+
+# The victims run, registers at their reset values and a three-cycle router
+# return. New lines of one slice at a 256-byte stride, every store a miss that
+# takes a victim, keep one store per cycle.
+[[goal]]
+figure = "bench_victim_store_rate"
+min = 1.0
+
+# misses over slices 0 and 1 in turn
+[[goal]]
+figure = "bench_victim_two_slice_store_rate"
+min = 1.0
+
+# one slice with a hit to the line just opened between each two misses
+[[goal]]
+figure = "bench_victim_hit_store_rate"
+min = 1.0

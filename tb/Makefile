@@ -8,7 +8,8 @@ BENCH := $(ROOT)/tb/wcg_ref_pkg.sv $(ROOT)/tb/wcg_tb.sv
 EXTRA ?=
 
 RUNS := test=workload test=latency test=merge test=split test=flush test=evict \
-        test=config test=reset test=packets test=stride test=random,seed=1 test=random,seed=2
+        test=config test=reset test=packets test=stride test=random,seed=1 test=random,seed=2 \
+        test=victims
 
 VERILATOR_FLAGS := --binary --timing --assert -j 4 --top-module wcg_tb --timescale 1ns/1ps \
                    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD

@@ -7,6 +7,11 @@ package wcg_ref_pkg;
   localparam logic [6:0] MESH_POOL_REGISTER = 7'h45;
   localparam int MESH_POOL_RESET = 8;
 
+  // A store can wait behind about ten beats (skid buffer, distribution and edge registers, input
+  // queue) between acceptance and lookup, each held for a few cycles by a blocked miss. Two lookups
+  // can therefore lie this much closer or farther apart than their acceptances.
+  localparam int LOOKUP_SPREAD = 128;
+
   typedef logic [33:0] line_address_t;
   typedef logic [511:0] line_data_t;
   typedef logic [63:0] line_mask_t;
@@ -21,6 +26,15 @@ package wcg_ref_pkg;
     line_data_t data;
     int lane;
   } record_t;
+
+  typedef struct {
+    line_address_t address;
+    int opened;
+    int last_store;
+    line_mask_t written;
+    bit closing;
+    bit filled;
+  } open_line_t;
 
   function automatic int popcount64(line_mask_t value);
     int total = 0;
@@ -128,6 +142,10 @@ package wcg_ref_pkg;
     record_t records [$];
     record_t arrivals [$];
 
+    // open lines of each slice in opening order, for the victim order check
+    bit victim_check;
+    open_line_t slice_lines [4][$];
+
     int unsigned stores_accepted;
     int unsigned configs_accepted;
     int unsigned flushes_accepted;
@@ -136,6 +154,7 @@ package wcg_ref_pkg;
     int unsigned flits_received;
 
     function new();
+      victim_check = 1'b0;
       reset();
     endfunction
 
@@ -163,6 +182,8 @@ package wcg_ref_pkg;
         next_tag[i] = '0;
       records.delete();
       arrivals.delete();
+      for (int s = 0; s < 4; s++)
+        slice_lines[s].delete();
     endfunction
 
     function bit is_config(logic [39:0] address);
@@ -208,11 +229,65 @@ package wcg_ref_pkg;
 
     function void flush();
       line_open.delete();
+      for (int s = 0; s < 4; s++)
+        foreach (slice_lines[s][i])
+          slice_lines[s][i].closing = 1'b1;
       flushes_accepted++;
     endfunction
 
+    function void note_store(line_address_t line, line_mask_t written, int cycle);
+      int s = int'(line[1:0]);
+      int found = -1;
+      foreach (slice_lines[s][i])
+        if (slice_lines[s][i].address == line && !slice_lines[s][i].closing && !slice_lines[s][i].filled)
+          found = i;
+      if (found < 0) begin
+        open_line_t entry;
+        entry.address = line;
+        entry.opened = cycle;
+        entry.last_store = cycle;
+        entry.written = '0;
+        entry.closing = 1'b0;
+        entry.filled = 1'b0;
+        slice_lines[s].push_back(entry);
+        found = slice_lines[s].size() - 1;
+      end
+      slice_lines[s][found].last_store = cycle;
+      slice_lines[s][found].written |= written;
+      if (popcount64(slice_lines[s][found].written) >= int'(fill_limit))
+        slice_lines[s][found].filled = 1'b1;
+    endfunction
+
+    // Ages are whole ticks, and equal ages leave the choice of victim free, so another line is
+    // surely older than the victim only when its last store came a tick period and the lookup
+    // spread before the victim opened. Closing, filled and possibly aged lines leave by earlier rules.
+    function string take_open_line(line_address_t line, int cycle);
+      int s = int'(line[1:0]);
+      int index = -1;
+      open_line_t victim;
+      for (int i = 0; i < slice_lines[s].size() && index < 0; i++)
+        if (slice_lines[s][i].address == line)
+          index = i;
+
+      // a store that met the line's eviction opened it again, and that record comes later
+      if (index < 0)
+        return "";
+      victim = slice_lines[s][index];
+      slice_lines[s].delete(index);
+      if (victim.closing || victim.filled || tick_period == '0)
+        return "";
+      if (cycle - victim.last_store > (int'(age_limit) - 1) * int'(tick_period))
+        return "";
+      foreach (slice_lines[s][i])
+        if (!slice_lines[s][i].closing &&
+            slice_lines[s][i].last_store + int'(tick_period) + LOOKUP_SPREAD <= victim.opened)
+          return $sformatf("line %09h left as the victim while line %09h, last stored %0d cycles before it opened, was older",
+                           line, slice_lines[s][i].address, victim.opened - slice_lines[s][i].last_store);
+      return "";
+    endfunction
+
     // one beat taken at the store port
-    function void accept(logic [39:0] address, logic [31:0] mask, logic [255:0] data);
+    function void accept(logic [39:0] address, logic [31:0] mask, logic [255:0] data, int cycle = 0);
       line_address_t line;
       line_mask_t written;
       line_data_t bytes;
@@ -242,6 +317,8 @@ package wcg_ref_pkg;
       line_written[line] |= written;
       if (popcount64(line_written[line]) >= int'(fill_limit))
         line_open[line] = 1'b0;
+      if (victim_check)
+        note_store(line, written, cycle);
 
       key = store_key(dest, line);
       if (!expect_mask.exists(key)) begin
@@ -367,6 +444,8 @@ package wcg_ref_pkg;
       receive_last_cycle[record.address] = cycle;
       records_received++;
       arrivals.push_back(record);
+      if (victim_check)
+        return take_open_line(record.address, cycle);
       return "";
     endfunction
 

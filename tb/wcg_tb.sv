@@ -109,6 +109,7 @@ module wcg_tb;
   int credits_at [int];
   int starved_total = 0;
   int starved_at [int];
+  int stores_at [int];
 
   // reset tracking
   logic reset_seen_1 = 1'b0;
@@ -209,7 +210,7 @@ module wcg_tb;
           last_accept_cycle = cycle;
           if (!model.is_config(beat.address))
             stores_taken++;
-          model.accept(beat.address, beat.mask, beat.data);
+          model.accept(beat.address, beat.mask, beat.data, cycle);
           if (model.is_config(beat.address) && beat.address[11:5] == MESH_POOL_REGISTER) begin
             pool_step_t step;
             step.cycle = cycle;
@@ -284,6 +285,7 @@ module wcg_tb;
     if (outstanding >= pool_limit(cycle + 1))
       starved_total++;
     flits_at[cycle] = flits_seen;
+    stores_at[cycle] = stores_taken;
     credits_at[cycle] = credits_seen;
     starved_at[cycle] = starved_total;
 
@@ -2039,6 +2041,109 @@ module wcg_tb;
     credit_hold = 1'b0;
   endtask
 
+  // Victim streams. Every store writes half 0 of a new line with two nonzero elements, so no line
+  // fills or is stored twice (the hit stream aside) and every record is one flit.
+  localparam int VICTIM_WINDOW = 2500;
+  localparam int VICTIM_QUEUE = 8;
+
+  // The window counts whole cycles from an acceptance while st_valid stays high, so a port that takes
+  // a store in every cycle gives exactly 1.000. The one store allowed over the window covers where
+  // its two ends fall in the stream and nothing more.
+  localparam real VICTIM_TOLERANCE = 1.0 / VICTIM_WINDOW;
+
+  typedef enum int {ONE_SLICE, TWO_SLICES, HIT_BETWEEN} victim_stream_t;
+
+  int victim_next = 0;
+
+  // new lines of slice 0, of slices 0 and 1 in turn, or of slice 0 with a hit to the line just opened
+  // after each miss
+  function automatic logic [39:0] victim_address(victim_stream_t stream, logic [39:0] base, int k);
+    case (stream)
+      ONE_SLICE: return base + 40'(256 * k);
+      TWO_SLICES: return base + 40'(256 * (k / 2) + 64 * (k % 2));
+      default: return base + 40'(256 * (k / 2));
+    endcase
+  endfunction
+
+  function automatic void victim_top_up(victim_stream_t stream, logic [39:0] base);
+    while (beats.size() < VICTIM_QUEUE) begin
+      void'(store(victim_address(stream, base, victim_next), '1, half_with(2)));
+      victim_next++;
+    end
+  endfunction
+
+  function automatic logic [39:0] old_line(logic [39:0] old_base, int slices, int n);
+    return old_base + 40'(256 * (n / slices) + 64 * (n % slices));
+  endfunction
+
+  // the window opens after 4 * LINE_ENTRIES stores, when every slice of the stream is full and has
+  // taken at least LINE_ENTRIES victims
+  task automatic victim_phase(victim_stream_t stream, logic [39:0] base, logic [39:0] old_base,
+                              string name, real expected);
+    int slices = (stream == TWO_SLICES) ? 2 : 1;
+    int first_count;
+    int start = -1;
+    int stores;
+    int flits;
+    real store_rate;
+    real flit_rate;
+
+    // Lines that fill the slices and then age three ticks, still far below AGE_LIMIT. The stream's
+    // first victims must be these lines and not its own, which the victim check sees.
+    if (old_base != '0) begin
+      for (int n = 0; n < slices * LINE_ENTRIES; n++)
+        void'(store(old_line(old_base, slices, n), '1, half_with(2)));
+      wait_sent();
+      wait_cycles(3 * int'(model.tick_period));
+      for (int n = 0; n < slices * LINE_ENTRIES; n++)
+        expect_records(old_line(old_base, slices, n), 0, $sformatf("%s: aged line before the stream", name));
+    end
+
+    first_count = stores_taken;
+    while (start < 0 || cycle < start + VICTIM_WINDOW) begin
+      victim_top_up(stream, base);
+      if (start < 0 && stores_taken - first_count >= 4 * LINE_ENTRIES)
+        start = last_accept_cycle;
+      @(negedge clk);
+    end
+    stores = stores_at[start + VICTIM_WINDOW] - stores_at[start];
+    flits = flits_at[start + VICTIM_WINDOW] - flits_at[start];
+    store_rate = real'(stores) / real'(VICTIM_WINDOW);
+    flit_rate = real'(flits) / real'(VICTIM_WINDOW);
+    $display("%s: %0d stores and %0d flits in %0d cycles from cycle %0d", name, stores, flits, VICTIM_WINDOW, start);
+    $display("FIGURE %s_store_rate %.3f", name, store_rate);
+    $display("FIGURE %s_flit_rate %.3f", name, flit_rate);
+    if (store_rate < expected - VICTIM_TOLERANCE)
+      fail($sformatf("%s: store rate %.3f, expected %.3f", name, store_rate, expected));
+    wait_sent();
+    drain();
+    victim_next = 0;
+    if (old_base != '0)
+      for (int n = 0; n < slices * LINE_ENTRIES; n++)
+        expect_records(old_line(old_base, slices, n), 1, $sformatf("%s: aged line after the stream", name));
+  endtask
+
+  // registers at their reset values and a router that returns each credit three cycles after its flit
+  task automatic test_victims();
+    max_cycles = 15000;
+    pulse_in_reset = 1'b0;
+    set_credit_delay(3, 3);
+    gap_percent = 0;
+    model.victim_check = 1'b1;
+
+    // the power-up reset is held while the first stores are queued, so st_valid is high in the
+    // first cycle after it
+    rst_n = 1'b0;
+    victim_top_up(ONE_SLICE, 40'h40000);
+    wait_cycles(3);
+    rst_n = 1'b1;
+
+    victim_phase(ONE_SLICE, 40'h40000, '0, "victim", 1.0);
+    victim_phase(TWO_SLICES, 40'h200000, 40'h300000, "victim_two_slice", 1.0);
+    victim_phase(HIT_BETWEEN, 40'h400000, 40'h500000, "victim_hit", 1.0);
+    finish_test();
+  endtask
+
   // run selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2059,6 +2164,7 @@ module wcg_tb;
       "packets": test_packets();
       "stride": test_stride();
       "random": test_random();
+      "victims": test_victims();
       "pool_reset": begin
         pool_reset_value(16'hC000);
         pool_ignored_writes(MESH_POOL_RESET, 16'hC010);
