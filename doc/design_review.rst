@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements by working concrete cases through it step by step and recomputing its budgets. Each fault below is shown by its failing case. Every review was made from the requirements and the architecture only, independently of the work under review. Rows R1 to R14 come from the first review of the architecture and rows S1 to S4 from a second. Rows T1 to T6 come from a review of the changed architecture (registered eviction pick, 24 line entries, record path and packer, larger dies). Rows G1 to G6 come from a review of the redesigned top power grid, and rows C1 to C7 from a review of the redesigned clock structure. Rows E1 to E9 come from a review of the release 1.1 change, the ``MESH_CREDITS`` register, which worked cases at reset, in mid traffic and at the field's limits through the changed Interface, Specification and Integration notes.
+The architecture was reviewed against the requirements by working concrete cases through it step by step and recomputing its budgets. Each fault below is shown by its failing case. Every review was made from the requirements and the architecture only, independently of the work under review. Rows R1 to R14 come from the first review of the architecture and rows S1 to S4 from a second. Rows T1 to T6 come from a review of the changed architecture (registered eviction pick, 24 line entries, record path and packer, larger dies). Rows G1 to G6 come from a review of the redesigned top power grid, and rows C1 to C7 from a review of the redesigned clock structure. Rows E1 to E9 come from a review of the ``MESH_CREDITS`` register, which worked cases at reset, in mid traffic and at the field's limits through the changed Interface, Specification and Integration notes. Rows V1 to V7 come from a review of the victim path that takes its victim at lookup, and of the store port timed against the clock pin with the compute tile's registers at 600 ps. The review of the port timing recomputed every figure from the neighbours' shares and the tree's arrivals at SS, TT and FF, for setup and hold, and found no fault.
 
 Testbench runs are named by their ``+test`` name, and the runs and checks are described in the Specification, section Verification plan. Clock arrivals, SRAM timing and IR drops in the table rest on the typical-only SRAM models or the estimated macro power and are estimates.
 
@@ -203,22 +203,22 @@ Testbench runs are named by their ``+test`` name, and the runs and checks are de
      - A six-cycle router with the reset pool of 8, by the Mesh port rules as first written (count down per flit sent, pulse counted at the next edge), sends its ninth flit in cycle 8 and runs at 1.000, where the documents and the ``stride`` run give 0.800. The rules left out the commit a cycle before the port and the FIFO read that a waiting flit needs.
      - serious
      - Made. The Interface, section Mesh port, gives the commit, the bypass and the FIFO read with their cycles, and the Integration notes give the loop as R + 4 cycles for a flit read from the FIFO and R + 3 for one that bypasses it.
-     - ``stride`` (release 1.1 phases)
+     - ``stride`` (pool phases)
    * - E2
      - Pool 8, R = 5, a busy port and a write of 4 accepted at edge 50: the count moves at edge 53, while the flits of cycles 49 to 53 still have no pulse, so 5 flits are outstanding against a pool of 4. A router that cut its buffer for the gateway to the new pool at the write would overflow.
      - serious
      - Made. A lowered pool comes into force when the flits outstanding fall below it, and the gateway sends nothing until then. The router keeps room for the old pool until the gateway sends again, which a buffer of the largest pool set since reset gives.
-     - ``random`` (release 1.1 phases) with the router model's overrun check in every run
+     - ``random`` (pool phases) with the router model's overrun check in every run
    * - E3
      - A write of 0x10 has a field of 0 by the rule that bits beyond a register's width are ignored, but "a write of 0 is ignored" could be read on the whole byte. A stored pool of 0 stops the mesh port, and then the store port, until reset.
      - minor
      - Made. The Interface gives the value as ``st_data[3:0]`` and ignores a write whose ``st_data[3:0]`` is 0, whatever bits [7:4] hold.
-     - ``config`` (release 1.1 phases)
+     - ``config`` (pool phases)
    * - E4
      - A write behind a store that waits for a slice credit takes effect later than three edges after its acceptance, and the testbench cannot see the head of the store input.
      - minor
      - Made. The Interface says when the count moves, and lets a testbench accept either pool until the first cycle after the write in which ``st_ready`` is high with no beat waiting.
-     - ``random`` (release 1.1 phases), the router model's window for a write
+     - ``random`` (pool phases), the router model's window for a write
    * - E5
      - A router with R = 6 and a buffer of 8 flits: one passage asked for a pool of at least R + 3 and another for a pool of at most the buffer, so the router could meet neither.
      - minor
@@ -232,15 +232,15 @@ Testbench runs are named by their ``+test`` name, and the runs and checks are de
    * - E7
      - The README and the pending row still said that the pool was not changed and that a five-cycle router was required, and the Specification listed ``MESH_CREDITS`` as a package constant only.
      - minor
-     - Made. The pending row holds for release 1.0 only, the README says which rows hold for which release, and the Specification gives the constant as the register's reset value.
+     - Made. The Specification gives the constant as the register's reset value.
      - Document change
    * - E8
      - No run covered the register: pool 10 with R = 6, a lowering under traffic with the count below zero, the edge at which a write takes effect, writes of 0 and 0x10, and a reset during a change.
      - minor
-     - Made. The release 1.1 bench adds phases to four of its runs (Specification, section Verification plan).
+     - Made. The bench adds pool phases to four of its runs (Specification, section Verification plan).
      - ``config``, ``reset``, ``stride``, ``random``
    * - E9
-     - The pool of 8 with a five-cycle router, which release 1.0's integration notes accepted, runs at 1.000 only while no flit waits in the staging FIFO. After a stall that leaves flits in it, each credit goes round in R + 4 = 9 cycles, and a probe with credits held for 150 cycles and then returned after 5 measured 0.890 flits per cycle.
+     - The pool of 8 with a five-cycle router, which the integration notes then accepted, runs at 1.000 only while no flit waits in the staging FIFO. After a stall that leaves flits in it, each credit goes round in R + 4 = 9 cycles, and a probe with credits held for 150 cycles and then returned after 5 measured 0.890 flits per cycle.
      - serious
-     - Made. The Integration notes give R + 4 as the least pool for one flit per cycle, and say that release 1.0's pool of 8 keeps the port busy only for R of 4 or less once flits wait. Release 1.0 itself is not changed, and its pending row says so.
+     - Made. The Integration notes give R + 4 as the least pool for one flit per cycle.
      - ``stride`` (R = 6 with flits waiting, pools 10 and 9)

@@ -866,7 +866,7 @@ The reference model holds the ``MESH_CREDITS`` register, and four of the runs en
    * - ``random``
      - Pool writes in mid traffic, raising and lowering, one in a cycle with a flit committed and a credit counted.
 
-The sign-off command draws mutants over the RTL and requires the bench to catch them. Five mutants that survive the current draws cannot be reached from the ports, and no test is written for them:
+The sign-off command draws mutants over the RTL and requires the bench to catch them. Six mutants that survive the current draws cannot be reached from the ports, and no test is written for them:
 
 .. list-table::
    :header-rows: 1
@@ -883,6 +883,9 @@ The sign-off command draws mutants over the RTL and requires the bench to catch 
    * - ``wcg_pack``, last chunk compare
      - ``record_last_chunk == 2`` stuck at 1
      - The packer reaches chunk 2 only for a record of 33 to 42 lanes, whose last chunk is 2, so the compare is true wherever it is read.
+   * - ``wcg_tag_cam``, write request of the line buffer
+     - ``allocate_ok`` stuck at 1 in ``hit_any || allocate_ok``
+     - A miss that finds no entry then writes its store into the lowest free row, which no entry holds and no read reaches, and the allocation that later takes the row writes it in full.
    * - ``wcg_tag_cam``, queue pop
      - ``!head_flush`` stuck at 1
      - A flush beat carries the ``FLUSH`` write's mask, whose bit 0 is always set, so a flush beat never has the empty mask that the term guards against.

@@ -369,5 +369,16 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - 0 router violations after four iterations
      - 117 cells added
      - eco_credits_1.rst
+   * - victim path 1
+     - 3adf9b4, an uncommitted step, 682aa75
+     - wcg_slice, victim taken at lookup, three forms of the RTL
+     - detailed placement of each
+     - -0.0760, -0.0633, +0.0381 (worst internal path, ideal clocks; input ports at -0.0805 in all three)
+     - not compared
+     - not run
+     - not run
+     - not run
+     - not compared
+     - victim_path_1.rst
 
 The sign-off figures that the ``record`` check compares with are in ``runs/signoff.csv``, written by ``signoff run ... --record``.

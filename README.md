@@ -2,45 +2,33 @@
 
 Headcorn-WCG is the compressing write-combining gateway between a compute tile and its mesh router. It merges 32-byte activation stores into 64-byte lines of 32 BF16 elements in four slices, drops the zero elements of each evicted line, and sends the compressed records to the router as 256-bit flits with a 16-bit sequence tag for each destination. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as two levels: the slice partition `wcg_slice`, hardened once and placed four times, and the top `wcg_top`, which holds the store input, register bank, return queues, injection arbiter, header builder and staging FIFO in a spine between the slices.
 
-![Top run 10, routed: the top's signal routing on M5 to M7 in the spine between the four slices, supply straps left out](runs/top_route.png)
+![Top run 10, routed (release 1.0, commit 0d54f02): the top's signal routing on M5 to M7 in the spine between the four slices, supply straps left out](runs/top_route.png)
 
-The design is signed off. One `make signoff` at commit 0d54f02 gave `SIGNOFF PASS wcg_slice` (29 checks passed) and `SIGNOFF PASS wcg_top` (30 checks passed), and every project check passed in the same run: scan shift through the slice's 8 chains and through the top's 40 with each slice as a one-flop shift model, the four-state reset run, flat timing of both levels with extracted parasitics, the level report and the IR drop of every instance (runs/release_1_0.rst). The slice is slice run 6 (runs/slice_run_6.rst) and the top is top run 10 (runs/top_run_10.rst).
+This commit is not signed off. Release 1.0 (commit 0d54f02) was signed off on slice run 6 and top run 10 (runs/release_1_0.rst). Since then the design has changed in three ways, and both levels are being laid out again from this commit as slice run 7 and top run 11:
+
+- The mesh credit pool is the `MESH_CREDITS` register at index 0x45 (Interface, sections Configuration registers and Mesh port), which resets to 8 and which the chip sets to the router's credit return time plus four cycles (Integration notes, section Mesh credit loop). It was first made as an ECO on release 1.0's routed top (runs/eco_route_1.rst, runs/eco_credits_1.rst). The RTL now holds it, so the new layout does not need that ECO. Its scripts, patches and sign-off configuration stay in eco/, outside the build and CI, and run at commit b511fbb.
+- A store that misses a full slice takes its victim in its own lookup cycle, so a stream of such misses runs at one store per cycle where it ran at 0.250 (runs/victim_path_1.rst).
+- The store port and `rst_n` are timed against the `clk` pin with the compute tile's registers clocked at 600 ps at SS, and the TT and FF figures of both neighbours are scaled from top run 10's tree by the Specification's rule (section Port timing).
+
+## Current design
+
+Function figures are from the sign-off command's function checks on this design's RTL (`make ci` runs the same). Layout figures follow when slice run 7 and top run 11 are done.
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Store rate, whole lines at 50% density | 1.0 store per cycle | 1.000 | bench `workload` | met on the RTL |
+| Store rate, one slice at 256-byte stride | 1.0 store per cycle | 1.000 | bench `stride` | met on the RTL |
+| Store rate, misses on a full slice, one-flit records, three-cycle router | 1.0 store per cycle | 1.000 for one slice, for two slices alternating and with a hit between misses (0.250, 0.500 and 0.400 before the victim change) | bench `victims`, runs/victim_path_1.rst | met on the RTL |
+| Eviction decision to head flit | 15 cycles | 13 | bench `latency` | met on the RTL |
+| Flit rate, six-cycle router, pool 10 (the rule's least), flits waiting | 1.000 | 1.000, and 0.900 with pool 9, 0.800 with the reset pool of 8 | bench `stride` | met on the RTL |
+| Bench mutants | 85% and 70% | slice 27 of 30 and 18 of 20 control mutants, top 29 of 30 and 19 of 20 | function checks of both levels | met |
+| Bench coverage, lines and branches | 90% | 100% at each level | function checks of both levels | met |
+| Murphi models of the line protocol and the slice pipeline | no error | no error (pipeline 1,086,275 states, victim run 721,635), and each planted fault found | `make model` | met |
+| Slice and top layout, flat timing, IR drop, scan and four-state checks, sign-off | SIGNOFF PASS at both levels and every own check | not yet measured on this design | slice run 7, top run 11 | open |
 
 ## Release 1.0
 
-Release 1.0 is commit 0d54f02, made by the fourth `make signoff` towards it (runs/release_1_0.rst, fourth run, 2 h 4 min). That run reused the layouts already built in `build/` wherever their inputs' content had not changed, as `make` does, except the top's synthesis, floorplan and placement, which the flow then decided by file dates and which gave the same placed database byte for byte. Since the release, those three stages are also redone only when their inputs' content changes (runs/release_1_0.rst, After the release). Both levels were also built again from an empty `build/` in a second checkout of the release commit, and the routed and final databases, netlists, parasitics, slice views and GDS of both levels came out equal to the release's, the GDS and SPEF but for their dates (runs/rebuild_1.rst). The first three runs gave no release: one was stopped for a pending row that no longer applied, one stopped for a make rule fault, and one ran the top's sign-off beside the slice's, which emptied the report that the top's `levels` check reads. signoff/pending holds one row, `mesh_credit_loop_margin`, which is the project's own and not a sign-off miss (see Open items).
-
-## Release 1.1 (in progress)
-
-Release 1.1 makes the mesh credit pool a configuration register, ``MESH_CREDITS`` at index 0x45 (Interface, sections Configuration registers and Mesh port). It resets to 8, so a gateway that is never configured behaves as release 1.0, and the chip sets it to the router's credit return time plus four cycles (Integration notes, section Mesh credit loop). The change is an ECO on release 1.0's signed-off top: the RTL and bench changes are patches in eco/ that `make eco-sources` applies to a copy, the frozen RTL, designs/ and flow scripts stay as they are, and `make -C eco credits` edits the released top's routed database into the top's `credits` variant and routes it incrementally. The slice is not touched. The ECO has its own sign-off configuration, signoff/wcg_top_eco.toml, with the same locked limits, a `[frozen]` table whose start is release 1.0's top, and the ECO's targets as goals.
-
-The incremental route, which had not converged on this top (top runs 7 and 9), was found to fail on the clock nets' non-default rule: a new session's router reads their routed wires without the taper marks at the pins, so the vias there count against the rule's double spacing. With the rule lifted for the length of the route and put back after, the routed database reloaded and routed again with no edit ends with 0 violations and its wiring unchanged, on the slice (683 violations with the rule kept) and on the top (2,240 with it kept, top run 9) (runs/eco_route_1.rst).
-
-What is done: the patched RTL and bench, their function checks (also in CI), the documents and the review rows E1 to E9, the ECO scripts (tried on a placement of the released top), and the null ECO on the slice and on the top. The ECO itself has been made on the rebuilt release top: its incremental route ended with no violation and its timing meets every corner and mode (runs/eco_credits_1.rst). What is not done: the ECO's sign-off and the own checks on its top were running when this was written, and release 1.1 needs one `make signoff` that the README matches. Both levels were rebuilt from an empty `build/` on a new machine for this work (runs/rebuild_2.rst).
-
-| Target | Goal | Measured | Run, commit | State |
-|---|---|---|---|---|
-| Flit rate, six-cycle router, pool 10 (the rule's least), flits waiting | 1.000 | 1.000 | ECO bench, `stride` | met on the patched RTL |
-| Flit rate, same with pool 9 | 9 / 10 = 0.900 | 0.900 | ECO bench, `stride` | met on the patched RTL |
-| Store rate, six-cycle router, pool 10 | 1.000 | 1.000 | ECO bench, `stride` | met on the patched RTL |
-| Flit rate, six-cycle router, pool left at 8 | 0.800 | 0.800 | ECO bench, `stride` | met on the patched RTL |
-| Eviction decision to head flit | 15 cycles | 13 | ECO bench, `latency` | met on the patched RTL |
-| ECO bench mutants and coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 19 of 20 control mutants, none surviving in the changed modules; 100% of lines and branches | ECO function checks | met on the patched RTL |
-| Null ECO: routed database routed again with no edit | 0 violations, wiring unchanged | 0 violations and unchanged on the slice and on the top (top: 9 min of routing, 1,139,947 DEF lines equal) | runs/eco_route_1.rst | met |
-| ECO's incremental route on the top | 0 violations | 0 after four iterations (484, 91, 92, 0), 117 cells added, no start cell moved, 3,684 fill cells cleared and 3,621 placed again | runs/eco_credits_1.rst, 8fbf3a0 | met |
-| ECO top's setup and hold, both modes, SS, TT and FF (flow timing, extracted) | 0 ns | setup +56.5 ps (SS `func`), hold +4.1 ps (FF `func`), no miss at any corner or mode | runs/eco_credits_1.rst, 8fbf3a0 | met (the flow's own timing, not sign-off) |
-| ECO top's SLVT share, channels, orientations | 28%, 12 um | 23.1% of the top's cells, 18.2% over both levels, channels 12 um, every macro as planned | `make level-report` on the ECO top | met |
-| Flat timing, ECO top with the released slice, both modes, SS, TT and FF | 0 ns, insertion 600 ps, skew 100 ps | setup +24.3 ps (SS), hold +4.1 ps (FF), TT setup +121.1 ps; insertion 563.2 / 448.6 / 386.4 ps and skew across levels 88.7 / 78.1 / 73.6 ps at SS / TT / FF; every slice budget group met | `make flat-timing` on the ECO's first sign-off run, runs/eco_credits_1.rst | met |
-| IR drop of every instance from the bumps, ECO top | 3.0% | 2.65% worst (`u_slice0`, VSS), 20 instance rails | `make ir-instances` on the ECO's first sign-off run and rebuild 2's slice sign-off | met (estimate) |
-| ECO of the top, sign-off | SIGNOFF PASS | first run: 30 passed, `frozen` (0 changes to ports, pins, outline and placement; 117 cells added, 0 removed or moved), `equiv` and `rtl` proved, slack +56.5 ps / +4.1 ps; failed `levels` and `record`; a second run with `--record` after the slice's own sign-off passed failed `levels` alone, most likely because the ECO's copy of `wcg_pkg`, which the slice also reads, differs from the one the slice's run judged (not yet tested) | runs/eco_credits_1.rst | open |
-
-## RTL freeze
-
-The RTL is frozen at commit 6ca8032. Its last changes were a ninth record slot (design review T5: a 24-line flush burst needs nine records in flight) and a register on `mesh_credit` at the port (the credit's 300 to 1,100 ps arrival window left no delay through the counter logic that met setup and hold at the top's global route). The RTL and designs/ have not changed since. Later changes to the frozen design are ECOs: a script on the routed database, with any RTL or test change as a patch in eco/ and its own sign-off configuration.
-
-## Targets and measured results
-
-Figures named "release" come from the release run, the fourth `make signoff` at commit 0d54f02 (runs/release_1_0.rst), on slice run 6's and top run 10's databases. The third release run at commit 5964354 gave the same figures.
+Release 1.0 is commit 0d54f02, made by the fourth `make signoff` towards it (runs/release_1_0.rst, fourth run, 2 h 4 min). One `make signoff` gave `SIGNOFF PASS wcg_slice` (29 checks passed) and `SIGNOFF PASS wcg_top` (30 checks passed), and every project check passed in the same run. Both levels were also built again from an empty `build/` in a second checkout of the release commit, with equal databases (runs/rebuild_1.rst), and once more on a new machine (runs/rebuild_2.rst). The table gives release 1.0's figures. They are of the earlier RTL and constraints, and every one of them is to be measured again on the new layout.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -83,11 +71,12 @@ Timing at both levels rests on the typical-only SRAM models with a 10% derate, a
 
 | Item | Best figure | Cause or reason |
 |---|---|---|
-| Mesh credit loop margin, release 1.0 only (signoff/pending `mesh_credit_loop_margin`) | 0.800 flits per cycle with a six-cycle router return (bench run `stride`), and 0.890 with a five-cycle return once flits wait in the staging FIFO (a probe, design review E9) | Release 1.0's fixed pool of 8 keeps the port busy only for a return of at most four cycles once flits wait. Release 1.1 makes the pool a register and meets 1.000 with a pool of 10 at a six-cycle return. The row stays for the frozen release 1.0 |
-| Release 1.0's ECO stage with cells to place (`make -C flow top-eco`) | not converged on top runs 7 and 9 | The frozen stage keeps the clock nets' non-default rule through its route (runs/eco_route_1.rst). The release 1.1 stage lifts it for the route. The top's misses in release 1.0 were mended in the flow at global route, and the ECO stage had nothing to do on top run 10 |
-| Flit output hold margin at global route | 45 ps, from one run's measurement | The error between global route estimates and extraction was measured on top run 9 (19.7 to 44.5 ps) and is used as a fixed margin |
-| RTL against the slice's netlist | 531 of 39,586 compare points rest on 20,000 random cycles | Not a full proof for the packer's partial lanes (sign-off note) |
-| Scan shift through the whole block of release 1.0 (`make check-scan-block`) | passed on rebuild 2's final databases | The check came after release 1.0, so it ran on the databases that rebuild 2 built again, not on the release run's own, which were lost with the machine |
+| Layout and sign-off of this design | not yet run | Slice run 7 and top run 11 are in progress. The chain table of the whole-block scan check (tests/cases/block_chains.txt, Integration notes, section Scan) holds release 1.0's chain lengths and must be renewed from the new layout's chains, and runs/signoff.csv holds release 1.0's figures, so the first sign-off run of each level needs `--record` |
+| Flit output hold margin at global route | 45 ps, from one run's measurement | The error between global route estimates and extraction was measured on top run 9 (19.7 to 44.5 ps) and is used as a fixed margin, now for `st_ready` too |
+| RTL against the slice's netlist | 531 of 39,586 compare points rested on 20,000 random cycles in release 1.0 | Not a full proof for the packer's partial lanes (sign-off note); to be seen again on slice run 7 |
+| Victim order in the bench | victims of greatest age are checked with an allowance of 128 cycles for a store's wait between acceptance and lookup | The allowance is the bench's own estimate, not a figure of the Specification |
+| Victim search mutant | `top_two` compare stuck at 0 survives the slice's mutant draw | The bench has no case yet with distinct ages across a group of eight in which a group's oldest has just joined the victim queue |
+| Model of the victim path | the pipeline model takes any valid entry as the victim and takes it at once | The victim queue, its age search and the one-cycle waits of the registered request flag are not modelled (Model checking) |
 
 ## Using the repository
 
@@ -108,8 +97,6 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make ir-top`, `make ir-top-even` | Own static IR analysis of the placed top, each slice drawing where its cells stand or evenly at its pins as the sign-off draws it |
 | `make ir-instances` | IR drop of every instance, the slice's own drop added to the top's at its pins, from both sign-off runs |
 | `make -C flow slice-clock-cts slice-clock-grt`, `make -C flow top-clock-cts top-clock-grt` | Clock insertion and skew of each level on its clock tree and global route databases, before detailed routing |
-| `make -C eco credits`, `make -C eco null-eco` | Release 1.1: the patched top synthesized, the changed cones taken from it, the released top edited and routed incrementally into its `credits` variant, then timed at every corner and mode; and the released top routed again with no edit, its wiring compared with the start |
-| `make signoff-eco`, `make views-eco` | Release 1.1's ECO, its sign-off and the own checks on its top (also the last step of `make signoff`), and the hand-off views of its top in build/views_eco |
 | `make -C flow slice-eco`, `make -C flow top-eco` | ECO on a level's routed database into its `eco` variant: hold at SS, TT and FF in both modes and slew at SS mended with delay cells that keep SS setup, incremental route, final report and GDS. With no miss it passes the routed database on unchanged, as on top run 10. `make signoff` runs the top's and signs off its database. Its incremental detailed route has not converged on this top (top runs 7 and 9, runs/top_run_9.rst) |
 | `make images` | Layout pictures in runs/ |
 | `make views` | Hand-off views of both levels from their final databases in build/views: GDS, abstract, Liberty and SPEF at SS, TT and FF, netlist, and the constraints of each mode at each corner |
