@@ -73,7 +73,7 @@
       "+test=packets",
       "+test=stride",
       "+test=random +seed=1",
-      "+test=victims"
+      "+test=random +seed=2"
     ]
   },
   "macros": [

@@ -112,9 +112,9 @@ name = "mesh_credits_bad"
 patch = "tests/cases/mesh_credits_bad.patch"
 fails = "bench"
 
-# The victims run, registers at their reset values and a three-cycle router
-# return. New lines of one slice at a 256-byte stride, every store a miss that
-# takes a victim, keep one store per cycle.
+# The stride run's victim phases, registers at their reset values and a
+# three-cycle router return. New lines of one slice at a 256-byte stride, every
+# store a miss that takes a victim, keep one store per cycle.
 [[goal]]
 figure = "bench_victim_store_rate"
 min = 1.0
@@ -128,3 +128,16 @@ min = 1.0
 [[goal]]
 figure = "bench_victim_hit_store_rate"
 min = 1.0
+
+# victims of six nonzero elements, 16-lane records that the packer places in
+# one chunk each
+[[goal]]
+figure = "bench_victim_lanes16_store_rate"
+min = 1.0
+
+# eight nonzero elements give 18 lanes and two chunks, so one miss every two
+# cycles
+[[goal]]
+figure = "bench_victim_lanes18_store_rate"
+min = 0.495
+max = 0.505

@@ -8,8 +8,9 @@ package wcg_ref_pkg;
   localparam int MESH_POOL_RESET = 8;
 
   // A store can wait behind about ten beats (skid buffer, distribution and edge registers, input
-  // queue) between acceptance and lookup, each held for a few cycles by a blocked miss. Two lookups
-  // can therefore lie this much closer or farther apart than their acceptances.
+  // queue) between acceptance and lookup, each held for a few cycles by a blocked miss. Its lookup
+  // can therefore come this much later after its acceptance than in a quiet gateway, and a test
+  // that holds the lookups longer sets a wider spread of its own.
   localparam int LOOKUP_SPREAD = 128;
 
   typedef logic [33:0] line_address_t;
@@ -27,14 +28,29 @@ package wcg_ref_pkg;
     int lane;
   } record_t;
 
+  // a line of a watched slice as the victim check replays it, with the acceptance cycles between
+  // which the lookup of its last store fell
   typedef struct {
     line_address_t address;
-    int opened;
-    int last_store;
+    int last_low;
+    int last_high;
     line_mask_t written;
+    line_data_t data;
     bit closing;
-    bit filled;
   } open_line_t;
+
+  // a store or flush of a watched slice, in port order
+  typedef struct {
+    bit flush;
+    line_address_t address;
+    line_mask_t written;
+    line_data_t data;
+    int cycle;
+    int spread;
+    int period;
+    int age_limit;
+    int fill_limit;
+  } slice_event_t;
 
   function automatic int popcount64(line_mask_t value);
     int total = 0;
@@ -142,9 +158,13 @@ package wcg_ref_pkg;
     record_t records [$];
     record_t arrivals [$];
 
-    // open lines of each slice in opening order, for the victim order check
-    bit victim_check;
+    // victim check, a replay of each watched slice in port order
+    bit watched [4];
+    int lookup_spread;
+    slice_event_t slice_events [4][$];
     open_line_t slice_lines [4][$];
+    record_t slice_records [4][$];
+    int unsigned victims_checked;
 
     int unsigned stores_accepted;
     int unsigned configs_accepted;
@@ -154,7 +174,10 @@ package wcg_ref_pkg;
     int unsigned flits_received;
 
     function new();
-      victim_check = 1'b0;
+      foreach (watched[s])
+        watched[s] = 1'b0;
+      lookup_spread = LOOKUP_SPREAD;
+      victims_checked = 0;
       reset();
     endfunction
 
@@ -183,7 +206,7 @@ package wcg_ref_pkg;
       records.delete();
       arrivals.delete();
       for (int s = 0; s < 4; s++)
-        slice_lines[s].delete();
+        clear_slice(s);
     endfunction
 
     function bit is_config(logic [39:0] address);
@@ -230,64 +253,153 @@ package wcg_ref_pkg;
     function void flush();
       line_open.delete();
       for (int s = 0; s < 4; s++)
-        foreach (slice_lines[s][i])
-          slice_lines[s][i].closing = 1'b1;
+        if (watched[s]) begin
+          slice_event_t step;
+          step.flush = 1'b1;
+          slice_events[s].push_back(step);
+        end
       flushes_accepted++;
     endfunction
 
-    function void note_store(line_address_t line, line_mask_t written, int cycle);
-      int s = int'(line[1:0]);
-      int found = -1;
-      foreach (slice_lines[s][i])
-        if (slice_lines[s][i].address == line && !slice_lines[s][i].closing && !slice_lines[s][i].filled)
-          found = i;
-      if (found < 0) begin
-        open_line_t entry;
-        entry.address = line;
-        entry.opened = cycle;
-        entry.last_store = cycle;
-        entry.written = '0;
-        entry.closing = 1'b0;
-        entry.filled = 1'b0;
-        slice_lines[s].push_back(entry);
-        found = slice_lines[s].size() - 1;
-      end
-      slice_lines[s][found].last_store = cycle;
-      slice_lines[s][found].written |= written;
-      if (popcount64(slice_lines[s][found].written) >= int'(fill_limit))
-        slice_lines[s][found].filled = 1'b1;
+    function void clear_slice(int s);
+      slice_events[s].delete();
+      slice_lines[s].delete();
+      slice_records[s].delete();
     endfunction
 
-    // Ages are whole ticks, and equal ages leave the choice of victim free, so another line is
-    // surely older than the victim only when its last store came a tick period and the lookup
-    // spread before the victim opened. Closing, filled and possibly aged lines leave by earlier rules.
-    function string take_open_line(line_address_t line, int cycle);
-      int s = int'(line[1:0]);
-      int index = -1;
-      open_line_t victim;
-      for (int i = 0; i < slice_lines[s].size() && index < 0; i++)
-        if (slice_lines[s][i].address == line)
-          index = i;
+    // The check starts on an empty slice and then follows every store, flush and record of it.
+    // Lines may leave only as victims or by a flush while it runs, so the test keeps ages below
+    // AGE_LIMIT and byte counts below FILL_LIMIT.
+    function void watch(int s);
+      clear_slice(s);
+      watched[s] = 1'b1;
+    endfunction
 
-      // a store that met the line's eviction opened it again, and that record comes later
+    function string unwatch(int s);
+      string problem = "";
+      if (!watched[s])
+        return "";
+      if (slice_events[s].size() > 0)
+        problem = $sformatf("slice %0d: %0d stores not yet placed", s, slice_events[s].size());
+      else if (slice_lines[s].size() > 0)
+        problem = $sformatf("slice %0d: line %09h never left", s, slice_lines[s][0].address);
+      else if (slice_records[s].size() > 0)
+        problem = $sformatf("slice %0d: record of line %09h left unplaced", s, slice_records[s][0].address);
+      watched[s] = 1'b0;
+      clear_slice(s);
+      return problem;
+    endfunction
+
+    function int find_line(int s, line_address_t line, bit closing);
+      foreach (slice_lines[s][i])
+        if (slice_lines[s][i].address == line && slice_lines[s][i].closing == closing)
+          return i;
+      return -1;
+    endfunction
+
+    function string match_record(open_line_t line, record_t record);
+      if (record.mask != line.written)
+        return $sformatf("line %09h left with mask %016h, but the stores before it left wrote %016h",
+                         line.address, record.mask, line.written);
+      if (record.data != mask_bytes(line.data, line.written))
+        return $sformatf("line %09h left with bytes other than the stores before it left", line.address);
+      return "";
+    endfunction
+
+    // A line of greatest age must be taken, equal ages being free. Ticks are exactly a period apart,
+    // so any span of a period holds one, and another line is surely older than the victim when its
+    // last lookup came at least a period before the victim's. A victim that may have reached
+    // AGE_LIMIT by the take may have left by age instead, and is not judged.
+    function string take_victim(int s, slice_event_t miss);
+      record_t record = slice_records[s].pop_front();
+      int index = find_line(s, record.address, 1'b0);
+      open_line_t victim;
+      string problem;
       if (index < 0)
-        return "";
+        return $sformatf("line %09h left slice %0d as a victim but was not open there", record.address, s);
       victim = slice_lines[s][index];
+      problem = match_record(victim, record);
       slice_lines[s].delete(index);
-      if (victim.closing || victim.filled || tick_period == '0)
-        return "";
-      if (cycle - victim.last_store > (int'(age_limit) - 1) * int'(tick_period))
+      victims_checked++;
+      if (problem != "" || miss.period == 0)
+        return problem;
+      if (miss.cycle + miss.spread - victim.last_low > (miss.age_limit - 1) * miss.period)
         return "";
       foreach (slice_lines[s][i])
-        if (!slice_lines[s][i].closing &&
-            slice_lines[s][i].last_store + int'(tick_period) + LOOKUP_SPREAD <= victim.opened)
-          return $sformatf("line %09h left as the victim while line %09h, last stored %0d cycles before it opened, was older",
-                           line, slice_lines[s][i].address, victim.opened - slice_lines[s][i].last_store);
+        if (!slice_lines[s][i].closing && victim.last_low - slice_lines[s][i].last_high >= miss.period)
+          return $sformatf("line %09h left as the victim while line %09h, last stored at least %0d cycles before it, was older",
+                           victim.address, slice_lines[s][i].address, victim.last_low - slice_lines[s][i].last_high);
+      return "";
+    endfunction
+
+    // Stores are placed in port order, which is the lookup order of one slice, and records of one
+    // slice arrive in the order in which its lines left. A miss on a full slice waits for a closing
+    // line to leave, or takes the next record as its victim.
+    function string replay(int s);
+      string problem = "";
+      while (problem == "") begin
+        slice_event_t step;
+        int found;
+        bit closing_left;
+
+        if (slice_records[s].size() > 0) begin
+          found = find_line(s, slice_records[s][0].address, 1'b1);
+          if (found >= 0) begin
+            problem = match_record(slice_lines[s][found], slice_records[s].pop_front());
+            slice_lines[s].delete(found);
+            continue;
+          end
+        end
+        if (slice_events[s].size() == 0)
+          break;
+        step = slice_events[s][0];
+
+        if (step.flush) begin
+          foreach (slice_lines[s][i])
+            slice_lines[s][i].closing = 1'b1;
+          void'(slice_events[s].pop_front());
+          continue;
+        end
+
+        found = find_line(s, step.address, 1'b0);
+        if (found < 0 && slice_lines[s].size() >= LINE_ENTRIES) begin
+          closing_left = 1'b0;
+          foreach (slice_lines[s][i])
+            if (slice_lines[s][i].closing)
+              closing_left = 1'b1;
+          if (closing_left || slice_records[s].size() == 0)
+            break;
+          problem = take_victim(s, step);
+        end
+        if (found < 0) begin
+          open_line_t line;
+          line.address = step.address;
+          line.written = '0;
+          line.data = '0;
+          line.closing = 1'b0;
+          slice_lines[s].push_back(line);
+          found = slice_lines[s].size() - 1;
+        end
+        slice_lines[s][found].last_low = step.cycle;
+        slice_lines[s][found].last_high = step.cycle + step.spread;
+        slice_lines[s][found].data = merge_bytes(slice_lines[s][found].data, step.data, step.written);
+        slice_lines[s][found].written |= step.written;
+        if (problem == "" && popcount64(slice_lines[s][found].written) >= step.fill_limit)
+          problem = $sformatf("line %09h reached FILL_LIMIT, which the victim check cannot follow", step.address);
+        void'(slice_events[s].pop_front());
+      end
+      if (problem == "" && slice_records[s].size() > 0)
+        problem = $sformatf("line %09h left slice %0d with no flush and no miss to take it", slice_records[s][0].address, s);
+      if (problem != "") begin
+        watched[s] = 1'b0;
+        clear_slice(s);
+        return $sformatf("victim check: %s", problem);
+      end
       return "";
     endfunction
 
     // one beat taken at the store port
-    function void accept(logic [39:0] address, logic [31:0] mask, logic [255:0] data, int cycle = 0);
+    function string accept(logic [39:0] address, logic [31:0] mask, logic [255:0] data, int cycle = 0);
       line_address_t line;
       line_mask_t written;
       line_data_t bytes;
@@ -296,11 +408,11 @@ package wcg_ref_pkg;
       if (is_config(address)) begin
         configs_accepted++;
         write_config(int'(address[11:5]), data[63:0], mask[7:0]);
-        return;
+        return "";
       end
       stores_accepted++;
       if (mask == '0)
-        return;
+        return "";
       line = address[39:6];
       written = beat_line_mask(address, mask);
       bytes = beat_line_data(address, data);
@@ -317,8 +429,6 @@ package wcg_ref_pkg;
       line_written[line] |= written;
       if (popcount64(line_written[line]) >= int'(fill_limit))
         line_open[line] = 1'b0;
-      if (victim_check)
-        note_store(line, written, cycle);
 
       key = store_key(dest, line);
       if (!expect_mask.exists(key)) begin
@@ -334,6 +444,22 @@ package wcg_ref_pkg;
       address_mask[line] |= written;
       address_dests[line][dest] = 1'b1;
       address_dests[line][map_dest(address)] = 1'b1;
+
+      if (watched[int'(line[1:0])]) begin
+        slice_event_t step;
+        step.flush = 1'b0;
+        step.address = line;
+        step.written = written;
+        step.data = bytes;
+        step.cycle = cycle;
+        step.spread = lookup_spread;
+        step.period = int'(tick_period);
+        step.age_limit = int'(age_limit);
+        step.fill_limit = int'(fill_limit);
+        slice_events[int'(line[1:0])].push_back(step);
+        return replay(int'(line[1:0]));
+      end
+      return "";
     endfunction
 
     // packet parse: lane stream, records of 10 + n lanes, padding of ones
@@ -444,8 +570,10 @@ package wcg_ref_pkg;
       receive_last_cycle[record.address] = cycle;
       records_received++;
       arrivals.push_back(record);
-      if (victim_check)
-        return take_open_line(record.address, cycle);
+      if (watched[int'(record.address[1:0])]) begin
+        slice_records[int'(record.address[1:0])].push_back(record);
+        return replay(int'(record.address[1:0]));
+      end
       return "";
     endfunction
 

@@ -200,6 +200,7 @@ module wcg_tb;
       // store port
       if (st_valid && st_ready) begin
         beat_t beat;
+        string problem;
         if (beats.size() == 0) begin
           fail("transfer with no beat offered");
         end else begin
@@ -210,7 +211,9 @@ module wcg_tb;
           last_accept_cycle = cycle;
           if (!model.is_config(beat.address))
             stores_taken++;
-          model.accept(beat.address, beat.mask, beat.data, cycle);
+          problem = model.accept(beat.address, beat.mask, beat.data, cycle);
+          if (problem != "")
+            fail(problem);
           if (model.is_config(beat.address) && beat.address[11:5] == MESH_POOL_REGISTER) begin
             pool_step_t step;
             step.cycle = cycle;
@@ -645,6 +648,84 @@ module wcg_tb;
       end
   endtask
 
+  // Ages one tick period and more apart, with stores to the lines that set them sent alone, so
+  // their lookups lie exactly as far apart as their acceptances.
+  localparam int AGE_TICK = 8;
+
+  // Lines of distinct ages in every entry of one slice, then a stream of misses. In the pattern M is
+  // a miss and a digit k a store to the line that was k-th oldest before the stream, which may have
+  // left by then. The victim check replays the slice and knows every age from the tick period.
+  task automatic victim_ages(int slice, int page, int ranking, string pattern);
+    logic [39:0] lines [LINE_ENTRIES];
+    int order [LINE_ENTRIES];
+    int groups = LINE_ENTRIES / 8;
+    int fillers [4] = '{7, 7, 3, 7};
+    int leads [4][3] = '{'{0, 4, 1}, '{0, 2, 1}, '{4, 6, 5}, '{0, 1, 2}};
+    int rest [8] = '{5, 2, 6, 3, 7, 0, 1, 4};
+    int fresh = 0;
+    int first_victims;
+    string problem;
+
+    // Entries are taken lowest first, so line e is in entry e. One line of each group is oldest and
+    // fills the victim queue before the stream. Three lines of each group follow, ranked so that as
+    // the first of them joins the queue, one merge of the search's two oldest must take the higher
+    // side's oldest as its second: the merge of the group's halves, of the lower half's pairs, of
+    // the higher half's pairs, or of the lower half's first pair. The rest of each group is last.
+    for (int g = 0; g < groups; g++) begin
+      int placed = 4 * groups + 4 * g;
+      order[g] = 8 * g + fillers[ranking];
+      for (int k = 0; k < 3; k++)
+        order[groups + 3 * g + k] = 8 * g + leads[ranking][k];
+      foreach (rest[k])
+        if (rest[k] != fillers[ranking] && rest[k] != leads[ranking][0] && rest[k] != leads[ranking][1] &&
+            rest[k] != leads[ranking][2]) begin
+          order[placed] = 8 * g + rest[k];
+          placed++;
+        end
+    end
+
+    wait_quiet(20);
+    model.watch(slice);
+    first_victims = model.victims_checked;
+    for (int e = 0; e < LINE_ENTRIES; e++) begin
+      lines[e] = line_at(page + e / 16, e % 16, slice);
+      void'(store(lines[e], 32'h000000FF, half_density(50)));
+    end
+    wait_sent();
+    wait_cycles(4);
+
+    // oldest first
+    model.lookup_spread = 0;
+    for (int j = 0; j < LINE_ENTRIES; j++) begin
+      void'(store(lines[order[j]], 32'h0000FF00, half_density(50)));
+      wait_sent();
+      wait_cycles(AGE_TICK);
+    end
+    model.lookup_spread = LOOKUP_SPREAD;
+
+    // the pattern, then misses to four past the entries
+    for (int i = 0; i < pattern.len(); i++) begin
+      if (pattern[i] == "M") begin
+        void'(store(line_at(page + 2 + fresh / 16, fresh % 16, slice), 32'h0F0F0F0F, half_density(50)));
+        fresh++;
+      end else begin
+        void'(store(lines[order[pattern.substr(i, i).atoi() - 1]], 32'h00FF0000, half_density(50)));
+      end
+    end
+    while (fresh < LINE_ENTRIES + 4) begin
+      void'(store(line_at(page + 2 + fresh / 16, fresh % 16, slice), 32'h0F0F0F0F, half_density(50)));
+      fresh++;
+    end
+    wait_sent();
+    void'(flush_all());
+    wait_quiet(40);
+    problem = model.unwatch(slice);
+    if (problem != "")
+      fail($sformatf("slice %0d, ranking %0d, pattern '%s': %s", slice, ranking, pattern, problem));
+    $display("slice %0d, ranking %0d, pattern '%s': %0d victims judged", slice, ranking, pattern,
+             model.victims_checked - first_victims);
+  endtask
+
   // lines one byte short of FILL_LIMIT stay, and leave once that byte is written
   task automatic fill_edges(int limit, int page, int filler);
     logic [39:0] short_lines [8];
@@ -925,7 +1006,7 @@ module wcg_tb;
   task automatic test_split();
     logic [39:0] victim = line_at(16'h0410, 0, 0);
     logic [39:0] address;
-    max_cycles = 30000;
+    max_cycles = 40000;
     set_credit_delay(1, 4);
 
     // by age
@@ -1007,6 +1088,28 @@ module wcg_tb;
     for (int s = 0; s < 4; s++) begin
       victim_order(s, 16'h0480 + 8 * s, 0);
       victim_order(s, 16'h04A0 + 8 * s, 6);
+    end
+
+    // Victims judged by their ages, first with the misses alone in each ranking of the oldest lines.
+    // Four patterns then store to the second, third and fourth oldest lines among the first
+    // misses, so that some look up as the search places their line in the victim queue. The last
+    // three store to the oldest lines just before and just after a miss. A store before the miss
+    // restarts the age of its line, which the miss then must not take, and one after it to the line
+    // that the miss took opens a new line.
+    drain();
+    void'(write_register(REG_FILL_LIMIT, 64));
+    void'(write_register(REG_AGE_LIMIT, 63));
+    void'(write_register(REG_TICK_PERIOD, AGE_TICK));
+    wait_sent();
+    wait_cycles(2 * AGE_TICK);
+    begin
+      string patterns [7] = '{"2M3M4", "M2M3M4", "M4M3M2", "MM34", "1M1", "M1", "M12"};
+      for (int s = 0; s < 4; s++) begin
+        for (int ranking = 0; ranking < 4; ranking++)
+          victim_ages(s, 16'h04C0 + 4 * ranking, ranking, "");
+        foreach (patterns[p])
+          victim_ages(s, 16'h04D0 + 4 * p, 0, patterns[p]);
+      end
     end
     finish_test();
   endtask
@@ -1137,6 +1240,129 @@ module wcg_tb;
     finish_test();
   endtask
 
+  // Victims piling up behind a held mesh. Old lines of distinct ages fill one slice while full lines
+  // of another fill the staging FIFO, and then misses and stores to the lines that they have taken
+  // go on well past the slice's record slots. A held store waits at the slice for as long as the
+  // hold lasts and as long again for the backlog to drain, which the lookup spread covers.
+  localparam int STALL_TICK = 32;
+  localparam int STALL_HOLD = 300;
+  localparam int STALL_SPREAD = 1000;
+  localparam int STALL_MISSES = 16;
+
+  task automatic victims_stalled(int slice, int page);
+    logic [39:0] old_lines [LINE_ENTRIES];
+    logic [39:0] new_lines [STALL_MISSES];
+    int first_id;
+    int last_id;
+    int low_before;
+    int held;
+    int first_victims;
+    string problem;
+
+    drain();
+    void'(write_register(REG_FILL_LIMIT, 64));
+    void'(write_register(REG_AGE_LIMIT, 63));
+    void'(write_register(REG_TICK_PERIOD, STALL_TICK));
+    wait_sent();
+    wait_cycles(2 * STALL_TICK);
+    model.watch(slice);
+    first_victims = model.victims_checked;
+    credit_hold = 1'b1;
+    stream_lines(line_at(page + 8, 0, (slice + 2) % 4), 56, 256, 16, first_id, last_id);
+    wait_sent();
+    wait_cycles(100);
+
+    // 63 bytes of 32 nonzero elements, three flits each
+    model.lookup_spread = 0;
+    for (int e = 0; e < LINE_ENTRIES; e++) begin
+      old_lines[e] = line_at(page + e / 16, e % 16, slice);
+      void'(store(old_lines[e], '1, half_density(100)));
+      void'(store(old_lines[e] | 40'h20, 32'h7FFFFFFF, half_density(100)));
+      wait_sent();
+      wait_cycles(STALL_TICK);
+    end
+
+    // each miss takes the next oldest line, and the store after it reopens the line taken before
+    model.lookup_spread = STALL_SPREAD;
+    low_before = ready_low_cycles;
+    for (int k = 0; k < STALL_MISSES; k++) begin
+      new_lines[k] = line_at(page + 2, k, slice);
+      void'(store(new_lines[k], '1, half_density(100)));
+      void'(store(old_lines[k] | 40'h20, 32'h80000000, half_density(100)));
+    end
+    wait_cycles(STALL_HOLD);
+    held = ready_low_cycles - low_before;
+    if (ready_low_cycles == low_before)
+      fail($sformatf("slice %0d: victims never held the store port with the mesh stalled", slice));
+    for (int e = 0; e < LINE_ENTRIES; e++)
+      expect_records(old_lines[e], 0, "victim behind the held mesh");
+    credit_hold = 1'b0;
+    wait_sent();
+    drain();
+    model.lookup_spread = LOOKUP_SPREAD;
+    problem = model.unwatch(slice);
+    if (problem != "")
+      fail($sformatf("victims behind the held mesh: %s", problem));
+    $display("slice %0d: %0d victims judged behind the held mesh, store port held for %0d cycles", slice,
+             model.victims_checked - first_victims, held);
+    for (int e = 0; e < LINE_ENTRIES; e++)
+      expect_records(old_lines[e], (e < STALL_MISSES) ? 2 : 1, "line taken behind the held mesh");
+    for (int k = 0; k < STALL_MISSES; k++)
+      expect_records(new_lines[k], 1, "miss behind the held mesh");
+  endtask
+
+  // The oldest line of a full slice reaches AGE_LIMIT about when a miss takes it. TICK_PERIOD is
+  // written once for all trials, so the ticks keep one phase, and the oldest line is accepted in
+  // the same phase every time. Offsets of the miss over a whole tick period then cover the miss
+  // one cycle after the tick that ages the line. The miss's new line must stay, and a store to it
+  // two cycles later must merge.
+  localparam int TAKE_TICK = 4;
+  localparam int TAKE_LIMIT = 10;
+
+  task automatic age_at_take(int slice, int page, int offset);
+    logic [39:0] oldest = line_at(page, 0, slice);
+    logic [39:0] fresh = line_at(page + 2, 0, slice);
+    int oldest_id;
+    int miss_id;
+    int late_id;
+    int lead;
+
+    void'(flush_all());
+    wait_quiet(40);
+    while (cycle % TAKE_TICK != 0)
+      @(negedge clk);
+    lead = cycle;
+    oldest_id = store(oldest, 32'h0000FFFF, half_density(50));
+    wait_sent();
+    lead = accept_cycle[oldest_id] - lead;
+
+    // a tick and more younger than the oldest line, and filling the slice
+    wait_cycles(TAKE_TICK + 1);
+    for (int e = 1; e < LINE_ENTRIES; e++)
+      void'(store(line_at(page + e / 16, e % 16, slice), 32'h000000FF, half_density(50)));
+    wait_sent();
+
+    // an empty store to another slice between the miss and the store to its new line
+    while (cycle < accept_cycle[oldest_id] + offset - lead)
+      @(negedge clk);
+    miss_id = store(fresh, 32'h0000FF00, half_density(50));
+    void'(store(line_at(page + 3, 0, (slice + 1) % 4), '0, half_density(50)));
+    late_id = store(fresh, 32'h00FF0000, half_density(50));
+    wait_sent();
+    if (accept_cycle[miss_id] != accept_cycle[oldest_id] + offset || accept_cycle[late_id] != accept_cycle[miss_id] + 2)
+      fail($sformatf("slice %0d: miss taken %0d cycles after the oldest line and its next store %0d after it, not %0d and 2",
+                     slice, accept_cycle[miss_id] - accept_cycle[oldest_id], accept_cycle[late_id] - accept_cycle[miss_id],
+                     offset));
+    wait_cycles(20);
+    expect_records(fresh, 0, $sformatf("new line of a miss %0d cycles after the oldest line", offset));
+    void'(flush_all());
+    wait_quiet(40);
+    expect_records(oldest, 1, "oldest line at AGE_LIMIT");
+    expect_records(fresh, 1, $sformatf("new line of a miss %0d cycles after the oldest line", offset));
+    $display("slice %0d: miss %0d cycles after the oldest line, whose record came %0d cycles after the miss",
+             slice, offset, model.first_cycle_of(line_of(oldest)) - accept_cycle[miss_id]);
+  endtask
+
   // age, fill and victim eviction
   task automatic test_evict();
     int first_id;
@@ -1235,6 +1461,21 @@ module wcg_tb;
 
     // age 63 held across ticks behind a stalled mesh
     age_windows(63, 32, 16'h0E20, 0, 8, 1'b1);
+
+    // more victims than record slots behind a held mesh
+    victims_stalled(1, 16'h0F00);
+    victims_stalled(3, 16'h0F20);
+
+    // a tick ages the oldest line just before a miss takes it
+    drain();
+    void'(write_register(REG_FILL_LIMIT, 64));
+    void'(write_register(REG_AGE_LIMIT, TAKE_LIMIT));
+    void'(write_register(REG_TICK_PERIOD, TAKE_TICK));
+    wait_sent();
+    wait_cycles(2 * TAKE_TICK);
+    for (int s = 0; s < 4; s++)
+      for (int offset = (TAKE_LIMIT - 1) * TAKE_TICK - 1; offset <= TAKE_LIMIT * TAKE_TICK + 2; offset++)
+        age_at_take(s, 16'h1000 + 64 * s + 4 * offset, offset);
     finish_test();
   endtask
 
@@ -1577,7 +1818,7 @@ module wcg_tb;
     int first_id;
     int last_id;
     real rate;
-    max_cycles = 30000;
+    max_cycles = 60000;
     set_credit_delay(5, 5);
     gap_percent = 0;
     wait_sent();
@@ -1589,6 +1830,13 @@ module wcg_tb;
       fail($sformatf("one-slice store rate %.3f below one store per cycle", rate));
     slow_router_rate();
     pool_rule_rates();
+
+    // the victim streams, on the reset pool
+    pool_start();
+    void'(write_pool(MESH_POOL_RESET, 1'b1));
+    set_credit_delay(3, 3);
+    wait_quiet(40);
+    victim_phases();
     finish_test();
   endtask
 
@@ -2041,8 +2289,8 @@ module wcg_tb;
     credit_hold = 1'b0;
   endtask
 
-  // Victim streams. Every store writes half 0 of a new line with two nonzero elements, so no line
-  // fills or is stored twice (the hit stream aside) and every record is one flit.
+  // Victim streams. Every store writes half 0 of a new line, so no line fills or is stored twice
+  // (the hit stream aside). With two nonzero elements every record is one flit.
   localparam int VICTIM_WINDOW = 2500;
   localparam int VICTIM_QUEUE = 8;
 
@@ -2051,9 +2299,13 @@ module wcg_tb;
   // its two ends fall in the stream and nothing more.
   localparam real VICTIM_TOLERANCE = 1.0 / VICTIM_WINDOW;
 
+  // records of two chunks halve the rate, and a stream that keeps to it lies within this of 0.500
+  localparam real LANES_TOLERANCE = 0.005;
+
   typedef enum int {ONE_SLICE, TWO_SLICES, HIT_BETWEEN} victim_stream_t;
 
   int victim_next = 0;
+  int victim_nonzero = 2;
 
   // new lines of slice 0, of slices 0 and 1 in turn, or of slice 0 with a hit to the line just opened
   // after each miss
@@ -2067,7 +2319,7 @@ module wcg_tb;
 
   function automatic void victim_top_up(victim_stream_t stream, logic [39:0] base);
     while (beats.size() < VICTIM_QUEUE) begin
-      void'(store(victim_address(stream, base, victim_next), '1, half_with(2)));
+      void'(store(victim_address(stream, base, victim_next), '1, half_with(victim_nonzero)));
       victim_next++;
     end
   endfunction
@@ -2079,7 +2331,7 @@ module wcg_tb;
   // the window opens after 4 * LINE_ENTRIES stores, when every slice of the stream is full and has
   // taken at least LINE_ENTRIES victims
   task automatic victim_phase(victim_stream_t stream, logic [39:0] base, logic [39:0] old_base,
-                              string name, real expected);
+                              string name, int nonzero, real expected, real tolerance);
     int slices = (stream == TWO_SLICES) ? 2 : 1;
     int first_count;
     int start = -1;
@@ -2087,6 +2339,11 @@ module wcg_tb;
     int flits;
     real store_rate;
     real flit_rate;
+    string problem;
+
+    for (int s = 0; s < slices; s++)
+      model.watch(s);
+    victim_nonzero = nonzero;
 
     // Lines that fill the slices and then age three ticks, still far below AGE_LIMIT. The stream's
     // first victims must be these lines and not its own, which the victim check sees.
@@ -2113,23 +2370,38 @@ module wcg_tb;
     $display("%s: %0d stores and %0d flits in %0d cycles from cycle %0d", name, stores, flits, VICTIM_WINDOW, start);
     $display("FIGURE %s_store_rate %.3f", name, store_rate);
     $display("FIGURE %s_flit_rate %.3f", name, flit_rate);
-    if (store_rate < expected - VICTIM_TOLERANCE)
-      fail($sformatf("%s: store rate %.3f, expected %.3f", name, store_rate, expected));
+    if (store_rate < expected - tolerance || store_rate > expected + tolerance)
+      fail($sformatf("%s: store rate %.4f, expected %.3f within %.4f", name, store_rate, expected, tolerance));
     wait_sent();
     drain();
     victim_next = 0;
+    victim_nonzero = 2;
     if (old_base != '0)
       for (int n = 0; n < slices * LINE_ENTRIES; n++)
         expect_records(old_line(old_base, slices, n), 1, $sformatf("%s: aged line after the stream", name));
+    for (int s = 0; s < slices; s++) begin
+      problem = model.unwatch(s);
+      if (problem != "")
+        fail($sformatf("%s: %s", name, problem));
+    end
   endtask
 
-  // registers at their reset values and a router that returns each credit three cycles after its flit
+  // Registers at their reset values and a router that returns each credit three cycles after its
+  // flit. The last two streams hold six and eight nonzero elements in each victim, records of 16
+  // and 18 lanes that the packer places in one and two chunks.
+  task automatic victim_phases();
+    victim_phase(ONE_SLICE, 40'h40000, '0, "victim", 2, 1.0, VICTIM_TOLERANCE);
+    victim_phase(TWO_SLICES, 40'h200000, 40'h300000, "victim_two_slice", 2, 1.0, VICTIM_TOLERANCE);
+    victim_phase(HIT_BETWEEN, 40'h400000, 40'h500000, "victim_hit", 2, 1.0, VICTIM_TOLERANCE);
+    victim_phase(ONE_SLICE, 40'h600000, '0, "victim_lanes16", 6, 1.0, VICTIM_TOLERANCE);
+    victim_phase(ONE_SLICE, 40'h700000, '0, "victim_lanes18", 8, 0.5, LANES_TOLERANCE);
+  endtask
+
   task automatic test_victims();
-    max_cycles = 15000;
+    max_cycles = 25000;
     pulse_in_reset = 1'b0;
     set_credit_delay(3, 3);
     gap_percent = 0;
-    model.victim_check = 1'b1;
 
     // the power-up reset is held while the first stores are queued, so st_valid is high in the
     // first cycle after it
@@ -2138,9 +2410,7 @@ module wcg_tb;
     wait_cycles(3);
     rst_n = 1'b1;
 
-    victim_phase(ONE_SLICE, 40'h40000, '0, "victim", 1.0);
-    victim_phase(TWO_SLICES, 40'h200000, 40'h300000, "victim_two_slice", 1.0);
-    victim_phase(HIT_BETWEEN, 40'h400000, 40'h500000, "victim_hit", 1.0);
+    victim_phases();
     finish_test();
   endtask
 
