@@ -244,3 +244,38 @@ Testbench runs are named by their ``+test`` name, and the runs and checks are de
      - serious
      - Made. The Integration notes give R + 4 as the least pool for one flit per cycle.
      - ``stride`` (R = 6 with flits waiting, pools 10 and 9)
+   * - V1
+     - The queue holds A, B and C, and A is picked by age. In its select cycle a store hits D while the search puts D, the oldest entry outside the queue, in the queue's empty place. D enters at age 0 while E, older, stays outside, and a later miss takes D before E.
+     - serious
+     - Made. The queue is checked in every cycle against the entry written at the last edge, the entry that has just joined it included, so D leaves the queue before a miss can take it (Specification, section Eviction path).
+     - ``split`` (lines one tick apart, stores to the next victims among the misses)
+   * - V2
+     - The model checking section still described the victim picked at the decision after two quiet edges, so the take at lookup and the victim's single-cycle select were not modelled.
+     - serious
+     - Made. The pipeline model takes the victim at lookup under the new conditions. It counts no ages and takes any valid entry, so oldest-first order rests on the bench (Model checking).
+     - ``make model`` (pipeline and victim runs)
+   * - V3
+     - The Record path spent a credit only at each decision, which a victim does not have. Read as written, ten victims behind a held mesh port overrun the nine record slots.
+     - minor
+     - Made. A credit is spent at each decision and at each victim take, which never fall in one cycle.
+     - ``evict`` (32 victims behind a held mesh port)
+   * - V4
+     - The Tag CAM's lookup step said that a miss with an empty select register waits.
+     - minor
+     - Made. The step names the victim under the conditions of the Eviction path.
+     - Document change
+   * - V5
+     - A tick brings the queue's head to ``AGE_LIMIT`` in the cycle before a miss takes it. If the age request were kept, the new line would be evicted by age at once.
+     - minor
+     - Made. The Specification says that a take clears the age and fill request flags, as at every take.
+     - ``evict`` (a tick racing the take)
+   * - V6
+     - A stream of misses whose victims have 8 nonzero elements needs two packer cycles per record, so it runs at 0.500 stores per cycle, where the Interface promised one.
+     - minor
+     - Made. The Interface gives the packer's limit, one store per cycle for victims of at most 6 nonzero elements and 0.500 for 7 to 22.
+     - ``stride`` (victim phases at 6 and 8 nonzero elements)
+   * - V7
+     - The rule that a store merges when its lookup falls in its line's decision cycle or earlier has no decision cycle for a victim.
+     - minor
+     - Made. The Interface gives a victim's decision cycle as the lookup cycle of the store that takes it.
+     - ``split`` (stores just before and after a take)

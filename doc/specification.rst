@@ -834,11 +834,11 @@ The reference model is a SystemVerilog package, ``wcg_ref_pkg``, written from th
    * - ``merge``
      - Partial masks, stores to one line in consecutive cycles, a zero over a nonzero, negative zero, all-zero-mask stores, configuration beats among stores, and in every slice a store in each of the four cycles after the filling store, one of them in the line's select cycle, with both records of the line checked.
    * - ``split``
-     - A line split by age, victim, flush and fill between its two halves, and victims taken strictly oldest first over all 24 entries of every slice.
+     - A line split by age, victim, flush and fill between its two halves, and victims taken strictly oldest first over all 24 entries of every slice. Lines opened one tick apart, taken by a stream of misses with stores to the next victims among them, and stores just before and after a take.
    * - ``flush``
      - Flushes among stores, flushes with stores between them while the mesh is stalled, a second flush waiting behind full input queues, mesh credit starvation and recovery, and in every slice a flush of 24 short lines to different destinations whose 24 one-flit packets must leave in 24 consecutive cycles.
    * - ``evict``
-     - Age windows checked at both ends in every entry of every slice, ages held at 63, fill limits, victims, and aged lines under a stream of full lines.
+     - Age windows checked at both ends in every entry of every slice, ages held at 63, fill limits, victims, and aged lines under a stream of full lines. 32 victims behind a held mesh port, and a tick that brings the oldest line to ``AGE_LIMIT`` in the cycle before a miss takes it.
    * - ``config``
      - Writes to every register, byte enables, ``DEST_MAP`` and ``MAP_SHIFT`` changes between stores, fill limits on both sides of the line's byte count.
    * - ``reset``
@@ -846,7 +846,7 @@ The reference model is a SystemVerilog package, ``wcg_ref_pkg``, written from th
    * - ``packets``
      - Back-to-back packets to one destination, to the four destinations of one tag row and to rows A, B and A, records to destinations 1, 2 and 2 in consecutive cycles, long records of 23 to 32 nonzero elements, records of every slice, and whole lines of 16 nonzero elements to destinations 1, 1 and 2 stored back to back in each slice.
    * - ``stride``
-     - A one-slice stream of whole lines 256 bytes apart at one store per cycle, with the five-cycle credit return. Then a stream with a six-cycle credit return, whose mesh rate must be within 0.005 of the rate given in the Interface, section Timing seen at the ports.
+     - A one-slice stream of whole lines 256 bytes apart at one store per cycle, with the five-cycle credit return. Then a stream with a six-cycle credit return, whose mesh rate must be within 0.005 of the rate given in the Interface, section Timing seen at the ports. Then the victim phases, with a three-cycle credit return: stores that each open a new line on a full slice, for one slice, for two slices alternating and with a hit between misses, each at one store per cycle, and victims of 6 and 8 nonzero elements at 1.000 and 0.500 stores per cycle. The phases also run alone as ``victims`` outside sign-off.
    * - ``random``
      - Random stores, configuration writes and flushes over all slices with random credit delays, in two runs with seeds 1 and 2.
 
