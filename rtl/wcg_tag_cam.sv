@@ -52,6 +52,7 @@ module wcg_tag_cam import wcg_pkg::*; (
   logic [N-1:0]  free_first;
   logic [N-1:0]  take;
   logic [N-1:0]  victim_taken;
+  logic [N-1:0]  claim_soon;
   logic [N-1:0]  entry_request_soon;
   logic [N-1:0]  stage;
   logic [N-1:0]  written;
@@ -118,6 +119,7 @@ module wcg_tag_cam import wcg_pkg::*; (
   // A free or selected entry loads every store, but the victim holds an open
   // line, so it loads only a store that takes it.
   assign claim = ({N{store_present}} & take) | victim_taken;
+  assign claim_soon = ({N{store_present}} & take) | ({N{store_present && victim_ready && !(|free) && !select_any}} & victim);
   assign allocate = ({N{allocate_go}} & take) | victim_taken;
   assign written = hit | allocate;
   assign flush_go = flush_present && !any_closing;
@@ -153,6 +155,7 @@ module wcg_tag_cam import wcg_pkg::*; (
       .hit(hit[e]),
       .store_present(store_present),
       .claim(claim[e]),
+      .claim_soon(claim_soon[e]),
       .allocate(allocate[e]),
       .select(select[e]),
       .flush(flush_go),

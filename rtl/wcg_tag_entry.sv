@@ -8,6 +8,7 @@ module wcg_tag_entry import wcg_pkg::*; (
 
   input  logic        store_present,
   input  logic        claim,
+  input  logic        claim_soon,
   input  logic        allocate,
   input  logic        select,
   input  logic        flush,
@@ -95,30 +96,35 @@ module wcg_tag_entry import wcg_pkg::*; (
   end
 
   // tag and mask
+  // The gates open for every entry that a store may take in this cycle, since
+  // whether the victim is taken is known too late for a gate enable. The
+  // registers then hold unless the entry is written.
   wcg_clock_gate u_tag_gate (
     .clk(clk),
-    .enable(claim || reset),
+    .enable(claim_soon || reset),
     .scan_en(scan_en),
     .gated_clk(tag_clk)
   );
 
   wcg_clock_gate u_mask_gate (
     .clk(clk),
-    .enable(touched || reset),
+    .enable(written || claim_soon || reset),
     .scan_en(scan_en),
     .gated_clk(mask_clk)
   );
 
   always_ff @(posedge tag_clk) begin
-    line <= lookup_line;
-    dest <= store_dest;
-    row <= store_row;
+    if (claim) begin
+      line <= lookup_line;
+      dest <= store_dest;
+      row <= store_row;
+    end
   end
 
   always_ff @(posedge mask_clk) begin
     if (claim) begin
       mask <= store_bits;
-    end else begin
+    end else if (written) begin
       mask <= mask | store_bits;
     end
   end
