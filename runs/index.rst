@@ -380,5 +380,16 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - not run
      - not compared
      - victim_path_1.rst
+   * - slice run 7
+     - 682aa75
+     - wcg_slice, victim taken at lookup
+     - GDS and views
+     - -0.011 (SS)
+     - -0.035
+     - +0.006 (FF)
+     - 0
+     - 0 router violations after nine iterations
+     - 59,903 cells, 61.0% utilization
+     - slice_run_7.rst
 
 The sign-off figures that the ``record`` check compares with are in ``runs/signoff.csv``, written by ``signoff run ... --record``.
