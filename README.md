@@ -73,7 +73,7 @@ Timing at both levels rests on the typical-only SRAM models with a 10% derate, a
 |---|---|---|
 | Layout and sign-off of this design | slice run 7: setup -10.9 ps at SS, skew 81.4 ps against 80 | Slice run 8 and top run 11 are the next layouts. The chain table of the whole-block scan check (tests/cases/block_chains.txt, Integration notes, section Scan) holds release 1.0's chain lengths and must be renewed from the new layout's chains, and runs/signoff.csv holds release 1.0's figures, so the first sign-off run of each level needs `--record` |
 | Flit output hold margin at global route | 45 ps, from one run's measurement | The error between global route estimates and extraction was measured on top run 9 (19.7 to 44.5 ps) and is used as a fixed margin, now for `st_ready` too |
-| RTL against the slice's netlist | 531 of 39,586 compare points rested on 20,000 random cycles in release 1.0 | Not a full proof for the packer's partial lanes (sign-off note); to be seen again on slice run 7 |
+| RTL against the slice's netlist | 531 of 39,586 compare points rested on 20,000 random cycles in release 1.0 | Not a full proof for the packer's partial lanes (sign-off note); to be seen again on slice run 8 |
 | Model of the victim path | the pipeline model takes any valid entry as the victim and takes it at once | The victim queue, its age search and the one-cycle waits of the registered request flag are not modelled (Model checking) |
 
 ## Using the repository
