@@ -408,7 +408,7 @@ A negative earliest figure is time past the instance's mean register clock for w
 Size
 ----
 
-The requirements estimate a slice at about 27,000 cells and the top's own logic at about 15,000, which gives about 123,000 cells for the placed design. The limit of each level, its planned count, is twice its estimate. The measured sizes below are those of the released layouts, slice run 6 and top run 10, and are well above the estimates for the reasons given in this section. Counts are of standard cells. Macros are left out, and so are taps, tie cells and fill in the layout counts.
+The requirements estimate a slice at about 27,000 cells and the top's own logic at about 15,000, which gives about 123,000 cells for the placed design. The limit of each level, its planned count, is twice its estimate. The measured sizes below are those of the released layouts, slice run 6 and top run 10, and are well above the estimates for the reasons given in this section. The current RTL takes the victim at lookup, which gives the slice 47,376 cells at synthesis (slice run 8), 3,886 more than slice run 6: the eviction select grows from 2,001 to 3,721 cells with the victim queue and its search, and each CAM entry from 482 to 567 cells with the hold of its tag and mask. The tables below stay those of the released layouts until the new layouts are measured. Counts are of standard cells. Macros are left out, and so are taps, tie cells and fill in the layout counts.
 
 .. list-table::
    :header-rows: 1
