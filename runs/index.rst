@@ -391,5 +391,16 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - 0 router violations after nine iterations
      - 59,903 cells, 61.0% utilization
      - slice_run_7.rst
+   * - port timing 1
+     - d2b9ab5 (constraints), on slice run 7's tree views
+     - wcg_top, store port against the clock pin, a trial
+     - global route
+     - +0.0098 (FF, ``mesh_credit``)
+     - not compared
+     - +0.0100
+     - not compared
+     - not run
+     - not compared
+     - port_timing_1.rst
 
 The sign-off figures that the ``record`` check compares with are in ``runs/signoff.csv``, written by ``signoff run ... --record``.
