@@ -38,6 +38,6 @@ Each port group was then timed with the sign-off roles of each corner (``SIGNOFF
      - +495.1
      - +53.9
 
-Every port group meets its figures with room. The store inputs need no delay cells, and ``st_ready`` holds at FF without a repair of its own. The tightest port is ``mesh_credit``, whose figures did not change, at +9.8 ps of setup at FF. Its latest arrival is 1,100 ps at every corner, while the capture clock comes about 160 ps earlier at FF than at SS. The worst slack of the whole top on these estimates is +9.8 ps for setup and +10.0 ps for hold.
+Global route ended with no overflow (23.5% of the resources used). Every port group meets its figures with room. The store inputs need no delay cells, and ``st_ready`` holds at FF without a repair of its own. The tightest port is ``mesh_credit``, whose figures did not change, at +9.8 ps of setup at FF. Its latest arrival is 1,100 ps at every corner, while the capture clock comes about 160 ps earlier at FF than at SS. The worst slack of the whole top on these estimates is +9.8 ps for setup and +10.0 ps for hold.
 
 Not checked here: detailed routing, extraction and sign-off of the top, which follow in top run 11 on the routed slice's views.
