@@ -402,5 +402,16 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - not run
      - not compared
      - port_timing_1.rst
+   * - slice run 8
+     - cafda72
+     - wcg_slice, tag and mask gates open for any entry a store may take
+     - global route (detailed route stopped at the session's end)
+     - +0.0101 (SS, global routes)
+     - 0
+     - met with 15 ps margin
+     - 0
+     - not run
+     - 47,376 cells synthesized
+     - slice_run_8.rst
 
 The sign-off figures that the ``record`` check compares with are in ``runs/signoff.csv``, written by ``signoff run ... --record``.

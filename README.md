@@ -4,7 +4,7 @@ Headcorn-WCG is the compressing write-combining gateway between a compute tile a
 
 ![Top run 10, routed (release 1.0, commit 0d54f02): the top's signal routing on M5 to M7 in the spine between the four slices, supply straps left out](runs/top_route.png)
 
-This commit is not signed off. Release 1.0 (commit 0d54f02) was signed off on slice run 6 and top run 10 (runs/release_1_0.rst). Since then the design has changed in three ways, and both levels are being laid out again. Slice run 7 routed clean but missed setup by 10.9 ps at the clock gates behind the new victim take and its own skew limit by 1.4 ps (runs/slice_run_7.rst). Slice run 8, with the gates moved off that path, and then top run 11 are the next layouts:
+This commit is not signed off. Release 1.0 (commit 0d54f02) was signed off on slice run 6 and top run 10 (runs/release_1_0.rst). Since then the design has changed in three ways, and both levels are being laid out again. Slice run 7 routed clean but missed setup by 10.9 ps at the clock gates behind the new victim take and its own skew limit by 1.4 ps (runs/slice_run_7.rst). Slice run 8 moves the gates off that path and reached global route with +10.1 ps of setup, but its clock estimate there puts the skew at 85.4 ps, and its detailed route was stopped at the end of a session (runs/slice_run_8.rst). A routed slice and then top run 11 are the next layouts:
 
 - The mesh credit pool is the `MESH_CREDITS` register at index 0x45 (Interface, sections Configuration registers and Mesh port), which resets to 8 and which the chip sets to the router's credit return time plus four cycles (Integration notes, section Mesh credit loop). It was first made as an ECO on release 1.0's routed top (runs/eco_route_1.rst, runs/eco_credits_1.rst). The RTL now holds it, so the new layout does not need that ECO. Its scripts, patches and sign-off configuration stay in eco/, outside the build and CI, and run at commit b511fbb.
 - A store that misses a full slice takes its victim in its own lookup cycle, so a stream of such misses runs at one store per cycle where it ran at 0.250 (runs/victim_path_1.rst).
@@ -12,7 +12,7 @@ This commit is not signed off. Release 1.0 (commit 0d54f02) was signed off on sl
 
 ## Current design
 
-Function figures are from the sign-off command's function checks on this design's RTL (`make ci` runs the same). Layout figures follow when slice run 8 and top run 11 are done.
+Function figures are from the sign-off command's function checks on this design's RTL (`make ci` runs the same). Layout figures follow when a routed slice and top run 11 are done.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -24,7 +24,7 @@ Function figures are from the sign-off command's function checks on this design'
 | Bench mutants | 85% and 70% | slice 28 of 30 and 18 of 20 control mutants, top 29 of 30 and 19 of 20; the survivors are the six that no port reaches (Specification, section Verification plan) | function checks of both levels | met |
 | Bench coverage, lines and branches | 90% | 100% at each level | function checks of both levels | met |
 | Murphi models of the line protocol and the slice pipeline | no error | no error (pipeline 1,086,275 states, victim run 721,635), and each planted fault found | `make model` | met |
-| Slice and top layout, flat timing, IR drop, scan and four-state checks, sign-off | SIGNOFF PASS at both levels and every own check | not yet measured on this design (slice run 7: setup -10.9 ps, own skew 81.4 ps) | slice run 8, top run 11 | open |
+| Slice and top layout, flat timing, IR drop, scan and four-state checks, sign-off | SIGNOFF PASS at both levels and every own check | not yet measured on this design (slice run 7: setup -10.9 ps, own skew 81.4 ps; slice run 8 to global route: setup +10.1 ps, skew 85.4 ps estimated) | slice runs 7 and 8, top run 11 | open |
 
 ## Release 1.0
 
@@ -71,9 +71,9 @@ Timing at both levels rests on the typical-only SRAM models with a 10% derate, a
 
 | Item | Best figure | Cause or reason |
 |---|---|---|
-| Layout and sign-off of this design | slice run 7: setup -10.9 ps at SS, skew 81.4 ps against 80 | Slice run 8 and top run 11 are the next layouts. The chain table of the whole-block scan check (tests/cases/block_chains.txt, Integration notes, section Scan) holds release 1.0's chain lengths and must be renewed from the new layout's chains, and runs/signoff.csv holds release 1.0's figures, so the first sign-off run of each level needs `--record` |
+| Layout and sign-off of this design | slice run 7: setup -10.9 ps at SS, skew 81.4 ps against 80; slice run 8 stopped in detailed routing | The slice's skew is the next design problem (the free-row flops sit late behind the register tree's root delay, runs/slice_run_8.rst), then a routed slice and top run 11. The chain table of the whole-block scan check (tests/cases/block_chains.txt, Integration notes, section Scan) holds release 1.0's chain lengths and must be renewed from the new layout's chains, and runs/signoff.csv holds release 1.0's figures, so the first sign-off run of each level needs `--record` |
 | Flit output hold margin at global route | 45 ps, from one run's measurement | The error between global route estimates and extraction was measured on top run 9 (19.7 to 44.5 ps) and is used as a fixed margin, now for `st_ready` too |
-| RTL against the slice's netlist | 531 of 39,586 compare points rested on 20,000 random cycles in release 1.0 | Not a full proof for the packer's partial lanes (sign-off note); to be seen again on slice run 8 |
+| RTL against the slice's netlist | 531 of 39,586 compare points rested on 20,000 random cycles in release 1.0 | Not a full proof for the packer's partial lanes (sign-off note); to be seen again on the routed slice |
 | Model of the victim path | the pipeline model takes any valid entry as the victim and takes it at once | The victim queue, its age search and the one-cycle waits of the registered request flag are not modelled (Model checking) |
 
 ## Using the repository
