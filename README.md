@@ -4,15 +4,17 @@ Headcorn-WCG is the compressing write-combining gateway between a compute tile a
 
 ![Top run 10, routed (release 1.0, commit 0d54f02): the top's signal routing on M5 to M7 in the spine between the four slices, supply straps left out](runs/top_route.png)
 
-This commit is not signed off. Release 1.0 (commit 0d54f02) was signed off on slice run 6 and top run 10 (runs/release_1_0.rst). Since then the design has changed in three ways, and both levels are being laid out again. Slice run 7 routed clean but missed setup by 10.9 ps at the clock gates behind the new victim take and its own skew limit by 1.4 ps (runs/slice_run_7.rst). Slice run 8 moves the gates off that path and reached global route with +10.1 ps of setup, but its clock estimate there puts the skew at 85.4 ps, and its detailed route was stopped at the end of a session (runs/slice_run_8.rst). A routed slice and then top run 11 are the next layouts:
+This commit is not signed off. Release 1.0 (commit 0d54f02) was signed off on slice run 6 and top run 10 (runs/release_1_0.rst). Since then the design has changed in three ways, and both levels are being laid out again:
 
 - The mesh credit pool is the `MESH_CREDITS` register at index 0x45 (Interface, sections Configuration registers and Mesh port), which resets to 8 and which the chip sets to the router's credit return time plus four cycles (Integration notes, section Mesh credit loop). It was first made as an ECO on release 1.0's routed top (runs/eco_route_1.rst, runs/eco_credits_1.rst). The RTL now holds it, so the new layout does not need that ECO. Its scripts, patches and sign-off configuration stay in eco/, outside the build and CI, and run at commit b511fbb.
 - A store that misses a full slice takes its victim in its own lookup cycle, so a stream of such misses runs at one store per cycle where it ran at 0.250 (runs/victim_path_1.rst).
 - The store port and `rst_n` are timed against the `clk` pin with the compute tile's registers clocked at 600 ps at SS, and the TT and FF figures of both neighbours are scaled from top run 10's tree by the Specification's rule (section Port timing).
 
+Slice run 7 routed clean but missed setup by 10.9 ps at the clock gates behind the new victim take and its own skew limit by 1.4 ps (runs/slice_run_7.rst). Slice run 8 moves the gates off that path and reached global route with +10.1 ps of setup, but its clock estimate there puts the skew at 85.4 ps, and its detailed route was stopped at the end of a session (runs/slice_run_8.rst). A routed slice and then top run 11 are the next layouts.
+
 ## Current design
 
-Function figures are from the sign-off command's function checks on this design's RTL (`make ci` runs the same). Layout figures follow when a routed slice and top run 11 are done.
+Function figures are from the sign-off command's function checks on this design's RTL at commit cafda72 (`make ci` runs the same). Layout figures follow when a routed slice and top run 11 are done.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
