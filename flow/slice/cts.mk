@@ -11,7 +11,14 @@ export SLICE_CONSTRAINTS = $(SLICE_SDC)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts.tcl
 export BANK_CLOCK_LEAD = 25
-export GATE_CLOCK_WINDOW = 8
+# Register tree balance (balance.tcl): units further than GATE_CLOCK_WINDOW
+# ps from the register mean move, a tree buffer counts as CLOCK_BUFFER_DELAY
+# ps (the builder's delay buffers stood 20.6 ps apart at SS in slice run 8),
+# and a tap's net takes new units only while it has at most CLOCK_TAP_LOADS
+# pins.
+export GATE_CLOCK_WINDOW = 6
+export CLOCK_BUFFER_DELAY = 20
+export CLOCK_TAP_LOADS = 16
 
 # Timing is repaired in the hook after the tree, once the port budgets have
 # been referred to the built tree.

@@ -135,132 +135,13 @@ proc tap_arrivals { taps } {
   return $tap_arrival
 }
 
-# register clock pins below a clock gate, through the tree's buffers
-proc gated_sinks { gate } {
-  set sinks {}
-  set pending [list [[$gate findITerm GCLK] getNet]]
-  while { [llength $pending] > 0 } {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if { $net eq "NULL" } {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      if { [string match BUF* [[$inst getMaster] getName]] } {
-        lappend pending [[$inst findITerm Y] getNet]
-      } else {
-        lappend sinks [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-  }
-  return $sinks
-}
-
-# The tree builder balances gated branches against free ones coarsely: the
-# registers behind single gates came out from 25 ps before to 30 ps after the
-# register mean at SS. Each gate whose registers lie further than
-# GATE_CLOCK_WINDOW from the mean is hung on the tap that brings them to it.
-# This comes before the constraints, whose port budgets refer to a register
-# near the mean, and runs three times, since each move shifts the mean.
+# Balance of the register tree (balance.tcl). This comes before the
+# constraints, whose port budgets refer to a register near the mean.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set gates {}
-foreach inst [$block getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] } {
-    lappend gates $inst
-  }
-}
-
-# late arrivals in ps, the slow corner's being the larger; a bank, whose
-# clock pins are off the tree until later, reads as infinite
-proc late_arrival { pin_name } {
-  return [get_property [get_pins $pin_name] arrival_max_rise]
-}
-
-# The tap for a gate: near it, close to the wanted arrival, and shared with
-# few other gates, since each gate and its wire slow the net for the rest.
-proc gate_tap { taps tap_arrival users x y target } {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set best ""
-  foreach iterm $taps {
-    lassign [$iterm getAvgXY] found tap_x tap_y
-    set distance [expr { double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu }]
-    if { $distance > 40 } {
-      continue
-    }
-    set net [$iterm getNet]
-    set shared [expr { [dict exists $users $net] ? [dict get $users $net] : 0 }]
-    set miss [expr { abs([dict get $tap_arrival $iterm] - $target) * 1e12 }]
-    set cost [expr { $miss + $distance + 10 * $shared }]
-    if { $best eq "" || $cost < $best_cost } {
-      set best $iterm
-      set best_cost $cost
-      set best_miss $miss
-    }
-  }
-  return [list $best [expr { $best eq "" ? 1e9 : $best_miss }]]
-}
-
-for { set pass 0 } { $pass < 3 } { incr pass } {
-  set tap_arrival [tap_arrivals $taps]
-  set taps [dict keys $tap_arrival]
-  set arrivals {}
-  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
-    set arrival [get_property $pin arrival_max_rise]
-    if { abs($arrival) < 1e6 } {
-      lappend arrivals $arrival
-    }
-  }
-  set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
-  set users {}
-  foreach gate $gates {
-    dict incr users [[$gate findITerm CLK] getNet]
-  }
-  set moves {}
-  foreach gate $gates {
-    set arrivals {}
-    foreach sink [gated_sinks $gate] {
-      set arrival [late_arrival $sink]
-      if { abs($arrival) < 1e6 } {
-        lappend arrivals $arrival
-      }
-    }
-    if { [llength $arrivals] == 0 } {
-      continue
-    }
-    set offset [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean }]
-    if { abs($offset) <= $::env(GATE_CLOCK_WINDOW) } {
-      continue
-    }
-    set clock_pin [$gate findITerm CLK]
-    set gate_arrival [slow_arrival [string map {\\ {}} "[$gate getName]/CLK"]]
-    lassign [$clock_pin getAvgXY] found x y
-    lassign [gate_tap $taps $tap_arrival $users $x $y [expr { $gate_arrival - $offset * 1e-12 }]] tap miss
-    if { $tap eq "" || $miss >= abs($offset) || [$tap getNet] eq [$clock_pin getNet] } {
-      continue
-    }
-    dict incr users [$clock_pin getNet] -1
-    dict incr users [$tap getNet]
-    lappend moves [list $clock_pin [$tap getNet]]
-  }
-
-  # moved together, so that timing is updated once a pass
-  foreach move $moves {
-    lassign $move clock_pin net
-    $clock_pin disconnect
-    $clock_pin connect $net
-  }
-  set moved [llength $moves]
-  estimate_parasitics -placement
-  utl::info FLW 945 [format "gate balancing pass %d: %d of %d gates moved, register mean %.1f ps" \
-    $pass $moved [llength $gates] $mean]
-}
+source $::env(SLICE_FLOW_DIR)/balance.tcl
 
 # buffers that drive nothing after the moves
 set removed 1
