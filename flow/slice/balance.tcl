@@ -107,23 +107,30 @@ proc balance_units { block } {
   return $units
 }
 
-proc register_mean {} {
+# late arrivals of the registers' clock pins, leaving out the banks, which
+# are off the tree until later
+proc register_arrivals {} {
   set arrivals {}
   foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
-    set arrival [get_property $pin arrival_max_rise]
-    if { abs($arrival) < 1e6 } {
-      lappend arrivals $arrival
+    if { [string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      continue
     }
+    set arrival [get_property $pin arrival_max_rise]
+    if { abs($arrival) >= 1e6 } {
+      utl::error FLW 937 "[get_full_name $pin] has no clock arrival"
+    }
+    lappend arrivals $arrival
   }
+  return $arrivals
+}
+
+proc register_mean {} {
+  set arrivals [register_arrivals]
   return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
 }
 
 proc register_spread {} {
-  set arrivals [lsort -real [lmap pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
-    set arrival [get_property $pin arrival_max_rise]
-    if { abs($arrival) >= 1e6 } { continue }
-    set arrival
-  }]]
+  set arrivals [lsort -real [register_arrivals]]
   return [list [lindex $arrivals 0] [lindex $arrivals end]]
 }
 
@@ -231,10 +238,11 @@ proc raise_early_units { block window } {
       continue
     }
     lassign [$input getAvgXY] found x y
-    insert_buffer -load_pins [list [pin_name $input]] -buffer_cell $::env(CTS_BUF_LIST) \
+    # insert_buffer appends a number to the names that it is given
+    set inserted [insert_buffer -load_pins [list [pin_name $input]] -buffer_cell $::env(CTS_BUF_LIST) \
       -buffer_name clock_balance_$::clock_balance_count -net_name clock_balance_net_$::clock_balance_count \
-      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu + 1 }]]
-    set buffer [$block findInst clock_balance_$::clock_balance_count]
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu + 1 }]]]
+    set buffer [$block findInst [get_full_name $inserted]]
     if { $buffer eq "NULL" } {
       utl::error FLW 938 "clock_balance_$::clock_balance_count was not inserted"
     }
@@ -336,9 +344,15 @@ proc trim_delay_chains { block } {
 
 set ::clock_balance_count 0
 proc balance_report { label } {
-  lassign [register_spread] early late
-  utl::info FLW 945 [format "clock balance %s: registers from %.1f to %.1f ps, mean %.1f ps" \
-    $label $early $late [register_mean]]
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    if { ![string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+    }
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  utl::info FLW 945 [format "clock balance %s: registers from %.1f ps (%s) to %.1f ps (%s), mean %.1f ps" \
+    $label {*}[lindex $arrivals 0] {*}[lindex $arrivals end] [register_mean]]
 }
 
 balance_report "before"

@@ -11,6 +11,8 @@ export SLICE_CONSTRAINTS = $(SLICE_SDC)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts.tcl
 export BANK_CLOCK_LEAD = 25
+# a bank more than this many ps before its target gets a delay buffer
+export BANK_CLOCK_WINDOW = 8
 # Register tree balance (balance.tcl): units further than GATE_CLOCK_WINDOW
 # ps from the register mean move, a tree buffer counts as CLOCK_BUFFER_DELAY
 # ps (the builder's delay buffers stood 20.6 ps apart at SS in slice run 8),

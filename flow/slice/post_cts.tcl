@@ -225,6 +225,40 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
     }
   }
 }
+
+# The taps' arrivals are far apart, so a bank can come well before its target,
+# and the earliest bank sets the slice's skew: in the first tree of slice run
+# 9, bank 5 hung at 214.4 ps against a target of 227.6 ps, 43.1 ps before the
+# register mean, and the skew came to 81.4 ps. A bank more than
+# BANK_CLOCK_WINDOW before its target gets a tree buffer in front of its own,
+# up to three.
+set bank_delays 0
+for { set round 0 } { $round < 3 } { incr round } {
+  set raised 0
+  dict for {bank buffer} $buffers {
+    set arrival [slow_arrival "[string map {\\ {}} $bank]/rclk"]
+    if { ($target - $arrival) * 1e12 <= $::env(BANK_CLOCK_WINDOW) } {
+      continue
+    }
+    lassign [[$buffer findITerm A] getAvgXY] found x y
+    # insert_buffer appends a number to the names that it is given
+    set inserted [insert_buffer -load_pins [list [$buffer getName]/A] -buffer_cell $::env(CTS_BUF_LIST) \
+      -buffer_name bank_clock_delay_$bank_delays -net_name bank_clock_delay_net_$bank_delays \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu - 1 }]]]
+    set delay_buffer [$block findInst [get_full_name $inserted]]
+    if { $delay_buffer eq "NULL" } {
+      utl::error FLW 936 "bank_clock_delay_$bank_delays was not inserted"
+    }
+    [[$delay_buffer findITerm Y] getNet] setSigType CLOCK
+    incr bank_delays
+    incr raised
+  }
+  estimate_parasitics -placement
+  if { $raised == 0 } {
+    break
+  }
+}
+utl::info FLW 935 "$bank_delays delay buffers in front of bank clock buffers"
 dict for {bank buffer} $buffers {
   set arrival [slow_arrival "[string map {\\ {}} $bank]/rclk"]
   utl::info FLW 942 [format "%s clocked at %.1f ps from %s, target %.1f ps" $bank [expr { $arrival * 1e12 }] \
