@@ -73,6 +73,26 @@ proc gated_sinks { gate } {
   return $sinks
 }
 
+# whether a clock net lies below a clock gate
+proc behind_gate { net } {
+  for { set depth 0 } { $depth < 100 && $net ne "NULL" } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return 0
+    }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if { $input eq "NULL" } {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 proc feeds_tree { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] && [is_tree_cell [$iterm getInst]] } {

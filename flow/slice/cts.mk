@@ -21,6 +21,9 @@ export BANK_CLOCK_WINDOW = 8
 export GATE_CLOCK_WINDOW = 6
 export CLOCK_BUFFER_DELAY = 20
 export CLOCK_TAP_LOADS = 16
+# registers with less setup slack than this at SS, before repair, get a clock
+# buffer of their own (useful skew, post_cts.tcl)
+export USEFUL_SKEW_SLACK = 20
 
 # Timing is repaired in the hook after the tree, once the port budgets have
 # been referred to the built tree.

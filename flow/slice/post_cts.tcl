@@ -316,6 +316,65 @@ foreach port [get_ports {dist_credit ret_*} -filter "direction == output"] {
 utl::info FLW 946 "$::port_delays port delay cells"
 estimate_parasitics -placement
 
+# Useful skew. The balance takes from the free-running tree's registers the
+# late clock that some long paths into them had used: in slice run 9's
+# second tree, u_evict_select/request_near_q missed setup by 15.1 ps on
+# global routes once the tree's delay chain had lost a buffer, and the paths
+# that it starts had 427.7 ps to spare. Each register whose D input has less
+# than USEFUL_SKEW_SLACK ps of setup at SS gets a tree buffer of its own in
+# front of its clock pin, up to two, as long as every path that it starts
+# keeps that slack plus a buffer's delay and its clock stays before the
+# latest register's. A register behind a clock gate is left alone, since its
+# clock pin shares the gate's leaf nets. Scan paths into it get their hold
+# from the repair below.
+set useful_skew {}
+set latest [expr { [lindex [lsort -real [register_arrivals]] end] }]
+foreach round {0 1} {
+  set delayed 0
+  # the candidates first, since each buffer changes the timing graph
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $::env(USEFUL_SKEW_SLACK) -group_path_count 1000 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if { [regexp {/D$} [get_full_name $pin]] } {
+      lappend candidates [list [get_cells -of_objects $pin] [get_property $path_end slack]]
+    }
+  }
+  foreach candidate $candidates {
+    lassign $candidate register slack
+    set name [get_full_name $register]
+    set clock_iterm [[sta::sta_to_db_inst $register] findITerm CLK]
+    if { [behind_gate [$clock_iterm getNet]] } {
+      continue
+    }
+    set launch [find_timing_paths -path_delay max -from [get_pins $name/CLK] -group_path_count 1 -endpoint_path_count 1]
+    if { [llength $launch] > 0
+         && [get_property [lindex $launch 0] slack] < $::env(USEFUL_SKEW_SLACK) + $::env(CLOCK_BUFFER_DELAY) } {
+      continue
+    }
+    if { [late_arrival $name/CLK] + $::env(CLOCK_BUFFER_DELAY) > $latest } {
+      continue
+    }
+    lassign [$clock_iterm getAvgXY] found x y
+    set inserted [insert_buffer -load_pins [list $name/CLK] -buffer_cell $::env(CTS_BUF_LIST) \
+      -buffer_name useful_skew_[llength $useful_skew] -net_name useful_skew_net_[llength $useful_skew] \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu + 1 }]]]
+    set buffer [$block findInst [get_full_name $inserted]]
+    if { $buffer eq "NULL" } {
+      utl::error FLW 934 "no useful skew buffer for $name"
+    }
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    lappend useful_skew $name
+    incr delayed
+    utl::info FLW 933 [format "%s: setup %.1f ps, a clock buffer in front of it" $name $slack]
+  }
+  estimate_parasitics -placement
+  if { $delayed == 0 } {
+    break
+  }
+}
+utl::info FLW 932 "[llength $useful_skew] useful skew buffers"
+
 # Setup and hold at both corners, then legalise. Scan chains join flops on
 # different branches of the tree, so hold takes several thousand buffers, more
 # than the default cap of a fifth of the instances.
