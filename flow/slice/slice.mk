@@ -80,7 +80,7 @@ slice-clock-cts slice-clock-grt:
 	  RUN_LOG_NAME_STEM=$(basename $(notdir $<))_clock
 
 # global route with repair
-$(eval $(call digest,$(SLICE_STAMPS)/global_route,$(SLICE_RESULTS)/4_cts.odb $(SLICE_DIR)/route.mk $(SLICE_DIR)/global_route.tcl,$(SLICE_BACK_SETTINGS)))
+$(eval $(call digest,$(SLICE_STAMPS)/global_route,$(SLICE_RESULTS)/4_cts.odb $(SLICE_DIR)/route.mk $(SLICE_DIR)/global_route.tcl $(SLICE_DIR)/post_global_route.tcl,$(SLICE_BACK_SETTINGS)))
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_STAMPS)/global_route
 	$(SLICE_BACK_ORFS) do-5_1_grt
 
