@@ -16,8 +16,17 @@
 # incremental route.
 
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+
+# In this hook the global-route estimate stops with EST-0104 (inconsistent
+# parasitics state) in slice run 9, right after the flow's own estimate, so
+# the flow's parasitics stand until the edits, and the nets that the edits
+# change are estimated from placement when the global-route estimate fails.
+proc update_parasitics {} {
+  if { [catch { estimate_parasitics -global_routing } message] } {
+    utl::warn FLW 927 "global-route parasitics refused ($message), placement estimates instead"
+    estimate_parasitics -placement
+  }
+}
 
 proc point_pins { path_end } {
   set pins {}
@@ -97,7 +106,7 @@ if { [llength $moves] > 0 && ![info exists ::hold_split_dry_run] } {
   }
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_split.rpt
-  estimate_parasitics -global_routing
+  update_parasitics
   # a larger cell where hold at FF is short of the margin
   foreach size {1 2} {
     set resized 0
@@ -109,7 +118,7 @@ if { [llength $moves] > 0 && ![info exists ::hold_split_dry_run] } {
         incr resized
       }
     }
-    estimate_parasitics -global_routing
+    update_parasitics
     if { $resized == 0 } {
       break
     }
