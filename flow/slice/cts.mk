@@ -24,6 +24,9 @@ export CLOCK_TAP_LOADS = 16
 # registers with less setup slack than this at SS, before repair, get a clock
 # buffer of their own (useful skew, post_cts.tcl)
 export USEFUL_SKEW_SLACK = 20
+# outputs with less setup than this at SS after repair are taken off shared
+# hold cells (hold_split.tcl)
+export HOLD_SPLIT_SETUP = 25
 
 # Timing is repaired in the hook after the tree, once the port budgets have
 # been referred to the built tree.

@@ -379,5 +379,6 @@ utl::info FLW 932 "[llength $useful_skew] useful skew buffers"
 # different branches of the tree, so hold takes several thousand buffers, more
 # than the default cap of a fifth of the instances.
 repair_timing_helper -max_buffer_percent 40
+source $::env(SLICE_FLOW_DIR)/hold_split.tcl
 detailed_placement
 check_placement -verbose

@@ -1,7 +1,5 @@
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/global_route.tcl
-# port loads off shared hold cells, after the flow's repair
-export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/post_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # the kit has no antenna rules

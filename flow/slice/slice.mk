@@ -63,7 +63,7 @@ SLICE_BACK_ORFS = $(SLICE_ORFS) NUM_CORES=$(SLICE_BACK_CORES) SKIP_REPORT_METRIC
 SLICE_BACK_SETTINGS = NUM_CORES=$(SLICE_BACK_CORES) DONT_USE_CELLS=$(DONT_USE_CELLS)
 
 # clock tree, banks on the register tree, repair at both corners
-SLICE_CTS_INPUTS = $(SLICE_RESULTS)/3_place.odb $(SLICE_SDC) $(SLICE_DIR)/cts.mk $(SLICE_DIR)/cts.tcl $(SLICE_DIR)/post_cts.tcl $(SLICE_DIR)/balance.tcl
+SLICE_CTS_INPUTS = $(SLICE_RESULTS)/3_place.odb $(SLICE_SDC) $(SLICE_DIR)/cts.mk $(SLICE_DIR)/cts.tcl $(SLICE_DIR)/post_cts.tcl $(SLICE_DIR)/balance.tcl $(SLICE_DIR)/hold_split.tcl
 $(eval $(call digest,$(SLICE_STAMPS)/cts,$(SLICE_CTS_INPUTS),$(SLICE_BACK_SETTINGS)))
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_STAMPS)/cts
 	$(SLICE_BACK_ORFS) do-4_1_cts do-4_cts
@@ -80,7 +80,7 @@ slice-clock-cts slice-clock-grt:
 	  RUN_LOG_NAME_STEM=$(basename $(notdir $<))_clock
 
 # global route with repair
-$(eval $(call digest,$(SLICE_STAMPS)/global_route,$(SLICE_RESULTS)/4_cts.odb $(SLICE_DIR)/route.mk $(SLICE_DIR)/global_route.tcl $(SLICE_DIR)/post_global_route.tcl,$(SLICE_BACK_SETTINGS)))
+$(eval $(call digest,$(SLICE_STAMPS)/global_route,$(SLICE_RESULTS)/4_cts.odb $(SLICE_DIR)/route.mk $(SLICE_DIR)/global_route.tcl,$(SLICE_BACK_SETTINGS)))
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_STAMPS)/global_route
 	$(SLICE_BACK_ORFS) do-5_1_grt
 

@@ -1,5 +1,5 @@
-# Output paths behind a shared hold cell, after the flow's repair on global
-# routes.
+# Output paths behind a shared hold cell, after the repair in the tree hook
+# (post_cts.tcl), which sources this file.
 #
 # Hold repair puts a delay cell on a register's output net where that net
 # drives both a port path and the scan input of the next flop in its chain,
@@ -7,26 +7,16 @@
 # route in slice run 9, ret_data[209], [118] and [128] missed setup at SS by
 # 8.1, 4.9 and 1.9 ps behind such cells (HB4, about 80 ps at SS and 40 ps at
 # FF), with 55.0 to 58.6 ps of hold to spare at FF. For each output that has
-# less than SETUP_SLACK_MARGIN of setup at SS, the first load of its path
+# less than HOLD_SPLIT_SETUP of setup at SS, the first load of its path
 # after a hold cell that drives other loads too moves to the cell's input
 # net behind a smaller delay cell of its own (HB1, else HB2 or HB3, the
 # smallest that keeps HOLD_SLACK_MARGIN of hold at FF), if the port's setup
 # at SS then keeps SETUP_SLACK_MARGIN. Taking the cell off alone would have
-# left 11.1 to 14.7 ps of hold at FF. The edits are made inside an
-# incremental route.
+# left 11.1 to 14.7 ps of hold at FF. HOLD_SPLIT_SETUP stands above the
+# repair's own setup margin, since the tree's placement estimates put these
+# outputs above it while the global routes put them up to 18 ps lower.
 
 set block [ord::get_db_block]
-
-# In this hook the global-route estimate stops with EST-0104 (inconsistent
-# parasitics state) in slice run 9, right after the flow's own estimate, so
-# the flow's parasitics stand until the edits, and the nets that the edits
-# change are estimated from placement when the global-route estimate fails.
-proc update_parasitics {} {
-  if { [catch { estimate_parasitics -global_routing } message] } {
-    utl::warn FLW 927 "global-route parasitics refused ($message), placement estimates instead"
-    estimate_parasitics -placement
-  }
-}
 
 proc point_pins { path_end } {
   set pins {}
@@ -65,7 +55,7 @@ proc shared_hold_cell { port } {
   return ""
 }
 
-set ports [lmap path_end [find_timing_paths -path_delay max -to [all_outputs] -slack_max $::env(SETUP_SLACK_MARGIN) \
+set ports [lmap path_end [find_timing_paths -path_delay max -to [all_outputs] -slack_max $::env(HOLD_SPLIT_SETUP) \
     -group_path_count 10000 -endpoint_path_count 1] { get_full_name [get_property $path_end endpoint] }]
 set moves {}
 foreach port_name $ports {
@@ -88,7 +78,6 @@ proc port_slacks { port_name } {
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
 set split {}
 if { [llength $moves] > 0 && ![info exists ::hold_split_dry_run] } {
-  global_route -start_incremental
   set index 0
   foreach move $moves {
     lassign $move port cell load delay setup hold
@@ -104,9 +93,7 @@ if { [llength $moves] > 0 && ![info exists ::hold_split_dry_run] } {
     lappend split [list $port [get_full_name $inserted] $cell $setup $hold]
     incr index
   }
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_split.rpt
-  update_parasitics
+  estimate_parasitics -placement
   # a larger cell where hold at FF is short of the margin
   foreach size {1 2} {
     set resized 0
@@ -118,7 +105,7 @@ if { [llength $moves] > 0 && ![info exists ::hold_split_dry_run] } {
         incr resized
       }
     }
-    update_parasitics
+    estimate_parasitics -placement
     if { $resized == 0 } {
       break
     }
