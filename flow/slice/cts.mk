@@ -26,7 +26,8 @@ export CLOCK_TAP_LOADS = 16
 export USEFUL_SKEW_SLACK = 20
 # outputs with less setup than this at SS after repair are taken off shared
 # hold cells (hold_split.tcl)
-export HOLD_SPLIT_SETUP = 25
+export HOLD_SPLIT_SETUP = 100
+export HOLD_SPLIT_ESTIMATE_ERROR = 25
 
 # Timing is repaired in the hook after the tree, once the port budgets have
 # been referred to the built tree.

@@ -9,12 +9,11 @@
 # FF), with 55.0 to 58.6 ps of hold to spare at FF. For each output that has
 # less than HOLD_SPLIT_SETUP of setup at SS, the first load of its path
 # after a hold cell that drives other loads too moves to the cell's input
-# net behind a smaller delay cell of its own (HB1, else HB2 or HB3, the
-# smallest that keeps HOLD_SLACK_MARGIN of hold at FF), if the port's setup
-# at SS then keeps SETUP_SLACK_MARGIN. Taking the cell off alone would have
-# left 11.1 to 14.7 ps of hold at FF. HOLD_SPLIT_SETUP stands above the
-# repair's own setup margin, since the tree's placement estimates put these
-# outputs above it while the global routes put them up to 18 ps lower.
+# net, behind a smaller delay cell of its own where hold needs one (below).
+# HOLD_SPLIT_SETUP stands well above the repair's own setup margin, since the
+# global routes put these outputs up to 47 ps lower than the tree's placement
+# estimates (ret_data[177]: 55.5 ps here, 8.1 ps on global routes, slice run
+# 9c).
 
 set block [ord::get_db_block]
 
@@ -75,32 +74,47 @@ proc port_slacks { port_name } {
   return [list $setup $hold]
 }
 
+# Placement estimates put these outputs' hold at FF well below the global
+# routes': ret_data[84] had 22.8 ps behind its HB2 here in slice run 9d and
+# 53.7 ps on global routes. So a delay cell goes on the moved load only where
+# hold here is below HOLD_SLACK_MARGIN less HOLD_SPLIT_ESTIMATE_ERROR, and
+# then the smallest that reaches it.
+set hold_target [expr { $::env(HOLD_SLACK_MARGIN) - $::env(HOLD_SPLIT_ESTIMATE_ERROR) }]
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
 set split {}
 if { [llength $moves] > 0 && ![info exists ::hold_split_dry_run] } {
-  set index 0
   foreach move $moves {
     lassign $move port cell load delay setup hold
     set input_net [[[$block findInst $cell] findITerm A] getNet]
     set iterm [sta::sta_to_db_pin [get_pins $load]]
-    lassign [$iterm getAvgXY] found x y
     $iterm disconnect
     $iterm connect $input_net
+    lappend split [list $port $load $cell $setup $hold]
+  }
+  estimate_parasitics -placement
+  set index 0
+  set added {}
+  foreach entry $split {
+    lassign $entry port load
+    lassign [port_slacks $port] new_setup new_hold
+    if { $new_hold >= $hold_target } {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin [get_pins $load]] getAvgXY] found x y
     # insert_buffer appends a number to the names that it is given
     set inserted [insert_buffer -load_pins [list $load] -buffer_cell [lindex $delay_cells 0] \
       -buffer_name port_hold_$index -net_name port_hold_net_$index \
       -location [list [expr { double($x) / [$block getDbUnitsPerMicron] }] [expr { double($y) / [$block getDbUnitsPerMicron] }]]]
-    lappend split [list $port [get_full_name $inserted] $cell $setup $hold]
+    dict set added $port [get_full_name $inserted]
     incr index
   }
   estimate_parasitics -placement
-  # a larger cell where hold at FF is short of the margin
+  # a larger cell where hold at FF is still short of the target
   foreach size {1 2} {
     set resized 0
-    foreach entry $split {
-      lassign $entry port new_cell
-      lassign [port_slacks $port] setup hold
-      if { $hold < $::env(HOLD_SLACK_MARGIN) } {
+    dict for {port new_cell} $added {
+      lassign [port_slacks $port] new_setup new_hold
+      if { $new_hold < $hold_target } {
         replace_cell $new_cell [lindex $delay_cells $size]
         incr resized
       }
@@ -111,10 +125,15 @@ if { [llength $moves] > 0 && ![info exists ::hold_split_dry_run] } {
     }
   }
   foreach entry $split {
-    lassign $entry port new_cell cell setup hold
+    lassign $entry port load cell setup hold
     lassign [port_slacks $port] new_setup new_hold
-    utl::info FLW 930 [format "%s: off %s onto %s (%s): setup %.1f to %.1f ps at SS, hold %.1f to %.1f ps at FF" \
-      $port $cell $new_cell [[[$block findInst $new_cell] getMaster] getName] $setup $new_setup $hold $new_hold]
+    set onto "its own net"
+    if { [dict exists $added $port] } {
+      set new_cell [dict get $added $port]
+      set onto "$new_cell ([[[$block findInst $new_cell] getMaster] getName])"
+    }
+    utl::info FLW 930 [format "%s: off %s onto %s: setup %.1f to %.1f ps at SS, hold %.1f to %.1f ps at FF" \
+      $port $cell $onto $setup $new_setup $hold $new_hold]
   }
 }
 utl::info FLW 928 "[llength $split] port loads taken off shared hold cells"

@@ -1,0 +1,33 @@
+Slice run 9: the register tree balanced again, useful skew and port loads off shared hold cells
+==============================================================================================
+
+The slice was built from slice run 8's placement (commit cafda72's RTL, whose synthesis, floorplan and placement stages were kept in the build folder) by ``make -C flow slice-gds slice-views``, back end on 8 threads, with the tree hook and the hold handling changed in five steps, each judged on the tree and global route before detailed routing. Runs 9a to 9c were stopped at the start of detailed routing once their figures on global routes were read.
+
+Slice run 8 had 85.4 ps of skew on global routes (runs/slice_run_8.rst). The cause, read from every leaf net's arrivals on run 8's tree and global route databases:
+
+- The free-running register tree (817 to 881 registers on ``clk_regs``) stood 20.9 ps after the mean of all registers on the tree, behind a chain of five delay buffers that the builder put at its root, and its latest leaf nets (the free-row vector among them) 38 ps after it.
+- The earlier balance, of the clock gates alone, left gates from -31.2 to +31.3 ps off the mean. It skipped a gate whenever the cheapest tap, with 10 ps charged for each gate already on it, missed by more than the gate's offset, even where another tap would have brought it nearer.
+- The banks were hung 13 to 20 ps on either side of their target, because the taps' arrivals are far apart.
+
+Steps
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, commit
+     - Change
+     - Tree (placement estimates, SS)
+     - Global routes (SS)
+   * - 9a, a321fad
+     - The builder's delay chains lose one buffer for each 20 ps by which their registers stand after the mean; gates and free-running leaf buffers move to the tap that brings them nearest the mean, a pass kept only if the spread narrows (balance.tcl)
+     - registers 236.2 to 292.9 ps; bank 5 at 43.1 ps before the register mean; skew 81.4 ps
+     - skew 75.0 ps; registers 243.8 to 301.3 ps, banks 2 and 5 at 35 to 37 ps before the mean
+   * - 9b, 429db13
+     - A bank more than 8 ps before its target gets a buffer in front of its own (bank 5: 214.4 to 233.9 ps)
+     - every bank at or after 231.5 ps
+     - skew 75.7 ps; setup -15.1 ps at ``u_evict_select/request_near_q``, -5.0 ps at ``ret_data[118]``
+   * - 9c, 3852625
+     - Useful skew for free-running registers below 20 ps of setup (seven registers, ``request_near_q`` with two buffers); 32 return outputs below 25 ps of setup taken off HB4 hold cells that they shared with scan inputs, behind an HB1 or HB2 of their own
+     - setup +10.4 ps after repair
+     - skew 74.0 ps, registers 244.0 to 303.4 ps; setup -4.2 ps at ``ret_data[128]`` and -1.6 ps at ``ret_data[165]``, both still behind shared hold cells; hold +10.0 ps
