@@ -779,6 +779,8 @@ A slice's registers are clocked at its clock pin's arrival plus the slice's own 
 
 The SRAM clock pins are taken off the macro tree and hung on the register tree about 25 ps ahead of its mean (Design review, row R13). This removes most of the hold buffers that the 50 ps SRAM hold would need on the roughly 1,100 SRAM inputs of each slice. Hold buffers are still expected at FF. The mesh and store port registers are kept within 50 ps of the mean arrival.
 
+Inside a slice, the stock builder's tree is balanced again by the slice's tree hook, before the banks are hung on it and the constraints are read. The builder's delay chains lose one buffer for each 20 ps by which their registers' mean stands after the mean of all registers. Then each clock gate, and each leaf buffer of the free-running register tree, whose registers stand more than 6 ps from the mean moves to the tap of the free-running tree that brings it nearest the mean, the furthest first. A pass of moves is kept only if the registers' spread narrows, and a leaf buffer moves only between taps of the free-running tree, so no register changes its clock gate. Units still more than a buffer early get a buffer in front of them. Each bank then gets a clock buffer of its own, hung on the tap that brings it 25 ps ahead of the register mean, and a bank that the taps leave more than 8 ps before that target gets a buffer in front of its own. A free-running register whose input has less than 20 ps of setup at SS before repair gets up to two clock buffers of its own (useful skew), as long as the paths that it starts keep that slack plus a buffer and its clock stays before the latest register's. In slice run 8, with an earlier balance of the clock gates alone, the slice's skew was 85.4 ps on global routes; slice run 9 is given in its run record.
+
 The measured clock figures in this section include SRAM clock pins timed with the typical-only SRAM Liberty (see Memories), so they are estimates. Skew across levels is the spread of the late arrivals at the slow corner over every flop and SRAM clock pin of both levels, and its 100 ps are shared out as in the table. The slice's own tree is taken at its limit of 80 ps, since slice route 2 measured 72.0 to 79.6 ps, and the four slice clock pins may differ by 10 ps, so the registers of all four slices lie in a window of 90 ps. The spine's flops and SRAMs must lie inside that window. With a spread of at most 55 ps on global routes, the middle of the spine's spread may then stand up to 10 ps from the middle of the window. An SRAM is hung 25 ps ahead of the spine registers' mean but never before the earliest spine register, so the SRAMs widen nothing and the offset of design review R13 is kept. Routing then moves each end of the spine's spread by about 9 ps (top route 2, from global routes to extracted wires), which gives 91.8 ps in all. A slice faster than its limit gives margin back.
 
 .. list-table::

@@ -1,7 +1,7 @@
 Slice run 9: the register tree balanced again, useful skew and port loads off shared hold cells
 ==============================================================================================
 
-The slice was built from slice run 8's placement (commit cafda72's RTL, whose synthesis, floorplan and placement stages were kept in the build folder) by ``make -C flow slice-gds slice-views``, back end on 8 threads, with the tree hook and the hold handling changed in five steps, each judged on the tree and global route before detailed routing. Runs 9a to 9c were stopped at the start of detailed routing once their figures on global routes were read.
+The slice was built from slice run 8's placement (commit cafda72's RTL, whose synthesis, floorplan and placement stages were kept in the build folder) by ``make -C flow slice-gds slice-views``, back end on 8 threads, with the tree hook and the hold handling changed in five steps, each judged on the tree and global route before detailed routing. Runs 9a to 9d were stopped at the start of detailed routing, or before it, once their figures on global routes were read. Run 9d was built in a build folder of its own beside 9c's detailed routing, from the same placement with the same flow and thread count, and run 9e in the same way beside it; 9e's tree and global route databases were then copied into the slice's build folder, and detailed routing ran from there.
 
 Slice run 8 had 85.4 ps of skew on global routes (runs/slice_run_8.rst). The cause, read from every leaf net's arrivals on run 8's tree and global route databases:
 
@@ -31,3 +31,15 @@ Steps
      - Useful skew for free-running registers below 20 ps of setup (seven registers, ``request_near_q`` with two buffers); 32 return outputs below 25 ps of setup taken off HB4 hold cells that they shared with scan inputs, behind an HB1 or HB2 of their own
      - setup +10.4 ps after repair
      - skew 74.0 ps, registers 244.0 to 303.4 ps; setup -4.2 ps at ``ret_data[128]`` and -1.6 ps at ``ret_data[165]``, both still behind shared hold cells; hold +10.0 ps
+   * - 9d, 3852625 with the split threshold at 100 ps
+     - Every return output below 100 ps of setup behind a shared hold cell taken off it (51 outputs), each behind an HB1 or HB2 that kept 15 ps of hold at FF on placement estimates
+     - as 9c
+     - skew 74.1 ps; setup -7.4 ps at ``ret_data[84]``, whose HB2 took 58.7 ps at SS, with 53.7 ps of hold at FF; the tree hook had read 22.8 ps of hold there
+   * - 9e, 0783a56
+     - The moved load gets a delay cell only where placement estimates leave it under 15 - 25 ps of hold at FF; none of the 51 needed one (their least hold there was 0.4 ps)
+     - setup met after repair
+     - skew 74.9 ps, insertion 318.8 ps, registers 244.1 to 303.6 ps; setup +8.2 ps (``request_near_q``), hold +11.0 ps; no overflow
+
+The split was first written as a hook after the flow's global route (commits e6e8597 and 9f2aa42). In that session every parasitic estimate after the flow's own, and every timing query, stopped with EST-0104 (inconsistent parasitics state), so the split moved to the tree hook, where placement estimates serve.
+
+The hold figures that placement estimates give these outputs at FF lie about 31 ps below those of the global routes, measured on one output in one run (``ret_data[84]``, run 9d). The 25 ps that the split allows for it rests on that one measurement.
