@@ -413,5 +413,16 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - not run
      - 47,376 cells synthesized
      - slice_run_8.rst
+   * - slice run 9
+     - 0783a56 (run 9e; 9a to 9d stopped at global route)
+     - wcg_slice, register tree balanced again, useful skew, return outputs off shared hold cells
+     - routed, final report and views
+     - -0.017 (SS)
+     - -0.207
+     - +0.009 (FF)
+     - 0
+     - 0 (detailed route)
+     - 61,628 cells, 62.3% utilization
+     - slice_run_9.rst
 
 The sign-off figures that the ``record`` check compares with are in ``runs/signoff.csv``, written by ``signoff run ... --record``.

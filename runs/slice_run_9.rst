@@ -43,3 +43,27 @@ Steps
 The split was first written as a hook after the flow's global route (commits e6e8597 and 9f2aa42). In that session every parasitic estimate after the flow's own, and every timing query, stopped with EST-0104 (inconsistent parasitics state), so the split moved to the tree hook, where placement estimates serve.
 
 The hold figures that placement estimates give these outputs at FF lie about 31 ps below those of the global routes, measured on one output in one run (``ret_data[84]``, run 9d). The 25 ps that the split allows for it rests on that one measurement.
+
+Routed (run 9e)
+---------------
+
+Detailed routing ended with no violations after six iterations in 1 h 36 min (25,166, 4,592, 3,994, 160, 8 and 0 violations), at 23.3 GB. The tree repair placed 1,267 hold cells and 1,218 port delay cells, and the repair on global routes 416 more hold cells. The routed slice has 61,628 cells (slice run 7: 59,903), 19.4% of them SLVT, at 62.3% utilization. The layout picture is runs/slice_route.png, from ``make -C flow slice-route-image``.
+
+The flow's final report (SS and FF, extracted)::
+
+   slow setup wns_ns -0.017 tns_ns -0.207 failing_endpoints 36
+   slow hold wns_ns 0.034 tns_ns 0.000 failing_endpoints 0
+   fast setup wns_ns 0.178 tns_ns 0.000 failing_endpoints 0
+   fast hold wns_ns 0.009 tns_ns 0.000 failing_endpoints 0
+   slow insertion_ps 296.6 (limit 350) earliest_ps 208.2 skew_ps 74.3 (limit 80) skew_with_derates_ps 98.9 met
+   fast insertion_ps 190.7 (limit 350) earliest_ps 133.2 skew_ps 48.4 (limit 80) skew_with_derates_ps 64.1 met
+   slow registers 12795 late arrival min 222.7 mean 249.7 max 282.5 ps
+
+The skew now meets the slice's 80 ps with 5.7 ps to spare; the earliest sinks are banks 2 and 5, 34 to 36 ps before the register mean. Hold is met at both corners. Setup at SS is missed at 36 endpoints, by 16.8 ps at worst, where the global routes had given +8.2 ps:
+
+- 18 of them are fields of CAM entry 19 (``row``, ``dest``, ``line``) and seven are ``u_evict_select/read_mask_q`` bits. On the path to ``g_entry[19].u_entry/row[1]`` (-13.1 ps) the entry's write select leaves ``place5432`` (BUFx10, 44 loads, 53.8 fF) and takes 175.1 ps to reach and pass one AND2 of the field's hold mux, the wire being most of it, as the path's pin-to-pin delay shows against the cell's 0.6 fF load. On the path to ``read_mask_q[38]`` (-16.8 ps) ``u_tag_cam/place5549`` (BUFx2, ten loads, 15.0 fF) takes 161.6 ps.
+- Nine are ``mask`` bits of entry 1, at -2.1 ps at worst, behind ``place5230`` (BUFx6f, 35 loads), and two are fields of entries 7 and 14 (-1.8 and -1.1 ps).
+
+These are the entries' write selects, which since commit cafda72 drive the hold multiplexer of every tag and mask register of the entry. Detailed routing carried their long, wide nets further than the global routes did: the worst setup on global routes was +8.2 ps, so these paths lost at least 25 ps. Nothing in the flow repairs setup after detailed routing, and the slice's ECO stage repairs hold and slew only. The next step is a setup repair of these nets: either a larger setup margin for the repair on global routes, or a setup round in the ECO stage on the routed database.
+
+The sign-off command was run on this layout without ``--record`` (below).

@@ -10,7 +10,7 @@ This commit is not signed off. Release 1.0 (commit 0d54f02) was signed off on sl
 - A store that misses a full slice takes its victim in its own lookup cycle, so a stream of such misses runs at one store per cycle where it ran at 0.250 (runs/victim_path_1.rst).
 - The store port and `rst_n` are timed against the `clk` pin with the compute tile's registers clocked at 600 ps at SS, and the TT and FF figures of both neighbours are scaled from top run 10's tree by the Specification's rule (section Port timing).
 
-Slice run 7 routed clean but missed setup by 10.9 ps at the clock gates behind the new victim take and its own skew limit by 1.4 ps (runs/slice_run_7.rst). Slice run 8 moves the gates off that path and reached global route with +10.1 ps of setup, but its clock estimate there puts the skew at 85.4 ps, and its detailed route was stopped at the end of a session (runs/slice_run_8.rst). A routed slice and then top run 11 are the next layouts.
+Slice run 7 routed clean but missed setup by 10.9 ps at the clock gates behind the new victim take and its own skew limit by 1.4 ps (runs/slice_run_7.rst). Slice run 8 moved the gates off that path, but its clock estimate on global routes put the skew at 85.4 ps (runs/slice_run_8.rst). Slice run 9 balances the slice's register tree again, gives a few long-path registers useful skew and takes the return outputs off hold cells that they shared with scan inputs. Routed, it meets the slice's 80 ps skew limit with 74.3 ps and hold at both corners, but misses setup at SS by 16.8 ps at 36 endpoints behind the CAM entries' write selects, which lost at least 25 ps from the global routes to detailed routing (runs/slice_run_9.rst). A setup repair of those nets, then top run 11, are the next layouts.
 
 ## Current design
 
@@ -26,7 +26,7 @@ Function figures are from the sign-off command's function checks on this design'
 | Bench mutants | 85% and 70% | slice 28 of 30 and 18 of 20 control mutants, top 29 of 30 and 19 of 20; the survivors are the six that no port reaches (Specification, section Verification plan) | function checks of both levels | met |
 | Bench coverage, lines and branches | 90% | 100% at each level | function checks of both levels | met |
 | Murphi models of the line protocol and the slice pipeline | no error | no error (pipeline 1,086,275 states, victim run 721,635), and each planted fault found | `make model` | met |
-| Slice and top layout, flat timing, IR drop, scan and four-state checks, sign-off | SIGNOFF PASS at both levels and every own check | not yet measured on this design (slice run 7: setup -10.9 ps, own skew 81.4 ps; slice run 8 to global route: setup +10.1 ps, skew 85.4 ps estimated) | slice runs 7 and 8, top run 11 | open |
+| Slice and top layout, flat timing, IR drop, scan and four-state checks, sign-off | SIGNOFF PASS at both levels and every own check | not yet met on this design. Slice run 9 (commit 0783a56), routed: setup -16.8 ps at SS (36 endpoints), hold +34 ps at SS and +9 ps at FF, insertion 296.6 ps, own skew 74.3 ps against 80; top run 11 not started | runs/slice_run_9.rst | open |
 
 ## Release 1.0
 
@@ -73,7 +73,8 @@ Timing at both levels rests on the typical-only SRAM models with a 10% derate, a
 
 | Item | Best figure | Cause or reason |
 |---|---|---|
-| Layout and sign-off of this design | slice run 7: setup -10.9 ps at SS, skew 81.4 ps against 80; slice run 8 stopped in detailed routing | The slice's skew is the next design problem (the free-row flops sit late behind the register tree's root delay, runs/slice_run_8.rst), then a routed slice and top run 11. The chain table of the whole-block scan check (tests/cases/block_chains.txt, Integration notes, section Scan) holds release 1.0's chain lengths and must be renewed from the new layout's chains, and runs/signoff.csv holds release 1.0's figures, so the first sign-off run of each level needs `--record` |
+| Layout and sign-off of this design | slice run 9 routed: setup -16.8 ps at SS at 36 endpoints, skew 74.3 ps (limit 80), hold met | The paths behind the CAM entries' write-select nets lost at least 25 ps from the global routes (worst +8.2 ps) to detailed routing, and nothing repairs setup after detailed routing (runs/slice_run_9.rst). Then top run 11. The chain table of the whole-block scan check (tests/cases/block_chains.txt, Integration notes, section Scan) holds release 1.0's chain lengths and must be renewed from the new layout's chains, and runs/signoff.csv holds release 1.0's figures, so the first passing sign-off run of each level needs `--record` |
+| Placement estimates of the return outputs' hold at FF | about 31 ps below the global routes', from one output in one run | The tree hook's split of shared hold cells allows 25 ps for it (runs/slice_run_9.rst, run 9d) |
 | Flit output hold margin at global route | 45 ps, from one run's measurement | The error between global route estimates and extraction was measured on top run 9 (19.7 to 44.5 ps) and is used as a fixed margin, now for `st_ready` too |
 | RTL against the slice's netlist | 531 of 39,586 compare points rested on 20,000 random cycles in release 1.0 | Not a full proof for the packer's partial lanes (sign-off note); to be seen again on the routed slice |
 | Model of the victim path | the pipeline model takes any valid entry as the victim and takes it at once | The victim queue, its age search and the one-cycle waits of the registered request flag are not modelled (Model checking) |
