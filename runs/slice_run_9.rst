@@ -66,4 +66,19 @@ The skew now meets the slice's 80 ps with 5.7 ps to spare; the earliest sinks ar
 
 These are the entries' write selects, which since commit cafda72 drive the hold multiplexer of every tag and mask register of the entry. Detailed routing carried their long, wide nets further than the global routes did: the worst setup on global routes was +8.2 ps, so these paths lost at least 25 ps. Nothing in the flow repairs setup after detailed routing, and the slice's ECO stage repairs hold and slew only. The next step is a setup repair of these nets: either a larger setup margin for the repair on global routes, or a setup round in the ECO stage on the routed database.
 
-The sign-off command was run on this layout without ``--record`` (below).
+A trial ``repair_timing -setup -setup_margin 5`` on the routed database with its extracted parasitics, in a session outside the flow, found 48 endpoints below the margin and stopped with signal 11 in the global router's callback at its first cell swap, since no incremental route was open. A setup round on the routed database therefore belongs in the ECO stage's incremental route.
+
+Sign-off
+--------
+
+``signoff run signoff/wcg_slice.toml -j 8 --out build/signoff/wcg_slice`` on this layout at commit d6be708 (the flow's files as at 0783a56), without ``--record``, 61 minutes::
+
+   FAIL  slack        setup/func/SS: -0.017492 ns, u_tag_cam/g_entry[11].u_entry/valid to u_evict_select/read_mask_q[38]; 43 of 26800 endpoints miss, by 0.2363 ns in all
+   FAIL  electrical   slew/func/FF and slew/shift/FF: 3 pins over; worst u_tag_cam/g_entry[19].u_entry/_578_/A 0.3226 ns (at most 0.32)
+   FAIL  record       13 figures not yet recorded; cell_area_um2 9996.7 against 9544.8, synth_cells 47368 against 43490, wire_length_um 4.2685e+05 against 3.9689e+05 (release 1.0's figures)
+   PASS  rtl          536 of 39889 compare points rest on 20000 random cycles
+   SIGNOFF FAIL wcg_slice (not signed off): 26 passed; failed: slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The three slew misses lie on the same write-select net of entry 19 as the worst setup paths. DRC, LVS, IR drop (power 76.7 mW), the netlist comparisons, the gate-level simulation, the bench, coverage and mutants all passed. The record check fails as expected until a passing run is made with ``--record``.
+
+Not run on this slice: flat timing with the top, the scan and four-state checks, and the top, since the slice is to be repaired first.

@@ -26,7 +26,7 @@ Function figures are from the sign-off command's function checks on this design'
 | Bench mutants | 85% and 70% | slice 28 of 30 and 18 of 20 control mutants, top 29 of 30 and 19 of 20; the survivors are the six that no port reaches (Specification, section Verification plan) | function checks of both levels | met |
 | Bench coverage, lines and branches | 90% | 100% at each level | function checks of both levels | met |
 | Murphi models of the line protocol and the slice pipeline | no error | no error (pipeline 1,086,275 states, victim run 721,635), and each planted fault found | `make model` | met |
-| Slice and top layout, flat timing, IR drop, scan and four-state checks, sign-off | SIGNOFF PASS at both levels and every own check | not yet met on this design. Slice run 9 (commit 0783a56), routed: setup -16.8 ps at SS (36 endpoints), hold +34 ps at SS and +9 ps at FF, insertion 296.6 ps, own skew 74.3 ps against 80; top run 11 not started | runs/slice_run_9.rst | open |
+| Slice and top layout, flat timing, IR drop, scan and four-state checks, sign-off | SIGNOFF PASS at both levels and every own check | not yet met on this design. Slice run 9 (commit 0783a56), routed: setup -16.8 ps at SS (36 endpoints), hold +34 ps at SS and +9 ps at FF, insertion 296.6 ps, own skew 74.3 ps against 80; its sign-off run: `SIGNOFF FAIL wcg_slice`, 26 checks passed (DRC, LVS, IR, netlist comparisons, bench), failed setup, slew (3 pins at FF, 322.6 ps against 320, on the same net) and record; top run 11 not started | runs/slice_run_9.rst | open |
 
 ## Release 1.0
 
