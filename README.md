@@ -76,7 +76,7 @@ Timing at both levels rests on the typical-only SRAM models with a 10% derate, a
 | Layout and sign-off of this design | slice run 9 routed: setup -16.8 ps at SS at 36 endpoints, skew 74.3 ps (limit 80), hold met | The paths behind the CAM entries' write-select nets lost at least 25 ps from the global routes (worst +8.2 ps) to detailed routing, and nothing repairs setup after detailed routing (runs/slice_run_9.rst). Then top run 11. The chain table of the whole-block scan check (tests/cases/block_chains.txt, Integration notes, section Scan) holds release 1.0's chain lengths and must be renewed from the new layout's chains, and runs/signoff.csv holds release 1.0's figures, so the first passing sign-off run of each level needs `--record` |
 | Placement estimates of the return outputs' hold at FF | about 31 ps below the global routes', from one output in one run | The tree hook's split of shared hold cells allows 25 ps for it (runs/slice_run_9.rst, run 9d) |
 | Flit output hold margin at global route | 45 ps, from one run's measurement | The error between global route estimates and extraction was measured on top run 9 (19.7 to 44.5 ps) and is used as a fixed margin, now for `st_ready` too |
-| RTL against the slice's netlist | 536 of 39,889 compare points rest on 20,000 random cycles (slice run 9e's sign-off run; 531 of 39,586 in release 1.0) | Not a full proof for the packer's partial lanes and the eviction select's second-oldest index (sign-off note) |
+| RTL against the slice's netlist | 536 of 39,889 compare points rest on 20,000 random cycles (slice run 9e's sign-off run; 531 of 39,586 in release 1.0) | Not a full proof. The sign-off note names `u_evict_select.second_index_q` bits first and lists the rest only as a count; in release 1.0 they were the packer's partial lanes |
 | Model of the victim path | the pipeline model takes any valid entry as the victim and takes it at once | The victim queue, its age search and the one-cycle waits of the registered request flag are not modelled (Model checking) |
 
 ## Using the repository
