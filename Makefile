@@ -46,23 +46,23 @@ images:
 	$(FLOW) slice-image top-image slice-route-image top-route-image
 
 # Every level from its sources to GDS, both sign-off runs and the own checks,
-# for hours outside CI. The top is laid out on the routed slice's own views
-# and centred on its own clock report. The slice's reports before routing put
-# its registers 13 ps (tree) and 22 ps (global routes) later than the routed
-# one (slice run 6), and top run 5, centred on the tree's report, aimed its
-# tree 31 ps later than top run 6. The slice's sign-off runs beside the top's
+# for hours outside CI. The top is laid out on the final slice's own views,
+# taken after the slice's ECO stage, and centred on its own clock report. The
+# slice's reports before routing put its registers 13 ps (tree) and 22 ps
+# (global routes) later than the routed one (slice run 6), and top run 5,
+# centred on the tree's report, aimed its tree 31 ps later than top run 6. The slice's sign-off runs beside the top's
 # flow. The top's sign-off must follow it, because its levels check reads the
 # slice's sign-off report, which a running slice sign-off has emptied (Release
 # 1.0 runs, third run). Every step runs, and the target fails if any of them
 # did.
-SLICE_BASE = $(PROJECT_DIR)/build/slice/results/asap7/wcg_slice/base
+SLICE_FINAL = $(PROJECT_DIR)/build/slice/results/asap7/wcg_slice/eco
 
 .PHONY: signoff-slice-check signoff-top-layout
 signoff:
 	$(FLOW) slice-gds slice-views
 	status=0; \
 	  $(MAKE) --no-print-directory -k -j 2 signoff-slice-check signoff-top-layout || status=1; \
-	  $(FLOW) top-signoff TOP_SLICE_VIEWS=$(SLICE_BASE) || status=1; \
+	  $(FLOW) top-signoff TOP_SLICE_VIEWS=$(SLICE_FINAL) || status=1; \
 	  $(MAKE) --no-print-directory check-scan || status=1; \
 	  $(MAKE) --no-print-directory check-scan-block || status=1; \
 	  $(MAKE) --no-print-directory check-fourstate || status=1; \
@@ -75,9 +75,9 @@ signoff-slice-check:
 	$(FLOW) slice-signoff
 
 signoff-top-layout:
-	$(FLOW) top-slice-ports TOP_SLICE_VIEWS=$(SLICE_BASE)
-	$(FLOW) top-place TOP_SLICE_VIEWS=$(SLICE_BASE)
-	$(FLOW) top-cts top-grt top-route top-final top-gds top-retime top-clock top-eco TOP_SLICE_VIEWS=$(SLICE_BASE)
+	$(FLOW) top-slice-ports TOP_SLICE_VIEWS=$(SLICE_FINAL)
+	$(FLOW) top-place TOP_SLICE_VIEWS=$(SLICE_FINAL)
+	$(FLOW) top-cts top-grt top-route top-final top-gds top-retime top-clock top-eco TOP_SLICE_VIEWS=$(SLICE_FINAL)
 
 # Hand-off views of both levels from their final databases, each level in a
 # folder of its own under VIEWS_DIR. SLICE_WORK and TOP_WORK name the flow runs
@@ -88,7 +88,7 @@ TOP_WORK = $(PROJECT_DIR)/build/top
 VIEWS_DIR = $(PROJECT_DIR)/build/views
 VIEWS_CORNERS = SS TT FF
 VIEWS_MODES = func shift
-VIEWS_SLICE_FINAL = $(abspath $(SLICE_WORK))/results/asap7/wcg_slice/base
+VIEWS_SLICE_FINAL = $(abspath $(SLICE_WORK))/results/asap7/wcg_slice/eco
 VIEWS_TOP_VARIANT = eco
 VIEWS_TOP_FINAL = $(abspath $(TOP_WORK))/results/asap7/wcg_top/$(VIEWS_TOP_VARIANT)
 VIEWS_SLICE = $(abspath $(VIEWS_DIR))/slice

@@ -16,7 +16,7 @@ set flow_home [env_or FLOW_HOME /opt/orfs/flow]
 
 # inputs
 set top_odb [file join [pwd] [env_or SCAN_TOP_ODB $project/build/top/results/asap7/wcg_top/eco/6_final.odb]]
-set slice_odb [file join [pwd] [env_or SCAN_SLICE_ODB $project/build/slice/results/asap7/wcg_slice/base/6_final.odb]]
+set slice_odb [file join [pwd] [env_or SCAN_SLICE_ODB $project/build/slice/results/asap7/wcg_slice/eco/6_final.odb]]
 set table_file [file join [pwd] [env_or SCAN_TABLE $project/tests/cases/block_chains.txt]]
 set work [file join [pwd] [env_or SCAN_WORK $project/build/checks/scan/block]]
 foreach tool {openroad yosys iverilog vvp timeout} {

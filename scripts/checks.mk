@@ -49,7 +49,7 @@ check-scan-bad:
 # of the integration notes. Either database can be given, for example a placed
 # one, since the chains are stitched at placement.
 SCAN_TOP_ODB ?= $(CHECKS_PROJECT)/build/top/results/asap7/wcg_top/eco/6_final.odb
-SCAN_SLICE_ODB ?= $(CHECKS_PROJECT)/build/slice/results/asap7/wcg_slice/base/6_final.odb
+SCAN_SLICE_ODB ?= $(CHECKS_PROJECT)/build/slice/results/asap7/wcg_slice/eco/6_final.odb
 SCAN_BLOCK_TABLE ?= $(CHECKS_PROJECT)/tests/cases/block_chains.txt
 SCAN_BLOCK_WORK ?= $(CHECKS_WORK)/scan/block
 SCAN_BLOCK_CHECK = SCAN_TOP_ODB=$(SCAN_TOP_ODB) SCAN_SLICE_ODB=$(SCAN_SLICE_ODB) FLOW_HOME=$(FLOW_HOME) \
@@ -66,8 +66,8 @@ check-scan-block-bad:
 	  $(CHECKS_PROJECT)/tests/cases/block_chains.txt > $(SCAN_BLOCK_WORK)/bad/block_chains.txt
 	! SCAN_TABLE=$(SCAN_BLOCK_WORK)/bad/block_chains.txt SCAN_WORK=$(SCAN_BLOCK_WORK)/bad $(SCAN_BLOCK_CHECK) \
 	  > $(SCAN_BLOCK_WORK)/bad.log 2>&1
-	grep -E '^chain 17 u_slice1: length 1590, expected 1591, .*, FAIL$$' $(SCAN_BLOCK_WORK)/bad.log
-	grep -E '^chain 24 u_slice2: length 1589, expected 1589, inverting, expected not inverting, FAIL$$' $(SCAN_BLOCK_WORK)/bad.log
+	grep -E '^chain 17 u_slice1: length 1599, expected 1600, .*, FAIL$$' $(SCAN_BLOCK_WORK)/bad.log
+	grep -E '^chain 24 u_slice2: length 1599, expected 1599, inverting, expected not inverting, FAIL$$' $(SCAN_BLOCK_WORK)/bad.log
 	test $$(grep -cE '^chain [0-9]+ (top|u_slice[0-3]): .*, ok$$' $(SCAN_BLOCK_WORK)/bad.log) -eq 38
 	test "$$(tail -n 1 $(SCAN_BLOCK_WORK)/bad.log)" = 'FAIL scan wcg_top block'
 

@@ -4,14 +4,17 @@ FLAT_TIMING = sta -no_init -threads 2 -exit $(FLAT_PROJECT)/scripts/flat_timing.
 
 .PHONY: flat-timing flat-timing-estimate flat-timing-bad slice-port-slack level-report
 
-# Both levels flat, each corner and mode in a session of its own. The top's
-# files are looked for in its flow results and its sign-off run.
+# Both levels flat, each corner and mode in a session of its own. Each level's
+# files are looked for in its flow results (the slice's after its ECO stage)
+# and its sign-off run.
 FLAT_TOP_RESULTS ?= $(FLAT_PROJECT)/build/top/results/asap7/wcg_top/base
+FLAT_SLICE_RESULTS ?= $(FLAT_PROJECT)/build/slice/results/asap7/wcg_slice/eco
 FLAT_TOP_SIGNOFF ?= $(FLAT_PROJECT)/build/signoff/wcg_top
 
 flat-timing:
 	mkdir -p $(FLAT_WORK)
-	FLAT_WORK=$(FLAT_WORK) FLAT_TOP_RESULTS=$(FLAT_TOP_RESULTS) FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) \
+	FLAT_WORK=$(FLAT_WORK) FLAT_TOP_RESULTS=$(FLAT_TOP_RESULTS) FLAT_SLICE_RESULTS=$(FLAT_SLICE_RESULTS) \
+	  FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) \
 	  $(FLAT_TIMING) > $(FLAT_WORK)/flat_timing.log 2>&1; status=$$?; \
 	  grep -v '^Warning 1212' $(FLAT_WORK)/flat_timing.log; exit $$status
 

@@ -6,8 +6,8 @@ patience = 3
 
 [files]
 synth = "build/slice/results/asap7/wcg_slice/base/1_2_yosys.v"
-odb = "build/slice/results/asap7/wcg_slice/base/6_final.odb"
-gds = "build/slice/results/asap7/wcg_slice/base/6_final.gds"
+odb = "build/slice/results/asap7/wcg_slice/eco/6_final.odb"
+gds = "build/slice/results/asap7/wcg_slice/eco/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -5,9 +5,9 @@ design = "designs/wcg_top.json"
 patience = 3
 
 # the slice's abstract and timing views, as the slice flow writes them from its
-# routed database
+# final database after the slice's ECO stage
 [vars]
-slice_views = "build/slice/results/asap7/wcg_slice/base"
+slice_views = "build/slice/results/asap7/wcg_slice/eco"
 
 # the top after its ECO stage, which passes the routed database on unchanged
 # when it has nothing to mend; -D top_variant=base judges the routed database
@@ -57,7 +57,7 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 [[macro]]
 name = "wcg_slice"
 lef = "$slice_views/wcg_slice.lef"
-gds = "build/slice/results/asap7/wcg_slice/base/6_final.gds"
+gds = "build/slice/results/asap7/wcg_slice/eco/6_final.gds"
 lib = { SS = "$slice_views/wcg_slice_SS.lib", TT = "$slice_views/wcg_slice_TT.lib", FF = "$slice_views/wcg_slice_FF.lib" }
 
 # stores are 32-byte aligned

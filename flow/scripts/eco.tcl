@@ -81,6 +81,22 @@ dict for {name net} $touched {
 }
 utl::info FLW 970 "$unguided of the nets to route again have no guides in the database"
 
+# The router reads the routed wires of a net with a non-default rule without
+# their taper marks, so the default-rule vias at its pins count against the
+# rule's double spacing (ECO route 1). Nets that keep their wires therefore
+# lose the rule while the router runs and get it back after, which changes no
+# shape since the rule's widths are the default ones. Nets routed again keep
+# it.
+set rules [dict create]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if { $rule ne "NULL" && [$net getWire] ne "NULL" } {
+    dict set rules [$net getName] [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
+utl::info FLW 990 "[dict size $rules] routed nets leave their non-default rule for the route"
+
 # detailed route
 # A pin left without an access point (DRT-1231) stops the router, on nets
 # that were not touched. Those nets lose their wires too and the route runs
@@ -102,10 +118,19 @@ for { set attempt 1 } { $attempt <= 3 } { incr attempt } {
   foreach {match pin} $pins {
     set iterm [$block findITerm $pin]
     if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL" } {
-      odb::dbWire_destroy [[$iterm getNet] getWire]
+      set net [$iterm getNet]
+      odb::dbWire_destroy [$net getWire]
+      if { [dict exists $rules [$net getName]] } {
+        $net setNonDefaultRule [lindex [dict get $rules [$net getName]] 1]
+        dict unset rules [$net getName]
+      }
     }
   }
   utl::warn FLW 968 "detailed route stopped at [expr { [llength $pins] / 2 }] pins without access, routing again"
+}
+dict for {name entry} $rules {
+  lassign $entry net rule
+  $net setNonDefaultRule $rule
 }
 source $::env(SHARED_FLOW_DIR)/eco_route_check.tcl
 dict for {name net} $touched {

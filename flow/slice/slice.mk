@@ -4,6 +4,8 @@ SLICE_RESULTS = $(SLICE_WORK)/results/asap7/wcg_slice/base
 SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/wcg_slice/base
 SLICE_LOGS = $(SLICE_WORK)/logs/asap7/wcg_slice/base
 SLICE_STAMPS = $(SLICE_WORK)/stamps
+SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/wcg_slice/eco
+SLICE_ECO_REPORTS = $(SLICE_WORK)/reports/asap7/wcg_slice/eco
 SLICE_ORFS = $(call orfs,$(SLICE_CONFIG),$(SLICE_WORK))
 
 SLICE_RTL ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/designs/wcg_slice.json'))['files']))"))
@@ -105,24 +107,27 @@ slice-final: $(SLICE_RESULTS)/6_final.odb
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
 	$(SLICE_BACK_ORFS) do-gds
 
-slice-gds: $(SLICE_RESULTS)/6_final.gds
+# The ECO stage on the routed database makes the slice's final database and
+# GDS in the eco variant (eco.mk), from which the views and sign-off are taken.
+slice-gds: $(SLICE_ECO_RESULTS)/6_final.gds
 
 # abstract and timing views for the top, one corner a session
-SLICE_VIEWS = $(foreach corner,SS TT FF,$(SLICE_RESULTS)/wcg_slice_$(corner).lib)
-$(SLICE_RESULTS)/wcg_slice.lef: $(SLICE_RESULTS)/6_final.odb $(SLICE_DIR)/views.tcl $(SHARED_FLOW_DIR)/slice_abstract.tcl $(SLICE_SDC)
+$(SLICE_ECO_RESULTS)/wcg_slice.lef: $(SLICE_ECO_RESULTS)/6_final.gds $(SLICE_DIR)/views.tcl $(SHARED_FLOW_DIR)/slice_abstract.tcl \
+  $(SLICE_SDC)
 	for corner in SS TT FF; do \
-	  VIEW_CORNER=$$corner $(SLICE_BACK_ORFS) run RUN_SCRIPT=$(SLICE_DIR)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
+	  VIEW_CORNER=$$corner $(SLICE_BACK_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(SLICE_DIR)/views.tcl \
+	    RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
 	done
 
-slice-views: $(SLICE_RESULTS)/wcg_slice.lef
+slice-views: $(SLICE_ECO_RESULTS)/wcg_slice.lef
 
-# layout picture of the routed slice
-slice-route-image: $(SLICE_RESULTS)/6_final.gds
+# layout picture of the final slice
+slice-route-image: $(SLICE_ECO_RESULTS)/6_final.gds
 	ROUTE_GDS=$< ROUTE_PNG=$(PROJECT_DIR)/runs/slice_route.png BANK_LEF=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
 	  klayout -zz -r $(SLICE_DIR)/route_image.py
 
-# sign-off of the routed slice
-slice-signoff: $(SLICE_RESULTS)/6_final.gds
+# sign-off of the final slice
+slice-signoff: $(SLICE_ECO_RESULTS)/6_final.gds
 	cd $(PROJECT_DIR) && signoff run signoff/wcg_slice.toml -j $(SLICE_BACK_CORES) --out build/signoff/wcg_slice
 
 # floorplan and scan targets on the placed database, and once on a broken copy

@@ -7,7 +7,7 @@ export TOP_FLOW_DIR = $(PROJECT_DIR)/flow/top
 export SHARED_FLOW_DIR = $(PROJECT_DIR)/flow/scripts
 
 # slice views: the slice flow's abstract once it exists, else the top's own
-SLICE_FLOW_VIEWS = $(PROJECT_DIR)/build/slice/results/asap7/wcg_slice/base
+SLICE_FLOW_VIEWS = $(PROJECT_DIR)/build/slice/results/asap7/wcg_slice/eco
 TOP_OWN_VIEWS = $(PROJECT_DIR)/build/top/views
 export SLICE_VIEWS ?= $(if $(wildcard $(SLICE_FLOW_VIEWS)/wcg_slice.lef),$(SLICE_FLOW_VIEWS),$(TOP_OWN_VIEWS))
 
@@ -108,5 +108,5 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # final: the slice's layout is merged into the GDS
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/slice/results/asap7/wcg_slice/base/6_final.gds
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/slice/results/asap7/wcg_slice/eco/6_final.gds
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl

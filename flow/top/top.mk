@@ -12,7 +12,7 @@ TOP_NUM_CORES = 6
 # since every layer up to M6 is blocked whole. Final timing and sign-off read
 # the routed slice's views.
 TOP_SLICE_VIEWS ?= $(TOP_VIEWS)
-TOP_SIGNOFF_VIEWS ?= $(if $(wildcard $(SLICE_RESULTS)/wcg_slice.lef),$(SLICE_RESULTS),$(TOP_SLICE_VIEWS))
+TOP_SIGNOFF_VIEWS ?= $(if $(wildcard $(SLICE_ECO_RESULTS)/wcg_slice.lef),$(SLICE_ECO_RESULTS),$(TOP_SLICE_VIEWS))
 
 # The top's tree is centred on the slice's own clock report: the routed
 # slice's once it exists, else the one from its global route or its tree.

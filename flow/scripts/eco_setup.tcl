@@ -1,0 +1,172 @@
+# Setup at SS in func on the routed database. The misses that detailed
+# routing leaves sit behind long nets of high fanout, whose far loads see most
+# of the net's resistance. Each such net gets a buffer at the centre of its far
+# loads, which then hang on the new buffer's short net.
+set report [open $::env(ECO_TIMING_REPORT)]
+foreach line [split [read $report] \n] {
+  if { [lrange $line 0 2] eq [list before SS func] } {
+    set before [lrange $line 3 end]
+  }
+}
+close $report
+if { [dict get $before setup_misses] == 0 } {
+  utl::info FLW 971 "no setup misses at SS in func on the routed database"
+  exit
+}
+
+set corners SS
+source $::env(SHARED_FLOW_DIR)/eco_load.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set split_delay [sta::time_sta_ui [expr { $::env(ECO_SPLIT_WIRE_DELAY) * 1e-12 }]]
+set split_fanout $::env(ECO_SPLIT_FANOUT)
+
+# nets on the failing paths
+# A wire stage is an output pin followed by an input pin of its net, and its
+# delay is the arrival difference between them.
+set nets [dict create]
+set path_ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
+foreach path_end $path_ends {
+  set driver ""
+  set driver_arrival 0
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if { $driver ne "" && [get_property $pin direction] eq "input" } {
+      set wire [expr { $arrival - $driver_arrival }]
+      set net [get_nets -of_objects $pin]
+      set name [get_full_name $net]
+      set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
+      if { $wire >= $split_delay && $loads >= $split_fanout } {
+        if { ![dict exists $nets $name] || [dict get $nets $name] < $wire } {
+          dict set nets $name $wire
+        }
+      }
+    }
+    if { [get_property $pin direction] eq "output" } {
+      set driver $pin
+      set driver_arrival $arrival
+    } else {
+      set driver ""
+    }
+  }
+}
+utl::info FLW 972 "[llength $path_ends] setup misses at SS in func, [dict size $nets] nets with wire delay of at least\
+  $::env(ECO_SPLIT_WIRE_DELAY) ps and $split_fanout loads on their paths"
+dict for {name wire} $nets {
+  puts [format "  %s %.1f ps" $name [expr { [sta::time_ui_sta $wire] * 1e12 }]]
+}
+if { ![dict size $nets] } {
+  utl::warn FLW 973 "no net on the failing paths can be split"
+  exit
+}
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# room for new cells, as in the hold repair
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc pin_centre { pin } {
+  set block [ord::get_db_block]
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [[$iterm getInst] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+}
+
+# halves along the longer side until each group has at most the given loads
+proc split_loads { loads limit } {
+  if { [llength $loads] <= $limit } {
+    return [list $loads]
+  }
+  set points {}
+  foreach load $loads {
+    lappend points [list $load {*}[pin_centre $load]]
+  }
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set axis 1
+  if { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] } {
+    set axis 2
+  }
+  set sorted [lmap point [lsort -real -index $axis $points] { lindex $point 0 }]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_loads [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+    [split_loads [lrange $sorted $half end] $limit]]
+}
+
+# far loads
+# The slew at a load grows with the resistance between it and the driver, so
+# the loads whose slew stands in the upper half of the net's range are taken
+# as far. They are split into groups of at most ECO_SPLIT_GROUP loads, each
+# with a buffer at its centre, so that the driver's net carries only the near
+# loads and the buffers' inputs.
+set serial 0
+foreach {name wire} [lsort -stride 2 -index 1 -real -decreasing $nets] {
+  set net [get_nets $name]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set driver_slew [get_property $driver slew_max]
+  set worst_slew $driver_slew
+  foreach load $loads {
+    set worst_slew [expr { max($worst_slew, [get_property $load slew_max]) }]
+  }
+  set threshold [expr { ($driver_slew + $worst_slew) / 2.0 }]
+  set far {}
+  foreach load $loads {
+    if { [get_property $load slew_max] > $threshold } {
+      lappend far $load
+    }
+  }
+  if { [llength $far] < 2 || [llength $far] == [llength $loads] } {
+    utl::warn FLW 974 "$name: [llength $far] of [llength $loads] loads are far, the net is left as it is"
+    continue
+  }
+  foreach group [split_loads $far $::env(ECO_SPLIT_GROUP)] {
+    set x 0.0
+    set y 0.0
+    foreach load $group {
+      lassign [pin_centre $load] load_x load_y
+      set x [expr { $x + $load_x / [llength $group] }]
+      set y [expr { $y + $load_y / [llength $group] }]
+    }
+    set name_base eco_setup_$serial
+    incr serial
+    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $group -location [list $x $y] \
+      -buffer_name $name_base -net_name ${name_base}_net]
+    utl::info FLW 975 [format "%s: %.1f ps of wire, %d of %d loads on %s at %.1f %.1f um" $name \
+      [expr { [sta::time_ui_sta $wire] * 1e12 }] [llength $group] [llength $loads] [get_full_name $buffer] $x $y]
+  }
+}
+
+report_worst_slack -max -digits 1
+
+# new cells
+set changes [open $::env(ECO_CHANGES) a]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if { ![dict exists $masters $name] } {
+    puts $changes "new $name $master SS func"
+  } elseif { [dict get $masters $name] ne $master } {
+    puts $changes "resized $name $master SS func"
+  }
+}
+close $changes
+
+write_db $::env(ECO_EDIT_ODB)

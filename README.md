@@ -89,7 +89,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make bench` | Testbench on the RTL through the sign-off command, both levels |
 | `make model` | Murphi models of the line protocol and the slice pipeline (outside CI) |
 | `make slice-place`, `make top-place` | Each level through detailed placement |
-| `make signoff` | Both levels from their sources to GDS, the top's ECO stage, both sign-off runs, and the own checks below (hours, outside CI) |
+| `make signoff` | Both levels from their sources to GDS, each level's ECO stage, both sign-off runs, and the own checks below (hours, outside CI) |
 | `make flat-timing` | Flat timing of both levels with extracted parasitics, the slice budget at every instance, and clock insertion and skew |
 | `make slice-port-slack` | Worst slack of each slice port group inside the slice, for the budget record |
 | `make check-scan`, `make check-fourstate` | Scan shift through the slice's chains and through the top's with one-flop slice models, and the four-state reset run |
@@ -98,7 +98,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make ir-top`, `make ir-top-even` | Own static IR analysis of the placed top, each slice drawing where its cells stand or evenly at its pins as the sign-off draws it |
 | `make ir-instances` | IR drop of every instance, the slice's own drop added to the top's at its pins, from both sign-off runs |
 | `make -C flow slice-clock-cts slice-clock-grt`, `make -C flow top-clock-cts top-clock-grt` | Clock insertion and skew of each level on its clock tree and global route databases, before detailed routing |
-| `make -C flow slice-eco`, `make -C flow top-eco` | ECO on a level's routed database into its `eco` variant: hold at SS, TT and FF in both modes and slew at SS mended with delay cells that keep SS setup, incremental route, final report and GDS. With no miss it passes the routed database on unchanged, as on top run 10. `make signoff` runs the top's and signs off its database. Its incremental detailed route has not converged on this top (top runs 7 and 9, runs/top_run_9.rst) |
+| `make -C flow slice-eco`, `make -C flow top-eco` | ECO on a level's routed database into its `eco` variant, which the views, the sign-off and the other level read: setup at SS in `func` mended by splitting long nets of high fanout on the failing paths (groups of far loads, each behind a buffer at its centre), hold at SS, TT and FF in both modes and slew at SS mended with delay cells that keep SS setup, then incremental route, final report and GDS. With no miss it passes the routed database on unchanged, as on top run 10. Its incremental detailed route has not converged on the top of top runs 7 and 9 (runs/top_run_9.rst) |
 | `make images` | Layout pictures in runs/ |
 | `make views` | Hand-off views of both levels from their final databases in build/views: GDS, abstract, Liberty and SPEF at SS, TT and FF, netlist, and the constraints of each mode at each corner |
 
