@@ -73,13 +73,53 @@ dict for {name net} $touched {
 utl::info FLW 967 "[dict size $changed] cells changed, [dict size $touched] nets to route again"
 
 global_route -end_incremental -verbose
-set unguided 0
-dict for {name net} $touched {
-  if { ![llength [$net getGuides]] } {
-    incr unguided
+
+# The incremental route leaves some nets made in the earlier sessions without
+# guides, and detailed routing skips a net without guides. Such a net is made
+# again inside a second incremental route, which routes nets made in its own
+# session.
+proc unguided_nets { touched } {
+  set nets {}
+  dict for {name net} $touched {
+    if { [$net getTermCount] > 1 && ![llength [$net getGuides]] } {
+      lappend nets $name
+    }
   }
+  return $nets
 }
-utl::info FLW 970 "$unguided of the nets to route again have no guides in the database"
+set unguided [unguided_nets $touched]
+utl::info FLW 970 "[llength $unguided] of the nets to route again have no guides in the database"
+if { [llength $unguided] } {
+  global_route -start_incremental
+  foreach name $unguided {
+    set net [dict get $touched $name]
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    set type [$net getSigType]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    foreach bterm $bterms {
+      $bterm disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    foreach bterm $bterms {
+      $bterm connect $net
+    }
+    dict set touched $name $net
+  }
+  global_route -end_incremental -verbose
+  set unguided [unguided_nets $touched]
+  if { [llength $unguided] } {
+    error "[llength $unguided] nets have no guides after the second incremental route: [join $unguided]"
+  }
+  utl::info FLW 976 "the nets without guides were made again and routed"
+}
 
 # The router reads the routed wires of a net with a non-default rule without
 # their taper marks, so the default-rule vias at its pins count against the
