@@ -19,13 +19,15 @@ source $::env(SHARED_FLOW_DIR)/eco_load.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set split_delay [sta::time_sta_ui [expr { $::env(ECO_SPLIT_WIRE_DELAY) * 1e-12 }]]
+set margin [sta::time_sta_ui [expr { $::env(ECO_SETUP_MARGIN) * 1e-12 }]]
+set room [sta::time_sta_ui [expr { $::env(ECO_SPLIT_ROOM) * 1e-12 }]]
 set split_fanout $::env(ECO_SPLIT_FANOUT)
 
 # nets on the failing paths
 # A wire stage is an output pin followed by an input pin of its net, and its
 # delay is the arrival difference between them.
 set nets [dict create]
-set path_ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
+set path_ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000000 -endpoint_path_count 1]
 foreach path_end $path_ends {
   set driver ""
   set driver_arrival 0
@@ -51,8 +53,8 @@ foreach path_end $path_ends {
     }
   }
 }
-utl::info FLW 972 "[llength $path_ends] setup misses at SS in func, [dict size $nets] nets with wire delay of at least\
-  $::env(ECO_SPLIT_WIRE_DELAY) ps and $split_fanout loads on their paths"
+utl::info FLW 972 "[llength $path_ends] endpoints below $::env(ECO_SETUP_MARGIN) ps of setup at SS in func, [dict size $nets]\
+  nets with wire delay of at least $::env(ECO_SPLIT_WIRE_DELAY) ps and $split_fanout loads on their paths"
 dict for {name wire} $nets {
   puts [format "  %s %.1f ps" $name [expr { [sta::time_ui_sta $wire] * 1e12 }]]
 }
@@ -113,9 +115,11 @@ proc split_loads { loads limit } {
 # far loads
 # The slew at a load grows with the resistance between it and the driver, so
 # the loads whose slew stands in the upper half of the net's range are taken
-# as far. They are split into groups of at most ECO_SPLIT_GROUP loads, each
-# with a buffer at its centre, so that the driver's net carries only the near
-# loads and the buffers' inputs.
+# as far. A far load moves when it is below ECO_SETUP_MARGIN, or when it has
+# ECO_SPLIT_ROOM for the new buffer's delay. A load between the two stays on
+# the driver's net, which the split makes lighter: in slice ECO 1 a load with
+# 15.5 ps lost 15.6 ps behind its new buffer. The moving loads are split into
+# groups of at most ECO_SPLIT_GROUP loads, each with a buffer at its centre.
 set serial 0
 foreach {name wire} [lsort -stride 2 -index 1 -real -decreasing $nets] {
   set net [get_nets $name]
@@ -129,11 +133,12 @@ foreach {name wire} [lsort -stride 2 -index 1 -real -decreasing $nets] {
   set threshold [expr { ($driver_slew + $worst_slew) / 2.0 }]
   set far {}
   foreach load $loads {
-    if { [get_property $load slew_max] > $threshold } {
+    set slack [get_property $load slack_max]
+    if { [get_property $load slew_max] > $threshold && ($slack < $margin || $slack >= $room) } {
       lappend far $load
     }
   }
-  if { [llength $far] < 2 || [llength $far] == [llength $loads] } {
+  if { [llength $far] < 2 } {
     utl::warn FLW 974 "$name: [llength $far] of [llength $loads] loads are far, the net is left as it is"
     continue
   }

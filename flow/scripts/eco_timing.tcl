@@ -17,9 +17,14 @@ set electrical [list slew_misses [sta::max_slew_violation_count] cap_misses [sta
 
 # worst slack and misses
 set figures [list $stage $corner $mode]
+# The misses are kept by name and slack, since a later search frees the path
+# ends that an earlier one returned (signal 11 on reading them).
 foreach {check delay limit} [list setup max 0 hold min $hold_margin] {
-  set misses($check) [find_timing_paths -path_delay $delay -slack_max $limit -group_path_count 1000000 \
-    -endpoint_path_count 1]
+  set misses($check) {}
+  foreach path_end [find_timing_paths -path_delay $delay -slack_max $limit -group_path_count 1000000 \
+    -endpoint_path_count 1] {
+    lappend misses($check) [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+  }
   set worst ""
   foreach path_end [find_timing_paths -path_delay $delay] {
     set slack [get_property $path_end slack]
@@ -78,9 +83,8 @@ if { $stage eq "edit" && $corner eq "SS" } {
 if { $stage eq "after" } {
   set file [open $::env(ECO_MISSES) a]
   foreach check {setup hold} {
-    foreach path_end $misses($check) {
-      puts $file [format "%s %s %s %s %.1f" $corner $mode $check [get_full_name [get_property $path_end endpoint]] \
-        [get_property $path_end slack]]
+    foreach miss $misses($check) {
+      puts $file [format "%s %s %s %s %.1f" $corner $mode $check {*}$miss]
     }
   }
   if { $corner eq "SS" } {

@@ -16,6 +16,7 @@ ECO_SCRIPTS = $(addprefix $(SHARED_FLOW_DIR)/,eco.tcl eco_load.tcl eco_extract.t
 ECO_SPLIT_WIRE_DELAY ?= 40
 ECO_SPLIT_FANOUT ?= 8
 ECO_SPLIT_GROUP ?= 12
+ECO_SPLIT_ROOM ?= 20
 
 # eco_stage(orfs,base,results,reports,constraints,libraries): parasitics and
 # misses of the routed database, the setup session, one repair session for
@@ -72,7 +73,7 @@ endef
 
 eco_settings = ECO_CONSTRAINTS=$(3) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(4) \
   ECO_SPLIT_WIRE_DELAY=$(ECO_SPLIT_WIRE_DELAY) ECO_SPLIT_FANOUT=$(ECO_SPLIT_FANOUT) ECO_SPLIT_GROUP=$(ECO_SPLIT_GROUP) \
-  ECO_EDIT_ODB=$(1)/eco_edit.odb ECO_CHANGES=$(1)/eco_changes.txt ECO_SETUP_SLACK=$(1)/eco_setup_slack.txt \
+  ECO_SPLIT_ROOM=$(ECO_SPLIT_ROOM) ECO_EDIT_ODB=$(1)/eco_edit.odb ECO_CHANGES=$(1)/eco_changes.txt ECO_SETUP_SLACK=$(1)/eco_setup_slack.txt \
   ECO_TIMING_REPORT=$(2)/eco_timing.rpt ECO_MISSES=$(2)/eco_misses.rpt ECO_DRC_REPORT=$(2)/eco_route_drc.rpt
 
 # The slice's stage goes from the routed database into the eco variant. With
@@ -80,7 +81,8 @@ eco_settings = ECO_CONSTRAINTS=$(3) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP
 SLICE_ECO_ORFS = $(SLICE_BACK_ORFS) FLOW_VARIANT=eco
 SLICE_ECO_LIBS = $(foreach corner,SS TT FF,ECO_LIBS_$(corner)='$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib')
 SLICE_ECO_SETTINGS = $(SLICE_BACK_SETTINGS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-  ECO_SPLIT_WIRE_DELAY=$(ECO_SPLIT_WIRE_DELAY) ECO_SPLIT_FANOUT=$(ECO_SPLIT_FANOUT) ECO_SPLIT_GROUP=$(ECO_SPLIT_GROUP)
+  ECO_SPLIT_WIRE_DELAY=$(ECO_SPLIT_WIRE_DELAY) ECO_SPLIT_FANOUT=$(ECO_SPLIT_FANOUT) ECO_SPLIT_GROUP=$(ECO_SPLIT_GROUP) \
+  ECO_SPLIT_ROOM=$(ECO_SPLIT_ROOM)
 
 .PHONY: slice-eco slice-eco-check-bad
 $(eval $(call digest,$(SLICE_STAMPS)/eco,$(SLICE_RESULTS)/6_final.odb $(SLICE_SDC) $(SLICE_DIR)/eco.mk \
