@@ -272,20 +272,20 @@ The block has 40 scan chains of mux-scan flops, shifted in ``shift`` with ``scan
      - (to be measured on the new layout)
    * - [15:8]
      - ``u_slice0``, chains 0 to 7
-     - (to be measured on the new layout)
-     - (to be measured on the new layout)
+     - 1,599 (chains 0, 1, 3, 4 and 6) and 1,600 (chains 2, 5 and 7), slice run 9
+     - Chains 0, 1, 3, 4 and 6
    * - [23:16]
      - ``u_slice1``, chains 0 to 7
-     - (to be measured on the new layout)
-     - (to be measured on the new layout)
+     - 1,599 (chains 0, 1, 3, 4 and 6) and 1,600 (chains 2, 5 and 7), slice run 9
+     - Chains 0, 1, 3, 4 and 6
    * - [31:24]
      - ``u_slice2``, chains 0 to 7
-     - (to be measured on the new layout)
-     - (to be measured on the new layout)
+     - 1,599 (chains 0, 1, 3, 4 and 6) and 1,600 (chains 2, 5 and 7), slice run 9
+     - Chains 0, 1, 3, 4 and 6
    * - [39:32]
      - ``u_slice3``, chains 0 to 7
-     - (to be measured on the new layout)
-     - (to be measured on the new layout)
+     - 1,599 (chains 0, 1, 3, 4 and 6) and 1,600 (chains 2, 5 and 7), slice run 9
+     - Chains 0, 1, 3, 4 and 6
 
 The block holds (to be measured on the new layout) scan flops. Loading the longest chain takes (to be measured on the new layout) shift cycles at 100 MHz.
 
@@ -304,7 +304,7 @@ The three scan checks shift patterns through the chains in Icarus, on netlists w
    * - ``make check-scan-slice``
      - The slice alone, from its latest database that is not older than its chain list
      - Its 8 chains, traced flop by flop against the stitcher's chain list and shifted at their full lengths with the inversion that the trace gives
-     - (to be measured on the new layout)
+     - Passed on the slice ECO's database (second run, commit 0b9788a): 8 chains of 1,599 and 1,600 flops, 96 bits each, none wrong (Slice ECO 1)
    * - ``make check-scan-top``
      - The top, each slice replaced by a shift model in which every chain is one flop that does not invert
      - The top's 8 chains at their full lengths, and the wiring of bits 8 to 39 from ``scan_in`` to each slice's pins and back to ``scan_out``. Those 32 chains are shifted with a length of 1, so the slices' own chains are not covered

@@ -424,5 +424,27 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - 0 (detailed route)
      - 61,628 cells, 62.3% utilization
      - slice_run_9.rst
+   * - slice ECO 1, first run
+     - fdf7d95
+     - wcg_slice, run 9e's write-select nets split on the routed database (17 buffers)
+     - ECO routed, final report
+     - -0.0001 (SS)
+     - -0.0001
+     - +0.034 (SS; other corners not reported)
+     - 0
+     - 0 (incremental route)
+     - 61,645 cells
+     - slice_eco_1.rst
+   * - slice ECO 1, second run
+     - 0b9788a
+     - wcg_slice, as the first run with loads between 10 and 20 ps left on the driver (20 buffers)
+     - ECO routed, final report
+     - -0.007 (SS)
+     - -0.047
+     - +0.009 (FF)
+     - 0
+     - 0 (incremental route)
+     - 61,648 cells
+     - slice_eco_1.rst
 
 The sign-off figures that the ``record`` check compares with are in ``runs/signoff.csv``, written by ``signoff run ... --record``.

@@ -66,7 +66,7 @@ The skew now meets the slice's 80 ps with 5.7 ps to spare; the earliest sinks ar
 
 These are the entries' write selects, which since commit cafda72 drive the hold multiplexer of every tag and mask register of the entry. Detailed routing carried their long, wide nets further than the global routes did: the worst setup on global routes was +8.2 ps, so these paths lost at least 25 ps. Nothing in the flow repairs setup after detailed routing, and the slice's ECO stage repairs hold and slew only. The next step is a setup repair of these nets: either a larger setup margin for the repair on global routes, or a setup round in the ECO stage on the routed database.
 
-A trial ``repair_timing -setup -setup_margin 5`` on the routed database with its extracted parasitics, in a session outside the flow, found 48 endpoints below the margin and stopped with signal 11 in the global router's callback at its first cell swap, since no incremental route was open. A setup round on the routed database therefore belongs in the ECO stage's incremental route.
+A trial ``repair_timing -setup -setup_margin 5`` on the routed database with its extracted parasitics, in a session outside the flow, found 48 endpoints below the margin and stopped with signal 11 in the global router's callback at its first cell swap, since no incremental route was open. A setup round on the routed database therefore belongs in the ECO stage's incremental route. The ECO stage's setup repair of this database is recorded in Slice ECO 1.
 
 Sign-off
 --------
