@@ -3,11 +3,12 @@ set block [ord::get_db_block]
 
 # new and resized cells from the repair sessions
 # The lines are split on spaces, not read as lists, because odb keeps the
-# backslashes of escaped names (g_bank\[1\]) and findInst needs them.
+# backslashes of escaped names (g_bank\[1\]) and findInst needs them. A
+# threshold swap keeps the cell's footprint and wires, so it needs no route.
 set changed [dict create]
 set file [open $::env(ECO_CHANGES)]
 foreach line [split [read $file] \n] {
-  if { $line ne "" } {
+  if { $line ne "" && [lindex [split $line " "] 0] ne "swapped" } {
     set name [lindex [split $line " "] 1]
     set inst [$block findInst $name]
     if { $inst eq "NULL" } {
@@ -19,7 +20,7 @@ foreach line [split [read $file] \n] {
 close $file
 
 if { ![dict size $changed] } {
-  utl::info FLW 964 "no cell was changed, so the routed database goes on as it is"
+  utl::info FLW 964 "no cell was added or resized, so the database goes on without a route"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   exit
 }

@@ -1,7 +1,9 @@
-# Setup at SS in func on the routed database. The misses that detailed
-# routing leaves sit behind long nets of high fanout, whose far loads see most
-# of the net's resistance. Each such net gets a buffer at the centre of its far
-# loads, which then hang on the new buffer's short net.
+# Setup at SS in func on the routed database. Cells on the paths below the
+# margin first move from LVT to SLVT, which keeps their footprint and wires,
+# so the routed parasitics time each swap exactly. Where paths stay below the
+# margin, they sit behind long nets of high fanout, whose far loads see most
+# of the net's resistance. Each such net gets buffers at the centres of its
+# far loads, which then hang on the new buffers' short nets.
 set report [open $::env(ECO_TIMING_REPORT)]
 foreach line [split [read $report] \n] {
   if { [lrange $line 0 2] eq [list before SS func] } {
@@ -22,6 +24,76 @@ set split_delay [sta::time_sta_ui [expr { $::env(ECO_SPLIT_WIRE_DELAY) * 1e-12 }
 set margin [sta::time_sta_ui [expr { $::env(ECO_SETUP_MARGIN) * 1e-12 }]]
 set room [sta::time_sta_ui [expr { $::env(ECO_SPLIT_ROOM) * 1e-12 }]]
 set split_fanout $::env(ECO_SPLIT_FANOUT)
+
+proc endpoints_below { margin } {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000000 \
+    -endpoint_path_count 1] {
+    lappend names [get_full_name [get_property $path_end endpoint]]
+  }
+  return $names
+}
+
+proc endpoint_slack { pin } {
+  return [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+}
+
+# threshold swaps
+# A swap stays when it gives its endpoint at least 0.5 ps and leaves the
+# worst slack no lower. Registers and clock gates keep their cells.
+set swaps [open $::env(ECO_CHANGES) a]
+set swap_count 0
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  set endpoints [endpoints_below $margin]
+  if { ![llength $endpoints] } {
+    break
+  }
+  set pass_count 0
+  foreach name $endpoints {
+    set pin [get_pins $name]
+    set cells {}
+    foreach point [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] points] {
+      set point_pin [get_property $point pin]
+      if { [get_property $point_pin direction] eq "output" } {
+        set cell [get_cells -of_objects $point_pin]
+        set master [get_property $cell ref_name]
+        if { [string match *_ASAP7_75t_L $master] && ![regexp {DFF|SDF|ICG} $master] } {
+          lappend cells $cell
+        }
+      }
+    }
+    foreach cell $cells {
+      set master [get_property $cell ref_name]
+      set faster [string replace $master end end SL]
+      if { ![llength [get_lib_cells -quiet */$faster]] } {
+        continue
+      }
+      set slack [endpoint_slack $pin]
+      set worst [worst_slack -max]
+      replace_cell $cell $faster
+      set slack_now [endpoint_slack $pin]
+      if { $slack_now > $slack + 0.5 && [worst_slack -max] >= min($worst, $slack_now) } {
+        puts $swaps "swapped [get_full_name $cell] $faster SS func"
+        incr pass_count
+      } else {
+        replace_cell $cell $master
+      }
+    }
+  }
+  incr swap_count $pass_count
+  if { $pass_count == 0 } {
+    break
+  }
+}
+close $swaps
+set endpoints [endpoints_below $margin]
+utl::info FLW 977 "$swap_count cells moved to SLVT, [llength $endpoints] endpoints left below\
+  $::env(ECO_SETUP_MARGIN) ps at SS in func"
+report_worst_slack -max -digits 1
+if { ![llength $endpoints] } {
+  write_db $::env(ECO_EDIT_ODB)
+  exit
+}
 
 # nets on the failing paths
 # A wire stage is an output pin followed by an input pin of its net, and its
