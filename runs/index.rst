@@ -446,5 +446,16 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - 0 (incremental route)
      - 61,648 cells
      - slice_eco_1.rst
+   * - slice ECO 1, third run
+     - 831af19
+     - wcg_slice, run 9e's short paths moved to SLVT (190 cells), no split, no route
+     - ECO final report
+     - +0.011 (SS)
+     - 0
+     - +0.009 (FF)
+     - 0
+     - 0 (run 9e's route)
+     - 61,628 cells, 4 pins over the slew limit at FF
+     - slice_eco_1.rst
 
 The sign-off figures that the ``record`` check compares with are in ``runs/signoff.csv``, written by ``signoff run ... --record``.

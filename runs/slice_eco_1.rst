@@ -114,7 +114,27 @@ A session outside the flow, on the second run's routed database with its extract
    ...
    u_tag_cam/place5629 BUFx10_ASAP7_75t_L -> BUFx10_ASAP7_75t_SL ep 68.4
 
-The session did not report the worst slack at its end, and it did not look at hold, which the faster cells lower. A setup round of this kind, on the routed database and with the routed parasitics, is the next step, because unlike a split it can be timed before the route, and hold can be checked in the same session.
+The session did not report the worst slack at its end, and it did not look at hold, which the faster cells lower.
+
+Third run: threshold swaps
+--------------------------
+
+The setup session now first moves cells on the paths below the margin from LVT to SLVT (commit 831af19). An SLVT cell has the LVT cell's footprint and pins, so the wires and the routed parasitics stay as they are, and each swap is timed exactly in the session. A swap stays where it gives its endpoint at least 0.5 ps and leaves the worst slack no lower, in up to four passes over the endpoints. Splits follow only for endpoints that are still below the margin, and the route leaves swapped cells alone. On slice run 9e's routed database, in a session outside the flow (10 minutes)::
+
+   [INFO FLW-0977] 190 cells moved to SLVT, 0 endpoints left below 10 ps at SS in func
+   worst slack max 10.6
+
+The 190 cells are 0.3% of the slice's cells, against an SLVT share of 19.4% and a limit of 28%. The stage's run of this session (``make -C flow slice-eco`` at commit 831af19):
+
+30 minutes, no route, since the session made no split::
+
+   [INFO FLW-0977] 190 cells moved to SLVT, 0 endpoints left below 10 ps at SS in func
+   [INFO FLW-0964] no cell was added or resized, so the database goes on without a route
+   after SS func setup_wns_ps 10.6 setup_misses 0 hold_wns_ps 34.2 hold_misses 0 slew_misses 0 cap_misses 0 fanout_misses 0
+   after TT func setup_wns_ps 121.8 setup_misses 0 hold_wns_ps 21.5 hold_misses 0 slew_misses 0 cap_misses 0 fanout_misses 0
+   after FF func setup_wns_ps 178.5 setup_misses 0 hold_wns_ps 8.8 hold_misses 0 slew_misses 4 cap_misses 0 fanout_misses 0
+
+Setup is met at every corner in both modes, with 10.6 ps at SS in ``func``, on the parasitics extracted again from the final database, and hold is unchanged (+34.2 ps at SS, +8.8 ps at FF). Four pins at FF stand over the 320 ps slew limit, all on entry 19's write-select net (``_578_/A`` 325.4 ps, ``_576_/A``, ``_580_/A``, ``_783_/A``); slice run 9e had three there. The stage repairs slew, capacitance and fanout at SS only, where none is over, so it passed with these four. The slew at FF is the next step: the stage's design repair must run at every corner.
 
 Scan
 ----
@@ -130,4 +150,4 @@ The chains are those of slice run 9's placement (chains 0, 1, 3, 4 and 6 of 1,59
 Not done
 --------
 
-The slice is not final: its ECO stage leaves 13 setup misses, so its views were not written again, and no sign-off run, flat timing or top run was made on it. The ECO stage's result in ``build`` is the second run's.
+The third run's database meets setup and hold but not the slew limit at FF, so the slice's views were not written again, and no sign-off run, flat timing or top run was made on it. The ECO stage's result in ``build`` is the third run's.

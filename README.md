@@ -12,7 +12,7 @@ This commit is not signed off. Release 1.0 (commit 0d54f02) was signed off on sl
 
 Slice run 7 routed clean but missed setup by 10.9 ps at the clock gates behind the new victim take and its own skew limit by 1.4 ps (runs/slice_run_7.rst). Slice run 8 moved the gates off that path, but its clock estimate on global routes put the skew at 85.4 ps (runs/slice_run_8.rst). Slice run 9 balances the slice's register tree again, gives a few long-path registers useful skew and takes the return outputs off hold cells that they shared with scan inputs. Routed, it meets the slice's 80 ps skew limit with 74.3 ps and hold at both corners, but misses setup at SS by 16.8 ps at 36 endpoints behind the CAM entries' write selects, which lost at least 25 ps from the global routes to detailed routing (runs/slice_run_9.rst).
 
-The slice's ECO stage now repairs setup on the routed database and makes the slice's final database, from which its views and sign-off and the top are taken. Its first rule, which splits the long write-select nets behind buffers at their far loads, left one endpoint 0.1 ps short, and its second 13 endpoints up to 7.1 ps short, because a split cannot be timed until it is routed again (runs/slice_eco_1.rst). The ECO's incremental route now converges: it lifts the clock nets' non-default rule as the release 1.1 ECO did, and routes the nets that its incremental global route had left without guides. A setup round that resizes cells and swaps their threshold voltage on the routed parasitics, which a trial showed to lift every failing endpoint well clear, is the next step, then the slice's sign-off and top run 11.
+The slice's ECO stage now repairs setup on the routed database and makes the slice's final database, from which its views and sign-off and the top are taken. Its first rule, which splits the long write-select nets behind buffers at their far loads, left one endpoint 0.1 ps short, and its second 13 endpoints up to 7.1 ps short, because a split cannot be timed until it is routed again (runs/slice_eco_1.rst). The ECO's incremental route now converges: it lifts the clock nets' non-default rule as the release 1.1 ECO did, and routes the nets that its incremental global route had left without guides. Its setup session now first moves cells on the short paths from LVT to SLVT, which keeps their footprint and wires, so the routed parasitics time every swap exactly: 190 cells moved, and the slice meets setup with 10.6 ps at SS and hold with 8.8 ps at FF (commit 831af19). Four pins on entry 19's write-select net stand 1.3 to 5.4 ps over the 320 ps slew limit at FF, where the stage does not repair slew yet. That repair, then the slice's sign-off and top run 11, are next.
 
 ## Current design
 
@@ -28,7 +28,7 @@ Function figures are from the sign-off command's function checks on this design'
 | Bench mutants | 85% and 70% | slice 28 of 30 and 18 of 20 control mutants, top 29 of 30 and 19 of 20; the survivors are the six that no port reaches (Specification, section Verification plan) | function checks of both levels | met |
 | Bench coverage, lines and branches | 90% | 100% at each level | function checks of both levels | met |
 | Murphi models of the line protocol and the slice pipeline | no error | no error (pipeline 1,086,275 states, victim run 721,635), and each planted fault found | `make model` | met |
-| Slice and top layout, flat timing, IR drop, scan and four-state checks, sign-off | SIGNOFF PASS at both levels and every own check | not yet met on this design. Slice run 9 (commit 0783a56), routed: setup -16.8 ps at SS (36 endpoints), hold +34 ps at SS and +9 ps at FF, insertion 296.6 ps, own skew 74.3 ps against 80; its sign-off run: `SIGNOFF FAIL wcg_slice`, 26 checks passed (DRC, LVS, IR, netlist comparisons, bench), failed setup, slew (3 pins at FF, 322.6 ps against 320, on the same net) and record. Its ECO (commit 0b9788a): setup -7.1 ps at SS (13 endpoints), hold +34.0 ps at SS and +8.8 ps at FF, no slew miss at FF, no routing violation; not signed off. Top run 11 not started | runs/slice_run_9.rst, runs/slice_eco_1.rst | open |
+| Slice and top layout, flat timing, IR drop, scan and four-state checks, sign-off | SIGNOFF PASS at both levels and every own check | not yet met on this design. Slice run 9 (commit 0783a56), routed: setup -16.8 ps at SS (36 endpoints), hold +34 ps at SS and +9 ps at FF, insertion 296.6 ps, own skew 74.3 ps against 80; its sign-off run: `SIGNOFF FAIL wcg_slice`, 26 checks passed (DRC, LVS, IR, netlist comparisons, bench), failed setup, slew (3 pins at FF, 322.6 ps against 320, on the same net) and record. Its ECO (commit 831af19): 190 cells to SLVT, setup +10.6 ps at SS, hold +34.2 ps at SS and +8.8 ps at FF, 4 pins over the slew limit at FF (325.4 ps worst); not signed off. Top run 11 not started | runs/slice_run_9.rst, runs/slice_eco_1.rst | open |
 
 ## Release 1.0
 
@@ -75,7 +75,7 @@ Timing at both levels rests on the typical-only SRAM models with a 10% derate, a
 
 | Item | Best figure | Cause or reason |
 |---|---|---|
-| Layout and sign-off of this design | slice run 9 routed: setup -16.8 ps at SS at 36 endpoints, skew 74.3 ps (limit 80), hold met; after its ECO -0.1 ps at one endpoint (first rule) and -7.1 ps at 13 (second rule, the one committed) | The paths behind the CAM entries' write-select nets lost at least 25 ps from the global routes (worst +8.2 ps) to detailed routing (runs/slice_run_9.rst). The ECO's net splits cannot be timed before they are routed again, and the second rule did worse than the first (runs/slice_eco_1.rst). A sizing and threshold-voltage round on the routed parasitics is next. Then top run 11. The chain table of the whole-block scan check (tests/cases/block_chains.txt, Integration notes, section Scan) holds release 1.0's chain lengths and must be renewed from the new layout's chains, and runs/signoff.csv holds release 1.0's figures, so the first passing sign-off run of each level needs `--record` |
+| Layout and sign-off of this design | slice run 9 routed: setup -16.8 ps at SS at 36 endpoints, skew 74.3 ps (limit 80), hold met; after its ECO's threshold swaps setup +10.6 ps, but 4 pins at FF over the 320 ps slew limit (325.4 ps worst) | The paths behind the CAM entries' write-select nets lost at least 25 ps from the global routes (worst +8.2 ps) to detailed routing (runs/slice_run_9.rst). The ECO stage meets setup by threshold swaps, and its net splits, which cannot be timed before they are routed again, are no longer needed there (runs/slice_eco_1.rst). The stage repairs slew at SS only, and entry 19's write-select net is over the limit at FF. Then the slice's sign-off and top run 11. The chain table of the whole-block scan check (tests/cases/block_chains.txt, Integration notes, section Scan) holds release 1.0's chain lengths and must be renewed from the new layout's chains, and runs/signoff.csv holds release 1.0's figures, so the first passing sign-off run of each level needs `--record` |
 | Placement estimates of the return outputs' hold at FF | about 31 ps below the global routes', from one output in one run | The tree hook's split of shared hold cells allows 25 ps for it (runs/slice_run_9.rst, run 9d) |
 | Flit output hold margin at global route | 45 ps, from one run's measurement | The error between global route estimates and extraction was measured on top run 9 (19.7 to 44.5 ps) and is used as a fixed margin, now for `st_ready` too |
 | RTL against the slice's netlist | 536 of 39,889 compare points rest on 20,000 random cycles (slice run 9e's sign-off run; 531 of 39,586 in release 1.0) | Not a full proof. The sign-off note names `u_evict_select.second_index_q` bits first and lists the rest only as a count; in release 1.0 they were the packer's partial lanes |
