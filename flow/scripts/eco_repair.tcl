@@ -9,7 +9,10 @@ foreach line [split [read $report] \n] {
 }
 close $report
 set misses [dict get $before hold_misses]
-if { $::env(ECO_CORNER) eq "SS" && $::env(ECO_MODE) eq "func" } {
+# Slew, capacitance and fanout are repaired in func at every corner: the fast
+# corner's Liberty sets lower slew limits than the slow one's (320 ps), and
+# slice ECO 1 left 4 pins over them at FF after repairing at SS alone.
+if { $::env(ECO_MODE) eq "func" } {
   incr misses [expr { [dict get $before slew_misses] + [dict get $before cap_misses] + [dict get $before fanout_misses] }]
 }
 if { $misses == 0 } {
@@ -25,6 +28,7 @@ if { $::env(ECO_CORNER) ne "SS" } {
   lappend corners SS
 }
 source $::env(SHARED_FLOW_DIR)/eco_load.tcl
+source $::env(SHARED_FLOW_DIR)/eco_split.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
@@ -33,11 +37,31 @@ set block [ord::get_db_block]
 # misses at this corner and mode
 # The counts follow report_check_types, because without it the fanout count
 # crashed (signal 11 in CheckFanouts).
+# The pins over their slew limit are read back from the report, and the
+# session stops where that list and the count disagree.
 set electrical_misses 0
-if { $corner eq "SS" && $mode eq "func" } {
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  set electrical_misses [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-    + [sta::max_fanout_violation_count] }]
+set slew_pins {}
+set other_electrical 0
+if { $mode eq "func" } {
+  set electrical_report $::env(REPORTS_DIR)/eco_repair_${corner}_${mode}_electrical.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $electrical_report
+  set slew_count [sta::max_slew_violation_count]
+  set other_electrical [expr { [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] }]
+  set electrical_misses [expr { $slew_count + $other_electrical }]
+  set file [open $electrical_report]
+  set section ""
+  foreach line [split [read $file] \n] {
+    if { [regexp {^max (slew|capacitance|fanout)} $line -> section] } {
+      continue
+    }
+    if { $section eq "slew" && [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin] } {
+      lappend slew_pins $pin
+    }
+  }
+  close $file
+  if { [llength $slew_pins] != $slew_count } {
+    error "[llength $slew_pins] pins over their slew limit read from $electrical_report, against a count of $slew_count"
+  }
 }
 
 # The endpoints are kept by name, since the edits free the path ends.
@@ -194,8 +218,47 @@ foreach name $endpoints {
 close $slack_file
 utl::info FLW 963 "$count delay cells, $fixed endpoints mended, $unfixed left without room at SS"
 
-# slew, capacitance and fanout
-if { $electrical_misses > 0 } {
+# slew, at this corner and, where it is loaded beside it, at SS
+# repair_design times new and changed nets by placement estimates and the
+# rest by the routed parasitics, and on slice ECO 1's 4 pins at FF it changed
+# nothing. A slew that is over its limit on a routed net comes from the wire's
+# resistance, so the net is split as in the setup session: the loads whose
+# slew stands in the upper half of the net's range, the pins over the limit
+# among them, move in groups of at most ECO_SPLIT_GROUP behind a buffer at
+# each group's centre.
+set slew_nets [dict create]
+foreach name $slew_pins {
+  set pin [get_pins $name]
+  dict set slew_nets [get_full_name [get_nets -of_objects $pin]] 1
+}
+set serial 0
+foreach name [dict keys $slew_nets] {
+  set net [get_nets $name]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set driver_slew [get_property $driver slew_max]
+  set worst_slew $driver_slew
+  foreach load $loads {
+    set worst_slew [expr { max($worst_slew, [get_property $load slew_max]) }]
+  }
+  set threshold [expr { ($driver_slew + $worst_slew) / 2.0 }]
+  set far {}
+  foreach load $loads {
+    if { [get_property $load slew_max] > $threshold || [lsearch -exact $slew_pins [get_full_name $load]] >= 0 } {
+      lappend far $load
+    }
+  }
+  foreach group [split_loads $far $::env(ECO_SPLIT_GROUP)] {
+    lassign [buffer_group $group eco_slew_${corner}_$serial] buffer x y
+    incr serial
+    utl::info FLW 977 [format "%s: slew up to %.1f ps, %d of %d loads on %s at %.1f %.1f um" $name \
+      [expr { [sta::time_ui_sta $worst_slew] * 1e12 }] [llength $group] [llength $loads] $buffer $x $y]
+  }
+}
+utl::info FLW 978 "[llength $slew_pins] pins over their slew limit on [dict size $slew_nets] nets, $serial buffers"
+
+# capacitance and fanout
+if { $other_electrical > 0 } {
   repair_design -slew_margin 0 -cap_margin 0 -verbose
 }
 

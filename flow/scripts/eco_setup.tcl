@@ -155,34 +155,7 @@ foreach inst $locked {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
-proc pin_centre { pin } {
-  set block [ord::get_db_block]
-  set iterm [sta::sta_to_db_pin $pin]
-  set box [[$iterm getInst] getBBox]
-  set dbu [$block getDbUnitsPerMicron]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
-}
-
-# halves along the longer side until each group has at most the given loads
-proc split_loads { loads limit } {
-  if { [llength $loads] <= $limit } {
-    return [list $loads]
-  }
-  set points {}
-  foreach load $loads {
-    lappend points [list $load {*}[pin_centre $load]]
-  }
-  set xs [lmap point $points { lindex $point 1 }]
-  set ys [lmap point $points { lindex $point 2 }]
-  set axis 1
-  if { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] } {
-    set axis 2
-  }
-  set sorted [lmap point [lsort -real -index $axis $points] { lindex $point 0 }]
-  set half [expr { [llength $sorted] / 2 }]
-  return [concat [split_loads [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
-    [split_loads [lrange $sorted $half end] $limit]]
-}
+source $::env(SHARED_FLOW_DIR)/eco_split.tcl
 
 # far loads
 # The slew at a load grows with the resistance between it and the driver, so
@@ -215,19 +188,10 @@ foreach {name wire} [lsort -stride 2 -index 1 -real -decreasing $nets] {
     continue
   }
   foreach group [split_loads $far $::env(ECO_SPLIT_GROUP)] {
-    set x 0.0
-    set y 0.0
-    foreach load $group {
-      lassign [pin_centre $load] load_x load_y
-      set x [expr { $x + $load_x / [llength $group] }]
-      set y [expr { $y + $load_y / [llength $group] }]
-    }
-    set name_base eco_setup_$serial
+    lassign [buffer_group $group eco_setup_$serial] buffer x y
     incr serial
-    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $group -location [list $x $y] \
-      -buffer_name $name_base -net_name ${name_base}_net]
     utl::info FLW 975 [format "%s: %.1f ps of wire, %d of %d loads on %s at %.1f %.1f um" $name \
-      [expr { [sta::time_ui_sta $wire] * 1e12 }] [llength $group] [llength $loads] [get_full_name $buffer] $x $y]
+      [expr { [sta::time_ui_sta $wire] * 1e12 }] [llength $group] [llength $loads] $buffer $x $y]
   }
 }
 

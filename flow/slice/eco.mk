@@ -1,5 +1,5 @@
 # ECO on a routed database: setup at SS in func, hold at every corner in both
-# modes, and slew, capacitance and fanout at the slow corner. ECO_HOLD_MARGIN
+# modes, and slew, capacitance and fanout at every corner in func. ECO_HOLD_MARGIN
 # (ps) is the slack that hold must end with at every corner, and
 # ECO_SETUP_MARGIN the setup slack at SS that a delay cell must leave. With
 # ECO_ALLOW_MISSES=1 the stage ends with its known misses listed instead of
@@ -8,7 +8,7 @@ ECO_HOLD_MARGIN ?= 0
 ECO_SETUP_MARGIN ?= 10
 ECO_ALLOW_MISSES ?= 0
 ECO_SCRIPTS = $(addprefix $(SHARED_FLOW_DIR)/,eco.tcl eco_load.tcl eco_extract.tcl eco_timing.tcl eco_setup.tcl \
-  eco_repair.tcl eco_route_check.tcl)
+  eco_split.tcl eco_repair.tcl eco_route_check.tcl)
 
 # A net on a failing setup path is split when it has at least ECO_SPLIT_FANOUT
 # loads and ECO_SPLIT_WIRE_DELAY (ps) of wire to one of them. Slice run 9's
