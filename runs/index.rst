@@ -457,5 +457,16 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - 0 (run 9e's route)
      - 61,628 cells, 4 pins over the slew limit at FF
      - slice_eco_1.rst
+   * - slice ECO 1, fourth run
+     - f9ac317
+     - wcg_slice, as the third run with entry 19's write-select net split for slew at FF (4 buffers)
+     - ECO routed, final report
+     - +0.010 (SS)
+     - 0
+     - +0.009 (FF)
+     - 0
+     - 0 (incremental route)
+     - 61,632 cells
+     - slice_eco_1.rst
 
 The sign-off figures that the ``record`` check compares with are in ``runs/signoff.csv``, written by ``signoff run ... --record``.

@@ -136,6 +136,54 @@ The 190 cells are 0.3% of the slice's cells, against an SLVT share of 19.4% and 
 
 Setup is met at every corner in both modes, with 10.6 ps at SS in ``func``, on the parasitics extracted again from the final database, and hold is unchanged (+34.2 ps at SS, +8.8 ps at FF). Four pins at FF stand over the 320 ps slew limit, all on entry 19's write-select net (``_578_/A`` 325.4 ps, ``_576_/A``, ``_580_/A``, ``_783_/A``); slice run 9e had three there. The stage repairs slew, capacitance and fanout at SS only, where none is over, so it passed with these four. The slew at FF is the next step: the stage's design repair must run at every corner.
 
+Fourth run: slew at every corner
+--------------------------------
+
+The repair sessions now mend slew, capacitance and fanout in ``func`` at every corner (commit f9ac317). A trial of ``repair_design -slew_margin 0 -cap_margin 0`` on the third run's database at FF, in a session outside the flow, changed nothing::
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+       final |     +0.0% |       0 |       0 |             1 |         0
+   u_tag_cam/g_entry[19].u_entry/_578_/A  320.00  325.40   -5.40 (VIOLATED)
+
+The net is driven by a BUFx10 and has 44 loads and 33.6 fF of wire. The driver's own slew is 25.8 ps, and the path through ``_578_`` spends 170.6 ps at SS between the driver and the AND gate's output, so the slew comes from the wire's resistance, which ``repair_design`` does not see on a routed net. The session therefore splits the net as the setup session does. The pins over the limit are read from the timing report, and the loads in the upper half of the net's slew range move in groups of at most 12 behind a BUFx4f at each group's centre. ``make -C flow slice-eco`` at commit f9ac317, 47 minutes with the incremental route::
+
+   [INFO FLW-0977] 190 cells moved to SLVT, 0 endpoints left below 10 ps at SS in func
+   [INFO FLW-0978] 4 pins over their slew limit on 1 nets, 4 buffers
+   [INFO FLW-0967] 4 cells changed, 5 nets to route again
+   [WARNING FLW-0968] detailed route stopped at 1 pins without access, routing again
+   [INFO FLW-0966] detailed route ends with no violations
+   after SS func setup_wns_ps 10.0 setup_misses 0 hold_wns_ps 34.0 hold_misses 0 slew_misses 0 cap_misses 0 fanout_misses 0
+   after TT func setup_wns_ps 121.8 setup_misses 0 hold_wns_ps 21.5 hold_misses 0 slew_misses 0 cap_misses 0 fanout_misses 0
+   after FF func setup_wns_ps 177.2 setup_misses 0 hold_wns_ps 8.8 hold_misses 0 slew_misses 0 cap_misses 0 fanout_misses 0
+
+The four buffers took 31 of the 44 loads. The stage ended without a miss at any corner in either mode, on parasitics extracted again from the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice run 9e
+     - Third run
+     - Fourth run
+   * - Setup at SS, ``func`` (ps)
+     - -16.8 (36 endpoints)
+     - +10.6
+     - +10.0
+   * - Hold at SS / FF (ps)
+     - +34.2 / +8.8
+     - +34.2 / +8.8
+     - +34.0 / +8.8
+   * - Slew misses at FF
+     - 3
+     - 4
+     - 0
+   * - Cells changed
+     - 
+     - 190 swapped
+     - 190 swapped, 4 new
+
+The new repair's message shares its number (FLW-0977) with the setup session's count of swaps. Both appear in separate logs.
+
 Scan
 ----
 
@@ -150,4 +198,4 @@ The chains are those of slice run 9's placement (chains 0, 1, 3, 4 and 6 of 1,59
 Not done
 --------
 
-The third run's database meets setup and hold but not the slew limit at FF, so the slice's views were not written again, and no sign-off run, flat timing or top run was made on it. The ECO stage's result in ``build`` is the third run's.
+The scan check above ran on the second run's database. The fourth run's database is the slice's final one, and the sign-off run, the views and the top's run that follow it have their own records.
