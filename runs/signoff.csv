@@ -1,21 +1,34 @@
 name,figure,value
 wcg_slice,bench_cycles,4233
 wcg_slice,bench_evict_latency_cycles,13
+wcg_slice,bench_pool_rule_flit_rate,1
+wcg_slice,bench_pool_rule_store_rate,1
+wcg_slice,bench_pool_short_flit_rate,0.9
 wcg_slice,bench_slow_router_flit_rate,0.8
 wcg_slice,bench_store_rate,1
 wcg_slice,bench_stride_store_rate,1
-wcg_slice,cell_area_um2,9544.75
+wcg_slice,bench_victim_flit_rate,0.816
+wcg_slice,bench_victim_hit_flit_rate,0.5
+wcg_slice,bench_victim_hit_store_rate,1
+wcg_slice,bench_victim_lanes16_flit_rate,1
+wcg_slice,bench_victim_lanes16_store_rate,1
+wcg_slice,bench_victim_lanes18_flit_rate,0.594
+wcg_slice,bench_victim_lanes18_store_rate,0.5
+wcg_slice,bench_victim_store_rate,1
+wcg_slice,bench_victim_two_slice_flit_rate,1
+wcg_slice,bench_victim_two_slice_store_rate,1
+wcg_slice,cell_area_um2,9997.21
 wcg_slice,core_area_um2,19046.8
 wcg_slice,die_area_um2,19648.5
 wcg_slice,excepted_endpoints,0
 wcg_slice,exceptions,1
-wcg_slice,hold_slack_ns,0.00654
+wcg_slice,hold_slack_ns,0.008834
 wcg_slice,period_ns,1
-wcg_slice,power_mw,76.6398
-wcg_slice,setup_slack_ns,0.000358
-wcg_slice,synth_cells,43490
-wcg_slice,timed_endpoints,53832
-wcg_slice,wire_length_um,396892
+wcg_slice,power_mw,76.7205
+wcg_slice,setup_slack_ns,0.006191
+wcg_slice,synth_cells,47368
+wcg_slice,timed_endpoints,54136
+wcg_slice,wire_length_um,426911
 wcg_top,bench_cycles,4233
 wcg_top,bench_evict_latency_cycles,13
 wcg_top,bench_slow_router_flit_rate,0.8
