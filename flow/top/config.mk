@@ -65,7 +65,7 @@ export PLACE_DENSITY = 0.65
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 export GPL_TIMING_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 
 # routing layers: signals to M7, supplies on M8 and M9
 export MIN_ROUTING_LAYER = M2

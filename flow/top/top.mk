@@ -83,7 +83,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 # placement, scan stitching, repair and detailed placement
-TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(TOP_DIR)/scan.tcl $(SHARED_FLOW_DIR)/scan_stitch.tcl \
+TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(TOP_DIR)/post_global_place.tcl $(TOP_DIR)/scan.tcl $(SHARED_FLOW_DIR)/scan_stitch.tcl \
   $(TOP_SLICE_VIEW_FILES)
 $(eval $(call digest,$(TOP_STAMPS)/place,$(TOP_PLACE_INPUTS),$(TOP_FRONT_SETTINGS)))
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
