@@ -304,7 +304,7 @@ The three scan checks shift patterns through the chains in Icarus, on netlists w
    * - ``make check-scan-slice``
      - The slice alone, from its latest database that is not older than its chain list
      - Its 8 chains, traced flop by flop against the stitcher's chain list and shifted at their full lengths with the inversion that the trace gives
-     - Passed on the slice ECO's database (second run, commit 0b9788a): 8 chains of 1,599 and 1,600 flops, 96 bits each, none wrong (Slice ECO 1)
+     - Passed on the slice's final database (slice ECO 1, fourth run, commit f9ac317): 8 chains of 1,599 and 1,600 flops, 96 bits each, none wrong
    * - ``make check-scan-top``
      - The top, each slice replaced by a shift model in which every chain is one flop that does not invert
      - The top's 8 chains at their full lengths, and the wiring of bits 8 to 39 from ``scan_in`` to each slice's pins and back to ``scan_out``. Those 32 chains are shifted with a length of 1, so the slices' own chains are not covered

@@ -187,7 +187,7 @@ The new repair's message shares its number (FLW-0977) with the setup session's c
 Scan
 ----
 
-``make check-scan-slice`` on the second run's database, 70 seconds::
+``make check-scan-slice`` on the second run's database took 70 seconds, and on the fourth run's, which is the slice's final database, 68 seconds, with the same lines::
 
    chain 0: length 1599,     inverting, first known output after edge 1599, 0 of 96 bits wrong, ok
    chain 2: length 1600, not inverting, first known output after edge 1600, 0 of 96 bits wrong, ok
@@ -198,4 +198,4 @@ The chains are those of slice run 9's placement (chains 0, 1, 3, 4 and 6 of 1,59
 Not done
 --------
 
-The scan check above ran on the second run's database. The fourth run's database is the slice's final one, and the sign-off run, the views and the top's run that follow it have their own records.
+This record does not cover the slice's sign-off run on the fourth run's database, its views or the top's run on them.
