@@ -249,7 +249,7 @@ foreach name [dict keys $slew_nets] {
     }
   }
   foreach group [split_loads $far $::env(ECO_SPLIT_GROUP)] {
-    lassign [buffer_group $group eco_slew_${corner}_$serial] buffer x y
+    lassign [buffer_group $group eco_slew_${corner}_$serial $driver] buffer x y
     incr serial
     utl::info FLW 977 [format "%s: slew up to %.1f ps, %d of %d loads on %s at %.1f %.1f um" $name \
       [expr { [sta::time_ui_sta $worst_slew] * 1e12 }] [llength $group] [llength $loads] $buffer $x $y]

@@ -29,15 +29,24 @@ proc split_loads { loads limit } {
     [split_loads [lrange $sorted $half end] $limit]]
 }
 
-# A BUFx4f at the centre of a group of loads, which it then drives. Returns
-# the buffer's name and place.
-proc buffer_group { group name_base } {
+# A BUFx4f at the centre of a group of loads, which it then drives. Given its
+# driver's pin, a group of one load gets the buffer halfway between the two,
+# since a buffer at the load itself leaves the whole wire ahead of it (top run
+# 11: return queue outputs over the slew limit at a single gate). Returns the
+# buffer's name and place.
+proc buffer_group { group name_base { driver "" } } {
   set x 0.0
   set y 0.0
   foreach load $group {
     lassign [pin_centre $load] load_x load_y
     set x [expr { $x + $load_x / [llength $group] }]
     set y [expr { $y + $load_y / [llength $group] }]
+  }
+  if { $driver ne "" && [llength $group] == 1 } {
+    set box [[sta::sta_to_db_pin $driver] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x [expr { ($x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu) / 2 }]
+    set y [expr { ($y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu) / 2 }]
   }
   set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $group -location [list $x $y] \
     -buffer_name $name_base -net_name ${name_base}_net]
