@@ -468,5 +468,27 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
      - 0 (incremental route)
      - 61,632 cells
      - slice_eco_1.rst
+   * - top run 11, first attempt
+     - 5bca926
+     - wcg_top on slice ECO 1's views, new RTL and port constraints
+     - global route (detailed route stopped)
+     - -0.025 at FF (flow, credit input)
+     - -0.025
+     - not judged
+     - 0
+     - not routed
+     - credit register 234 um from its pin
+     - top_run_11.rst
+   * - top run 11
+     - 3ec5e08
+     - as the first attempt, with the credit input register moved beside its pin after global placement
+     - GDS, ECO stage started (hold in shift, slew at SS)
+     - +0.082 (flow)
+     - 0
+     - +0.0004 at FF (flow, ``func``); -0.044 at SS in ``shift`` (ECO timing)
+     - 0
+     - 0 router violations after seven iterations
+     - 40,136 cells, 7,281.3 um2 (flow)
+     - top_run_11.rst
 
 The sign-off figures that the ``record`` check compares with are in ``runs/signoff.csv``, written by ``signoff run ... --record``.

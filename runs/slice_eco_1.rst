@@ -195,7 +195,53 @@ Scan
 
 The chains are those of slice run 9's placement (chains 0, 1, 3, 4 and 6 of 1,599 flops, 2, 5 and 7 of 1,600), and the block chain table now holds them for every slice.
 
+Sign-off
+--------
+
+``signoff run signoff/wcg_slice.toml -j 8 --out build/signoff/wcg_slice --record`` on the fourth run's database, at commit 5bca926, 56 min::
+
+   PASS  slack        36 of 36 items passed, 146 s
+   PASS  electrical   13 of 13 items passed, 142 s
+   PASS  rtl          7 of 7 items passed, 3347 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row wcg_slice:record: remove the row
+   SIGNOFF FAIL wcg_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The run wrote the new figures to ``runs/signoff.csv``, and the pending row was removed (commit 81d3190). The same configuration without ``--record``, at commit 9acf4dc, 61 min::
+
+   SIGNOFF PASS wcg_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (slice run 6)
+     - Slice ECO 1, fourth run
+   * - Setup slack, SS, ``func``
+     - +0.36 ps
+     - +6.19 ps
+   * - Hold slack, FF
+     - +6.54 ps
+     - +8.83 ps
+   * - Clock skew (sign-off)
+     - not taken from that run
+     - 60.3 ps
+   * - Mean clock arrival at SS (sign-off)
+     - 256.2 ps
+     - 248.8 ps
+   * - Static IR drop
+     - 0.73% (5.1 mV)
+     - 0.73% (5.1 mV)
+   * - Power
+     - 76.64 mW
+     - 76.72 mW
+   * - Placed cells, utilization
+     - 58,380
+     - 61,659, 62.6%
+
+The ECO's own timing gave +10.0 ps of setup at SS, and sign-off, with its 5% derate, +6.19 ps. The DRC deck ran on 42 of the die's 210 windows, IR drop was fed at the M6 pins with each bank at the power that the limits give it, so it is an estimate, and the mutants check passed with the survivors listed in the Specification, section Verification plan. The RTL comparison rests on 20,000 random cycles for 536 of its 39,889 compare points.
+
 Not done
 --------
 
-This record does not cover the slice's sign-off run on the fourth run's database, its views or the top's run on them.
+The top's run on the slice's views has its own record.

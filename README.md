@@ -12,11 +12,13 @@ This commit is not signed off. Release 1.0 (commit 0d54f02) was signed off on sl
 
 Slice run 7 routed clean but missed setup by 10.9 ps at the clock gates behind the new victim take and its own skew limit by 1.4 ps (runs/slice_run_7.rst). Slice run 8 moved the gates off that path, but its clock estimate on global routes put the skew at 85.4 ps (runs/slice_run_8.rst). Slice run 9 balances the slice's register tree again, gives a few long-path registers useful skew and takes the return outputs off hold cells that they shared with scan inputs. Routed, it meets the slice's 80 ps skew limit with 74.3 ps and hold at both corners, but misses setup at SS by 16.8 ps at 36 endpoints behind the CAM entries' write selects, which lost at least 25 ps from the global routes to detailed routing (runs/slice_run_9.rst).
 
-The slice's ECO stage now repairs setup on the routed database and makes the slice's final database, from which its views and sign-off and the top are taken. Its first rule, which splits the long write-select nets behind buffers at their far loads, left one endpoint 0.1 ps short, and its second 13 endpoints up to 7.1 ps short, because a split cannot be timed until it is routed again (runs/slice_eco_1.rst). The ECO's incremental route now converges: it lifts the clock nets' non-default rule as the release 1.1 ECO did, and routes the nets that its incremental global route had left without guides. Its setup session now first moves cells on the short paths from LVT to SLVT, which keeps their footprint and wires, so the routed parasitics time every swap exactly: 190 cells moved, and the slice meets setup with 10.6 ps at SS and hold with 8.8 ps at FF (commit 831af19). Four pins on entry 19's write-select net stand 1.3 to 5.4 ps over the 320 ps slew limit at FF, where the stage does not repair slew yet. That repair, then the slice's sign-off and top run 11, are next.
+The slice's ECO stage repairs the routed database and makes the slice's final database, from which its views and sign-off and the top are taken (runs/slice_eco_1.rst). Its setup session moves cells on the short paths from LVT to SLVT, which keeps their footprint and wires, so the routed parasitics time every swap exactly (190 cells), and splits long nets of high fanout only where swaps are not enough. Its repair sessions split nets whose far loads are over the slew limit at any corner, which took entry 19's write-select net under the limit at FF with four buffers. On the fourth ECO run (commit f9ac317) the slice's sign-off gives `SIGNOFF PASS wcg_slice: 29 passed` at commit 9acf4dc, with setup +6.19 ps at SS and hold +8.83 ps at FF.
+
+Top run 11 lays the top out on those views (runs/top_run_11.rst). Its first attempt missed setup at FF by 25.5 ps at global route on the credit input register, which global placement had put 234 um from its pin beside the register bank that now feeds the credit count. The global placement hook now moves the register beside its pin. The second attempt routed with no violations, and the flow's final report meets setup and hold in `func` at SS, TT and FF (+82.1 ps setup at SS, +0.4 ps hold at FF), with insertion 515.7 ps and skew across levels 69.5 ps at SS. The top's ECO stage then found hold misses in `shift` at two inputs whose registers stand at their pins (-44.4 ps at SS) and five return queue outputs over the slew limit at SS (374.9 ps), which it mends with delay cells and split buffers. The top's sign-off, flat timing and the project's checks on the new layout follow.
 
 ## Current design
 
-Function figures are from the sign-off command's function checks on this design's RTL at commit cafda72 (`make ci` runs the same). Layout figures follow when a routed slice and top run 11 are done.
+Function figures are from the sign-off command's function checks on this design's RTL at commit cafda72 (`make ci` runs the same), and the slice's from its sign-off run. The top's layout figures follow from top run 11.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -28,7 +30,8 @@ Function figures are from the sign-off command's function checks on this design'
 | Bench mutants | 85% and 70% | slice 28 of 30 and 18 of 20 control mutants, top 29 of 30 and 19 of 20; the survivors are the six that no port reaches (Specification, section Verification plan) | function checks of both levels | met |
 | Bench coverage, lines and branches | 90% | 100% at each level | function checks of both levels | met |
 | Murphi models of the line protocol and the slice pipeline | no error | no error (pipeline 1,086,275 states, victim run 721,635), and each planted fault found | `make model` | met |
-| Slice and top layout, flat timing, IR drop, scan and four-state checks, sign-off | SIGNOFF PASS at both levels and every own check | not yet met on this design. Slice run 9 (commit 0783a56), routed: setup -16.8 ps at SS (36 endpoints), hold +34 ps at SS and +9 ps at FF, insertion 296.6 ps, own skew 74.3 ps against 80; its sign-off run: `SIGNOFF FAIL wcg_slice`, 26 checks passed (DRC, LVS, IR, netlist comparisons, bench), failed setup, slew (3 pins at FF, 322.6 ps against 320, on the same net) and record. Its ECO (commit 831af19): 190 cells to SLVT, setup +10.6 ps at SS, hold +34.2 ps at SS and +8.8 ps at FF, 4 pins over the slew limit at FF (325.4 ps worst); not signed off. Top run 11 not started | runs/slice_run_9.rst, runs/slice_eco_1.rst | open |
+| Slice layout and sign-off | SIGNOFF PASS | `SIGNOFF PASS wcg_slice: 29 passed` at commit 9acf4dc on slice ECO 1's fourth run: setup +6.19 ps at SS, hold +8.83 ps at FF, no pin over the slew limit, skew 60.3 ps (sign-off), mean clock arrival 248.8 ps at SS, IR drop 0.73% (5.1 mV, estimate), 61,659 placed cells at 62.6% utilization, scan shift through its 8 chains passed | runs/slice_eco_1.rst | met |
+| Top layout, flat timing, IR drop from the bumps, whole-block scan and four-state checks, top sign-off | SIGNOFF PASS at the top and every own check | not yet measured. Top run 11 (commit 3ec5e08), routed, flow's final report in `func`: setup +82.1 ps at SS, hold +0.4 ps at FF, insertion 515.7 ps at SS (limit 600), skew across levels 69.5 ps (limit 100); the ECO stage's timing before its edits: hold -44.4 ps at SS in `shift`, 5 pins over the slew limit at SS | runs/top_run_11.rst | open |
 
 ## Release 1.0
 
@@ -75,7 +78,8 @@ Timing at both levels rests on the typical-only SRAM models with a 10% derate, a
 
 | Item | Best figure | Cause or reason |
 |---|---|---|
-| Layout and sign-off of this design | slice run 9 routed: setup -16.8 ps at SS at 36 endpoints, skew 74.3 ps (limit 80), hold met; after its ECO's threshold swaps setup +10.6 ps, but 4 pins at FF over the 320 ps slew limit (325.4 ps worst) | The paths behind the CAM entries' write-select nets lost at least 25 ps from the global routes (worst +8.2 ps) to detailed routing (runs/slice_run_9.rst). The ECO stage meets setup by threshold swaps, and its net splits, which cannot be timed before they are routed again, are no longer needed there (runs/slice_eco_1.rst). The stage repairs slew at SS only, and entry 19's write-select net is over the limit at FF. Then the slice's sign-off and top run 11. The chain table of the whole-block scan check (tests/cases/block_chains.txt, Integration notes, section Scan) holds release 1.0's chain lengths and must be renewed from the new layout's chains, and runs/signoff.csv holds release 1.0's figures, so the first passing sign-off run of each level needs `--record` |
+| Top layout and sign-off of this design | slice signed off (`SIGNOFF PASS wcg_slice: 29 passed`, commit 9acf4dc); top run 11 routed, with hold in `shift` at `rst_n` and `mesh_credit` and slew at SS on five return queue outputs left to its ECO stage | The top's sign-off has not been run on the new layout. The ECO stage's hold repair checks setup at SS only, while the credit input's tightest setup is at FF (127.7 ps of room on global routes). The tree scales by 0.782 (TT) and 0.662 (FF) on top run 11, against run 10's 0.786 and 0.668 from which the neighbours' TT and FF figures were derived; the constraints stay on the safe side of the rule, and the Specification and Integration notes still give run 10's ratios. The chain table of the whole-block scan check (tests/cases/block_chains.txt, Integration notes, section Scan) holds release 1.0's top chain lengths and must be renewed from top run 11's chains, and runs/signoff.csv holds release 1.0's top figures, so the top's first passing sign-off run needs `--record`. The top's ECO rule follows the routed GDS by date, not the ECO scripts by content, so a change of those scripts does not rerun it |
+| ECO setup and slew sessions | threshold swaps are kept by their setup gain alone, and the slew repair shares message FLW-0977 with the setup session | The swaps do not check hold themselves. On slice ECO 1 the stage's own check after them showed FF hold unchanged at +8.8 ps (runs/slice_eco_1.rst) |
 | Placement estimates of the return outputs' hold at FF | about 31 ps below the global routes', from one output in one run | The tree hook's split of shared hold cells allows 25 ps for it (runs/slice_run_9.rst, run 9d) |
 | Flit output hold margin at global route | 45 ps, from one run's measurement | The error between global route estimates and extraction was measured on top run 9 (19.7 to 44.5 ps) and is used as a fixed margin, now for `st_ready` too |
 | RTL against the slice's netlist | 536 of 39,889 compare points rest on 20,000 random cycles (slice run 9e's sign-off run; 531 of 39,586 in release 1.0) | Not a full proof. The sign-off note names `u_evict_select.second_index_q` bits first and lists the rest only as a count; in release 1.0 they were the packer's partial lanes |
@@ -100,7 +104,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make ir-top`, `make ir-top-even` | Own static IR analysis of the placed top, each slice drawing where its cells stand or evenly at its pins as the sign-off draws it |
 | `make ir-instances` | IR drop of every instance, the slice's own drop added to the top's at its pins, from both sign-off runs |
 | `make -C flow slice-clock-cts slice-clock-grt`, `make -C flow top-clock-cts top-clock-grt` | Clock insertion and skew of each level on its clock tree and global route databases, before detailed routing |
-| `make -C flow slice-eco`, `make -C flow top-eco` | ECO on a level's routed database into its `eco` variant, which the views, the sign-off and the other level read: setup at SS in `func` mended by splitting long nets of high fanout on the failing paths (groups of far loads, each behind a buffer at its centre), hold at SS, TT and FF in both modes and slew at SS mended with delay cells that keep SS setup, then incremental route, final report and GDS. With no miss it passes the routed database on unchanged, as on top run 10. On slice run 9 its splits left setup misses (runs/slice_eco_1.rst) |
+| `make -C flow slice-eco`, `make -C flow top-eco` | ECO on a level's routed database into its `eco` variant, which the views, the sign-off and the other level read. Setup at SS in `func` is mended by moving cells on the failing paths from LVT to SLVT, then by splitting long nets of high fanout (groups of far loads, each behind a buffer at its centre). Hold at SS, TT and FF in both modes is mended with delay cells that keep SS setup, and slew in `func` at every corner by splitting the net at its far loads. Then come the incremental route, the final report and GDS. With no miss it passes the routed database on unchanged, as on top run 10 (runs/slice_eco_1.rst) |
 | `make images` | Layout pictures in runs/ |
 | `make views` | Hand-off views of both levels from their final databases in build/views: GDS, abstract, Liberty and SPEF at SS, TT and FF, netlist, and the constraints of each mode at each corner |
 
