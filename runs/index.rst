@@ -482,13 +482,13 @@ Each row is one run of a level's flow that decided something. Timing is at SS wi
    * - top run 11
      - 3ec5e08
      - as the first attempt, with the credit input register moved beside its pin after global placement
-     - GDS, ECO stage started (hold in shift, slew at SS)
-     - +0.082 (flow)
+     - ECO routed (11 cells), final report and GDS
+     - +0.082 (ECO timing, SS); +0.079 at FF
      - 0
-     - +0.0004 at FF (flow, ``func``); -0.044 at SS in ``shift`` (ECO timing)
+     - +0.0019 at FF in ``shift`` (ECO timing; -0.044 at SS in ``shift`` before it)
      - 0
-     - 0 router violations after seven iterations
-     - 40,136 cells, 7,281.3 um2 (flow)
+     - 0 router violations after seven iterations, and after three in the ECO
+     - 40,136 cells, 7,281.3 um2 (flow, before the ECO's 11 cells)
      - top_run_11.rst
 
 The sign-off figures that the ``record`` check compares with are in ``runs/signoff.csv``, written by ``signoff run ... --record``.

@@ -83,7 +83,18 @@ The stage's second run, with the scripts of commit 1584fa4 (``make -C flow top-e
    [INFO FLW-0976] the nets without guides were made again and routed
    [WARNING FLW-0968] detailed route stopped at 1 pins without access, routing again
 
+The route converged in its third iteration (213, 7 and 0 violations), 17 min for detailed routing. The stage took 52 min in all and ended without a miss at any corner in either mode, timed on parasitics extracted again from its final database::
+
+   after SS func setup_wns_ps 82.0 setup_misses 0 hold_wns_ps 15.5 hold_misses 0 slew_misses 0 cap_misses 0 fanout_misses 0
+   after SS shift setup_wns_ps 7541.7 setup_misses 0 hold_wns_ps 25.7 hold_misses 0 slew_misses 0 cap_misses 0 fanout_misses 0
+   after TT func setup_wns_ps 109.8 setup_misses 0 hold_wns_ps 7.2 hold_misses 0 slew_misses 0 cap_misses 0 fanout_misses 0
+   after TT shift setup_wns_ps 7636.4 setup_misses 0 hold_wns_ps 11.2 hold_misses 0 slew_misses 0 cap_misses 0 fanout_misses 0
+   after FF func setup_wns_ps 78.9 setup_misses 0 hold_wns_ps 3.5 hold_misses 0 slew_misses 0 cap_misses 0 fanout_misses 0
+   after FF shift setup_wns_ps 7694.6 setup_misses 0 hold_wns_ps 1.9 hold_misses 0 slew_misses 0 cap_misses 0 fanout_misses 0
+
+The worst setup at FF is now the credit input (``mesh_credit`` to ``credit_q``, +78.9 ps), where the delay for its ``shift`` hold came off the room that FF setup had, and the stage's hold repair, which checks setup at SS only, did not look at it. The timing at the edit step, before the route, still showed three of the five slew pins over the limit, since the new nets had no parasitics yet.
+
 Not done
 --------
 
-The top's sign-off, flat timing, the whole-block scan check and the other project checks were not run on this layout. The top's chain lengths in the chain table were not renewed.
+The top's sign-off, flat timing, the whole-block scan check and the other project checks were not run on the ECO's database. The top's chain lengths in the chain table were not renewed.

@@ -14,7 +14,7 @@ Slice run 7 routed clean but missed setup by 10.9 ps at the clock gates behind t
 
 The slice's ECO stage repairs the routed database and makes the slice's final database, from which its views and sign-off and the top are taken (runs/slice_eco_1.rst). Its setup session moves cells on the short paths from LVT to SLVT, which keeps their footprint and wires, so the routed parasitics time every swap exactly (190 cells), and splits long nets of high fanout only where swaps are not enough. Its repair sessions split nets whose far loads are over the slew limit at any corner, which took entry 19's write-select net under the limit at FF with four buffers. On the fourth ECO run (commit f9ac317) the slice's sign-off gives `SIGNOFF PASS wcg_slice: 29 passed` at commit 9acf4dc, with setup +6.19 ps at SS and hold +8.83 ps at FF.
 
-Top run 11 lays the top out on those views (runs/top_run_11.rst). Its first attempt missed setup at FF by 25.5 ps at global route on the credit input register, which global placement had put 234 um from its pin beside the register bank that now feeds the credit count. The global placement hook now moves the register beside its pin. The second attempt routed with no violations, and the flow's final report meets setup and hold in `func` at SS, TT and FF (+82.1 ps setup at SS, +0.4 ps hold at FF), with insertion 515.7 ps and skew across levels 69.5 ps at SS. The top's ECO stage then found hold misses in `shift` at two inputs whose registers stand at their pins (-44.4 ps at SS) and five return queue outputs over the slew limit at SS (374.9 ps), which it mends with delay cells and split buffers. The top's sign-off, flat timing and the project's checks on the new layout follow.
+Top run 11 lays the top out on those views (runs/top_run_11.rst). Its first attempt missed setup at FF by 25.5 ps at global route on the credit input register, which global placement had put 234 um from its pin beside the register bank that now feeds the credit count. The global placement hook now moves the register beside its pin. The second attempt routed with no violations, and the flow's final report meets setup and hold in `func` at SS, TT and FF (+82.1 ps setup at SS, +0.4 ps hold at FF), with insertion 515.7 ps and skew across levels 69.5 ps at SS. The top's ECO stage then found hold misses in `shift` at two inputs whose registers stand at their pins (-44.4 ps at SS) and five return queue outputs over the slew limit at SS (374.9 ps). It mended them with six delay cells and five split buffers, and after its incremental route it found no miss at any corner in either mode (setup +82.0 ps at SS and +78.9 ps at FF, hold +1.9 ps at FF in `shift`). The top's sign-off, flat timing and the project's checks on this database follow.
 
 ## Current design
 
@@ -31,7 +31,7 @@ Function figures are from the sign-off command's function checks on this design'
 | Bench coverage, lines and branches | 90% | 100% at each level | function checks of both levels | met |
 | Murphi models of the line protocol and the slice pipeline | no error | no error (pipeline 1,086,275 states, victim run 721,635), and each planted fault found | `make model` | met |
 | Slice layout and sign-off | SIGNOFF PASS | `SIGNOFF PASS wcg_slice: 29 passed` at commit 9acf4dc on slice ECO 1's fourth run: setup +6.19 ps at SS, hold +8.83 ps at FF, no pin over the slew limit, skew 60.3 ps (sign-off), mean clock arrival 248.8 ps at SS, IR drop 0.73% (5.1 mV, estimate), 61,659 placed cells at 62.6% utilization, scan shift through its 8 chains passed | runs/slice_eco_1.rst | met |
-| Top layout, flat timing, IR drop from the bumps, whole-block scan and four-state checks, top sign-off | SIGNOFF PASS at the top and every own check | not yet measured. Top run 11 (commit 3ec5e08), routed, flow's final report in `func`: setup +82.1 ps at SS, hold +0.4 ps at FF, insertion 515.7 ps at SS (limit 600), skew across levels 69.5 ps (limit 100); the ECO stage's timing before its edits: hold -44.4 ps at SS in `shift`, 5 pins over the slew limit at SS | runs/top_run_11.rst | open |
+| Top layout, flat timing, IR drop from the bumps, whole-block scan and four-state checks, top sign-off | SIGNOFF PASS at the top and every own check | not yet measured by sign-off. Top run 11 (commit 3ec5e08) and its ECO (scripts of commit 1584fa4), the ECO stage's own timing on extracted parasitics: setup +82.0 ps at SS, +109.8 ps at TT and +78.9 ps at FF, hold +15.5 ps at SS, +7.2 ps at TT and +1.9 ps at FF (`shift`), no pin over the slew limit; the flow's clock report: insertion 515.7 ps at SS (limit 600), skew across levels 69.5 ps (limit 100) | runs/top_run_11.rst | open |
 
 ## Release 1.0
 
@@ -78,7 +78,7 @@ Timing at both levels rests on the typical-only SRAM models with a 10% derate, a
 
 | Item | Best figure | Cause or reason |
 |---|---|---|
-| Top layout and sign-off of this design | slice signed off (`SIGNOFF PASS wcg_slice: 29 passed`, commit 9acf4dc); top run 11 routed, with hold in `shift` at `rst_n` and `mesh_credit` and slew at SS on five return queue outputs left to its ECO stage | The top's sign-off has not been run on the new layout. The ECO stage's hold repair checks setup at SS only, while the credit input's tightest setup is at FF (127.7 ps of room on global routes). The tree scales by 0.782 (TT) and 0.662 (FF) on top run 11, against run 10's 0.786 and 0.668 from which the neighbours' TT and FF figures were derived; the constraints stay on the safe side of the rule, and the Specification and Integration notes still give run 10's ratios. The chain table of the whole-block scan check (tests/cases/block_chains.txt, Integration notes, section Scan) holds release 1.0's top chain lengths and must be renewed from top run 11's chains, and runs/signoff.csv holds release 1.0's top figures, so the top's first passing sign-off run needs `--record`. The top's ECO rule follows the routed GDS by date, not the ECO scripts by content, so a change of those scripts does not rerun it |
+| Top layout and sign-off of this design | slice signed off (`SIGNOFF PASS wcg_slice: 29 passed`, commit 9acf4dc); top run 11 and its ECO meet timing and slew in the ECO's own timing | The top's sign-off has not been run on the new layout. The ECO stage's hold repair checks setup at SS only, while the credit input's tightest setup is at FF, where its `shift` hold delay left +78.9 ps. The tree scales by 0.782 (TT) and 0.662 (FF) on top run 11, against run 10's 0.786 and 0.668 from which the neighbours' TT and FF figures were derived; the constraints stay on the safe side of the rule, and the Specification and Integration notes still give run 10's ratios. The chain table of the whole-block scan check (tests/cases/block_chains.txt, Integration notes, section Scan) holds release 1.0's top chain lengths and must be renewed from top run 11's chains, and runs/signoff.csv holds release 1.0's top figures, so the top's first passing sign-off run needs `--record`. The top's ECO rule follows the routed GDS by date, not the ECO scripts by content, so a change of those scripts does not rerun it. The slice's ECO stage does follow them by content, so the scripts of commit 1584fa4 make it run again, on the slice's signed-off database of commit f9ac317's scripts, whose one slew group had eight loads and is not changed by the new rule |
 | ECO setup and slew sessions | threshold swaps are kept by their setup gain alone, and the slew repair shares message FLW-0977 with the setup session | The swaps do not check hold themselves. On slice ECO 1 the stage's own check after them showed FF hold unchanged at +8.8 ps (runs/slice_eco_1.rst) |
 | Placement estimates of the return outputs' hold at FF | about 31 ps below the global routes', from one output in one run | The tree hook's split of shared hold cells allows 25 ps for it (runs/slice_run_9.rst, run 9d) |
 | Flit output hold margin at global route | 45 ps, from one run's measurement | The error between global route estimates and extraction was measured on top run 9 (19.7 to 44.5 ps) and is used as a fixed margin, now for `st_ready` too |
