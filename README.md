@@ -78,7 +78,7 @@ Timing at both levels rests on the typical-only SRAM models with a 10% derate, a
 
 | Item | Best figure | Cause or reason |
 |---|---|---|
-| Top layout and sign-off of this design | slice signed off (`SIGNOFF PASS wcg_slice: 29 passed`, commit 9acf4dc); top run 11 and its ECO meet timing and slew in the ECO's own timing | The top's sign-off has not been run on the new layout. The ECO stage's hold repair checks setup at SS only, while the credit input's tightest setup is at FF, where its `shift` hold delay left +78.9 ps. The tree scales by 0.782 (TT) and 0.662 (FF) on top run 11, against run 10's 0.786 and 0.668 from which the neighbours' TT and FF figures were derived; the constraints stay on the safe side of the rule, and the Specification and Integration notes still give run 10's ratios. The chain table of the whole-block scan check (tests/cases/block_chains.txt, Integration notes, section Scan) holds release 1.0's top chain lengths and must be renewed from top run 11's chains, and runs/signoff.csv holds release 1.0's top figures, so the top's first passing sign-off run needs `--record`. The top's ECO rule follows the routed GDS by date, not the ECO scripts by content, so a change of those scripts does not rerun it. The slice's ECO stage does follow them by content, so the scripts of commit 1584fa4 make it run again, on the slice's signed-off database of commit f9ac317's scripts, whose one slew group had eight loads and is not changed by the new rule |
+| Top layout and sign-off of this design | slice signed off (`SIGNOFF PASS wcg_slice: 29 passed`, commit 9acf4dc); top run 11 and its ECO meet timing and slew in the ECO's own timing | The top's sign-off has not been run on the new layout. The ECO stage's hold repair checks setup at SS only, while the credit input's tightest setup is at FF, where its `shift` hold delay left +78.9 ps. The tree scales by 0.782 (TT) and 0.662 (FF) on top run 11, against run 10's 0.786 and 0.668 from which the neighbours' TT and FF figures were derived; the constraints stay on the safe side of the rule, and the Specification and Integration notes still give run 10's ratios. The chain table of the whole-block scan check (tests/cases/block_chains.txt, Integration notes, section Scan) holds release 1.0's top chain lengths and must be renewed from top run 11's chains, and runs/signoff.csv holds release 1.0's top figures, so the top's first passing sign-off run needs `--record`. The top's ECO rule follows the routed GDS by date, not the ECO scripts by content, so a change of those scripts does not rerun it. The slice's ECO stage does follow them by content, so the scripts of commit 1584fa4 make it run again, on the slice's signed-off database of commit f9ac317's scripts, whose one slew split made four groups of seven and eight loads, which the new rule for single loads does not change |
 | ECO setup and slew sessions | threshold swaps are kept by their setup gain alone, and the slew repair shares message FLW-0977 with the setup session | The swaps do not check hold themselves. On slice ECO 1 the stage's own check after them showed FF hold unchanged at +8.8 ps (runs/slice_eco_1.rst) |
 | Placement estimates of the return outputs' hold at FF | about 31 ps below the global routes', from one output in one run | The tree hook's split of shared hold cells allows 25 ps for it (runs/slice_run_9.rst, run 9d) |
 | Flit output hold margin at global route | 45 ps, from one run's measurement | The error between global route estimates and extraction was measured on top run 9 (19.7 to 44.5 ps) and is used as a fixed margin, now for `st_ready` too |
